@@ -1,0 +1,104 @@
+Hyannis-RAE design review
+=========================
+
+The plan was reviewed before design work against the requirements alone, and a second review of the plan followed. Each finding below gives its failing case, its severity, the fix now in the specification, and the bench run or layout run that covers it. The bench runs are those of the top-level testbench, named by their ``+test`` argument.
+
+Findings of the first review
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - One lane in reset for 1 us empties its FIFO at every slot 0, so det_valid and trk_valid stop for all 32 readers and the other lanes drop words.
+     - high
+     - Lanes run independently. A lane that is in reset, disabled or unframed writes nothing, its engine's outputs are invalid (one det_valid bit per engine) and its boundary neighbor terms are zero.
+     - runs ``rx_reset`` and ``afe_off``
+   * - R2
+     - Lanes started 250 ns apart stay 2.5 samples apart for good, and trk_skew carries a false 250 ns.
+     - high
+     - A lane starts at a slot 0 with one word in reserve and records its latency in eighths of a sample, which is added to its channels' delay. The servo time stamps include the latency.
+     - runs ``start_phases`` and ``servo``
+   * - R3
+     - A Gray pointer reset on one side of a FIFO jumps by several bits, so the other side sees a false fill level.
+     - high
+     - Both sides of a lane FIFO are flushed when either reset is asserted, each side through a synchronizer of its own domain.
+     - runs ``core_reset`` and ``rx_reset``
+   * - R4
+     - A clamped phase under a 0.1% rate offset freezes the sampling point after 24 ms and the decisions fail 50 us later.
+     - high
+     - The phase wraps by one whole sample, repeating or skipping one input sample. Repeats are marked invalid and every wrap is counted per channel.
+     - run ``rate_offset``
+   * - R5
+     - An AFE 50 ppm off core_clk overflows a four-word FIFO after about 4 ms.
+     - medium
+     - The AFE sample clocks and core_clk must share one board reference (integration notes). Outside that, overflow and underrun are counted per lane and that lane alone realigns.
+     - run ``clock_offset``
+   * - R6
+     - The tap banks are 416.54 um tall, so the plan's bands did not fit the core, and end macros flush with the core edge put pins on the boundary.
+     - medium
+     - Macro rows of 416.5 um, a middle band of about 775 um, and the end macros 20 um in from the west and east core edges behind a placement blockage.
+     - floorplan check in CI, and the global route of the first placement
+   * - R7
+     - The read address of each delay bank reaches addr1[7:4] on the bottom edge and addr1[3:1] on the east edge, about 0.5 mm from the engine.
+     - medium
+     - The channel number drives addr1[7:5] a cycle ahead, and the word address is budgeted with its wire in visit cycle 0, routed down the gap east of each bank.
+     - read-address paths in the placed timing report
+
+Findings of the first review that were not adopted
+--------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Finding
+     - Reason
+   * - The locked cell count should be 38,000 rather than twice that.
+     - Synthesis settings alone move the count by half. The size is held instead by setting XTALK_TAPS nearest 38,000 at the first synthesis and by the outline goal that joins the limits at RTL freeze.
+   * - A flat run may not reach GDS in minutes.
+     - The place-and-route tool used here has reached GDS with 80,000 cells in about three minutes on this kit.
+
+Findings of the second review
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A tape 0.1% faster than the sample rate makes the phase wrap forward every 1,000 samples, so one recorded bit per wrap is never output, while det_valid stays 1.
+     - high
+     - The drive must keep the bit rate at or below the sample rate, so only marked repeats occur. A skip is counted and flagged on det_lost with the next valid sample.
+     - run ``rate_offset``
+   * - 2
+     - After a lane restarts, the engine reads delay-line words written before the stop (or never written) and marks them valid, and they drive the neighbors and the loop.
+     - high
+     - Each lane counts the words taken since its start. A channel's output is invalid, its neighbor terms are zero and its loop is frozen until that count covers its delay and filter span, and a start clears the loop.
+     - run ``lane_restart``
+   * - 3
+     - A lane reset asynchronously clears the core_clk read pointer while lane_align, not in reset, captures the fill level and word.
+     - high
+     - No reset clears a flop of another domain. Each side sees the other's reset through its own synchronizer and clears itself synchronously, and the pointers cross through three stages, so the stop arrives first. An assertion checks that the synchronized write pointer moves by one Gray step at most unless a flush is seen.
+     - runs ``rx_reset`` and ``core_reset``, and the assertion in the lane receiver
+   * - 4
+     - A word that becomes visible at slot 0 was taken at once with a latency of 0, a whole sample away from a lane whose word came one cycle earlier, and one cycle of jitter then underran the lane.
+     - medium
+     - Exactly one word is taken per period, at slot 0, with one word kept in reserve, and a word visible in the slot 0 of the start counts as latency 8.
+     - run ``slot_arrival``
+   * - 5
+     - A stopped engine's clock gate missed a tap copy and head offset writes, so after the lane started eight readers were cancelled with the wrong taps.
+     - medium
+     - The gate is open while the lane is enabled, for 32 cycles after, during every tap copy, and for register accesses to that engine's channels.
+     - run ``lane_restart``

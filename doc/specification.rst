@@ -1,0 +1,449 @@
+Hyannis-RAE read alignment engine
+=================================
+
+Hyannis-RAE takes 32 data readers and two servo readers from four read-channel AFE parts, aligns every reader in time, removes crosstalk from its neighbors, and streams four aligned 8-bit samples per core_clk cycle to the detector. Each reader delivers 8-bit samples at 10 MS/s over one DDR pin. The delay of a channel is its head offset, plus the tape skew times its reader position, plus the lane latency, plus its timing-loop phase. The block also carries the buffer manager's 145-bit bus from west to east through two pipeline stages.
+
+The block is implemented flat, as one level named ``rae``, in sky130hd. It contains about 38,000 standard cells and ten SRAM macros.
+
+Samples, channels and engines
+-----------------------------
+
+Samples are 8-bit two's complement values. Reader ``i`` (0 to 31) is data pin ``i mod 8`` of lane ``i div 8`` and is called channel ``i``. Within engine ``k`` the channel is addressed by its local number ``c = i mod 8``.
+
+core_clk runs at 80 MHz, eight cycles per sample period. The cycles of a period are numbered by the slot counter, which is 0 in the first cycle after the core reset ends and counts modulo 8. A period begins with slot 0. The period counter counts periods from the core reset and is 13 bits wide.
+
+Each engine visits one channel per cycle, so each channel is visited once per period and the four engines together produce four samples per cycle. The visit of group ``s`` (0 to 7) begins in the cycle after slot ``s``, that is, in the cycle whose slot is ``s + 1`` modulo 8. In group ``s`` the engines visit these channels:
+
+======== ========== ================ =============
+Engine   Order      Channel          Local number
+======== ========== ================ =============
+0        descending ``7 - s``        ``7 - s``
+1        ascending  ``8 + s``        ``s``
+2        descending ``23 - s``       ``7 - s``
+3        ascending  ``24 + s``       ``s``
+======== ========== ================ =============
+
+With this order the two readers on either side of a lane boundary (7 and 8, 15 and 16, 23 and 24) are visited in the same cycle, and every other neighbor is visited one cycle before or after the channel itself. Reader 0 has no left neighbor and reader 31 no right neighbor.
+
+Lane receiver
+-------------
+
+Each lane receiver (``lane_rx``) captures its pins on both edges of rx_clkk. Each data pin carries one reader, bit-serially, most significant bit first, one bit per clock edge. rx_framek is high during the bit time that carries bit 7 of every sample, and the lane's data pins (and rx_servo0 or rx_servo3) all carry their samples aligned to it.
+
+Capture
+~~~~~~~
+
+Every pin has a rise capture flop and a fall capture flop. At each rising edge the pair of the bit captured at the falling edge before it and the bit captured at that rising edge is registered. The fall bit is the earlier bit of the pair.
+
+Framing
+~~~~~~~
+
+A bit time in which rx_framek is high is a mark. The framer starts unframed. In that state the first mark seen is remembered, and if the next mark follows exactly eight bit times later the lane becomes framed at that second mark. If the next mark follows at any other distance, the search starts again from that mark. A pair that holds two marks counts as one mark on its rise bit, in both states.
+
+While framed, a mark must occur every eight bit times and nowhere else. A missing mark, or a mark at any other bit time, makes the lane unframed. An unexpected mark then counts as the first mark of the new search. A sample whose last bit carries an unexpected mark is dropped. A sample that is complete when its following mark is found missing is kept.
+
+While framed, every eight bit times starting at a mark form one sample on every pin of the lane. The first sample is the one that begins at the mark that completed the framing. The eight data samples and the servo sample form one 72-bit word:
+
+============ =======================================================
+Bits         Contents
+============ =======================================================
+``8j+7:8j``  sample of data pin ``j`` (channel ``8k + j``), j = 0 to 7
+``71:64``    servo sample (lanes 0 and 3), zero on lanes 1 and 2
+============ =======================================================
+
+Let ``R`` be the first rising edge of rx_clkk at or after the capture of a sample's last bit. The word is written to the lane FIFO at the second rising edge after ``R``, and the Gray write pointer changes at that edge. No word is written while the lane is unframed, while the lane's write side is in reset, or while the write side is flushed (see Resets). A word that arrives while the write side sees the FIFO full is dropped, and the write side toggles its overflow flag.
+
+Lane FIFO
+~~~~~~~~~
+
+The FIFO holds four 72-bit words in flops of the rx_clkk domain, addressed by 3-bit Gray pointers. The write pointer reaches core_clk through three flops, and the read pointer reaches rx_clkk through three flops. The third stage feeds the fill level, which is the binary write pointer less the binary read pointer (0 to 4). A word is visible to core_clk in the cycle that starts at the edge at which the third stage takes the new write pointer. The overflow flag reaches core_clk through two flops and an edge detector, so an overflow event is also seen three edges after the toggle. The read data is the word at the read pointer, taken from the rx_clkk flops, and is stable for at least three core_clk cycles before it is read.
+
+Lane aligner
+------------
+
+The lane aligner (``lane_align``) takes exactly one word from each running lane in every period, at slot 0, independently of the other lanes. Every lane is in one of two states, stopped or running.
+
+Start
+~~~~~
+
+A lane that is stopped, enabled and not flushed starts at a slot 0 in which its FIFO holds at least two words. It takes the second newest word, and the newest stays in the FIFO as a reserve, so the read pointer becomes the write pointer less one. The word taken at the start is the first word of the lane's new delay-line history.
+
+The lane's latency, in eighths of a sample, is the slot in which the newest word became visible, where a word that became visible in the slot 0 of the start itself counts as 8, and a word that was already visible at the slot 0 before counts as 0. The latency is therefore 1 to 8 in normal operation, and stays fixed until the next start. Words taken by a lane are ``16 - latency`` cycles old, so adding the latency to every channel's delay aligns the lanes to within one core_clk cycle.
+
+While a lane is disabled, its FIFO is drained in every cycle, and it never starts. A stopped lane that is enabled starts at the first slot 0 with two words waiting, so its FIFO cannot fill up.
+
+Running
+~~~~~~~
+
+A running lane takes its oldest word at every slot 0. If the FIFO is empty at a slot 0, an underrun is counted, the lane takes nothing and becomes stopped. No underrun is counted at a slot 0 where the lane is disabled or flushed.
+
+An overflow event seen while the lane is running and not flushed is counted. The lane then stops in the cycle of the event and its FIFO is drained in that cycle, because the dropped word breaks the sequence of the words that wait. It starts again on two fresh words. A flush stops the lane in the cycle it is seen, and clearing the lane's enable bit stops it at its next slot 0. A write to the LANE register clears the counts even if a count would increment in the same cycle.
+
+Each lane keeps a sample index, an 8-bit count of the words it has taken since the core reset. The word taken in a period carries the current index, and the index then increments. It also keeps the number of words taken since its last start, which saturates at 255. In the period of a start this number is 0.
+
+Outputs to the engines
+~~~~~~~~~~~~~~~~~~~~~~
+
+For each lane the aligner registers, at the end of each slot 0 cycle, and holds for the following eight cycles:
+
+=============== ========================================================
+Signal          Meaning
+=============== ========================================================
+run             the lane took a word at this slot 0
+start           the lane started at this slot 0
+word[71:0]      the word taken
+index[7:0]      the sample index ``n`` of the word taken
+filled[7:0]     words taken since the last start, before this one (``W``)
+latency[3:0]    the lane's latency, 1 to 8 (0 before the first start)
+=============== ========================================================
+
+These values belong to the period whose groups are visited in the eight cycles that follow.
+
+Interpolator engine
+-------------------
+
+Each interpolator engine (``interp_engine``) serves the eight channels of one lane. It writes each new sample into its channel's delay line, reads four consecutive samples around the channel's read position, and interpolates between them with a 4-tap filter at 1/64 sample.
+
+Delay line
+~~~~~~~~~~
+
+Each channel has a delay line of 256 samples, held in 64 words of four samples. Even words are held in the engine's even bank and odd words in its odd bank. Sample ``n`` of local channel ``c`` is byte ``n mod 4`` (bits ``8b+7:8b``) of word ``(n div 4) mod 64``, at address ``{c, n[7:3]}`` of the bank of parity ``n[2]``.
+
+In the visit of group ``s`` in period ``P``, the sample taken in period ``P`` is written in visit cycle 4, through port 0 with a one-hot byte mask, if the lane's run bit is set. The read port of each bank reads in every cycle. Because a write in cycle 4 of one group meets the read of a group four slots away, a read and a write of one bank never address the same word in one cycle.
+
+Read position
+~~~~~~~~~~~~~
+
+The channel's delay ``Dq`` is in units of 1/64 sample:
+
+``Dq = clamp(base + (P >>> 10), 0, 16000)``
+
+where ``base`` is described under Channel state and ``P`` is the channel's phase. The read position, in units of 1/64 sample and modulo 2^14, is
+
+``r = 64 * ((n - 3) mod 256) - Dq``
+
+where ``n`` is the index of the sample taken in the current period. The tap index is ``m = r[13:6]`` and the fraction is ``mu = r[5:0]``. The filter uses samples ``m - 1``, ``m``, ``m + 1`` and ``m + 2`` (modulo 256), so the newest sample used is at most ``n - 1``, which was written in an earlier period, and the oldest is at least ``n - 254``, which is not yet overwritten. The largest delay is 250 samples.
+
+The four samples lie in the word pair that starts at word ``w = (m - 1)[7:2]``. The odd bank is read at word index ``w`` if ``w`` is odd, else ``w + 1``. The even bank is read at ``w`` if ``w`` is even, else ``w + 1`` (modulo 64). The eight bytes of the pair are ordered with the word ``w`` first, and the four samples start at byte ``(m - 1)[1:0]``.
+
+A channel's interpolated sample is valid when its lane's run bit is set and the delay line holds every sample that the filter uses, that is, when
+
+``W >= 4 + ceil(Dq / 64)``
+
+where ``W`` is the lane's filled count.
+
+Filter
+~~~~~~
+
+The coefficients are the cubic Lagrange weights for ``t = mu / 64``, quantized to signed 10-bit values scaled by 256. With ``u = mu``:
+
+============ ======================================
+Coefficient  Value before rounding
+============ ======================================
+h0           ``-u (u - 64) (u - 128) / 6144``
+h1           ``(u + 64) (u - 64) (u - 128) / 2048``
+h2           ``-(u + 64) u (u - 128) / 2048``
+h3           ``(u + 64) u (u - 64) / 6144``
+============ ======================================
+
+Each value is rounded to the nearest integer, with halves rounded up (``floor(v + 1/2)``). At ``mu = 0`` the weights are 0, 256, 0, 0. The interpolated sample is
+
+``x = sat8((h0 x[m-1] + h1 x[m] + h2 x[m+1] + h3 x[m+2] + 128) >>> 8)``
+
+where ``sat8`` saturates to -128 and 127 and ``>>>`` is an arithmetic shift.
+
+Visit pipeline
+~~~~~~~~~~~~~~
+
+The visit of a channel takes these cycles, counted from visit cycle 0:
+
+===== ============================================================================
+Cycle Work
+===== ============================================================================
+0     ``Dq`` from base and phase, word addresses and fraction, read addresses driven
+1     both banks read (data after the falling edge), word pair registered
+2     four samples selected, coefficients looked up, products registered
+3     sum, rounding and saturation, ``x`` registered; the channel's tap word registered
+4     partial cancellation with the earlier neighbor and both previous-period terms; sample write
+5     term of the later neighbor subtracted, aligned sample ``y`` registered
+6     slicer, phase detector and loop filter, phase and frequency written
+7     spare
+===== ============================================================================
+
+The top level registers ``y`` and its flags at the end of visit cycle 6, so the detector outputs show group ``s`` of period ``P`` during the cycle whose slot is ``s`` in period ``P + 1``. The phase written at the end of cycle 6 is read in cycle 0 of the channel's next visit, two cycles later, so the loop closes within the channel's revisit time of eight cycles. An assertion in ``chan_state`` checks that every phase update lands between the read that produced it and the channel's next read.
+
+Crosstalk canceller
+-------------------
+
+The canceller (``xtalk_cancel``) subtracts from each channel's interpolated sample the interpolated samples of its left neighbor (``i - 1``) and right neighbor (``i + 1``), both in the current period and in the previous period, weighted by the tap set of the current lateral-position band. The neighbors' samples are taken before cancellation, so no channel depends on another channel's output.
+
+A channel's tap word holds four signed 8-bit taps:
+
+========= ===== ========================================
+Bits      Tap   Weight of
+========= ===== ========================================
+``7:0``   L0    left neighbor, current period
+``15:8``  R0    right neighbor, current period
+``23:16`` L1    left neighbor, previous period
+``31:24`` R1    right neighbor, previous period
+========= ===== ========================================
+
+The aligned sample is
+
+``y = sat8(x - ((L0 xL + R0 xR + L1 xL' + R1 xR' + 128) >>> 8))``
+
+where ``xL`` and ``xR`` are the neighbors' interpolated samples of the current period and ``xL'`` and ``xR'`` those of the previous period. A neighbor's sample counts as zero when the neighbor does not exist (left of reader 0, right of reader 31) or when its interpolated sample was not valid in that period. The parameter XTALK_TAPS (2 to 4) sets how many taps are kept in flops, in the order of the table. Taps beyond it count as zero. The tap word used in a visit is the one held in the channel's flops in visit cycle 3.
+
+Channel state and timing loop
+-----------------------------
+
+The channel state (``chan_state``) keeps, for each of its engine's eight channels, the registers below. All are cleared by the core reset.
+
+================ ======== ============================================================
+Register         Width    Use
+================ ======== ============================================================
+head offset H    14       delay in 1/64 sample, written over the register port
+reader pos. R    8        position from servo reader 0 toward reader 3, 1/256 of the span
+phase P          17       signed, 2^16 per sample, kept within -65536 to 65535
+frequency F      24       signed, 2^24 per sample per sample
+last sample      8        the channel's last aligned output that updated the loop
+primed           1        a last sample is held
+skip pending     1        the next valid output follows a skipped sample
+repeat pending   1        the next output repeats the last one
+skips, repeats   8 + 8    counts of phase wraps, saturating at 255
+================ ======== ============================================================
+
+Base delay
+~~~~~~~~~~
+
+``base = H + ((trk_skew * R) >>> 5) + 8 * latency``
+
+with trk_skew signed (16 bits, in eighths of a sample) and R unsigned. The base term does not depend on the loop and is computed ahead of the visit from the values that ``H``, ``R``, trk_skew and the lane latency hold in visit cycle -2, that is, two cycles before visit cycle 0.
+
+Slicer, phase detector and loop filter
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slicer decides ``d(y) = +1`` for ``y >= 0`` and ``-1`` otherwise. The phase detector is of the Mueller and Müller kind:
+
+``e = y_last * d(y) - y * d(y_last)``
+
+The loop filter has the gains kp and ki (0 to 7) of the LOOP register:
+
+``F' = sat24(F + (e << ki))``
+
+``S = P + (e << kp) + (F' >>> 8)``
+
+The sign is such that a sampling point late on the signal gives a positive ``e`` on average, which increases ``P`` and so the delay, and moves the read position earlier.
+
+Phase wrap
+~~~~~~~~~~
+
+The frequency term carries any residual difference between the tape's bit rate and the sample rate, so the phase can drift without bound. It is therefore wrapped by one whole sample:
+
+- If ``S >= 65536``, the new phase is ``S - 65536``, the delay falls by one sample, one input sample is skipped, skip pending is set and the skip count increments.
+- If ``S < -65536``, the new phase is ``S + 65536``, the delay rises by one sample, the next output repeats the current one, repeat pending is set and the repeat count increments.
+- Otherwise the new phase is ``S``.
+
+The result is then saturated to -65536 and 65535.
+
+The drive must keep the tape's bit rate at or below the sample rate of 10 MS/s over its whole speed tolerance. The loop then drifts toward smaller delays, and only repeats occur, which are marked invalid. A skip loses one recorded bit, which the detector is told through det_lost with the next valid sample.
+
+Loop step
+~~~~~~~~~
+
+Each visit makes exactly one of these steps at the end of visit cycle 6:
+
+1. In the period of a lane start, every register of the channel but H, R and the counts is cleared.
+2. If the lane's run bit is clear, nothing changes.
+3. If repeat pending is set, it is cleared. The output is invalid and the loop does not change.
+4. If the interpolated sample is not valid, nothing changes.
+5. If primed is clear, the last sample becomes ``y`` and primed is set.
+6. Otherwise ``F``, ``P`` and the last sample are updated as above, skip pending takes the value of this update's skip, and repeat pending is set on a repeat.
+
+A visit's output is valid when the run bit is set, the interpolated sample is valid and repeat pending is clear. det_lost is set on a valid output whose skip pending was set.
+
+Reset of loop state
+~~~~~~~~~~~~~~~~~~~
+
+A lane start clears the loop of its channels, so each channel acquires its phase afresh from valid samples. Until a channel's delay line holds every sample that its filter uses, its output is invalid, its neighbor terms are zero and its loop is frozen.
+
+Tap store
+---------
+
+The tap store (``tap_store``) holds the tap sets of 16 bands for all 32 channels in two banks, A and B, each a 512x32 SRAM with one word per channel at address ``band * 32 + channel``. One bank is live and the other is the shadow. After reset bank A is live, band 0 is selected and the cancellers' taps are zero, and they stay zero until the first swap or band change.
+
+Register writes and reads of the tap range use port 0 of the shadow bank. A swap command exchanges the two banks. A swap, and a change of band, start a copy of the current band's 32 words from the live bank into the cancellers' flops.
+
+Copy
+~~~~
+
+The first read of a copy is issued in the cycle after the one at whose end the live bank or the band changed. Channel ``j`` (0 to 31) is read through port 1 of the live bank in copy cycle ``j``, the word is registered at the end of the next cycle, and it is written into channel ``j``'s tap flops at the end of the cycle after that. A channel therefore changes its whole tap set at once, between two of its samples. The copy is busy from its first read cycle to its last write cycle.
+
+If a swap or a band change occurs during a copy, the copy starts again from channel 0 in the next cycle, with the band and live bank as they then are, and words already read but not yet written are dropped. Register writes to the shadow bank never meet a copy, which reads only the live bank.
+
+Servo decoder
+-------------
+
+The servo decoder (``servo_dec``) uses the servo samples of lanes 0 and 3. It works in periods in which both lanes took a word. In other periods it holds its state, and a start of either lane clears the whole pulse history of both readers.
+
+The servo pattern has forward and backward stripes. A forward stripe gives a positive pulse and a backward stripe a negative pulse. A positive pulse is a sample ``v >= threshold`` whose previous sample on the same reader was below the threshold. A negative pulse is a sample ``v <= -threshold`` whose previous sample was above ``-threshold``. The previous sample after a start is taken as zero.
+
+A pulse's time, in eighths of a sample and modulo 2^16, is ``8 * period + latency`` of its lane, which removes the lanes' different latencies.
+
+Position
+~~~~~~~~
+
+On reader 0, a positive pulse that follows a positive pulse and a negative pulse gives the intervals ``A`` (from the earlier positive to the negative pulse) and ``B`` (between the two positive pulses). The lateral position is
+
+``position = min(65535, floor(A * 65536 / B))``
+
+computed by a sequential divider in 16 cycles. A negative pulse before any positive pulse is ignored, and a later negative pulse replaces an earlier one.
+
+Skew
+~~~~
+
+When the position is measured, the skew is ``D = t0 - t3``, taken as a signed 16-bit value, where ``t0`` is the time of this positive pulse on reader 0 and ``t3`` that of the latest positive pulse on reader 3 (a pulse of reader 3 in the same period counts as earlier, so ``D`` can be slightly negative). If ``2D > B``, ``B`` is subtracted. No measurement is made until reader 3 has given a positive pulse since the last start. A positive skew means that reader 0 sees the pattern later than reader 3. The divider is busy in the 16 cycles after the first cycle of the period in which it started. A positive pulse that arrives while it is busy updates the pulse history but makes no measurement. A ratio with ``A >= B`` gives 65535.
+
+Outputs and band
+~~~~~~~~~~~~~~~~
+
+trk_valid is high for one cycle, and trk_position and trk_skew take the new values, in the cycle 17 cycles after the first cycle of the period in which the pulse was taken (the cycle with slot 1). The band is updated at the end of that cycle: with ``b`` the current band and ``c = position >> 12``, the band becomes ``c`` if ``c > b`` and ``position >= 4096 (b + 1) + hysteresis``, or if ``c < b`` and ``position < 4096 b - hysteresis``. A band change starts a tap copy. The band is 0 after reset.
+
+Register port
+-------------
+
+The register port (``reg_port``) takes requests on buf_clk with a four-phase handshake and makes each access in core_clk. Its interface and register map are given in the interface specification.
+
+Handshake
+~~~~~~~~~
+
+On the buf_clk side the port is idle until reg_req is high, the core_clk side is out of reset (seen through two flops), and the acknowledge from core_clk is low. It then holds address, data and direction and raises its request to core_clk. When the acknowledge from core_clk is seen high (through two flops), reg_rdata takes the read data and reg_ack rises. When reg_req is seen low, reg_ack falls and the request to core_clk is dropped. A new request is accepted only after the acknowledge from core_clk has been seen low.
+
+On the core_clk side, let ``c0`` be the first cycle in which the request, through two flops, is seen high while the side is idle. Address, data and direction are registered at the end of ``c0``. The access cycle is ``a = c0 + 2``. A write takes effect at the end of cycle ``a``. A read returns the value that the register holds during cycle ``a``. The acknowledge rises at the end of cycle ``a + 2`` and falls at the end of the first cycle in which the request is seen low.
+
+Internal register bus
+~~~~~~~~~~~~~~~~~~~~~
+
+In core_clk, ``reg_port`` drives a bus to every unit. reg_busy is high in cycles ``a - 1`` to ``a + 2``, reg_access is high in cycle ``a`` only, and reg_write, reg_addr and reg_wdata are stable in cycles ``a - 1`` to ``a + 2``. Each unit decodes its own addresses. A unit drives its read data during cycle ``a + 2`` and zero for every address that is not its own, and reg_port takes the OR of all units at the end of cycle ``a + 2``. reg_port itself holds the ID, CONTROL, LOOP and SERVO registers.
+
+Pass-through
+------------
+
+The pass-through (``bm_pass``) carries bm_in_data, bm_in_be and bm_in_valid to bm_out_data, bm_out_be and bm_out_valid through two buf_clk register stages, so an input appears at the outputs two cycles later. Stage 1 is placed in the west half and stage 2 in the east half, nearer the outputs, because the output leg has the smaller budget. Only the valid bit of each stage is reset.
+
+Clocks, modes and resets
+------------------------
+
+============ =========== ==================== ============================================
+Clock        Period      Source               Contents
+============ =========== ==================== ============================================
+core_clk     12.5 ns     SoC clock generator  every unit but the lane front ends and buf_clk logic
+rx_clk0..3   25 ns, DDR  AFE k                capture, framing, FIFO write side of lane k
+buf_clk      10 ns       buffer manager       pass-through stages, register port handshake
+============ =========== ==================== ============================================
+
+The six clocks are asynchronous to each other. The AFE sample clocks and core_clk are derived from one board reference, so each lane delivers exactly one word per period on average. A lane whose clock leaves that relation overflows or underruns its FIFO, which is counted and followed by a realignment of that lane alone.
+
+In mode ``func`` every clock runs at its rate. In mode ``shift`` scan_en and test_mode are 1 and every clock runs at 25 MHz (40 ns).
+
+Resets
+~~~~~~
+
+Each clock has its own active-low reset, core_rst_n, buf_rst_n and rx_rst_n0 to rx_rst_n3, asserted asynchronously and released through a two-flop reset synchronizer of its own domain. The domain's logic leaves reset at the second edge of its clock after the release. In test_mode the synchronizers are bypassed. Every reset must be held for at least four cycles of every clock it reaches, that is, 100 ns for core_rst_n and rx_rst_nk.
+
+No reset clears a flop of another domain. Instead each domain sees the other domain's reset through a two-flop synchronizer of its own, and uses it to stop its transfers and clear its side synchronously. The pointers and the overflow flag cross through three stages, so the stop always arrives no later than a pointer that the other side's reset has moved.
+
+====================== ============================================================================================
+Reset alone            Effect
+====================== ============================================================================================
+core_rst_n             every core_clk unit is cleared, and the registers take their reset values. Each lane FIFO's
+                       write side is flushed while the reset is seen, and framing is kept. Every lane is stopped
+                       and starts again as words arrive. A register request waits (see the interface specification)
+buf_rst_n              the pass-through's valid bits and the register port's buf_clk side are cleared. reg_ack is
+                       low. An access already passed to core_clk is completed there, and nothing else changes
+rx_rst_nk              lane k's capture, framing and FIFO write side are cleared, and its FIFO's read side is
+                       flushed while the reset is seen. Lane k stops, its engine's outputs are invalid and its
+                       boundary neighbor terms are zero. The other lanes and the servo decoder (if k is 1 or 2)
+                       carry on without a gap. Lane k starts again once it is framed and two words are in its FIFO
+====================== ============================================================================================
+
+If rx_clkk is stopped, its write side cannot be flushed. After a core reset the read side may then see words written before it, which it takes and then underruns. Its outputs stay invalid because the lane's filled count does not reach the channels' delay.
+
+Engine clock gates
+~~~~~~~~~~~~~~~~~~
+
+Each engine's logic and both its banks run on a clock gate (sky130_fd_sc_hd__sdlclkp with its test enable on scan_en). The gate is open while the lane's enable bit is set, for 32 cycles after it is cleared (so that the pipeline and its valid flags empty), while a tap copy is busy, and while reg_busy is high for an address of that engine's channels. Tap copies and register writes therefore reach a stopped engine.
+
+Memories
+--------
+
+========================================= ===================================== ==================================================
+Instance                                  Macro                                 Use
+========================================= ===================================== ==================================================
+g_engine[k].u_engine.u_bank_even, _odd    sky130_sram_1kbyte_1rw1r_32x256_8     delay line of engine k, even and odd words
+u_tap_store.u_bank_a, u_bank_b            sky130_sram_2kbyte_1rw1r_32x512_8     tap sets, live and shadow
+========================================= ===================================== ==================================================
+
+The macros register their inputs at the rising edge and give read data after the falling edge, and their models have only a typical view. Port 1's data pins and addr1[0] lie on the macro's top edge, addr1[7:4] on its bottom edge, and addr1[3:1] and csb1 on its east edge, so the read address of every delay bank travels down the gap east of the bank, about 0.5 mm, and that wire is budgeted in visit cycle 0. The channel number, known a cycle ahead, drives addr1[7:5]. In test_mode the chip selects are held inactive.
+
+Floorplan
+---------
+
+The macros fill most of the area, so the floorplan follows them. Each engine forms a column, with its even bank below its logic and its odd bank above it, so both banks' read data faces the engine. From south to north the core holds these bands:
+
+================== ============ ===================================================================
+Band               Height (um)  Contents
+================== ============ ===================================================================
+south band         about 120    lane receivers under their pins, FIFOs, delay-line write data
+south macro row    416.5        even banks of engines 0 to 3 (R0), tap bank A (R0) at the east end
+middle band        about 775    engines, channel state, cancellers, servo decoder, lane aligner,
+                                tap copy, register port, pass-through
+north macro row    416.5        odd banks of engines 0 to 3 (MX), tap bank B (MX) at the east end
+north band         about 120    register port handshake, output registers
+================== ============ ===================================================================
+
+The end macros sit 20 um in from the west and east core edges, because their west and east edges carry pins, and that strip is a placement blockage. The macros block met1 to met4, so every signal goes around them, and the pass-through crosses the middle band in its middle third, stage 1 in the west half and stage 2 in the east half.
+
+Clock structure
+---------------
+
+core_clk enters at the middle of the north edge, runs to the center of the middle band and branches to the four engine columns and to the north and south bands. Each engine's clock gate sits at its column's branch and also clocks that engine's two banks. The SRAM clock pins are on the register tree, not on a separate macro tree, so that the banks and the engine registers that talk to them see the same insertion delay. At the slow corner core_clk's insertion delay must be at most 3.5 ns and its skew at most 0.7 ns over every register and SRAM clock pin. Each rx_clkk drives a tree local to its lane, with an insertion delay of at most 3.0 ns, and the spread over a lane's pins of pin-to-D delay less clock-pin-to-CK delay must be at most 0.6 ns. buf_clk drives the register port and the two pass-through stages.
+
+Power grid
+----------
+
+The grid uses met1 rails, met4 vertical straps between the macros, and met5 horizontal straps over everything. Each macro's met4 supply pins (vccd1 and vssd1) join the met5 straps. The block is fed only at the west and east ends of its met5 straps, where the chip's straps meet it, and the static drop must stay within 3% on each rail. Each delay bank is taken at 6 mW and each tap bank at 2 mW.
+
+Sizes and margins
+-----------------
+
+============================== =====================================================================================
+Quantity                       Derivation
+============================== =====================================================================================
+throughput                     32 readers at 10 MS/s give 320 MS/s, which is 4 samples per 80 MHz cycle
+lane word                      eight data samples and one servo sample of 8 bits give 72 bits per 100 ns
+lane input window              a bit lasts 12.5 ns and is valid 3.0 ns either side of its edge, so it changes
+                               between 3.0 and 9.5 ns after the previous edge
+FIFO depth                     one word in reserve, one arriving per period, and up to seven cycles of arrival
+                               jitter need three words; the fourth absorbs a lane running slightly fast before
+                               the overflow is counted
+delay line                     256 samples a channel, eight channels in 64 words of 32 bits, split by parity
+                               into two 256x32 banks
+delay range                    the filter spans four samples ending at least one sample before the newest, so
+                               the largest delay is 256 - 6 = 250 samples (Dq at most 16000)
+head offset                    14 bits of 1/64 sample cover the whole delay range
+tap banks                      16 bands times 32 channels give 512 words of four 8-bit taps
+timing loop                    the phase is read in visit cycle 0 and written at the end of cycle 6, so the loop
+                               closes in 7 cycles, within the 8-cycle revisit
+phase                          17 bits hold one sample either side of zero at 2^16 per sample, which leaves
+                               2^10 steps per 1/64 sample for the loop's proportional and integral terms
+core outline                   the macros take 2.095 mm2; with the synthesized cell area the core is sized for
+                               46% utilization at a width of 1.6 times its height
+macro gaps                     four 479.78 um delay banks and one 683.1 um tap bank in a row, 20 um in from each
+                               core edge, leave gaps of about 79 um, above the 60 um seen to route on this kit
+============================== =====================================================================================
+
+Test
+----
+
+Every flop is a mux-D scan flop. There are 16 chains, and no chain crosses a clock domain, so no lockup latch is needed. Chains 0 to 3 hold lane k's rx_clkk flops, headed by its falling-edge capture flops. Chain 4 holds the buf_clk flops, and chains 5 to 15 the core_clk flops, each under about 1,000 flops. No chain ends on the first stage of a synchronizer.

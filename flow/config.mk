@@ -32,10 +32,39 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 
 # placement
+# Global placement keeps to the regions of regions.tcl. Its own timing repair is left to the
+# clock tree stage, since the placer would put the new buffers outside the regions.
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
+export GPL_KEEP_OVERFLOW = 0
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/regions_drop.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
+
+# clock tree and timing repair
+# Port budgets follow the tree, so timing is repaired only after the constraints are read again
+# in clock_repair.tcl.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/clock_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TREE_SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.15
+
+# routing
+# Antennas are repaired once, with a margin, in antennas.tcl after global routing.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_figures.tcl
+
+# finishing
+export USE_FILL = 1
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_figures.tcl
+
+# Each stage's figures for the run table
+export FIGURES_DIR = $(PROJECT_DIR)/build/flow
 
 export NUM_CORES ?= 8

@@ -22,7 +22,8 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PR
     WORK_HOME=$(FLOW_WORK) SRAM_VIEWS=$(SRAM_VIEWS) NUM_CORES=$(TOOL_THREADS) \
     -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place ci-flow floorplan-check floorplan-check-fails equivalence timing-place flow-clean FORCE
+.PHONY: synth floorplan place cts route finish pictures layout signoff-layout layout-checks layout-checks-fail ci-flow floorplan-check \
+    floorplan-check-fails equivalence timing-place flow-clean FORCE
 
 # Each stage starts again when the content of its own inputs changes: a stamp holds their sum and
 # is rewritten only when the sum moves, and then removes the stage's first result.
@@ -91,12 +92,113 @@ floorplan: $(FLOORPLAN_INPUTS)
 
 # placement
 $(FLOW_STAMPS)/place.sum: FORCE
-	$(call content_stamp,$(PROJECT_ROOT)/flow/scan_stitch.tcl $(PROJECT_ROOT)/flow/padding.tcl,\
-	    $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb)
+	$(call content_stamp,$(PROJECT_ROOT)/flow/regions.tcl $(PROJECT_ROOT)/flow/scan_stitch.tcl \
+	    $(PROJECT_ROOT)/flow/regions_drop.tcl $(PROJECT_ROOT)/flow/padding.tcl,$(FLOW_RESULTS)/3_1_place_gp_skip_io.odb)
 
 place: $(FLOORPLAN_INPUTS) $(FLOW_STAMPS)/place.sum
 	$(ORFS) place
 	$(call write_def,3_place.odb,rae_place.def)
+
+# clock tree
+$(FLOW_STAMPS)/cts.sum: FORCE
+	$(call content_stamp,$(PROJECT_ROOT)/flow/clock_tree.tcl $(PROJECT_ROOT)/flow/clock_repair.tcl \
+	    $(PROJECT_ROOT)/flow/figures.tcl $(PROJECT_ROOT)/tools/tools.mk,$(FLOW_RESULTS)/4_1_cts.odb)
+
+cts: place $(FLOW_STAMPS)/cts.sum
+	$(ORFS) cts
+	$(call write_def,4_cts.odb,rae_cts.def)
+
+# routing
+# Global routing writes its figures from its hook, with the overflow taken from its log.
+$(FLOW_STAMPS)/route.sum: FORCE
+	$(call content_stamp,$(PROJECT_ROOT)/flow/global_route.tcl $(PROJECT_ROOT)/flow/antennas.tcl \
+	    $(PROJECT_ROOT)/flow/route_figures.tcl,$(FLOW_RESULTS)/5_1_grt.odb)
+
+route: cts $(FLOW_STAMPS)/route.sum
+	$(ORFS) route
+	grep -h -i 'overflow' $(FLOW_WORK)/logs/sky130hd/rae/base/5_1_grt.log | tail -n 3 >> $(FLOW_WORK)/global_route.txt
+	$(call write_def,5_route.odb,rae_route.def)
+
+# finishing
+# The GDS is streamed with a copy of the platform's layer table in which fill keeps its own
+# datatype, and the block's pin shapes are then copied onto the drawing datatype, so that wires
+# of the next level that end on them join.
+FLOW_TECH := $(FLOW_WORK)/tech
+KLAYOUT_TECH := $(FLOW_TECH)/sky130hd.lyt
+FILL_LAYERS := 'met1.FILL : 36/28';'met2.FILL : 41/28';'met3.FILL : 34/28';'met4.FILL : 51/28';'met5.FILL : 59/28'
+
+$(KLAYOUT_TECH): $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt $(PROJECT_ROOT)/flow/flow.mk
+	@mkdir -p $(@D)
+	sed "s|'via.pin : 68/58')|'via.pin : 68/58';$(FILL_LAYERS))|" $< > $@
+	grep -q 'met5.FILL' $@
+
+$(FLOW_STAMPS)/finish.sum: FORCE
+	$(call content_stamp,$(PROJECT_ROOT)/flow/final_figures.tcl $(PROJECT_ROOT)/flow/gds_pins.py $(KLAYOUT_TECH),\
+	    $(FLOW_RESULTS)/6_1_fill.odb)
+
+SIGNOFF_FILES := $(FLOW_WORK)/results
+
+finish: route $(KLAYOUT_TECH) $(FLOW_STAMPS)/finish.sum
+	$(ORFS) KLAYOUT_TECH_FILE=$(KLAYOUT_TECH) finish
+	klayout -zz -r $(PROJECT_ROOT)/flow/gds_pins.py -rd gds=$(FLOW_RESULTS)/6_final.gds -rd top=rae > $(FLOW_WORK)/gds_pins.log 2>&1 \
+	    || { tail -20 $(FLOW_WORK)/gds_pins.log; false; }
+	cp $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.sdc \
+	    $(FLOW_RESULTS)/6_final.spef $(SIGNOFF_FILES)/
+
+# pictures
+LAYOUT_LEFS := $(PLATFORM_LEF)/sky130_fd_sc_hd.tlef $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef \
+    $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/$(sram).lef)
+
+# $(call layout_picture,def,png)
+define layout_picture
+QT_QPA_PLATFORM=offscreen klayout -zz -r $(PROJECT_ROOT)/scripts/layout_picture.py -rd def=$(1) -rd out=$(2) \
+    -rd lefs="$(LAYOUT_LEFS)" -rd width=1200 > $(2).log 2>&1 || { tail -20 $(2).log; false; }
+endef
+
+pictures:
+	$(call layout_picture,$(FLOW_WORK)/rae_place.def,$(FLOW_WORK)/rae_place.png)
+	$(call layout_picture,$(SIGNOFF_FILES)/6_final.def,$(FLOW_WORK)/rae_final.png)
+
+# the layout's own checks
+# Clock insertion and skew at the slow corner, capture skew of each lane at both corners, and the
+# floorplan, pins and chains, on the final DEF with its extracted parasitics. Each check must also
+# fail on a small fault put into the layout, timed then on placement estimates.
+CHECK_WORK := $(FLOW_WORK)/checks
+CORNER_LIBS_slow := $(SYNTH_LIBS)
+CORNER_LIBS_fast := $(PDK_CELLS)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/$(sram).lib)
+FINAL_DEF := $(SIGNOFF_FILES)/6_final.def
+FINAL_SPEF := $(SIGNOFF_FILES)/6_final.spef
+
+# $(call layout_check,script,def,spef,corner,log)
+define layout_check
+LEFS='$(LAYOUT_LEFS)' LIBS='$(CORNER_LIBS_$(4))' DEF=$(2) SPEF=$(3) CORNER=$(4) SDC=$(PROJECT_ROOT)/constraints/func.sdc \
+    PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd $(call run_layout,$(PROJECT_ROOT)/scripts/$(1),$(5))
+endef
+
+layout-checks:
+	@mkdir -p $(CHECK_WORK)
+	$(call layout_check,check_clocks.tcl,$(FINAL_DEF),$(FINAL_SPEF),slow,$(CHECK_WORK)/clocks.log)
+	$(call layout_check,check_capture_skew.tcl,$(FINAL_DEF),$(FINAL_SPEF),slow,$(CHECK_WORK)/capture_skew_slow.log)
+	$(call layout_check,check_capture_skew.tcl,$(FINAL_DEF),$(FINAL_SPEF),fast,$(CHECK_WORK)/capture_skew_fast.log)
+	$(call check_floorplan,$(FINAL_DEF),$(CHECK_WORK)/floorplan.log)
+	grep -h -E '^(PASS|FAIL)' $(CHECK_WORK)/clocks.log $(CHECK_WORK)/capture_skew_*.log | grep -v reaches
+
+layout-checks-fail:
+	@mkdir -p $(CHECK_WORK)
+	sed -f $(PROJECT_ROOT)/tests/layout/far_clock_leaf.sed $(FINAL_DEF) > $(CHECK_WORK)/far_clock_leaf.def
+	! cmp -s $(FINAL_DEF) $(CHECK_WORK)/far_clock_leaf.def
+	! $(call layout_check,check_clocks.tcl,$(CHECK_WORK)/far_clock_leaf.def,,slow,$(CHECK_WORK)/far_clock_leaf.log)
+	grep -F 'FAIL: core_clk skew' $(CHECK_WORK)/far_clock_leaf.log
+	sed -f $(PROJECT_ROOT)/tests/layout/far_capture_flop.sed $(FINAL_DEF) > $(CHECK_WORK)/far_capture_flop.def
+	! cmp -s $(FINAL_DEF) $(CHECK_WORK)/far_capture_flop.def
+	! $(call layout_check,check_capture_skew.tcl,$(CHECK_WORK)/far_capture_flop.def,,slow,$(CHECK_WORK)/far_capture_flop.log)
+	grep -F 'FAIL: lane 1 capture skew' $(CHECK_WORK)/far_capture_flop.log
+
+layout: finish pictures layout-checks layout-checks-fail
+
+# The whole layout again from nothing: every stage from synthesis to the GDS, and the checks.
+signoff-layout: flow-clean
+	$(MAKE) layout
 
 # Placed timing at the slow corner: the worst path of each clock and the read addresses of the
 # delay banks.

@@ -1,0 +1,95 @@
+set block [ord::get_db_block]
+
+proc driver_of {net} {
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+            return $pin
+        }
+    }
+    return NULL
+}
+
+# The nets of a tree below a root net that clock registers, each with the net above it and the
+# place of its driver. Inverters of the tree flip the edge, so only nets of the root's polarity
+# are taken.
+proc leaves_below {net {inverted 0}} {
+    set leaves {}
+    set clocks_registers 0
+    foreach pin [$net getITerms] {
+        if {![$pin isInputSignal]} {
+            continue
+        }
+        set inst [$pin getInst]
+        set master [[$inst getMaster] getName]
+        set outputs [lmap term [$inst getITerms] { expr {[$term isOutputSignal] && [$term getNet] ne "NULL" ? $term : [continue]} }]
+        if {[regexp {^sky130_fd_sc_hd__(clk)?(buf|inv|clkbuf|clkinv)} $master] && [llength $outputs] == 1} {
+            set flip [regexp {inv} $master]
+            foreach leaf [leaves_below [[lindex $outputs 0] getNet] [expr {$inverted ^ $flip}]] {
+                if {[lindex $leaf 1] eq "NULL"} {
+                    lset leaf 1 $net
+                }
+                lappend leaves $leaf
+            }
+        } elseif {[regexp {^sky130_fd_sc_hd__s?e?df} $master]} {
+            set clocks_registers 1
+        }
+    }
+    set driver [driver_of $net]
+    if {$clocks_registers && !$inverted && $driver ne "NULL"} {
+        lappend leaves [list $net NULL {*}[[$driver getInst] getLocation]]
+    }
+    return $leaves
+}
+
+# SRAM clock pins
+# Each pin taken off before the tree goes to the nearest leaf of the tree that drove it, so that a
+# bank and the registers around it share one insertion delay.
+set dbu [$block getDbUnitsPerMicron]
+foreach entry $::sram_clock_pins {
+    lassign $entry pin root_name
+    set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    set root [$block findNet $root_name]
+    if {$root eq "NULL"} {
+        utl::error FLW 981 "the clock net $root_name of $name is gone"
+    }
+    set box [$pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    foreach leaf [leaves_below $root] {
+        lassign $leaf net parent leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 1]} {
+            set best [list $net $distance]
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 982 "no leaf of $root_name for $name"
+    }
+    lassign $best net distance
+    $pin connect $net
+    utl::info FLW 983 "$name on [$net getName], [format %.0f [expr {$distance / double($dbu)}]] um from its driver"
+}
+
+# port budgets
+# The port delays count from the registers' mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+source $::env(TREE_SDC_FILE)
+
+# The reset bypass of test mode is timed in the shift mode alone, which bounds it from the reset
+# ports at 10 ns like any asynchronous input. Test mode is left free from here on, so that the
+# bypass and the reset trees behind it are repaired together with the functional paths. Test mode
+# itself is constant in both modes, so no path starts from it.
+unset_case_analysis [get_ports test_mode]
+set_false_path -from [get_ports test_mode]
+
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+source [file join [file dirname [info script]] figures.tcl]
+write_figures cts

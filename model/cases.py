@@ -1,0 +1,363 @@
+import collections
+
+from generate import Case, US, CORE_RESET, BUF_RESET, RX_PERIOD, rx_reset, rx_clock, odd, buf_count, CORE_PERIOD
+from rae import group_of
+
+
+def alignment(case, channel, last=200, start=None):
+    outputs = case.block.outputs[channel]
+    if start is not None:
+        outputs = [o for o in outputs if o[0] >= start]
+    outputs = outputs[-last:]
+    if len(outputs) < 50:
+        return None
+    best = (0, 0)
+    for shift in range(-60, 40):
+        agree = sum(1 for period, y, _ in outputs
+                    if (1 if y >= 0 else -1) == case.afe.data_bit(channel, period + shift))
+        best = max(best, (agree, shift))
+    return best[1], best[0] / len(outputs)
+
+
+def report(case):
+    block = case.block
+    core = block.core
+    lines = block.lines
+    print('== %s: %d core_clk edges, %.1f us, %d register operations, %d events'
+          % (case.name, len(lines), case.end / US, len(case.ops), len(case.events)))
+    for note in case.notes:
+        print('   ' + note)
+    starts = collections.defaultdict(list)
+    for c, k, what in block.lane_log:
+        starts[k].append((c, what))
+    for k in range(4):
+        log = starts[k]
+        text = ', '.join('%s@%d' % (w, c) for c, w in log[:6])
+        if len(log) > 6:
+            text += ', ... (%d entries)' % len(log)
+        print('   lane %d: %s; overflows %d underruns %d latency %d taken %d'
+              % (k, text, core.overflows[k], core.underruns[k], core.latency[k], block.taken[k]))
+    counts = collections.Counter((word >> 88) & 15 for word in lines)
+    print('   det_valid per cycle: ' + ', '.join('%s %d' % (format(v, '04b'), n)
+                                                 for v, n in sorted(counts.items(), key=lambda x: -x[1])[:5]))
+    lost = sum(1 for word in lines if (word >> 84) & 15)
+    skips = sum(block.channel_log[i]['skips'] for i in range(32))
+    repeats = sum(block.channel_log[i]['repeats'] for i in range(32))
+    print('   wraps: %d skips, %d repeats, %d det_lost cycles' % (skips, repeats, lost))
+    for k in range(4):
+        result = [alignment(case, ch) for ch in range(8 * k, 8 * k + 8)]
+        result = [r for r in result if r]
+        if result:
+            shifts = sorted(set(r[0] for r in result))
+            worst = min(r[1] for r in result)
+            print('   lane %d lock: bit offset %s, decisions agreeing with the data >= %.3f'
+                  % (k, shifts, worst))
+    track = block.track_log
+    if track:
+        positions = collections.Counter((p, s) for _, p, s, _, _ in track)
+        print('   trk: %d measurements; (position, skew): %s'
+              % (len(track), ', '.join('%s x%d' % (k, n) for k, n in list(positions.items())[:8])))
+    if block.band_log or block.copy_log:
+        print('   bands: %s; copies (first read cycle, band, bank): %s'
+              % (block.band_log[:8], block.copy_log[:8]))
+    if case.window:
+        first, last = case.window
+        total = sum(bin((lines[j - 1] >> 88) & 15).count('1') for j in range(first, last + 1))
+        print('   throughput window %d..%d: %.3f samples per cycle' % (first, last, total / (last - first + 1)))
+    unfinished = [op for op in case.ops if op.done_edge is None]
+    repeated = [op for op in case.ops if op.accesses > 1]
+    for op in case.ops:
+        if op.tag:
+            print('   op %-24s addr %03x %s start %d access cycle %s slot %s result %s'
+                  % (op.tag, op.address, 'W' if op.write else 'R', op.start, op.access_cycle,
+                     op.access_slot, None if op.write else '%08x' % (op.result or 0)))
+    if repeated:
+        print('   operations made twice: %s' % [op.tag or hex(op.address) for op in repeated])
+    ok = True
+    meets = case.coincidences()
+    if meets:
+        print('   ERROR: %d instants at which edges of two clocks meet' % meets)
+        ok = False
+    if unfinished:
+        print('   ERROR: %d operations not finished' % len(unfinished))
+        ok = False
+    for problem in block.problems:
+        print('   ERROR: ' + problem)
+        ok = False
+    return ok
+
+
+def workload():
+    case = Case('workload', 130, 11)
+    case.rx_first = [7002, 31506, 56010, 80514]
+    case.reset_release()
+    case.setup_chain(15)
+    case.stimulus()
+    case.settle()
+    lines = case.block.lines
+    run = []
+    for j, word in enumerate(lines, start=1):
+        if (word >> 88) & 15 == 15:
+            run.append(j)
+        else:
+            run = []
+    if run:
+        case.window = (run[0] + 16, run[-1])
+    return case
+
+
+
+
+def slot_for(channel, offset=4):
+    """Access slot that lies furthest from the cycles in which the channel's visit reads or
+    updates its registers."""
+    engine, group = group_of(channel)
+    return (group + offset - 1) % 8
+
+
+def lane_reads(case, start, spacing=50):
+    for k in range(4):
+        case.read(start + spacing * k if start else 0, 0x008 + k, tag='LANE %d' % k)
+
+
+def core_reset():
+    case = Case('core_reset', 90, 12)
+    case.reset_release()
+    case.setup_chain(12)
+    case.stimulus()
+    first = case.write(buf_count(35 * US), 0x001, 0x0, tag='lanes off, met by reset')
+    case.head_offsets()
+    case.write(buf_count(48 * US), 0x001, 0xF, tag='lanes on', slot=4)
+    case.simulate()
+    assert_at = case.access_time(first)
+    case.events.append((assert_at, CORE_RESET, 0))
+    case.events.append((odd(assert_at + 200000), CORE_RESET, 1))
+    case.notes.append('core reset 1 from %d ps, in the access cycle of a CONTROL write' % assert_at)
+    case.simulate()
+
+    assert_at = case.time_at_slot(65 * US, 3)
+    release = odd(assert_at + 250000)
+    case.events.append((assert_at, CORE_RESET, 0))
+    case.events.append((release, CORE_RESET, 1))
+    case.notes.append('core reset 2 from %d ps to %d ps, idle port' % (assert_at, release))
+    case.write(buf_count(release), 0x001, 0x0, tag='first buf cycle')
+    lane_reads(case, 0)
+    case.head_offsets()
+    case.write(buf_count(75 * US), 0x001, 0xF, tag='lanes on', slot=4)
+    lane_reads(case, buf_count(88 * US))
+    case.settle()
+    return case
+
+
+def buf_reset():
+    case = Case('buf_reset', 80, 13)
+    case.reset_release()
+    case.setup_chain(12)
+    case.stimulus()
+    met = case.read(buf_count(35 * US), 0x045, tag='read H5, met by reset')
+    case.simulate()
+    assert_at = case.access_time(met, 1)
+    case.events.append((assert_at, BUF_RESET, 0))
+    case.events.append((odd(assert_at + 200000), BUF_RESET, 1))
+    case.notes.append('buf reset 1 from %d ps, one cycle after the access' % assert_at)
+    case.write(buf_count(45 * US), 0x049, 400, tag='H9 write', slot=slot_for(9))
+    case.read(buf_count(47 * US), 0x049, tag='H9 read')
+    assert_at = odd(60 * US + 1234)
+    release = odd(assert_at + 150000)
+    case.events.append((assert_at, BUF_RESET, 0))
+    case.events.append((release, BUF_RESET, 1))
+    case.notes.append('buf reset 2 from %d ps to %d ps, idle port' % (assert_at, release))
+    case.read(buf_count(release), 0x001, tag='first buf cycle')
+    case.read(0, 0x000, tag='ID')
+    case.settle()
+    return case
+
+
+def rx_reset_run():
+    case = Case('rx_reset', 100, 14)
+    case.reset_release()
+    case.setup_chain(12)
+    case.stimulus()
+    case.simulate()
+    for k in range(4):
+        time = case.time_at_slot((30 + 15 * k) * US, 3)
+        case.rx_reset_pulse(k, time / US, 0.2)
+        case.notes.append('rx_rst_n%d from %d ps' % (k, time))
+    lane_reads(case, buf_count(96 * US))
+    case.settle()
+    return case
+
+
+def registers():
+    case = Case('registers', 115, 15)
+    case.reset_release()
+    case.write(1, 0x001, 0x0, tag='lanes off')
+    for address, tag in ((0x000, 'ID'), (0x001, 'CONTROL'), (0x002, 'COMMAND'), (0x003, 'STATUS'),
+                         (0x004, 'LOOP'), (0x005, 'SERVO'), (0x006, 'TRACK'), (0x008, 'LANE 0'),
+                         (0x040, 'H0'), (0x060, 'R0'), (0x080, 'PHASE 0'), (0x0A0, 'FREQUENCY 0'),
+                         (0x0C0, 'WRAPS 0'), (0x007, 'unlisted 007'), (0x0E0, 'unlisted 0E0'),
+                         (0x100, 'unlisted 100'), (0xFFF, 'unlisted FFF')):
+        case.read(0, address, tag=tag)
+    case.write(0, 0x000, 0x12345678)
+    case.read(0, 0x000, tag='ID after write')
+    case.write(0, 0x004, 0x45)
+    case.read(0, 0x004, tag='LOOP 0x45')
+    case.write(0, 0x004, 0x32)
+    case.write(0, 0x005, 300 << 16 | 48)
+    case.read(0, 0x005, tag='SERVO')
+    case.write(0, 0x0FF, 0xFFFFFFFF)
+    case.head_offsets()
+    case.reader_positions()
+    case.read(0, 0x05F, tag='H31')
+    case.read(0, 0x07F, tag='R31')
+    case.tap_words(0, 'B')
+    case.tap_words(1, 'B')
+    case.read(0, 0x200 + 5, tag='TAPS band 0 ch 5')
+    case.read(0, 0x200 + 32 + 30, tag='TAPS band 1 ch 30')
+    case.write(buf_count(40 * US), 0x001, 0xF, tag='lanes on', slot=4)
+
+    # mid-traffic accesses, each alone on the port
+    start = buf_count(60 * US)
+    for channel in (3, 12, 21, 28):
+        case.read(start, 0x080 + channel, tag='PHASE %d' % channel, slot=slot_for(channel))
+        case.read(start + 50, 0x0A0 + channel, tag='FREQUENCY %d' % channel, slot=slot_for(channel))
+        start += 100
+    case.read(start, 0x003, tag='STATUS')
+    case.read(start + 50, 0x006, tag='TRACK')
+    lane_reads(case, start + 100)
+    start += 300
+    case.read(start, 0x0C5, tag='WRAPS 5')
+    case.write(start + 50, 0x00A, 0, tag='LANE 2 clear')
+    case.write(start + 100, 0x0C5, 0, tag='WRAPS 5 clear')
+    case.read(start + 150, 0x0C5, tag='WRAPS 5 after clear')
+    case.write(buf_count(68 * US), 0x050, 500, tag='H16 write', slot=slot_for(16))
+    swap = case.write(buf_count(80 * US), 0x002, 1, tag='swap')
+    case.write(0, 0x200 + 3, 0x01020304, tag='TAPS A band 0 ch 3')
+    case.read(0, 0x200 + 3, tag='TAPS A band 0 ch 3')
+    case.read(0, 0x003, tag='STATUS after swap')
+    case.servo_steps('ratio', [(0, 3 / 64), (70, 6 / 64)])
+    case.stimulus()
+    case.simulate()
+    change = case.block.band_log[0][0]
+    edge = case.block.cycles.index(change) + 1
+    swap.target = edge - 12
+    swap.start = buf_count(case.block.core_times[edge - 1] - 30 * CORE_PERIOD)
+    case.notes.append('band change at the end of cycle %d; the swap is placed 12 cycles before' % change)
+    case.settle()
+    return case
+
+
+def servo():
+    case = Case('servo', 130, 16)
+    case.rx_first = [7002, 31506, 56010, 117002]
+    case.frame_phase = [0, 3, 5, 0]
+    case.reset_release()
+    case.events.append((1, rx_clock(3), 0))
+    case.setup_chain(36, bands=(0, 1, 2), positions=True)
+    case.servo_steps('ratio', [(0, 3 / 64), (44, 5 / 64), (57, 4 / 64), (70, 3 / 64), (83, 4 / 64),
+                               (96, 9 / 64), (109, 7 / 64)])
+    case.servo_steps('reader3_lead', [(0, 0.0), (90, 1.0)])
+    case.clock_start(3, 38.3 * US)
+    case.notes.append('lanes 0 and 3 sample 0.1 sample apart, lane 3 starts 2.3 us after lane 0; '
+                      'zero skew until 90 us, then reader 0 one sample later')
+    case.stimulus()
+    case.settle()
+    return case
+
+
+def start_phases():
+    case = Case('start_phases', 90, 17)
+    case.rx_first = [7002, 31506, 58010, 84514]
+    case.reset_release()
+    for k in (1, 2, 3):
+        case.events.append((1, rx_clock(k), 0))
+    case.setup_chain(12)
+    for k, time in ((1, 14.3), (2, 19.7), (3, 25.1)):
+        when = case.clock_start(k, time * US)
+        case.notes.append('rx_clk%d starts at %d ps' % (k, when))
+    case.stimulus()
+    case.settle()
+    return case
+
+
+def rate_offset():
+    case = Case('rate_offset', 120, 18)
+    case.scenario['tape_rate'] = [(0, 0.996), (60 * US, 1.006), (85 * US, 0.996)]
+    case.notes.append('tape at 0.996 of the sample rate, 1.006 from 60 us to 85 us; kp 4, ki 5')
+    case.reset_release()
+    case.setup_chain(12, loop=0x54)
+    case.stimulus()
+    case.read(buf_count(114 * US), 0x0C0 + 9, tag='WRAPS 9')
+    case.read(buf_count(114.5 * US), 0x0A0 + 9, tag='FREQUENCY 9', slot=slot_for(9))
+    case.settle()
+    return case
+
+
+def clock_offset():
+    case = Case('clock_offset', 110, 19)
+    case.rx_period[2] = 24900
+    case.notes.append('rx_clk2 period 24900 ps, 4000 ppm fast')
+    case.reset_release()
+    case.setup_chain(12)
+    case.stimulus()
+    lane_reads(case, buf_count(105 * US))
+    case.settle()
+    return case
+
+
+def afe_off():
+    case = Case('afe_off', 90, 20)
+    case.reset_release()
+    case.setup_chain(12)
+    stop, start = case.clock_stop_after_sample(1, 40 * US, 100)
+    case.notes.append('rx_clk1 stopped from %d ps to %d ps' % (stop, start))
+    case.stimulus()
+    lane_reads(case, buf_count(85 * US))
+    case.settle()
+    return case
+
+
+def lane_restart():
+    case = Case('lane_restart', 100, 21)
+    case.reset_release()
+    case.setup_chain(20, bands=(0, 1))
+    case.write(buf_count(35 * US), 0x001, 0xB, tag='lane 2 off', slot=4)
+    for channel in range(16, 24):
+        case.write(buf_count(40 * US), 0x040 + channel, int(round((case.head_lead[channel] + 3.0) * 64)))
+    case.read(0, 0x00A, tag='LANE 2 while off')
+    case.servo_steps('ratio', [(0, 3 / 64), (42, 6 / 64)])
+    case.write(buf_count(60 * US), 0x001, 0xF, tag='lane 2 on', slot=4)
+    case.stimulus()
+    case.settle()
+    return case
+
+
+def slot_arrival():
+    case = Case('slot_arrival', 90, 22)
+    case.rx_period = [25004, RX_PERIOD, RX_PERIOD, 25004]
+    # odd first edges keep the two slow clocks off the edges of the others
+    case.rx_first = [82901, 31506, 56010, 92500 + 2901]
+    case.frame_phase = [0, 3, 5, 6]
+    case.reset_release()
+    case.setup_chain(12)
+    case.stimulus()
+    case.settle()
+    for k in (0, 3):
+        case.notes.append('lane %d words visible at slots %s' % (k, case.block.visible_log[k][-4:]))
+    return case
+
+
+ALL = collections.OrderedDict([
+    ('workload', workload),
+    ('core_reset', core_reset),
+    ('buf_reset', buf_reset),
+    ('rx_reset', rx_reset_run),
+    ('registers', registers),
+    ('servo', servo),
+    ('start_phases', start_phases),
+    ('rate_offset', rate_offset),
+    ('clock_offset', clock_offset),
+    ('afe_off', afe_off),
+    ('lane_restart', lane_restart),
+    ('slot_arrival', slot_arrival),
+])

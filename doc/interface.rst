@@ -113,7 +113,7 @@ COMMAND swap during a copy                                the copy starts again 
 band change during a copy                                 the copy starts again from channel 0 with the new band
 swap and band change in one cycle                         one copy, of the new band from the new live bank
 read of PHASE or FREQUENCY while the loop updates it      the value held in the access cycle; an update at its end is seen by the next read
-write to HEAD_OFFSET or READER_POSITION                   the channel's base delay uses it from the visit whose cycle -2 follows the write
+write to HEAD_OFFSET or READER_POSITION                   the channel's base delay uses it from the visit whose cycle -3 follows the write
 write to CONTROL clearing a lane's enable                 the lane stops at its next slot 0, its engine clock stops 32 cycles later
 write to TAPS, HEAD_OFFSET or READER_POSITION of a lane   the access reaches the stopped engine, because its clock gate opens for it
 that is stopped

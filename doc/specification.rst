@@ -218,7 +218,7 @@ Base delay
 
 ``base = H + ((trk_skew * R) >>> 5) + 8 * latency``
 
-with trk_skew signed (16 bits, in eighths of a sample) and R unsigned. The base term does not depend on the loop and is computed ahead of the visit from the values that ``H``, ``R``, trk_skew and the lane latency hold in visit cycle -2, that is, two cycles before visit cycle 0.
+with trk_skew signed (16 bits, in eighths of a sample) and R unsigned. The base term does not depend on the loop and is computed ahead of the visit from the values that ``H``, ``R``, trk_skew and the lane latency hold in visit cycle -3, that is, three cycles before visit cycle 0.
 
 Slicer, phase detector and loop filter
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

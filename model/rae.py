@@ -438,14 +438,14 @@ class Core:
         new_valid = self.det_valid
         new_lost = self.det_lost
         new_data = self.det_data
-        for step in (-2, 0, 3, 5, 6):
+        for step in (-3, 0, 3, 5, 6):
             group = (s - 1 - step) % 8
             period = (c - step - group - 1) // 8
             if period < 0:
                 continue
             for engine in range(4):
                 channel = channel_of(engine, group)
-                if step == -2:
+                if step == -3:
                     self.base[channel] = (self.head[channel]
                                           + ((self.trk_skew * self.position[channel]) >> 5)
                                           + 8 * self.out_latency[engine])

@@ -3,6 +3,7 @@ module chan_state #(
 ) (
   input clk,
   input rst_n,
+  input [2:0] select_channel,
   input [2:0] base_channel,
   input [2:0] phase_channel,
   input [2:0] result_channel,
@@ -93,14 +94,27 @@ module chan_state #(
 
   assign rdata = own_address ? {{8{read_hold[23]}}, read_hold} : 32'd0;
 
+  // base delay operands, visit cycle -3
+  logic [13:0] base_head_offset;
+  logic [7:0] base_reader_position;
+  logic [15:0] base_skew;
+  logic [3:0] base_latency;
+
+  always_ff @(posedge clk) begin
+    base_head_offset <= head_offset[select_channel];
+    base_reader_position <= reader_position[select_channel];
+    base_skew <= trk_skew;
+    base_latency <= lane_latency;
+  end
+
   // base delay, visit cycle -2
   logic signed [23:0] skew_product;
   logic signed [19:0] base;
 
-  assign skew_product = $signed(trk_skew) * $signed({1'b0, reader_position[base_channel]});
+  assign skew_product = $signed(base_skew) * $signed({1'b0, base_reader_position});
 
   always_ff @(posedge clk) begin
-    base <= 20'(skew_product >>> 5) + 20'(head_offset[base_channel]) + 20'({lane_latency, 3'b000});
+    base <= 20'(skew_product >>> 5) + 20'(base_head_offset) + 20'({base_latency, 3'b000});
   end
 
   // delay, visit cycle -1

@@ -49,6 +49,7 @@ module interp_engine #(
 
   // channels by visit cycle, from the group in visit cycle 0
   // Visit cycles 6 and -2 of the same channel fall in one cycle.
+  logic [2:0] select_channel;
   logic [2:0] base_channel;
   logic [2:0] phase_channel;
   logic [2:0] sample_channel;
@@ -56,6 +57,7 @@ module interp_engine #(
   logic [2:0] write_channel;
   logic [2:0] result_channel;
 
+  assign select_channel = channel_of(group + 3'd3);
   assign base_channel = channel_of(group + 3'd2);
   assign phase_channel = channel_of(group + 3'd1);
   assign sample_channel = channel_of(group);
@@ -226,6 +228,15 @@ module interp_engine #(
   assign x_now = x;
   assign x_now_valid = valid[4];
 
+  // neighbor selects of the canceller, decoded a cycle ahead so that they leave flops
+  logic group_three;
+  logic group_four;
+
+  always_ff @(posedge clk) begin
+    group_three <= group == 3'd2;
+    group_four <= group == 3'd3;
+  end
+
   xtalk_cancel #(
     .ENGINE(ENGINE),
     .XTALK_TAPS(XTALK_TAPS)
@@ -236,9 +247,9 @@ module interp_engine #(
     .tap_channel(tap_channel),
     .tap_data(tap_data),
     .tap_select_channel(tap_select_channel),
-    .first_visit(group == 3'd4),
-    .last_visit(group == 3'd3),
-    .last_result(group == 3'd4),
+    .first_visit(group_four),
+    .last_visit(group_three),
+    .last_result(group_four),
     .x(x),
     .x_valid(valid[4]),
     .left_x_now(left_x_now),
@@ -259,6 +270,7 @@ module interp_engine #(
   ) u_chan_state (
     .clk(clk),
     .rst_n(rst_n),
+    .select_channel(select_channel),
     .base_channel(base_channel),
     .phase_channel(phase_channel),
     .result_channel(result_channel),

@@ -219,6 +219,18 @@ module rae #(
   for (genvar engine = 0; engine < LANES; engine++) begin : g_engine
     logic [5:0] drain_count;
     logic       gate_open;
+    logic [2:0] engine_group;
+
+    // Each engine takes the group from a flop of its own, placed near it, because the select of
+    // its channel registers would otherwise cross the die from the lane aligner. The flop takes
+    // the slot, which is the next cycle's group; after reset the group is 7.
+    always_ff @(posedge core_clk or negedge core_reset_n) begin
+      if (!core_reset_n) begin
+        engine_group <= 3'd7;
+      end else begin
+        engine_group <= slot;
+      end
+    end
 
     // The gate stays open for 32 cycles after the lane is disabled, so that the pipeline and its
     // valid flags empty.
@@ -248,7 +260,7 @@ module rae #(
       .clk                (engine_clk[engine]),
       .rst_n              (core_reset_n),
       .test_mode          (test_mode),
-      .group              (group),
+      .group              (engine_group),
       .lane_run           (lane_run[engine]),
       .lane_start         (lane_start[engine]),
       .lane_word          (lane_word[engine][63:0]),

@@ -152,7 +152,11 @@ module servo_dec (
   end
 
   // skew: latencies in the first cycle, wrap by one frame in the second
-  assign latency_offset = {1'b0, latency[0]} - {1'b0, latency[1]};
+  // The latency difference is registered in the period's first cycle, which holds the latencies
+  // that the time stamps use, so that the far lane aligner stays out of the skew adder.
+  always_ff @(posedge clk) begin
+    latency_offset <= {1'b0, latency[0]} - {1'b0, latency[1]};
+  end
   assign frame = {divisor, 3'b000};
 
   always_ff @(posedge clk) begin

@@ -93,7 +93,7 @@ floorplan: $(FLOORPLAN_INPUTS)
 # placement
 $(FLOW_STAMPS)/place.sum: FORCE
 	$(call content_stamp,$(PROJECT_ROOT)/flow/regions.tcl $(PROJECT_ROOT)/flow/scan_stitch.tcl \
-	    $(PROJECT_ROOT)/flow/regions_drop.tcl $(PROJECT_ROOT)/flow/padding.tcl,$(FLOW_RESULTS)/3_1_place_gp_skip_io.odb)
+	    $(PROJECT_ROOT)/flow/regions_drop.tcl $(PROJECT_ROOT)/flow/padding.tcl $(PROJECT_ROOT)/flow/place_repair.tcl,$(FLOW_RESULTS)/3_1_place_gp_skip_io.odb)
 
 place: $(FLOORPLAN_INPUTS) $(FLOW_STAMPS)/place.sum
 	$(ORFS) place

@@ -1,0 +1,57 @@
+include tools/checks.mk
+
+DFT_WORK := build/checks
+SCAN_NETLIST ?= build/flow/results/6_final.v
+SRAM_MODELS := $(sort $(wildcard tb/models/sky130_sram_*.v))
+
+.PHONY: scan-shift scan-shift-fails reset-unknowns reset-unknowns-fails
+
+# scan shift
+# The chains are traced in the final netlist, which the layout writes and this check never rebuilds.
+# $(call scan_shift,netlist,folder)
+scan_shift = python3 scripts/scan_shift.py --netlist $(1) --work $(2) --bench tb/scan/scan_shift_tb.sv \
+	--models $(SRAM_MODELS)
+
+scan-shift:
+	$(call scan_shift,$(SCAN_NETLIST),$(DFT_WORK)/scan_shift)
+
+# A cut chain must fail the trace, and a flop whose scan enable is tied low must fail the shift.
+SHIFT_FAILS := $(DFT_WORK)/scan_shift_fails
+
+scan-shift-fails:
+	@mkdir -p $(SHIFT_FAILS)
+	test -f $(SCAN_NETLIST)
+	sed -f tests/scan/cut_link.sed $(SCAN_NETLIST) > $(SHIFT_FAILS)/cut_link.v
+	! cmp -s $(SCAN_NETLIST) $(SHIFT_FAILS)/cut_link.v
+	! $(call scan_shift,$(SHIFT_FAILS)/cut_link.v,$(SHIFT_FAILS)/cut_link) > $(SHIFT_FAILS)/cut_link.log
+	grep -F 'FAIL: scan shift: chain 4 is cut' $(SHIFT_FAILS)/cut_link.log
+	sed -f tests/scan/scan_enable_low.sed $(SCAN_NETLIST) > $(SHIFT_FAILS)/scan_enable_low.v
+	! cmp -s $(SCAN_NETLIST) $(SHIFT_FAILS)/scan_enable_low.v
+	! $(call scan_shift,$(SHIFT_FAILS)/scan_enable_low.v,$(SHIFT_FAILS)/scan_enable_low) \
+	    > $(SHIFT_FAILS)/scan_enable_low.log
+	grep -F 'mismatch: chain 4,' $(SHIFT_FAILS)/scan_enable_low.log
+	grep -F 'FAIL: scan shift: 1 of 16 chains' $(SHIFT_FAILS)/scan_enable_low.log
+	@echo "PASS: scan shift fails on a cut chain and on a flop held out of the shift"
+
+# unknown outputs after reset
+# $(call reset_unknowns,folder,options)
+reset_unknowns = python3 scripts/reset_unknowns.py --design design.json --models $(sort $(wildcard tb/models/*.v)) \
+	--bench tb/scan/reset_unknowns_tb.sv --sources $(1)/sources.f --log $(1)/simulation.log $(2) \
+	-- $(call four_state_run,$(1)/sources.f,reset_unknowns_tb,$(DFT_WORK)/simulator_cache)
+
+reset-unknowns:
+	@mkdir -p $(DFT_WORK)/reset_unknowns $(DFT_WORK)/simulator_cache
+	$(call reset_unknowns,$(DFT_WORK)/reset_unknowns)
+
+# A slot counter left out of the reset must leave det_group unknown.
+RESET_FAILS := $(DFT_WORK)/reset_unknowns_fails
+
+reset-unknowns-fails:
+	@mkdir -p $(RESET_FAILS) $(DFT_WORK)/simulator_cache
+	sed -f tests/scan/slot_without_reset.sed rtl/lane_align.sv > $(RESET_FAILS)/lane_align.sv
+	! cmp -s rtl/lane_align.sv $(RESET_FAILS)/lane_align.sv
+	! $(call reset_unknowns,$(RESET_FAILS),--replace rtl/lane_align.sv=$(RESET_FAILS)/lane_align.sv) \
+	    > $(RESET_FAILS)/check.log
+	grep -F 'unknown: det_group at core_clk cycle' $(RESET_FAILS)/check.log
+	grep -F 'FAIL: reset unknowns' $(RESET_FAILS)/check.log
+	@echo "PASS: reset unknowns fails on a slot counter without reset"

@@ -1,0 +1,46 @@
+PYTHON ?= python3
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 8
+
+.PHONY: all model model-check ci ci-signoff ci-early checks signoff signoff-run clean
+
+all: bench
+
+include tools/tools.mk
+include flow/flow.mk
+include tb/bench.mk
+include scripts/checks.mk
+
+# reference model and its generated bench runs
+model:
+	$(PYTHON) model/generate.py
+
+model-check:
+	$(PYTHON) model/check_model.py
+	! $(PYTHON) model/check_model.py --broken > build/model_check_broken.log 2>&1
+
+# continuous integration: sources, bench, coverage and mutants, then the flow through global
+# placement with its checks, equivalence and the early sign-off of the placed design
+ci-signoff:
+	$(SIGNOFF) run signoff/rae.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci
+
+ci-early: ci-flow
+	$(SIGNOFF) run signoff/rae.toml --early build/flow/rae_global_place.def -j $(SIGNOFF_CORES) --out build/signoff/early
+
+ci: model-check ci-signoff ci-flow floorplan-check floorplan-check-fails equivalence ci-early reset-unknowns reset-unknowns-fails
+
+# the project's own checks of the routed design
+checks: layout-checks layout-checks-fail scan-shift scan-shift-fails reset-unknowns reset-unknowns-fails
+
+# whole sign-off from a clean build: every stage to GDS, the command, then the own checks
+signoff-run:
+	$(SIGNOFF) run signoff/rae.toml -j $(SIGNOFF_CORES) --out build/signoff/rae
+
+# The own checks run even where the command fails, and the target then fails.
+signoff: signoff-layout
+	status=0; $(MAKE) signoff-run || status=1; \
+	$(MAKE) scan-shift scan-shift-fails reset-unknowns reset-unknowns-fails || status=1; \
+	exit $$status
+
+clean:
+	rm -rf build/*

@@ -288,7 +288,7 @@ The servo decoder (``servo_dec``) uses the servo samples of lanes 0 and 3. It wo
 
 The servo pattern has forward and backward stripes. A forward stripe gives a positive pulse and a backward stripe a negative pulse. A positive pulse is a sample ``v >= threshold`` whose previous sample on the same reader was below the threshold. A negative pulse is a sample ``v <= -threshold`` whose previous sample was above ``-threshold``. The previous sample after a start is taken as zero.
 
-A pulse's time, in eighths of a sample and modulo 2^16, is ``8 * period + latency`` of its lane, which removes the lanes' different latencies.
+A pulse's time, in eighths of a sample and modulo 2^16, is ``8 * period + latency`` of its lane, which removes the lanes' different latencies. Intervals are therefore taken modulo 8192 periods.
 
 Position
 ~~~~~~~~
@@ -302,7 +302,7 @@ computed by a sequential divider in 16 cycles. A negative pulse before any posit
 Skew
 ~~~~
 
-When the position is measured, the skew is ``D = t0 - t3``, taken as a signed 16-bit value, where ``t0`` is the time of this positive pulse on reader 0 and ``t3`` that of the latest positive pulse on reader 3 (a pulse of reader 3 in the same period counts as earlier, so ``D`` can be slightly negative). If ``2D > B``, ``B`` is subtracted. No measurement is made until reader 3 has given a positive pulse since the last start. A positive skew means that reader 0 sees the pattern later than reader 3. The divider is busy in the 16 cycles after the first cycle of the period in which it started. A positive pulse that arrives while it is busy updates the pulse history but makes no measurement. A ratio with ``A >= B`` gives 65535.
+When the position is measured, the skew is ``D = t0 - t3``, taken as a signed 16-bit value, where ``t0`` is the time of this positive pulse on reader 0 and ``t3`` that of the latest positive pulse on reader 3 (a pulse of reader 3 in the same period counts as earlier, so ``D`` can be slightly negative). If ``2D > B``, ``B`` is subtracted. No measurement is made until reader 3 has given a positive pulse since the last start. A positive skew means that reader 0 sees the pattern later than reader 3. The divider is busy in the 16 cycles after the first cycle of the period in which it started. A positive pulse that arrives while it is busy updates the pulse history but makes no measurement. A ratio with ``A >= B``, which includes ``B = 0``, gives 65535.
 
 Outputs and band
 ~~~~~~~~~~~~~~~~

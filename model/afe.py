@@ -151,4 +151,9 @@ class Afe:
             if k in (0, 3):
                 value |= ((word[8] >> (7 - b)) & 1) << 10
             values.append(value)
+
+        # frame pin faults, as (bit time, level)
+        for i, level in sc.get('frame_edits', {}).get(k, []):
+            if 0 <= i < len(values):
+                values[i] = (values[i] & ~(1 << 8)) | (int(level) << 8)
         return values

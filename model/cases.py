@@ -1,7 +1,7 @@
 import collections
 
 from generate import Case, US, CORE_RESET, BUF_RESET, RX_PERIOD, rx_reset, rx_clock, odd, buf_count, CORE_PERIOD
-from rae import group_of
+from rae import clamp, group_of
 
 
 def alignment(case, channel, last=200, start=None):
@@ -248,18 +248,21 @@ def registers():
 
 
 def servo():
-    case = Case('servo', 130, 16)
-    case.rx_first = [7002, 31506, 56010, 117002]
+    case = Case('servo', 180, 16)
+    case.rx_first = [7002, 31506, 56010, 119504]
     case.frame_phase = [0, 3, 5, 0]
     case.reset_release()
     case.events.append((1, rx_clock(3), 0))
     case.setup_chain(36, bands=(0, 1, 2), positions=True)
     case.servo_steps('ratio', [(0, 3 / 64), (44, 5 / 64), (57, 4 / 64), (70, 3 / 64), (83, 4 / 64),
-                               (96, 9 / 64), (109, 7 / 64)])
-    case.servo_steps('reader3_lead', [(0, 0.0), (90, 1.0)])
+                               (96, 9 / 64), (109, 7 / 64), (135, 4 / 64), (161, 6 / 64)])
+
+    # skews of both signs, whole and fractional, and one past half a frame, which wraps
+    case.servo_steps('reader3_lead', [(0, 0.0), (90, 1.0), (103, -2.0), (116, 2.5), (129, -3.375),
+                                      (142, 40.0), (155, -1.25), (168, 5.0)])
     case.clock_start(3, 38.3 * US)
-    case.notes.append('lanes 0 and 3 sample 0.1 sample apart, lane 3 starts 2.3 us after lane 0; '
-                      'zero skew until 90 us, then reader 0 one sample later')
+    case.notes.append('lanes 0 and 3 sample 0.125 sample apart, lane 3 starts 2.3 us after lane 0; '
+                      'zero skew until 90 us, then steps of both signs')
     case.stimulus()
     case.settle()
     return case
@@ -281,24 +284,73 @@ def start_phases():
 
 
 def rate_offset():
-    case = Case('rate_offset', 120, 18)
+    case = Case('rate_offset', 140, 18)
     case.scenario['tape_rate'] = [(0, 0.996), (60 * US, 1.006), (85 * US, 0.996)]
     case.notes.append('tape at 0.996 of the sample rate, 1.006 from 60 us to 85 us; kp 4, ki 5')
     case.reset_release()
-    case.setup_chain(12, loop=0x54)
+    kp, ki = 4, 5
+    case.setup_chain(12, loop=ki << 4 | kp)
     case.stimulus()
-    case.read(buf_count(114 * US), 0x0C0 + 9, tag='WRAPS 9')
+    wraps = case.read(buf_count(114 * US), 0x0C0 + 9, tag='WRAPS 9')
     case.read(buf_count(114.5 * US), 0x0A0 + 9, tag='FREQUENCY 9', slot=slot_for(9))
+
+    # every channel's counts and loop state, then clears in each engine
+    start = buf_count(118 * US)
+    for base, name in ((0x0C0, 'WRAPS'), (0x080, 'PHASE'), (0x0A0, 'FREQUENCY')):
+        for channel in range(32):
+            case.read(start, base + channel, tag='%s %d' % (name, channel))
+            start = 0
+    for channel in (3, 12, 21, 26):
+        case.write(0, 0x0C0 + channel, 0, tag='WRAPS %d clear' % channel)
+    for channel in (2, 3, 12, 13, 20, 21, 26, 27):
+        case.read(0, 0x0C0 + channel, tag='WRAPS %d after clears' % channel)
+
+    # Lane 1 is disabled while an inner channel's phase lies so close to a repeat that the loop
+    # step, made with the zero sample of a stopped lane, would cross it. The engine then makes
+    # frozen visits that must count no wrap.
+    def crosses(phase, frequency, last):
+        frequency = clamp(frequency + (last << ki), -(1 << 23), (1 << 23) - 1)
+        return phase + (last << kp) + (frequency >> 8) < -65536
+
+    block = case.simulate()
+    update = min(c for c, channel, phase, frequency, last in block.loop_log
+                 if 9 <= channel <= 14 and c >= 30 * US // CORE_PERIOD and crosses(phase, frequency, last))
+    stop = 8 * ((update - 7) // 8) + 4
+    edge = block.cycles.index(stop) + 1
+    at = block.core_times[edge - 1]
+    off = case.write(buf_count(at - 8 * CORE_PERIOD), 0x001, 0xD, tag='lane 1 off', target=edge)
+    on = case.write(buf_count(at + 3 * US), 0x001, 0xF, tag='lane 1 on', slot=4)
+    position = case.ops.index(wraps)
+    case.ops.remove(off)
+    case.ops.remove(on)
+    case.ops[position:position] = [off, on]
+    case.notes.append('lane 1 disabled for 3 us from cycle %d, after the loop update in cycle %d' % (stop, update))
     case.settle()
     return case
 
 
 def clock_offset():
     case = Case('clock_offset', 110, 19)
-    case.rx_period[2] = 24900
-    case.notes.append('rx_clk2 period 24900 ps, 4000 ppm fast')
+    case.rx_period[1] = 24900
+    case.rx_period[2] = 25100
+    # odd first edges keep the two clocks off the edges of the others
+    case.rx_first = [7002, 9503, 12007, 14510]
+    case.notes.append('rx_clk1 period 24900 ps, 4000 ppm fast; rx_clk2 period 25100 ps, 4000 ppm slow')
     case.reset_release()
     case.setup_chain(12)
+
+    # writes elsewhere whose address bits 1:0 name lane 1 or 2 must leave their counts alone
+    lane_reads(case, buf_count(68 * US))
+    start = buf_count(70 * US)
+    for address, data, tag in ((0x001, 0xF, 'CONTROL'), (0x002, 0, 'COMMAND, no swap'),
+                               (0x005, 256 << 16 | 64, 'SERVO'), (0x00E, 0, 'unlisted 00E'),
+                               (0x041, int(round((case.head_lead[1] + 2.0) * 64)), 'H1'),
+                               (0x042, int(round((case.head_lead[2] + 2.0) * 64)), 'H2'),
+                               (0x0C1, 0, 'WRAPS 1 clear'), (0x0C2, 0, 'WRAPS 2 clear'),
+                               (0x201, 0x01020304, 'TAPS band 0 ch 1'), (0x008, 0, 'LANE 0 clear')):
+        case.write(start, address, data, tag=tag)
+        start = 0
+    lane_reads(case, 0)
     case.stimulus()
     lane_reads(case, buf_count(105 * US))
     case.settle()
@@ -319,8 +371,15 @@ def afe_off():
 
 def lane_restart():
     case = Case('lane_restart', 100, 21)
+    case.frame_phase = [0, 3, 6, 5]
     case.reset_release()
     case.setup_chain(20, bands=(0, 1))
+
+    # framing faults in mid-traffic; marks on rise bits in lanes 0 and 2, on fall bits in lanes 1 and 3
+    for k, time, kind in ((0, 25.0, 'early'), (0, 30.0, 'double'), (1, 45.0, 'extra'), (3, 52.0, 'double'),
+                          (2, 75.0, 'missing'), (3, 80.0, 'last'), (1, 85.0, 'missing'), (2, 90.0, 'last')):
+        when = case.frame_fault(k, time * US, kind)
+        case.notes.append('lane %d: frame mark %s at %d ps' % (k, kind, when))
     case.write(buf_count(35 * US), 0x001, 0xB, tag='lane 2 off', slot=4)
     for channel in range(16, 24):
         case.write(buf_count(40 * US), 0x040 + channel, int(round((case.head_lead[channel] + 3.0) * 64)))

@@ -119,6 +119,23 @@ class Case:
         self.events.append((start, rx_clock(k), 1))
         return stop, start
 
+    def frame_fault(self, k, time, kind):
+        """Fault on rx_framek at the first mark at or after a time: the mark one bit early, missing,
+        an extra mark in mid-sample or on the sample's last bit, or a second mark on the bit before."""
+        half = self.rx_period[k] // 2
+        mark = max(1, (int(time) - self.rx_first[k]) // half)
+        while (mark - self.frame_phase[k]) % 8:
+            mark += 1
+        edits = {
+            'early': [(mark - 1, 1), (mark, 0)],
+            'missing': [(mark, 0)],
+            'extra': [(mark + 3, 1)],
+            'last': [(mark + 7, 1)],
+            'double': [(mark - 1, 1)],
+        }[kind]
+        self.scenario.setdefault('frame_edits', {}).setdefault(k, []).extend(edits)
+        return self.rx_edge_time(k, mark)
+
     def time_at_slot(self, time, slot):
         """A time within the first core_clk cycle of the given slot that starts at or after a time."""
         block = self.block
@@ -310,7 +327,8 @@ class Case:
         events = ['%014x' % ((t << 16) | (signal << 8) | value) for t, signal, value in sorted(self.events)]
         regops = ['%018x' % ((op.start << 48) | (op.write << 44) | (op.address << 32) | (op.data & 0xFFFFFFFF))
                   for op in self.ops]
-        expect_reg = ['%09x' % ((int(not op.write) << 32) | ((op.result or 0) & 0xFFFFFFFF)) for op in self.ops]
+        expect_reg = ['%015x' % (((op.done_edge or 0) << 36) | (int(not op.write) << 32) | ((op.result or 0) & 0xFFFFFFFF))
+                      for op in self.ops]
         det = []
         for j, word in enumerate(block.lines, start=1):
             check = 1 if j >= FIRST_CHECKED_EDGE else 0

@@ -681,6 +681,7 @@ class Core:
             self.last[i] = y
             self.skip_pending[i] = skip
             self.repeat_pending[i] = repeat
+            block.loop_log.append((self.cycle, i, phase, frequency, y))
             if skip:
                 self.skips[i] = min(255, self.skips[i] + 1)
                 block.channel_log[i]['skips'] += 1
@@ -718,7 +719,7 @@ class Core:
                     and self.pulse_reader3 is not None and not busy):
                 a = (self.pulse_negative - self.pulse_positive) & 0xFFFF
                 b = (time0 - self.pulse_positive) & 0xFFFF
-                position = min(65535, (a << 16) // b)
+                position = 65535 if a >= b else (a << 16) // b
                 skew = (time0 - self.pulse_reader3) & 0xFFFF
                 if choices.SKEW_DIFFERENCE_SIGNED:
                     skew = signed(skew, 16)
@@ -829,6 +830,7 @@ class Block:
         self.taken = [0] * 4
         self.outputs = [[] for _ in range(32)]
         self.channel_log = [{'skips': 0, 'repeats': 0, 'repeat_outputs': 0} for _ in range(32)]
+        self.loop_log = []
         self.clock_enable = [1] * 4
         self.core_times = []
         self.cycles = []

@@ -110,7 +110,7 @@ module rae_tb;
   logic [63:0] lane_bits [0:MAX_BITS-1];
   logic [63:0] events [0:MAX_EVENTS-1];
   logic [79:0] operations [0:MAX_OPERATIONS-1];
-  logic [39:0] expected_results [0:MAX_OPERATIONS-1];
+  logic [63:0] expected_results [0:MAX_OPERATIONS-1];
   logic [95:0] expected_outputs [1:MAX_EDGES];
 
   localparam logic [39:0] CONFIG_EMPTY = 40'h80_0000_0000;
@@ -262,7 +262,7 @@ module rae_tb;
     end
     for (int i = 0; i < MAX_OPERATIONS; i++) begin
       operations[i] = OPERATION_EMPTY;
-      expected_results[i] = CONFIG_EMPTY;
+      expected_results[i] = LINE64_EMPTY;
     end
     for (int i = 1; i <= MAX_EDGES; i++) begin
       expected_outputs[i] = OUTPUT_EMPTY;
@@ -294,8 +294,8 @@ module rae_tb;
         || (operation_count < MAX_OPERATIONS && !operations[operation_count][79])) begin
       fail(SETUP, $sformatf("regops.hex does not hold %0d lines", operation_count));
     end
-    if ((operation_count > 0 && expected_results[operation_count - 1][39])
-        || (operation_count < MAX_OPERATIONS && !expected_results[operation_count][39])) begin
+    if ((operation_count > 0 && expected_results[operation_count - 1][63])
+        || (operation_count < MAX_OPERATIONS && !expected_results[operation_count][63])) begin
       fail(SETUP, $sformatf("expect_reg.hex does not hold %0d lines", operation_count));
     end
     if ((edge_count > 0 && expected_outputs[edge_count][94]) || (edge_count < MAX_EDGES && !expected_outputs[edge_count + 1][94])) begin
@@ -513,7 +513,7 @@ module rae_tb;
     longint waited;
     longint moment;
     logic [79:0] operation;
-    logic [39:0] result;
+    logic [63:0] result;
 
     reg_req = 1'b0;
     reg_write = 1'b0;
@@ -586,6 +586,10 @@ module rae_tb;
         if (result[32] && rdata_seen !== result[31:0]) begin
           fail(REGISTERS, $sformatf("register operation %0d (%s 0x%03h) at buf_clk edge %0d (%0d ps): expected reg_rdata %h, seen %h",
                                     operations_done, reg_write ? string'("write") : string'("read"), reg_addr, n, moment, result[31:0], rdata_seen));
+        end
+        if (longint'(result[59:36]) != n) begin
+          fail(REGISTERS, $sformatf("register operation %0d (%s 0x%03h): reg_ack seen at buf_clk edge %0d (%0d ps), expected at edge %0d",
+                                    operations_done, reg_write ? string'("write") : string'("read"), reg_addr, n, moment, result[59:36]));
         end
         operations_done++;
         reg_req = 1'b0;

@@ -45,6 +45,7 @@ proc leaves_below {net {inverted 0}} {
 # Each pin taken off before the tree goes to the nearest leaf of the tree that drove it, so that a
 # bank and the registers around it share one insertion delay.
 set dbu [$block getDbUnitsPerMicron]
+set ::sram_clock_buffers 0
 foreach entry $::sram_clock_pins {
     lassign $entry pin root_name
     set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
@@ -67,9 +68,26 @@ foreach entry $::sram_clock_pins {
         utl::error FLW 982 "no leaf of $root_name for $name"
     }
     lassign $best net distance
+
+    # A far pin gets a clock buffer of its own beside the leaf's driver, so that the long wire to
+    # it does not slow the edges of the registers on that leaf.
+    if {$distance > 100 * $dbu} {
+        set driver [[driver_of $net] getInst]
+        set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
+        set index [incr ::sram_clock_buffers]
+        set buffer [odb::dbInst_create $block $master "sram_clock_buffer_$index"]
+        set branch [odb::dbNet_create $block "sram_clock_$index"]
+        $branch setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $branch
+        $buffer setLocation {*}[$driver getLocation]
+        $buffer setPlacementStatus PLACED
+        set net $branch
+    }
     $pin connect $net
-    utl::info FLW 983 "$name on [$net getName], [format %.0f [expr {$distance / double($dbu)}]] um from its driver"
+    utl::info FLW 983 "$name on [$net getName], [format %.0f [expr {$distance / double($dbu)}]] um from its leaf's driver"
 }
+global_connect
 
 # port budgets
 # The port delays count from the registers' mean clock arrival, which exists only now.

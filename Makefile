@@ -34,7 +34,7 @@ checks: layout-checks layout-checks-fail scan-shift scan-shift-fails reset-unkno
 
 # whole sign-off from a clean build: every stage to GDS, the command, then the own checks
 signoff-run:
-	$(SIGNOFF) run signoff/rae.toml -j $(SIGNOFF_CORES) --out build/signoff/rae
+	$(SIGNOFF) run signoff/rae.toml -j $(SIGNOFF_CORES) --out build/signoff/rae $(SIGNOFF_ARGS)
 
 # The own checks run even where the command fails, and the target then fails.
 signoff: signoff-layout

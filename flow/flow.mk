@@ -166,6 +166,7 @@ pictures:
 CHECK_WORK := $(FLOW_WORK)/checks
 CORNER_LIBS_slow := $(SYNTH_LIBS)
 CORNER_LIBS_fast := $(PDK_CELLS)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/$(sram).lib)
+CORNER_LIBS_typical := $(PDK_CELLS)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/$(sram).lib)
 FINAL_DEF := $(SIGNOFF_FILES)/6_final.def
 FINAL_SPEF := $(SIGNOFF_FILES)/6_final.spef
 
@@ -180,6 +181,7 @@ layout-checks:
 	$(call layout_check,check_clocks.tcl,$(FINAL_DEF),$(FINAL_SPEF),slow,$(CHECK_WORK)/clocks.log)
 	$(call layout_check,check_capture_skew.tcl,$(FINAL_DEF),$(FINAL_SPEF),slow,$(CHECK_WORK)/capture_skew_slow.log)
 	$(call layout_check,check_capture_skew.tcl,$(FINAL_DEF),$(FINAL_SPEF),fast,$(CHECK_WORK)/capture_skew_fast.log)
+	$(call layout_check,check_capture_skew.tcl,$(FINAL_DEF),$(FINAL_SPEF),typical,$(CHECK_WORK)/capture_skew_typical.log)
 	$(call check_floorplan,$(FINAL_DEF),$(CHECK_WORK)/floorplan.log)
 	grep -h -E '^(PASS|FAIL)' $(CHECK_WORK)/clocks.log $(CHECK_WORK)/capture_skew_*.log | grep -v reaches
 

@@ -57,7 +57,7 @@ Byte   Channel         Lane
 3      ``24 + s``      3
 ====== =============== ================
 
-det_group equals the slot counter, so the groups come in the order 0 to 7 and repeat. det_valid has one bit for each engine, so that a lane that is not running, or a repeated sample, does not hold back the others. A byte whose det_valid bit is low has no meaning. det_lost is only set with det_valid. In a sustained stream with every lane running and locked at or below the sample rate, det_valid is 1111 in every cycle but those of a repeat, which gives four samples per cycle.
+det_group equals the slot counter, so the groups come in the order 0 to 7 and repeat. While the core_clk logic is in reset, det_valid, det_lost, det_group and trk_valid are 0. det_valid has one bit for each engine, so that a lane that is not running, or a repeated sample, does not hold back the others. A byte whose det_valid bit is low has no meaning. det_lost is only set with det_valid. In a sustained stream with every lane running and locked at or below the sample rate, det_valid is 1111 in every cycle but those of a repeat, which gives four samples per cycle.
 
 Track following
 ---------------

@@ -447,3 +447,8 @@ Test
 ----
 
 Every flop is a mux-D scan flop. There are 16 chains, and no chain crosses a clock domain, so no lockup latch is needed. Chains 0 to 3 hold lane k's rx_clkk flops, headed by its falling-edge capture flops. Chain 4 holds the buf_clk flops, and chains 5 to 15 the core_clk flops, each under about 1,000 flops. No chain ends on the first stage of a synchronizer.
+
+RTL status
+----------
+
+The RTL was frozen at commit 0be05dd, after the placed timing of the first layouts had called for its last changes. A later change of the RTL needs a reason from a report, a review or a failing test, given in its commit.

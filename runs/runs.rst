@@ -1,0 +1,88 @@
+Runs
+====
+
+Every run that decided something, oldest first. WNS is the worst setup slack at the slow corner and hold the worst hold slack at the fast corner, both in ns and in mode ``func`` unless noted. Overflow is the global router's, in tracks. DRC counts the router's violations, and KLayout's markers where the sign-off ran. Area is the standard-cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - synth-1
+     - 8edce16
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 406,356
+     - synth-1.rst: XTALK_TAPS stays at 4
+   * - place-1
+     - 87177aa
+     - placement
+     - +0.60
+     - 0
+     -
+     -
+     -
+     -
+     - place-1.rst: logic heaped in the middle of the die
+   * - layout-1
+     - 1a65f93
+     - GDS
+     - +0.690
+     - 0
+     - +0.111
+     - 6
+     - 0
+     - 594,589
+     - layout-1.rst: regions; -2.51 at placement before repair
+   * - signoff-1
+     - ca6ca7d
+     - sign-off
+     - +0.417
+     - 0
+     - +0.104; +0.011 (shift)
+     - 6
+     - 0
+     - 594,844
+     - signoff-1.rst: FAIL on crossings, clock slew, mutants, record
+   * - place-2
+     - 7bb48ff
+     - placement
+     - +0.94
+     - 0
+     -
+     -
+     -
+     -
+     - place-2.rst: RTL paths cut, repair after placement
+   * - layout-2
+     - 64b5d81
+     - GDS
+     - +0.544
+     - 0
+     - +0.122
+     - 3
+     - 0
+     - 588,278
+     - layout-2.rst: rebuilt from a clean checkout by make signoff
+   * - signoff-2
+     - 64b5d81
+     - sign-off
+     - +0.258
+     - 0
+     - +0.108; +0.017 (shift)
+     - 3
+     - 0
+     - 588,566
+     - signoff-2.rst: SIGNOFF PASS

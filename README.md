@@ -15,7 +15,7 @@ The block is signed off. `make signoff` at commit 64b5d81 rebuilt every stage fr
 | Throughput, samples per core_clk cycle, no stalls | 4 | 4.0 over the workload's sustained window | signoff-2, 64b5d81 |
 | Timing at 80 MHz (core_clk), 40 MHz DDR (rx_clk), 100 MHz (buf_clk), setup at ss 1.60 V 100 C, 5% OCV | slack >= 0 | +0.258 ns (func), +1.776 ns (shift) | signoff-2, 64b5d81 |
 | Hold at ff, both modes | slack >= 0 | +0.108 ns (func), +0.017 ns (shift) | signoff-2, 64b5d81 |
-| Per-lane capture skew, every corner | <= 0.6 ns | 0.120 ns (lane 3, slow) | layout-2 own check, 64b5d81 |
+| Per-lane capture skew, every corner | <= 0.6 ns | 0.120 ns (lane 3, slow) | layout-2 own check, 64b5d81 (typical corner added at de5d738) |
 | rx_clk insertion | <= 3.0 ns | 0.957 ns (rx_clk2) | layout-2 own check, 64b5d81 |
 | core_clk insertion | <= 3.5 ns | 3.261 ns (own check), 3.407 ns (sign-off) | layout-2 and signoff-2, 64b5d81 |
 | core_clk skew over registers and SRAM clock pins | <= 0.7 ns | 0.193 ns (own check), 0.219 ns (sign-off) | layout-2 and signoff-2, 64b5d81 |

@@ -1,5 +1,3 @@
-"""Prints the [power] feed points of signoff/rae.toml from a DEF: both ends of every met5 strap."""
-
 import re
 import sys
 

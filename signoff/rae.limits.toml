@@ -112,3 +112,10 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 4.0
+
+# outline at RTL freeze: the synthesized cells and the ten macros at 46% of the
+# core, width 1.6 x height, die 2,981.5 x 1,863.4 um within 1%
+[[goal]]
+figure = "die_area_um2"
+min = 5500000
+max = 5612000

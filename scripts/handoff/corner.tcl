@@ -1,0 +1,27 @@
+# One corner alone is loaded: with several, every view would get the slow corner's clock-to-output.
+source [file join [file dirname [info script]] handoff.tcl]
+
+foreach lib $::env(LIBS) {
+    read_liberty $lib
+}
+read_db $::env(DATABASE)
+rename_registers [ord::get_db_block]
+
+# extraction
+# The technology LEF has no resistance for the cuts, so the kit's values are set before extraction.
+foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 $::env(CORNER)
+extract_parasitics -ext_model_file $::env(RULES)
+write_spef $::env(SPEF)
+read_spef $::env(SPEF)
+
+# timing model
+# Port budgets count from the mean clock arrival of the built tree, as in the sign-off.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set model $::env(LIBERTY).raw
+write_timing_model -library_name rae_$::env(CORNER) -cell_name rae $model
+
+retitle $model $::env(LIBERTY) "/* rae at $::env(CORNER), mode func: make views */"

@@ -1,0 +1,63 @@
+# The sign-off's SDC counts port delays from a register clock pin near the mean arrival, found by a
+# helper of this machine. The hand-off SDC writes them as plain numbers against the clock: an input
+# delay gains the pin's late arrival (-max) or early arrival (-min), and an output delay loses its
+# early (-max) or late (-min) arrival, as the sign-off takes them. Only the sign-off's credit for
+# the clock path that the reference pin shares with a register is lost.
+source [file join [file dirname [info script]] handoff.tcl]
+source [file join [file dirname [info script]] .. arrivals.tcl]
+
+foreach lib $::env(LIBS) {
+    read_liberty $lib
+}
+read_db $::env(DATABASE)
+rename_registers [ord::get_db_block]
+read_spef $::env(SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+
+set written $::env(OUT).raw
+write_sdc -digits 6 $written
+set in [open $written]
+set lines [split [string trimright [read $in] \n] \n]
+close $in
+file delete $written
+
+# port delays
+set pattern {^(set_input_delay|set_output_delay) (\S+) -clock \[get_clocks \{(\S+)\}\] (-clock_fall )?-(min|max) (.*)-reference_pin \[get_pins \{([^\}]+)\}\] (.*)$}
+set side {set_input_delay,max late set_input_delay,min early set_output_delay,max early set_output_delay,min late}
+set resolved 0
+set body {}
+foreach line $lines {
+    if {[regexp {^# (generated-by|libraries):} $line]} {
+        continue
+    }
+    if {[string first -reference_pin $line] < 0} {
+        lappend body $line
+        continue
+    }
+    if {![regexp $pattern $line -> command delay clock fall bound middle pin rest]} {
+        utl::error FLW 964 "a reference pin that this script can't resolve: $line"
+    }
+    if {$fall ne ""} {
+        utl::error FLW 965 "a reference pin on a falling clock edge: $line"
+    }
+    set found [arrivals $pin]
+    if {![dict exists $found [list $clock ^ r]]} {
+        utl::error FLW 966 "$clock does not reach the reference pin $pin"
+    }
+    lassign [dict get $found [list $clock ^ r]] early late
+    set latency [expr {[dict get $side $command,$bound] eq "late" ? $late : $early}]
+    set value [expr {$command eq "set_input_delay" ? $delay + $latency : $delay - $latency}]
+    lappend body [format "%s %.6f -clock \[get_clocks {%s}\] -%s %s%s" $command $value $clock $bound $middle $rest]
+    incr resolved
+}
+if {!$resolved} {
+    utl::error FLW 967 "$::env(SDC) names no reference pin, so its port delays were not counted from the tree"
+}
+
+set out [open $::env(OUT) w]
+puts $out "# rae, mode $::env(MODE), corner $::env(CORNER): make views"
+puts $out "# Port delays are counted from the clock edge at the port and include the routed tree's latency at this corner."
+puts $out [join $body \n]
+close $out
+utl::info FLW 968 "$resolved port delays resolved against the tree"

@@ -8,6 +8,7 @@ all: bench
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/handoff.mk
 include tb/bench.mk
 include scripts/checks.mk
 

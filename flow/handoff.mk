@@ -1,0 +1,132 @@
+# hand-off views
+# The views come from the flow's routed database and an extraction of their own, so they exist
+# before the sign-off command runs and it can compare them with the committed ones. Only the
+# capture-skew report waits for the sign-off's extraction.
+HANDOFF := $(PROJECT_ROOT)/build/handoff
+HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_SCRIPTS := $(PROJECT_ROOT)/scripts/handoff
+FINAL_DATABASE := $(FLOW_RESULTS)/6_final.odb
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_CLOCKS := core_clk buf_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3
+SIGNOFF_PARASITICS := $(PROJECT_ROOT)/build/signoff/rae/parasitics
+
+role_ss_100C_1v60 := slow
+role_tt_025C_1v80 := typical
+role_ff_n40C_1v95 := fast
+rules_ss_100C_1v60 := max
+rules_tt_025C_1v80 := nom
+rules_ff_n40C_1v95 := min
+extraction_rules = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(rules_$(1)).calibre
+
+# Four threads, so that a rebuild writes the committed views again to the last digit.
+$(HANDOFF)/%: TOOL_THREADS := 4
+
+HANDOFF_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/rae_$(corner).lib)
+HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/rae_$(corner).spef)
+HANDOFF_SDC := $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/rae_$(mode)_$(corner).sdc))
+HANDOFF_VIEWS := $(HANDOFF)/rae.gds $(HANDOFF)/rae.lef $(HANDOFF_LIBERTY) $(HANDOFF)/rae.v $(HANDOFF)/rae.pg.v \
+    $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF)/scan_chains.txt $(HANDOFF)/pins.rst
+
+.PHONY: views handoff capture-skew-report handoff-equivalence views-fails views-copy
+
+views: $(HANDOFF_VIEWS)
+
+handoff: views capture-skew-report handoff-equivalence
+
+# the GDS that the sign-off judges, fill included
+$(HANDOFF)/rae.gds: $(SIGNOFF_FILES)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The timing models are written from the func constraints without a driving cell on the clock
+# ports, which would count into every arc.
+$(HANDOFF_WORK)/func_views.sdc: $(PROJECT_ROOT)/constraints/func.sdc $(HANDOFF_SCRIPTS)/views_sdc.py
+	@mkdir -p $(@D)
+	python3 $(HANDOFF_SCRIPTS)/views_sdc.py --sdc $< --out $@
+
+# extraction and timing model of one corner
+$(HANDOFF)/rae_%.lib $(HANDOFF)/rae_%.spef: $(FINAL_DATABASE) $(HANDOFF_WORK)/func_views.sdc \
+    $(HANDOFF_SCRIPTS)/corner.tcl $(HANDOFF_SCRIPTS)/handoff.tcl | $(SRAM_VIEW_FILES)
+	LIBS='$(CORNER_LIBS_$(role_$*))' DATABASE=$(FINAL_DATABASE) RULES=$(call extraction_rules,$*) CORNER=$* \
+	    SDC=$(HANDOFF_WORK)/func_views.sdc SPEF=$(HANDOFF)/rae_$*.spef LIBERTY=$(HANDOFF)/rae_$*.lib \
+	    $(call run_layout,$(HANDOFF_SCRIPTS)/corner.tcl,$(HANDOFF_WORK)/corner_$*.log)
+
+# constraints that stand alone, one file for each mode and corner
+# $(call port_sdc,mode,corner)
+define port_sdc
+LIBS='$(CORNER_LIBS_$(role_$(2)))' DATABASE=$(FINAL_DATABASE) SPEF=$(HANDOFF)/rae_$(2).spef \
+    SDC=$(PROJECT_ROOT)/constraints/$(1).sdc MODE=$(1) CORNER=$(2) OUT=$(HANDOFF)/rae_$(1)_$(2).sdc \
+    $(call run_layout,$(HANDOFF_SCRIPTS)/port_sdc.tcl,$(HANDOFF_WORK)/sdc_$(1)_$(2).log)
+endef
+
+PORT_SDC_INPUTS = $(FINAL_DATABASE) $(HANDOFF_SCRIPTS)/port_sdc.tcl $(HANDOFF_SCRIPTS)/handoff.tcl $(PROJECT_ROOT)/scripts/arrivals.tcl
+
+$(HANDOFF)/rae_func_%.sdc: $(HANDOFF)/rae_%.spef $(PROJECT_ROOT)/constraints/func.sdc $(PORT_SDC_INPUTS)
+	$(call port_sdc,func,$*)
+
+$(HANDOFF)/rae_shift_%.sdc: $(HANDOFF)/rae_%.spef $(PROJECT_ROOT)/constraints/shift.sdc $(PORT_SDC_INPUTS)
+	$(call port_sdc,shift,$*)
+
+# abstract and netlists
+$(HANDOFF)/rae.lef $(HANDOFF)/rae.v $(HANDOFF)/rae.pg.v $(HANDOFF_WORK)/rae_equivalence.v &: $(FINAL_DATABASE) \
+    $(HANDOFF_SCRIPTS)/abstract.tcl $(HANDOFF_SCRIPTS)/handoff.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	DATABASE=$(FINAL_DATABASE) LEF=$(HANDOFF)/rae.lef NETLIST=$(HANDOFF)/rae.v POWERED_NETLIST=$(HANDOFF)/rae.pg.v \
+	    EQUIVALENCE_NETLIST=$(HANDOFF_WORK)/rae_equivalence.v \
+	    $(call run_layout,$(HANDOFF_SCRIPTS)/abstract.tcl,$(HANDOFF_WORK)/abstract.log)
+
+$(HANDOFF)/scan_chains.txt: $(HANDOFF)/rae.v $(HANDOFF_SCRIPTS)/scan_chains.py $(PROJECT_ROOT)/scripts/scan_shift.py
+	python3 $(HANDOFF_SCRIPTS)/scan_chains.py --netlist $< --clocks $(HANDOFF_CLOCKS) --out $@
+
+# The abstract's pins, layers and obstructions and the corners of the timing models are checked,
+# and the pin table by edge is written from the abstract.
+# $(call check_views,lef,liberty by corner,table)
+check_views = python3 $(HANDOFF_SCRIPTS)/check_views.py --netlist $(HANDOFF)/rae.v --lef $(1) --liberty $(2) $(if $(3),--table $(3))
+HANDOFF_LIBERTY_BY_CORNER := $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF)/rae_$(corner).lib)
+
+$(HANDOFF)/pins.rst: $(HANDOFF)/rae.lef $(HANDOFF_LIBERTY) $(HANDOFF)/rae.v $(HANDOFF_SCRIPTS)/check_views.py
+	$(call check_views,$(HANDOFF)/rae.lef,$(HANDOFF_LIBERTY_BY_CORNER),$@)
+
+# The check must fail on an abstract with one pin off its edge and on a fast model that is the
+# slow one.
+VIEWS_FAILS := $(HANDOFF_WORK)/views_fails
+
+views-fails: $(HANDOFF)/pins.rst
+	@mkdir -p $(VIEWS_FAILS)
+	sed '/^  PIN rx_clk1$$/,/^  END rx_clk1$$/s/RECT  \([0-9.]*\) 0 \([0-9.]*\) 0.49 ;/RECT  \1 5 \2 5.49 ;/' $(HANDOFF)/rae.lef > $(VIEWS_FAILS)/pin_off_edge.lef
+	! cmp -s $(HANDOFF)/rae.lef $(VIEWS_FAILS)/pin_off_edge.lef
+	! $(call check_views,$(VIEWS_FAILS)/pin_off_edge.lef,$(HANDOFF_LIBERTY_BY_CORNER)) > $(VIEWS_FAILS)/pin_off_edge.log
+	grep -F 'FAIL: views: pin rx_clk1 lies on no edge, not on the south edge' $(VIEWS_FAILS)/pin_off_edge.log
+	! $(call check_views,$(HANDOFF)/rae.lef,$(subst $(HANDOFF)/rae_ff_n40C_1v95.lib,$(HANDOFF)/rae_ss_100C_1v60.lib,$(HANDOFF_LIBERTY_BY_CORNER))) \
+	    > $(VIEWS_FAILS)/slow_as_fast.log
+	grep -F 'FAIL: views: clock-to-output does not fall from corner to corner' $(VIEWS_FAILS)/slow_as_fast.log
+	! $(MAKE) --no-print-directory capture-skew-report SIGNOFF_PARASITICS=$(VIEWS_FAILS)/no_signoff > $(VIEWS_FAILS)/no_signoff.log 2>&1
+	grep -F 'FAIL: capture skew report: no sign-off extraction' $(VIEWS_FAILS)/no_signoff.log
+	@echo "PASS: the view check fails on a pin off its edge and on a slow model at the fast corner, and the capture-skew report without the sign-off's extraction"
+
+# per-lane capture skew from the sign-off's extraction
+# The report must come from the parasitics of a sign-off run on this layout, so it fails where
+# they are missing or older than the layout.
+capture-skew-report: TOOL_THREADS := 4
+capture-skew-report:
+	@mkdir -p $(HANDOFF_WORK)
+	@for corner in $(HANDOFF_CORNERS); do \
+	    test -f $(SIGNOFF_PARASITICS)/$$corner.spef \
+	        || { echo "FAIL: capture skew report: no sign-off extraction at $(SIGNOFF_PARASITICS)/$$corner.spef"; exit 1; }; \
+	    test $(SIGNOFF_PARASITICS)/$$corner.spef -nt $(FINAL_DEF) \
+	        || { echo "FAIL: capture skew report: $(SIGNOFF_PARASITICS)/$$corner.spef is older than the layout"; exit 1; }; \
+	done
+	$(call layout_check,check_capture_skew.tcl,$(FINAL_DEF),$(SIGNOFF_PARASITICS)/ss_100C_1v60.spef,slow,$(HANDOFF_WORK)/capture_skew_ss_100C_1v60.log)
+	$(call layout_check,check_capture_skew.tcl,$(FINAL_DEF),$(SIGNOFF_PARASITICS)/tt_025C_1v80.spef,typical,$(HANDOFF_WORK)/capture_skew_tt_025C_1v80.log)
+	$(call layout_check,check_capture_skew.tcl,$(FINAL_DEF),$(SIGNOFF_PARASITICS)/ff_n40C_1v95.spef,fast,$(HANDOFF_WORK)/capture_skew_ff_n40C_1v95.log)
+	python3 $(HANDOFF_SCRIPTS)/capture_skew_report.py --netlist $(SIGNOFF_FILES)/6_final.v \
+	    --log $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_WORK)/capture_skew_$(corner).log) --out $(HANDOFF)/capture_skew.txt
+
+# The hand-off netlist, with its registers renamed, against the RTL.
+handoff-equivalence: $(HANDOFF_WORK)/rae_equivalence.v
+	$(call run_equivalence,$(DESIGN_FILES),$<,$(HANDOFF)/equivalence)
+
+# The committed views are copies of the built ones.
+views-copy: $(HANDOFF)/pins.rst
+	@mkdir -p $(PROJECT_ROOT)/views
+	cp $(HANDOFF)/rae.lef $(HANDOFF_LIBERTY) $(PROJECT_ROOT)/views/

@@ -91,11 +91,19 @@ class Afe:
             if n < 0:
                 continue
             forward = n * frame
-            ratio = self.step_value(servo['ratio'], forward / SAMPLE_PS + servo['start'])
+            stripe_time = forward / SAMPLE_PS + servo['start']
+            ratio = self.step_value(servo['ratio'], stripe_time)
             backward = forward + ratio * frame
-            total += math.exp(-0.5 * ((local - forward) / sigma) ** 2)
-            total -= math.exp(-0.5 * ((local - backward) / sigma) ** 2)
+            if not self.stripe_lost(servo, 'forward', stripe_time):
+                total += math.exp(-0.5 * ((local - forward) / sigma) ** 2)
+            if not self.stripe_lost(servo, 'backward', stripe_time):
+                total -= math.exp(-0.5 * ((local - backward) / sigma) ** 2)
         return total * servo['amplitude']
+
+    @staticmethod
+    def stripe_lost(servo, kind, stripe_time):
+        """Stripes missing from the tape, by the time of their frame's forward stripe in samples."""
+        return any(first <= stripe_time < last for first, last in servo.get('lost', {}).get(kind, []))
 
     @staticmethod
     def step_value(steps, sample_time):

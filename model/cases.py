@@ -248,7 +248,7 @@ def registers():
 
 
 def servo():
-    case = Case('servo', 180, 16)
+    case = Case('servo', 1022, 16)
     case.rx_first = [7002, 31506, 56010, 119504]
     case.frame_phase = [0, 3, 5, 0]
     case.reset_release()
@@ -263,6 +263,24 @@ def servo():
     case.clock_start(3, 38.3 * US)
     case.notes.append('lanes 0 and 3 sample 0.125 sample apart, lane 3 starts 2.3 us after lane 0; '
                       'zero skew until 90 us, then steps of both signs')
+
+    # No forward stripe follows the one at 179.5 us for 130 frames, and no backward stripe follows
+    # the 65th. Modulo 8192 periods the intervals are A = 65 * 64 + 6 = 4166 and
+    # B = 130 * 64 - 8192 = 128, so the position must saturate, although 2A overflows the
+    # divider's 13-bit remainder.
+    servo = case.scenario['servo']
+    frame = servo['frame']
+    last = servo['start'] + 28 * frame
+    servo['lost'] = {'forward': [(last + 1, last + 130 * frame - 1)],
+                     'backward': [(last + 65 * frame + 1, last + 130 * frame - 1)]}
+    case.notes.append('servo gap: forward stripes missing from %.1f us to %.1f us, backward stripes from %.1f us'
+                      % ((last + frame) / 10, (last + 129 * frame) / 10, (last + 66 * frame) / 10))
+
+    # the saturated position selects band 15, so bank A takes bands 1 and 15 and goes live
+    case.tap_words(1, 'A', start=buf_count(300 * US))
+    case.tap_words(15, 'A')
+    case.write(0, 0x002, 1, tag='swap to bank A')
+
     case.stimulus()
     case.settle()
     return case

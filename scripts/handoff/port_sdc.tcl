@@ -1,8 +1,7 @@
 # The sign-off's SDC counts port delays from a register clock pin near the mean arrival, found by a
-# helper of this machine. The hand-off SDC writes them as plain numbers against the clock: an input
-# delay gains the pin's late arrival (-max) or early arrival (-min), and an output delay loses its
-# early (-max) or late (-min) arrival, as the sign-off takes them. Only the sign-off's credit for
-# the clock path that the reference pin shares with a register is lost.
+# helper of this machine. The hand-off SDC writes them as plain numbers against the clock edge at
+# the port: each delay gains the pin's late arrival for -max and its early arrival for -min, as the
+# sign-off's timer takes them for inputs and outputs alike.
 source [file join [file dirname [info script]] handoff.tcl]
 source [file join [file dirname [info script]] .. arrivals.tcl]
 
@@ -10,7 +9,10 @@ foreach lib $::env(LIBS) {
     read_liberty $lib
 }
 read_db $::env(DATABASE)
-rename_registers [ord::get_db_block]
+# The comparison with the sign-off reads the sign-off's parasitics, which carry the names of synthesis.
+if {![info exists ::env(KEEP_NAMES)]} {
+    rename_registers [ord::get_db_block]
+}
 read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -24,7 +26,6 @@ file delete $written
 
 # port delays
 set pattern {^(set_input_delay|set_output_delay) (\S+) -clock \[get_clocks \{(\S+)\}\] (-clock_fall )?-(min|max) (.*)-reference_pin \[get_pins \{([^\}]+)\}\] (.*)$}
-set side {set_input_delay,max late set_input_delay,min early set_output_delay,max early set_output_delay,min late}
 set resolved 0
 set body {}
 foreach line $lines {
@@ -46,7 +47,7 @@ foreach line $lines {
         utl::error FLW 966 "$clock does not reach the reference pin $pin"
     }
     lassign [dict get $found [list $clock ^ r]] early late
-    set latency [expr {[dict get $side $command,$bound] eq "late" ? $late : $early}]
+    set latency [expr {$bound eq "max" ? $late : $early}]
     set value [expr {$command eq "set_input_delay" ? $delay + $latency : $delay - $latency}]
     lappend body [format "%s %.6f -clock \[get_clocks {%s}\] -%s %s%s" $command $value $clock $bound $middle $rest]
     incr resolved

@@ -130,3 +130,41 @@ handoff-equivalence: $(HANDOFF_WORK)/rae_equivalence.v
 views-copy: $(HANDOFF)/pins.rst
 	@mkdir -p $(PROJECT_ROOT)/views
 	cp $(HANDOFF)/rae.lef $(HANDOFF_LIBERTY) $(PROJECT_ROOT)/views/
+
+# The timing models against the sign-off's timing of the same ports: the routed block on the
+# sign-off's parasitics with its constraints in numbers, the model in a wrapper and the routed
+# block on the hand-off parasitics, both with the hand-off constraints, and a model written from
+# the sign-off's parasitics.
+COMPARE_WORK := $(HANDOFF_WORK)/compare
+
+# $(call port_timing,corner,environment,sdc,table)
+define port_timing
+LIBS='$(CORNER_LIBS_$(role_$(1)))' $(2) SDC=$(3) OUT=$(4) \
+    $(call run_layout,$(HANDOFF_SCRIPTS)/port_timing.tcl,$(4:.tsv=.log))
+endef
+
+# $(call compare_corner,corner)
+define compare_corner
+LIBS='$(CORNER_LIBS_$(role_$(1)))' DATABASE=$(FINAL_DATABASE) KEEP_NAMES=1 SPEF=$(SIGNOFF_PARASITICS)/$(1).spef \
+    SDC=$(PROJECT_ROOT)/constraints/func.sdc MODE=func CORNER=$(1) OUT=$(COMPARE_WORK)/signoff_func_$(1).sdc \
+    $(call run_layout,$(HANDOFF_SCRIPTS)/port_sdc.tcl,$(COMPARE_WORK)/signoff_func_$(1).log)
+$(call port_timing,$(1),DATABASE=$(FINAL_DATABASE) KEEP_NAMES=1 SPEF=$(SIGNOFF_PARASITICS)/$(1).spef,$(COMPARE_WORK)/signoff_func_$(1).sdc,$(COMPARE_WORK)/signoff_$(1).tsv)
+$(call port_timing,$(1),MODEL=$(HANDOFF)/rae_$(1).lib WRAPPER=$(COMPARE_WORK)/wrapper.v,$(HANDOFF)/rae_func_$(1).sdc,$(COMPARE_WORK)/model_$(1).tsv)
+$(call port_timing,$(1),DATABASE=$(FINAL_DATABASE) SPEF=$(HANDOFF)/rae_$(1).spef,$(HANDOFF)/rae_func_$(1).sdc,$(COMPARE_WORK)/flat_$(1).tsv)
+LIBS='$(CORNER_LIBS_$(role_$(1)))' DATABASE=$(FINAL_DATABASE) PARASITICS=$(SIGNOFF_PARASITICS)/$(1).spef CORNER=$(1) \
+    SDC=$(HANDOFF_WORK)/func_views.sdc LIBERTY=$(COMPARE_WORK)/rae_signoff_$(1).lib \
+    $(call run_layout,$(HANDOFF_SCRIPTS)/corner.tcl,$(COMPARE_WORK)/rae_signoff_$(1).log)
+$(call port_timing,$(1),MODEL=$(COMPARE_WORK)/rae_signoff_$(1).lib WRAPPER=$(COMPARE_WORK)/wrapper.v,$(COMPARE_WORK)/signoff_func_$(1).sdc,$(COMPARE_WORK)/model_signoff_$(1).tsv)
+endef
+
+.PHONY: views-compare
+views-compare: TOOL_THREADS := 4
+views-compare: $(HANDOFF)/pins.rst $(HANDOFF_SDC) $(HANDOFF_SCRIPTS)/port_timing.tcl $(HANDOFF_SCRIPTS)/compare_ports.py
+	@mkdir -p $(COMPARE_WORK)
+	python3 $(HANDOFF_SCRIPTS)/compare_ports.py wrapper --netlist $(HANDOFF)/rae.v --out $(COMPARE_WORK)/wrapper.v
+	$(call compare_corner,ss_100C_1v60)
+	$(call compare_corner,tt_025C_1v80)
+	$(call compare_corner,ff_n40C_1v95)
+	python3 $(HANDOFF_SCRIPTS)/compare_ports.py table --corners $(HANDOFF_CORNERS) \
+	    --runs sign-off=$(COMPARE_WORK)/signoff_CORNER.tsv model=$(COMPARE_WORK)/model_CORNER.tsv \
+	    flat=$(COMPARE_WORK)/flat_CORNER.tsv model-on-sign-off=$(COMPARE_WORK)/model_signoff_CORNER.tsv --out $(COMPARE_WORK)/ports.rst

@@ -167,4 +167,5 @@ views-compare: $(HANDOFF)/pins.rst $(HANDOFF_SDC) $(HANDOFF_SCRIPTS)/port_timing
 	$(call compare_corner,ff_n40C_1v95)
 	python3 $(HANDOFF_SCRIPTS)/compare_ports.py table --corners $(HANDOFF_CORNERS) \
 	    --runs sign-off=$(COMPARE_WORK)/signoff_CORNER.tsv model=$(COMPARE_WORK)/model_CORNER.tsv \
-	    flat=$(COMPARE_WORK)/flat_CORNER.tsv model-on-sign-off=$(COMPARE_WORK)/model_signoff_CORNER.tsv --out $(COMPARE_WORK)/ports.rst
+	    flat=$(COMPARE_WORK)/flat_CORNER.tsv model-on-sign-off=$(COMPARE_WORK)/model_signoff_CORNER.tsv \
+	    --out $(COMPARE_WORK)/ports.rst --summary $(COMPARE_WORK)/summary.rst

@@ -66,39 +66,67 @@ def worst(ports):
     return groups
 
 
+LABELS = {"setup": "setup slack", "hold": "hold slack", "latest": "clock to output, late", "earliest": "clock to output, early"}
+ORDER = ["rx lane 0", "rx lane 1", "rx lane 2", "rx lane 3", "bm_in", "bm_out", "reg_* inputs", "reg_* outputs",
+         "det", "trk", "scan_in", "scan_en", "scan_out"]
+
+
+def rst(header, rows):
+    widths = [max(len(row[column]) for row in [header] + rows) for column in range(len(header))]
+    rule = " ".join("=" * width for width in widths)
+    lines = [rule]
+    for number, row in enumerate([header] + rows):
+        lines.append(" ".join(field.ljust(width) for field, width in zip(row, widths)).rstrip())
+        if number == 0:
+            lines.append(rule)
+    lines.append(rule)
+    return "\n".join(lines) + "\n"
+
+
 def table(args):
     kinds = [item.split("=", 1) for item in args.runs]
-    rows = []
-    order = ["rx lane 0", "rx lane 1", "rx lane 2", "rx lane 3", "bm_in", "bm_out", "reg_* inputs", "reg_* outputs",
-             "det", "trk", "scan_in", "scan_en", "scan_out"]
-    largest = 0.0
+    figures = {}
     for corner in args.corners:
         runs = {kind: worst(read_ports(pattern.replace("CORNER", corner))) for kind, pattern in kinds}
         reference = runs[kinds[0][0]]
-        for name in order:
+        for name in ORDER:
             if name not in reference:
                 continue
             columns = ("setup", "hold") if reference[name]["direction"] == "input" else ("latest", "earliest")
             for column in columns:
-                values = [runs[kind][name].get(column, math.inf) for kind, _ in kinds]
-                differences = [value - values[0] for value in values[1:]]
-                largest = max([largest] + [abs(value) for value in differences if math.isfinite(value)])
-                label = {"setup": "setup slack", "hold": "hold slack", "latest": "clock to output, late",
-                         "earliest": "clock to output, early"}[column]
-                rows.append([corner, name, label] + [f"{value:.3f}" for value in values] +
-                            [f"{1000 * value:+.0f}" for value in differences])
+                figures[corner, name, column] = [runs[kind][name].get(column, math.inf) for kind, _ in kinds]
+
+    # every run against the first, corner by corner
     header = ["Corner", "Ports", "Figure (ns)"] + [kind for kind, _ in kinds] + [f"{kind} less {kinds[0][0]} (ps)" for kind, _ in kinds[1:]]
-    lines = []
-    widths = [max(len(row[column]) for row in [header] + rows) for column in range(len(header))]
-    rule = " ".join("=" * width for width in widths)
-    lines.append(rule)
-    for number_, row in enumerate([header] + rows):
-        lines.append(" ".join(field.ljust(width) for field, width in zip(row, widths)).rstrip())
-        if number_ == 0:
-            lines.append(rule)
-    lines.append(rule)
-    pathlib.Path(args.out).write_text("\n".join(lines) + "\n")
-    print(f"comparison of {len(rows)} figures written to {args.out}, largest difference {1000 * largest:.0f} ps")
+    rows = []
+    for (corner, name, column), values in figures.items():
+        rows.append([corner, name, LABELS[column]] + [f"{value:.3f}" for value in values] +
+                    [f"{1000 * (value - values[0]):+.0f}" for value in values[1:]])
+    pathlib.Path(args.out).write_text(rst(header, rows))
+
+    # the second run against the first, with the corners side by side
+    header = ["Ports", "Figure"]
+    for corner in args.corners:
+        header += [f"{corner} (ns)", "difference (ps)"]
+    rows = []
+    for name in ORDER:
+        for column in LABELS:
+            if (args.corners[0], name, column) not in figures:
+                continue
+            row = [name, LABELS[column]]
+            for corner in args.corners:
+                values = figures[corner, name, column]
+                row += [f"{values[0]:.3f}", f"{1000 * (values[1] - values[0]):+.0f}"]
+            rows.append(row)
+    pathlib.Path(args.summary).write_text(rst(header, rows))
+
+    pairs = [(index, 0) for index in range(1, len(kinds))] + ([(1, 2)] if len(kinds) > 2 else [])
+    for first, second in pairs:
+        spread = [abs(values[first] - values[second]) for values in figures.values()]
+        others = [abs(values[first] - values[second]) for (corner, name, column), values in figures.items()
+                  if not (name == "scan_en" and column == "setup")]
+        print(f"{kinds[first][0]} less {kinds[second][0]}: at most {1000 * max(spread):.0f} ps, "
+              f"{1000 * max(others):.0f} ps without the setup of scan_en")
 
 
 def main():
@@ -111,6 +139,7 @@ def main():
     two.add_argument("--corners", nargs="+", required=True)
     two.add_argument("--runs", nargs="+", required=True, help="NAME=PATH with CORNER in the path, the reference first")
     two.add_argument("--out", required=True)
+    two.add_argument("--summary", required=True)
     args = parser.parse_args()
     {"wrapper": wrapper, "table": table}[args.command](args)
 

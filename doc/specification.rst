@@ -448,6 +448,46 @@ Test
 
 Every flop is a mux-D scan flop. There are 16 chains, and no chain crosses a clock domain, so no lockup latch is needed. Chains 0 to 3 hold lane k's rx_clkk flops, headed by its falling-edge capture flops. Chain 4 holds the buf_clk flops, and chains 5 to 15 the core_clk flops, each under about 1,000 flops. No chain ends on the first stage of a synchronizer.
 
+Verification
+------------
+
+The top-level testbench is self-checking. A cycle-accurate reference model of this specification generates the stimulus and the expected outputs of each of its twelve runs. The testbench compares the detector and track outputs in every core_clk cycle, the acknowledge edge and read data of every register transfer, and the pass-through outputs in every buf_clk cycle. The sign-off command measures line and branch coverage over all runs and counts the mutants of the RTL that some run catches.
+
+The servo run ends in a gap in the servo pattern that is longer than the 8192 periods over which pulse intervals are taken. No forward stripe follows the one at 179.5 us for 130 frames, and no backward stripe follows the 65th of them. The position is then measured over ``A = 65 * 64 + 6 = 4166`` and ``B = 130 * 64 - 8192 = 128`` periods, so it must saturate to 65535 and select band 15, although ``2A`` exceeds the divider's 13-bit remainder. Bands 1 and 15 are written into bank A, which goes live during the gap.
+
+In the sign-off check of the bench, coverage and mutants at commit 44b5885, the runs caught 28 of 30 mutants drawn over all modules and 17 of 20 drawn in control logic, and covered 98.6% of the lines and 96.7% of the branches. The five mutants that survived change no output for any input that a bench run may apply:
+
+========================= ================================ ==================================================================
+RTL line                  Mutant                           Why no run shows it
+========================= ================================ ==================================================================
+sram_512x32.sv:23         port 1 of tap bank B is          A copy takes port 1 data only in the cycle after a read that
+                          selected in every cycle          selects the port in the design as well, so the extra reads
+                                                           change no output.
+interp_engine.sv:95       the run flags of engine 2 are    The flags shift in the lane's run bit, which the core reset
+                          not reset                        clears, and the engine's clock gate is open during reset. A core
+                                                           reset lasts at least eight core_clk cycles, so the five flags are
+                                                           clear when it ends.
+sync_2ff.sv:13            the second flop of the register  The first flop is still cleared, so the second one clears at the
+                          port's request synchronizer is   first core_clk edge of the reset. At that edge only reg_write,
+                          not reset                        reg_addr and reg_wdata of the internal bus can load, and every
+                                                           access loads them again in its cycle ``c0``.
+reset_sync.sv:19          the reset synchronizer of lane   The mutant differs only when rx_rst_n1 is released while
+                          1 is never bypassed              test_mode is high, and lane 1 then leaves reset two rx_clk1
+                                                           edges later. test_mode is static and high only in scan test,
+                                                           and every bench run is in mode ``func``. With test_mode high the
+                                                           macros are deselected, so the detector outputs have no
+                                                           reference to compare with.
+reg_port.sv:128           reg_write, reg_addr and          The internal bus then follows the held request, which changes
+                          reg_wdata of the internal bus    only when a request is accepted. A request is accepted while the
+                          load in every cycle but ``c0``   core_clk side is idle, or after buf_rst_n has cut off an access.
+                                                           In the second case it is accepted at the third buf_clk edge after
+                                                           the release at the earliest, at least 60 ns after buf_rst_n was
+                                                           asserted, when the cut-off access is past its cycle ``a``.
+                                                           Its cycles ``a + 1`` and ``a + 2`` can then see the new address,
+                                                           but its read data is never returned, because its request is no
+                                                           longer seen in cycle ``a + 2``.
+========================= ================================ ==================================================================
+
 RTL status
 ----------
 

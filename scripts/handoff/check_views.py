@@ -163,6 +163,8 @@ def write_table(path, pins, size):
     order = {"north": 0, "east": 1, "south": 2, "west": 3}
     rows = []
     for (side, base), bits in sorted(groups.items(), key=lambda item: (order.get(item[0][0], 9), min(along for _, along, _ in item[1]))):
+        if side == "south":
+            continue
         bits.sort(key=lambda bit: (bit[0] is None, bit[0]))
         layer = bits[0][2]
         axis = "x" if side in ("north", "south") else "y"
@@ -175,16 +177,43 @@ def write_table(path, pins, size):
         rows.append((side, f"{base}[{high[0]}:{low[0]}]", layer,
                      f"{axis} = {low[1]:.2f} (bit {low[0]}) to {high[1]:.2f} (bit {high[0]})", pitch))
     header = ("Edge", "Pins", "Layer", "Position (um)", "Pitch (um)")
-    table = [header] + rows
-    widths = [max(len(row[column]) for row in table) for column in range(len(header))]
+    text = rst_table(header, rows)
+
+    # Each lane's pins in their order along the south edge, with runs of a bus joined.
+    lanes = {}
+    for name, (_, use, shapes) in pins.items():
+        lane = re.fullmatch(r"rx_(?:data|frame|clk|servo)(\d)(?:\[\d+\])?", name)
+        if use == "SIGNAL" and lane and len(shapes) == 1:
+            box = shapes[0][1]
+            lanes.setdefault(lane.group(1), []).append(((box[0] + box[2]) / 2, name))
+    rows = []
+    for lane, placed in sorted(lanes.items()):
+        placed.sort()
+        names = []
+        for _, name in placed:
+            bit = re.fullmatch(r"(\w+)\[(\d+)\]", name)
+            last = re.fullmatch(r"(\w+)\[(\d+)(?::(\d+))?\]", names[-1]) if names else None
+            if bit and last and last.group(1) == bit.group(1) and int(last.group(3) or last.group(2)) - 1 == int(bit.group(2)):
+                names[-1] = f"{bit.group(1)}[{last.group(2)}:{bit.group(2)}]"
+            else:
+                names.append(name)
+        steps = {round(second[0] - first[0], 2) for first, second in zip(placed, placed[1:])}
+        rows.append((lane, ", ".join(names), f"x = {placed[0][0]:.2f} to {placed[-1][0]:.2f}",
+                     f"{steps.pop():.2f}" if len(steps) == 1 else ""))
+    text += "\n" + rst_table(("Lane", "Pins, west to east", "Position (um)", "Pitch (um)"), rows)
+    pathlib.Path(path).write_text(text)
+
+
+def rst_table(header, rows):
+    widths = [max(len(row[column]) for row in [header] + rows) for column in range(len(header))]
     rule = " ".join("=" * width for width in widths)
     lines = [rule]
-    for number, row in enumerate(table):
+    for number, row in enumerate([header] + rows):
         lines.append(" ".join(field.ljust(width) for field, width in zip(row, widths)).rstrip())
         if number == 0:
             lines.append(rule)
     lines.append(rule)
-    pathlib.Path(path).write_text("\n".join(lines) + "\n")
+    return "\n".join(lines) + "\n"
 
 
 def main():

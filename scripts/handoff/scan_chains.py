@@ -74,11 +74,12 @@ def main():
             edge_text = f"falling for flops 1 to {falling}, then rising"
         else:
             edge_text = "rising"
-        summary.append((chain, clocks[0], edge_text, len(members), "yes" if inverted else "no"))
-        orders.append((chain, members, edges))
+        summary.append((chain, f"scan_in[{chain}]", f"scan_out[{chain}]", clocks[0], edge_text, len(members),
+                        "yes" if inverted else "no"))
+        orders.append((chain, [member.lstrip("\\") for member in members], edges))
 
-    lines = ["Scan chains of rae (make views)", "", "Flop 1 is the first flop after scan_in[N] and the last flop drives scan_out[N].", ""]
-    header = ("Chain", "Clock", "Edge", "Flops", "Inverts")
+    lines = ["Scan chains of rae (make views)", "", "Flop 1 is the first flop after the chain's scan input, and the last flop drives its scan output.", ""]
+    header = ("Chain", "Scan in", "Scan out", "Clock", "Edge", "Flops", "Inverts")
     rows = [header] + [tuple(str(field) for field in row) for row in summary]
     widths = [max(len(row[column]) for row in rows) for column in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
@@ -92,7 +93,7 @@ def main():
         lines += ["", f"Chain {chain}: scan_in[{chain}] to scan_out[{chain}]", ""]
         lines += [f"{position:4d} {flop} {transition}" for position, (flop, transition) in enumerate(zip(members, edges), 1)]
     pathlib.Path(args.out).write_text("\n".join(lines) + "\n")
-    print(f"PASS: scan chains: {CHAINS} chains, {sum(row[3] for row in summary)} flops, written to {args.out}")
+    print(f"PASS: scan chains: {CHAINS} chains, {sum(row[5] for row in summary)} flops, written to {args.out}")
 
 
 if __name__ == "__main__":

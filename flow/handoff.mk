@@ -18,7 +18,7 @@ rules_tt_025C_1v80 := nom
 rules_ff_n40C_1v95 := min
 extraction_rules = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(rules_$(1)).calibre
 
-# Four threads, so that a rebuild writes the committed views again to the last digit.
+# Every run of the views takes four threads, so that runs repeat.
 $(HANDOFF)/%: TOOL_THREADS := 4
 
 HANDOFF_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/rae_$(corner).lib)

@@ -55,3 +55,30 @@ reset-unknowns-fails:
 	grep -F 'unknown: det_group at core_clk cycle' $(RESET_FAILS)/check.log
 	grep -F 'FAIL: reset unknowns' $(RESET_FAILS)/check.log
 	@echo "PASS: reset unknowns fails on a slot counter without reset"
+
+# sign-off excerpts
+# The worst paths and the clock lines of one sign-off run, committed with its run record.
+SIGNOFF_OUT ?= build/signoff/rae
+EXCERPTS_DIR ?= runs/reports
+EXCERPTS_WORK ?= build/checks/signoff_excerpts
+
+.PHONY: signoff-excerpts signoff-excerpts-fails
+
+signoff-excerpts:
+	@test -n "$(RUN)" || { echo "FAIL: signoff excerpts: RUN names no run (make signoff-excerpts RUN=signoff-3)"; exit 1; }
+	python3 scripts/signoff_excerpts.py --signoff $(SIGNOFF_OUT) --run $(RUN) --out $(EXCERPTS_DIR)
+
+# A timing report without the rx_clk2 group must fail.
+signoff-excerpts-fails:
+	rm -rf $(EXCERPTS_WORK)/copy && mkdir -p $(EXCERPTS_WORK)/copy
+	test -f $(SIGNOFF_OUT)/report.json
+	cp -rs $(abspath $(SIGNOFF_OUT))/timing $(EXCERPTS_WORK)/copy/timing
+	ln -s $(abspath $(SIGNOFF_OUT))/report.json $(EXCERPTS_WORK)/copy/report.json
+	rm $(EXCERPTS_WORK)/copy/timing/func/ss_100C_1v60/setup.rpt
+	sed -f tests/signoff/no_rx_clk2_group.sed $(SIGNOFF_OUT)/timing/func/ss_100C_1v60/setup.rpt \
+	    > $(EXCERPTS_WORK)/copy/timing/func/ss_100C_1v60/setup.rpt
+	! cmp -s $(SIGNOFF_OUT)/timing/func/ss_100C_1v60/setup.rpt $(EXCERPTS_WORK)/copy/timing/func/ss_100C_1v60/setup.rpt
+	! python3 scripts/signoff_excerpts.py --signoff $(EXCERPTS_WORK)/copy --run fails --out $(EXCERPTS_WORK) \
+	    > $(EXCERPTS_WORK)/no_rx_clk2_group.log
+	grep -F 'FAIL: signoff excerpts: no path group rx_clk2 in' $(EXCERPTS_WORK)/no_rx_clk2_group.log
+	@echo "PASS: signoff excerpts fail on a timing report without one path group"

@@ -1,26 +1,104 @@
 Hyannis-RAE integration notes
 =============================
 
-``rae`` is a flat hard block with a rectangular outline of width 1.6 times its height. Its signals use met1 to met4, and its power grid ends in horizontal met5 straps that the chip's grid meets at the block's west and east edges. The block has one instance per controller.
+``rae`` is a flat hard block with a rectangular outline of width 1.6 times its height. Its signals use met1 to met4, and its power grid ends in horizontal met5 straps that the chip's grid meets at the block's west and east edges. The block has one instance per controller. It is delivered as the views below, which are built from the layout that the sign-off judged.
+
+Every figure in these notes names the run that gave it. Run signoff-2 is the sign-off at commit 64b5d81, run layout-2 is the layout that it judged, and run views-1 built the views from that layout and compared them with the sign-off at commit 5ea6eea.
+
+Views
+-----
+
+``make views`` writes the views into build/handoff from the routed database, and ``make handoff`` adds the capture-skew report and the equivalence of the hand-off netlist with the RTL. The abstract and the three timing models are also committed under views/, each naming in its first line the target that generates it. In run views-1 a second ``make views`` wrote every view again to the byte.
+
+==================== ====== ============= =======================================================================
+File                 Mode   Corner        Use
+==================== ====== ============= =======================================================================
+rae.gds              any    any           the layout that the sign-off judged, metal fill included, for the chip's GDS
+rae.lef              any    any           abstract for the chip's floorplan, placement and routing
+rae_ss_100C_1v60.lib func   ss_100C_1v60  timing model for setup at the chip
+rae_tt_025C_1v80.lib func   tt_025C_1v80  timing model at the typical corner
+rae_ff_n40C_1v95.lib func   ff_n40C_1v95  timing model for hold at the chip
+rae.v                any    any           netlist for simulation and timing, without supply pins
+rae.pg.v             any    any           netlist with VDD and VSS, for LVS and power-aware checks
+rae_CORNER.spef      any    each          parasitics of rae.v, for timing the netlist alone or flat in the chip
+rae_func_CORNER.sdc  func   each          constraints of the functional mode
+rae_shift_CORNER.sdc shift  each          constraints of scan shift at 25 MHz
+scan_chains.txt      shift  any           scan description, with every chain's flops in shift order
+capture_skew.txt     func   each          per-lane capture skew from the sign-off's extraction (``make handoff``)
+pins.rst             any    any           pin table by edge, written from the abstract
+==================== ====== ============= =======================================================================
+
+==================== ========================================================================== =======
+Abstract             Content                                                                    Run
+==================== ========================================================================== =======
+outline              2,981.46 x 1,863.415 um, class BLOCK                                       views-1
+north and south pins met2, 0.14 x 0.49 um, one rectangle each at the die edge                   views-1
+west and east pins   met3, 0.80 x 0.30 um, one rectangle each at the die edge                   views-1
+supply pins          VDD on 67 and VSS on 68 met5 straps, 1.6 um wide, x = 16.10 to 2,965.16 um views-1
+obstructions         li1 and met1 to met4 over the whole die, met5 open between the straps      views-1
+==================== ========================================================================== =======
+
+Each timing model is written in a session with its corner alone, from the func constraints without a driving cell on the clock ports. Each model therefore holds its own corner's clock-to-output, and no driver's delay enters its arcs.
+
+The hand-off SDC files stand alone and source no other file. The sign-off counts the port budgets from the mean clock arrival at the registers of the routed tree. The hand-off files write those delays as numbers against the clock edge at the port, with the tree's late arrival in the -max delays and its early arrival in the -min delays. They therefore differ from corner to corner, and each must be read with the parasitics of its own corner. They carry the block's own on-chip variation, 5% on cells and wires and 10% on the SRAM macros.
+
+In both netlists the registers end in ``_reg`` (``det_data_reg[0]`` for the flop that drives det_data[0]), in place of the cell type that synthesis appends. The renamed netlist is proven equal to the RTL with scan_en held at 0 (run views-1). rae.v leaves out fill, tap and antenna diode cells, and rae.pg.v leaves out only the fill and tap cells, which hold no devices.
 
 Pins
 ----
 
-========================== ======= ===================================================================================
-Group                      Edge    Placement
-========================== ======= ===================================================================================
-lane k (k = 0 to 3)        south   one group per lane at a fixed pitch, centred under engine k's column, west to east in
-                                   lane order, with rx_clkk in the middle of its group
-bm_in_*                    west    middle third of the edge
-bm_out_*                   east    middle third of the edge, each bit at the height of the same bit on the west edge
-core_clk                   north   middle of the edge
-buf_clk, resets            north   beside core_clk
-reg_*                      north   west of the clocks
-det_*, trk_*               north   east of the clocks
-test_mode, scan_*          north   at the east end
-========================== ======= ===================================================================================
+The lane pins lie on the south edge, facing the AFE parts by the south pad row. The buffer manager's bus enters on the west edge and leaves on the east edge, in the middle third of each, with every bit at the same height on both edges. Everything else is on the north edge: the register port west of the clocks and resets, which sit at the middle of the edge, and the detector, track-following and test pins east of them.
 
-Each lane has 10 pins (lanes 1 and 2) or 11 pins (lanes 0 and 3, which carry rx_servo0 and rx_servo3). The AFE parts sit on the board by the south pad row, so the lane groups face them. The board's traces of one lane should be matched to each other, because the per-lane capture skew inside the block is held to 0.6 ns and the input window leaves 3.0 ns each side of the edge.
+The positions below are the centres of the pin rectangles in the abstract of run views-1, in um from the lower left corner of the die along the pin's edge. ``make views`` writes the same tables into build/handoff/pins.rst.
+
+===== ================== ===== ======================================= ==========
+Edge  Pins               Layer Position (um)                           Pitch (um)
+===== ================== ===== ======================================= ==========
+north reg_req            met2  x = 700.81
+north reg_write          met2  x = 710.01
+north reg_addr[11:0]     met2  x = 820.41 (bit 0) to 719.21 (bit 11)   9.20
+north reg_wdata[31:0]    met2  x = 1114.81 (bit 0) to 829.61 (bit 31)  9.20
+north reg_ack            met2  x = 1124.01
+north reg_rdata[31:0]    met2  x = 1418.41 (bit 0) to 1133.21 (bit 31) 9.20
+north buf_rst_n          met2  x = 1458.43
+north buf_clk            met2  x = 1467.63
+north rx_rst_n0          met2  x = 1476.83
+north rx_rst_n1          met2  x = 1486.03
+north core_clk           met2  x = 1495.23
+north rx_rst_n2          met2  x = 1504.43
+north rx_rst_n3          met2  x = 1513.63
+north core_rst_n         met2  x = 1522.83
+north det_valid[3:0]     met2  x = 1590.45 (bit 0) to 1562.85 (bit 3)  9.20
+north det_lost[3:0]      met2  x = 1627.25 (bit 0) to 1599.65 (bit 3)  9.20
+north det_group[2:0]     met2  x = 1654.85 (bit 0) to 1636.45 (bit 2)  9.20
+north det_data[31:0]     met2  x = 1949.25 (bit 0) to 1664.05 (bit 31) 9.20
+north trk_valid          met2  x = 1989.27
+north trk_position[15:0] met2  x = 2136.47 (bit 0) to 1998.47 (bit 15) 9.20
+north trk_skew[15:0]     met2  x = 2283.67 (bit 0) to 2145.67 (bit 15) 9.20
+north test_mode          met2  x = 2323.69
+north scan_en            met2  x = 2332.89
+north scan_in[15:0]      met2  x = 2480.09 (bit 0) to 2342.09 (bit 15) 9.20
+north scan_out[15:0]     met2  x = 2627.29 (bit 0) to 2489.29 (bit 15) 9.20
+east  bm_out_valid       met3  y = 633.42
+east  bm_out_be[15:0]    met3  y = 637.50 (bit 0) to 700.06 (bit 15)
+east  bm_out_data[127:0] met3  y = 704.14 (bit 0) to 1229.78 (bit 127)
+west  bm_in_valid        met3  y = 633.42
+west  bm_in_be[15:0]     met3  y = 637.50 (bit 0) to 700.06 (bit 15)
+west  bm_in_data[127:0]  met3  y = 704.14 (bit 0) to 1229.78 (bit 127)
+===== ================== ===== ======================================= ==========
+
+The lane pins are on met2, one group per lane at a fixed pitch, centred under engine k's column and west to east in lane order, with rx_clkk in the middle of its group.
+
+==== =========================================================== ====================== ==========
+Lane Pins, west to east                                          Position (um)          Pitch (um)
+==== =========================================================== ====================== ==========
+0    rx_data0[7:4], rx_frame0, rx_clk0, rx_servo0, rx_data0[3:0] x = 229.77 to 321.77   9.20
+1    rx_data1[7:4], rx_frame1, rx_clk1, rx_data1[3:0]            x = 790.97 to 873.77   9.20
+2    rx_data2[7:4], rx_frame2, rx_clk2, rx_data2[3:0]            x = 1347.57 to 1430.37 9.20
+3    rx_data3[7:4], rx_frame3, rx_clk3, rx_servo3, rx_data3[3:0] x = 1899.57 to 1991.57 9.20
+==== =========================================================== ====================== ==========
+
+Each lane has 10 pins (lanes 1 and 2) or 11 pins (lanes 0 and 3, which carry rx_servo0 and rx_servo3). The input window of 3.0 ns either side of each rx_clkk edge is counted at the block's pins, and the per-lane capture skew inside the block is held to 0.6 ns. The board's traces and the chip's routes of one lane must therefore be matched to each other from the AFE to the block's pins.
 
 Clocks
 ------
@@ -39,12 +117,107 @@ The AFE parts sample free-running, that is, without locking to the recorded data
 
 The drive must keep the tape's bit rate at or below the AFE sample rate of 10 MS/s over its whole speed tolerance, so that the timing loops only repeat samples (which are marked invalid) and never skip recorded bits. A skip, should it occur, is flagged on det_lost.
 
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The port budgets of core_clk and buf_clk count from the mean clock arrival at the block's registers. The chip's tree must therefore treat the core_clk and buf_clk pins as sinks with that insertion delay, so that the chip's registers that talk to the block are clocked with the block's own. The lane inputs are timed against rx_clkk at the block's pin, as their window is given, so the chip does not balance rx_clkk in mode ``func``. Only scan_in[3:0] and scan_out[3:0] count from the mean arrival of rx_clkk, which matters in scan test. The mean arrivals below come from the sign-off's extraction, and mode ``shift`` gives the same figures to within 1 ps. The timing models carry the insertion delays as clock tree paths from the views' own extraction (see Limits of the views).
+
+The latest sink is the latest register or SRAM clock pin found by the project's clock check at the slow corner. That check reads the flow's extraction, which gives the trees less delay than the sign-off's, so its figures are not bounds at the chip.
+
+======== =============== =============== =============== =================
+Clock    Mean arrival at Mean arrival at Mean arrival at Latest sink at
+         ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95    ss_100C_1v60
+         (ns, signoff-2) (ns, signoff-2) (ns, signoff-2) (ns, layout-2)
+======== =============== =============== =============== =================
+core_clk 3.407           1.896           1.274           3.261
+buf_clk  1.507           0.857           0.586           1.416
+rx_clk0  0.930           0.533           0.369           0.936
+rx_clk1  0.855           0.498           0.352           0.860
+rx_clk2  0.955           0.549           0.378           0.957
+rx_clk3  0.917           0.514           0.349           0.915
+======== =============== =============== =============== =================
+
 Resets
 ------
 
 Each clock has its own active-low reset, which is asserted asynchronously and released inside the block through a synchronizer of its own domain. Any reset can be applied alone while the others run, and each must be held low for at least 100 ns (core_rst_n and rx_rst_nk) or 40 ns (buf_rst_n). What each does alone is given in the specification, section Resets. A lane's reset may be held low for as long as its AFE is powered down.
 
+Power
+-----
+
+The block has one supply, VDD at 1.8 V, and its ground VSS. Both are pins on the met5 straps, which run across the whole block and alternate between VDD and VSS. The block is fed only at the west and east ends of these straps, where the chip's straps meet it, so every strap must be joined to the chip's grid at both ends. The sign-off's static IR analysis holds the supply ideal at each of these points and at no other. The straps below are those of the abstract of run views-1.
+
+==== ====== ======= ======================== =========== =================== ============
+Rail Layer  Straps  Centres (um)             Pitch (um)  Feed points (um)    Width (um)
+==== ====== ======= ======================== =========== =================== ============
+VDD  met5   67      y = 38.08 to 1,833.28    27.2        x = 17.10, 2,964.16 1.6
+VSS  met5   68      y = 24.48 to 1,846.88    27.2        x = 17.10, 2,964.16 1.6
+==== ====== ======= ======================== =========== =================== ============
+
+The current per rail is the sign-off's power at the workload, a sustained bench run in mode ``func`` at tt_025C_1v80, divided by 1.8 V. The drop is the block's own, from the strap ends to its worst instance. The drops of the block and the chip add, so the chip's budget for each rail must hold the block's drop below on top of the chip's own drop to the strap ends.
+
+====================================== ===================== =========
+Figure                                 Value                 Run
+====================================== ===================== =========
+power at the workload                  163.7 mW              signoff-2
+current per rail at 1.8 V              91.0 mA               signoff-2
+static IR drop inside the block, VDD   0.44% (8.0 mV)        signoff-2
+static IR drop inside the block, VSS   0.42% (7.5 mV)        signoff-2
+worst instance of the drop, both rails even bank of engine 2 signoff-2
+====================================== ===================== =========
+
 Test
 ----
 
-In scan shift (mode ``shift``) test_mode and scan_en are 1 and every clock runs at 25 MHz. test_mode bypasses the reset synchronizers and holds the SRAMs' chip selects inactive. There are 16 scan chains on scan_in[15:0] and scan_out[15:0]: chains 0 to 3 are lanes 0 to 3 (rx_clk0 to rx_clk3), chain 4 is buf_clk, and chains 5 to 15 are core_clk. No chain crosses a clock domain. In mode ``func`` test_mode and scan_en must be held at 0.
+In scan shift (mode ``shift``) test_mode and scan_en are 1 and every clock runs at 25 MHz. test_mode bypasses the reset synchronizers and holds the SRAMs' chip selects inactive. Every port then has 10 ns, a quarter of the shift period, each way against the clock of its own domain, and scan_en and test_mode count from core_clk. In mode ``func`` test_mode and scan_en must be held at 0.
+
+There are 16 scan chains on scan_in[15:0] and scan_out[15:0]. Every flop is a mux-D scan flop, no chain crosses a clock domain, and no chain inverts its data. Flop 1 of a chain is the first flop after its scan input, and the lane chains begin with their falling-edge capture flops. scan_chains.txt lists every flop of every chain in shift order. The lengths are those of the layout of run signoff-2, as ``make views`` found them in run views-1.
+
+===== ======== ====================================== =========== ============ ==============
+Chain Clock    Edge                                   Scan in     Scan out     Length (flops)
+===== ======== ====================================== =========== ============ ==============
+0     rx_clk0  falling for flops 1 to 10, then rising scan_in[0]  scan_out[0]  422
+1     rx_clk1  falling for flops 1 to 9, then rising  scan_in[1]  scan_out[1]  378
+2     rx_clk2  falling for flops 1 to 9, then rising  scan_in[2]  scan_out[2]  378
+3     rx_clk3  falling for flops 1 to 10, then rising scan_in[3]  scan_out[3]  422
+4     buf_clk  rising                                 scan_in[4]  scan_out[4]  375
+5     core_clk rising                                 scan_in[5]  scan_out[5]  640
+6     core_clk rising                                 scan_in[6]  scan_out[6]  639
+7     core_clk rising                                 scan_in[7]  scan_out[7]  639
+8     core_clk rising                                 scan_in[8]  scan_out[8]  640
+9     core_clk rising                                 scan_in[9]  scan_out[9]  639
+10    core_clk rising                                 scan_in[10] scan_out[10] 639
+11    core_clk rising                                 scan_in[11] scan_out[11] 639
+12    core_clk rising                                 scan_in[12] scan_out[12] 640
+13    core_clk rising                                 scan_in[13] scan_out[13] 639
+14    core_clk rising                                 scan_in[14] scan_out[14] 639
+15    core_clk rising                                 scan_in[15] scan_out[15] 639
+===== ======== ====================================== =========== ============ ==============
+
+Limits of the views
+-------------------
+
+The timing models and the hand-off SPEF come from an extraction of their own, because they are built before the sign-off extracts the layout, so that the sign-off can compare the committed views with rebuilt ones. Against the sign-off's extraction this gives the clock trees' trunk nets less coupling, so the models' late clock-to-output comes out early and their input hold slack large. A model written from the sign-off's parasitics lands close to the sign-off (scan_en setup aside), so the difference lies in the parasitics and not in the models. The chip's timing of the block's outputs and of its input hold should keep the margins in the table below.
+
+The func constraints bound the paths from scan_en into the rx_clk and buf_clk domains by 10 ns with the clock latency ignored. A timing model cannot carry such a bound and times these paths against the capturing clock instead, which gives scan_en more setup slack in the models than in the sign-off. scan_en must be held at 0 in mode ``func``.
+
+The SRAM macros have a typical timing view only. Every path into or out of a macro is therefore an estimate at every corner, and the constraints derate the macros by 10% where the cells get 5%. The macros' share of power and IR drop is an estimate too, and the power leaves out glitches, because its activity comes from a simulation without cell delays.
+
+========================================================================= =============== =========
+Limit                                                                     Figure          Run
+========================================================================= =============== =========
+late clock-to-output of the models, early against the sign-off by at most 0.14 ns         views-1
+input hold slack of the models, above the sign-off's by at most           0.06 ns         views-1
+setup slack of scan_en in the models, above the sign-off's by             0.36 to 0.79 ns views-1
+a model from the sign-off's parasitics, off the sign-off by at most       0.01 ns         views-1
+RTL compare points that rest on random cycles (interpolator multipliers)  236 of 27,853   signoff-2
+random cycles behind those points                                         20,000          signoff-2
+========================================================================= =============== =========
+
+The following were not checked in runs signoff-2 and views-1:
+
+- the shift mode against a timing model, because the models hold mode ``func`` only, and the shift SDC against the sign-off,
+- the recovery and removal arcs of the resets, and the minimum period and pulse width of the clocks, in the models,
+- the netlist with supply pins in LVS,
+- density in DRC, and the inside of the SRAM macros, which are black boxes in DRC and LVS,
+- the committed views against rebuilt ones within a whole sign-off, because signoff-2 listed no rebuilt view. Run views-1 ran that check alone on a copy of the configuration that lists them.

@@ -1,7 +1,7 @@
 # hand-off views
-# The views come from the flow's routed database and an extraction of their own, so they exist
-# before the sign-off command runs and it can compare them with the committed ones. Only the
-# capture-skew report waits for the sign-off's extraction.
+# The views come from the flow's routed database and final DEF with an extraction of their own, so
+# they exist before the sign-off command runs and it can compare them with the committed ones. Only
+# the capture-skew report waits for the sign-off's extraction.
 HANDOFF := $(PROJECT_ROOT)/build/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_SCRIPTS := $(PROJECT_ROOT)/scripts/handoff
@@ -44,11 +44,20 @@ $(HANDOFF_WORK)/func_views.sdc: $(PROJECT_ROOT)/constraints/func.sdc $(HANDOFF_S
 	@mkdir -p $(@D)
 	python3 $(HANDOFF_SCRIPTS)/views_sdc.py --sdc $< --out $@
 
-# extraction and timing model of one corner
-$(HANDOFF)/rae_%.lib $(HANDOFF)/rae_%.spef: $(FINAL_DATABASE) $(HANDOFF_WORK)/func_views.sdc \
+# extraction of one corner
+OPENROAD ?= openroad
+
+$(HANDOFF)/rae_%.spef: $(FINAL_DEF) $(HANDOFF_SCRIPTS)/extract.tcl $(HANDOFF_SCRIPTS)/handoff.tcl | $(SRAM_VIEW_FILES)
+	@mkdir -p $(HANDOFF_WORK)
+	LEFS='$(LAYOUT_LEFS)' DEF=$(FINAL_DEF) RULES=$(call extraction_rules,$*) CORNER=$* SPEF=$@ \
+	    $(OPENROAD) -exit -no_splash -no_init -threads $(TOOL_THREADS) $(HANDOFF_SCRIPTS)/extract.tcl \
+	    > $(HANDOFF_WORK)/extract_$*.log 2>&1 || { tail -30 $(HANDOFF_WORK)/extract_$*.log; false; }
+
+# timing model of one corner
+$(HANDOFF)/rae_%.lib: $(HANDOFF)/rae_%.spef $(FINAL_DATABASE) $(HANDOFF_WORK)/func_views.sdc \
     $(HANDOFF_SCRIPTS)/corner.tcl $(HANDOFF_SCRIPTS)/handoff.tcl | $(SRAM_VIEW_FILES)
-	LIBS='$(CORNER_LIBS_$(role_$*))' DATABASE=$(FINAL_DATABASE) RULES=$(call extraction_rules,$*) CORNER=$* \
-	    SDC=$(HANDOFF_WORK)/func_views.sdc SPEF=$(HANDOFF)/rae_$*.spef LIBERTY=$(HANDOFF)/rae_$*.lib \
+	LIBS='$(CORNER_LIBS_$(role_$*))' DATABASE=$(FINAL_DATABASE) SPEF=$< CORNER=$* \
+	    SDC=$(HANDOFF_WORK)/func_views.sdc LIBERTY=$@ \
 	    $(call run_layout,$(HANDOFF_SCRIPTS)/corner.tcl,$(HANDOFF_WORK)/corner_$*.log)
 
 # constraints that stand alone, one file for each mode and corner
@@ -151,7 +160,7 @@ LIBS='$(CORNER_LIBS_$(role_$(1)))' DATABASE=$(FINAL_DATABASE) KEEP_NAMES=1 SPEF=
 $(call port_timing,$(1),DATABASE=$(FINAL_DATABASE) KEEP_NAMES=1 SPEF=$(SIGNOFF_PARASITICS)/$(1).spef,$(COMPARE_WORK)/signoff_func_$(1).sdc,$(COMPARE_WORK)/signoff_$(1).tsv)
 $(call port_timing,$(1),MODEL=$(HANDOFF)/rae_$(1).lib WRAPPER=$(COMPARE_WORK)/wrapper.v,$(HANDOFF)/rae_func_$(1).sdc,$(COMPARE_WORK)/model_$(1).tsv)
 $(call port_timing,$(1),DATABASE=$(FINAL_DATABASE) SPEF=$(HANDOFF)/rae_$(1).spef,$(HANDOFF)/rae_func_$(1).sdc,$(COMPARE_WORK)/flat_$(1).tsv)
-LIBS='$(CORNER_LIBS_$(role_$(1)))' DATABASE=$(FINAL_DATABASE) PARASITICS=$(SIGNOFF_PARASITICS)/$(1).spef CORNER=$(1) \
+LIBS='$(CORNER_LIBS_$(role_$(1)))' DATABASE=$(FINAL_DATABASE) KEEP_NAMES=1 SPEF=$(SIGNOFF_PARASITICS)/$(1).spef CORNER=$(1) \
     SDC=$(HANDOFF_WORK)/func_views.sdc LIBERTY=$(COMPARE_WORK)/rae_signoff_$(1).lib \
     $(call run_layout,$(HANDOFF_SCRIPTS)/corner.tcl,$(COMPARE_WORK)/rae_signoff_$(1).log)
 $(call port_timing,$(1),MODEL=$(COMPARE_WORK)/rae_signoff_$(1).lib WRAPPER=$(COMPARE_WORK)/wrapper.v,$(COMPARE_WORK)/signoff_func_$(1).sdc,$(COMPARE_WORK)/model_signoff_$(1).tsv)

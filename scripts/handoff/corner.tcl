@@ -5,23 +5,12 @@ foreach lib $::env(LIBS) {
     read_liberty $lib
 }
 read_db $::env(DATABASE)
-
-# extraction
-# The technology LEF has no resistance for the cuts, so the kit's values are set before extraction.
 # The comparison with the sign-off also models the block on the sign-off's own parasitics, which
 # carry the names of synthesis.
-if {[info exists ::env(PARASITICS)]} {
-    read_spef $::env(PARASITICS)
-} else {
+if {![info exists ::env(KEEP_NAMES)]} {
     rename_registers [ord::get_db_block]
-    foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
-        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-    }
-    define_process_corner -ext_model_index 0 $::env(CORNER)
-    extract_parasitics -ext_model_file $::env(RULES)
-    write_spef $::env(SPEF)
-    read_spef $::env(SPEF)
 }
+read_spef $::env(SPEF)
 
 # timing model
 # Port budgets count from the mean clock arrival of the built tree, as in the sign-off.

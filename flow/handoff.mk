@@ -166,6 +166,31 @@ LIBS='$(CORNER_LIBS_$(role_$(1)))' DATABASE=$(FINAL_DATABASE) KEEP_NAMES=1 SPEF=
 $(call port_timing,$(1),MODEL=$(COMPARE_WORK)/rae_signoff_$(1).lib WRAPPER=$(COMPARE_WORK)/wrapper.v,$(COMPARE_WORK)/signoff_func_$(1).sdc,$(COMPARE_WORK)/model_signoff_$(1).tsv)
 endef
 
+# The router's own extraction of the slow corner, from its database and from the DEF and with a
+# wider reach and a deeper context for coupling, net by net beside the hand-off's and the sign-off's.
+EXTRACTOR_WORK := $(HANDOFF_WORK)/extractors
+EXTRACTOR_NETS := clknet_0_buf_clk clknet_0_core_clk bm_out_data[48]
+EXTRACTOR_RUNS := router router_def router_reach router_depth
+
+# $(call router_extraction,name,environment)
+define router_extraction
+LEFS='$(LAYOUT_LEFS)' DEF=$(FINAL_DEF) RULES=$(call extraction_rules,ss_100C_1v60) CORNER=ss_100C_1v60 \
+    SPEF=$(EXTRACTOR_WORK)/$(1).spef $(2) $(call run_layout,$(HANDOFF_SCRIPTS)/extract.tcl,$(EXTRACTOR_WORK)/$(1).log)
+endef
+
+.PHONY: views-extractors
+views-extractors: TOOL_THREADS := 4
+views-extractors: $(HANDOFF)/rae_ss_100C_1v60.spef $(HANDOFF_SCRIPTS)/extract.tcl $(HANDOFF_SCRIPTS)/spef_nets.py
+	@mkdir -p $(EXTRACTOR_WORK)
+	$(call router_extraction,router,DATABASE=$(FINAL_DATABASE))
+	$(call router_extraction,router_def,)
+	$(call router_extraction,router_reach,DATABASE=$(FINAL_DATABASE) OPTIONS='-cc_model 10')
+	$(call router_extraction,router_depth,DATABASE=$(FINAL_DATABASE) OPTIONS='-context_depth 5')
+	python3 $(HANDOFF_SCRIPTS)/spef_nets.py --def $(FINAL_DEF) --nets $(EXTRACTOR_NETS) \
+	    --spef $(foreach run,$(EXTRACTOR_RUNS),$(run)=$(EXTRACTOR_WORK)/$(run).spef) \
+	    hand-off=$(HANDOFF)/rae_ss_100C_1v60.spef sign-off=$(SIGNOFF_PARASITICS)/ss_100C_1v60.spef \
+	    --out $(EXTRACTOR_WORK)/nets.rst
+
 .PHONY: views-compare
 views-compare: TOOL_THREADS := 4
 views-compare: $(HANDOFF)/pins.rst $(HANDOFF_SDC) $(HANDOFF_SCRIPTS)/port_timing.tcl $(HANDOFF_SCRIPTS)/compare_ports.py

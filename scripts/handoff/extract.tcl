@@ -3,10 +3,16 @@
 # them, than the sign-off's.
 source [file join [file dirname [info script]] handoff.tcl]
 
-foreach lef $::env(LEFS) {
-    read_lef $lef
+# The study of the extractors also runs this script in the router, on its own database and with
+# other options.
+if {[info exists ::env(DATABASE)]} {
+    read_db $::env(DATABASE)
+} else {
+    foreach lef $::env(LEFS) {
+        read_lef $lef
+    }
+    read_def $::env(DEF)
 }
-read_def $::env(DEF)
 rename_registers [ord::get_db_block]
 
 # The technology LEF has no resistance for the cuts, so the kit's values are set before extraction.
@@ -14,7 +20,8 @@ foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
 define_process_corner -ext_model_index 0 $::env(CORNER)
-extract_parasitics -ext_model_file $::env(RULES)
+set options [expr {[info exists ::env(OPTIONS)] ? $::env(OPTIONS) : ""}]
+extract_parasitics -ext_model_file $::env(RULES) {*}$options
 set written $::env(SPEF).raw
 write_spef $written
 

@@ -22,7 +22,7 @@ proc leaves_below {net {inverted 0}} {
         set inst [$pin getInst]
         set master [[$inst getMaster] getName]
         set outputs [lmap term [$inst getITerms] { expr {[$term isOutputSignal] && [$term getNet] ne "NULL" ? $term : [continue]} }]
-        if {[regexp {^sky130_fd_sc_hd__(clk)?(buf|inv|clkbuf|clkinv)} $master] && [llength $outputs] == 1} {
+        if {[regexp {^sky130_fd_sc_hd__(clk)?(buf|inv|clkbuf|clkinv|clkdlybuf)} $master] && [llength $outputs] == 1} {
             set flip [regexp {inv} $master]
             foreach leaf [leaves_below [[lindex $outputs 0] getNet] [expr {$inverted ^ $flip}]] {
                 if {[lindex $leaf 1] eq "NULL"} {
@@ -88,6 +88,15 @@ foreach entry $::sram_clock_pins {
     utl::info FLW 983 "$name on [$net getName], [format %.0f [expr {$distance / double($dbu)}]] um from its leaf's driver"
 }
 global_connect
+
+# trunk balance
+# The balance is judged on estimates from the kit's extraction rules for the slow corner, the rules
+# of the sign-off's extraction. The flow's own estimate takes the long trunk wires at a third of
+# their resistance and leaves the far taps late.
+source [file join [file dirname [info script]] clock_balance.tcl]
+set_extraction_rules_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+balance_trunk {estimate_parasitics -placement}
+source $::env(PLATFORM_DIR)/setRC.tcl
 
 # port budgets
 # The port delays count from the registers' mean clock arrival, which exists only now.

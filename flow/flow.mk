@@ -102,6 +102,7 @@ place: $(FLOORPLAN_INPUTS) $(FLOW_STAMPS)/place.sum
 # clock tree
 $(FLOW_STAMPS)/cts.sum: FORCE
 	$(call content_stamp,$(PROJECT_ROOT)/flow/clock_tree.tcl $(PROJECT_ROOT)/flow/clock_repair.tcl \
+	    $(PROJECT_ROOT)/flow/clock_balance.tcl $(PROJECT_ROOT)/scripts/arrivals.tcl \
 	    $(PROJECT_ROOT)/flow/figures.tcl $(PROJECT_ROOT)/tools/tools.mk,$(FLOW_RESULTS)/4_1_cts.odb)
 
 cts: place $(FLOW_STAMPS)/cts.sum
@@ -112,7 +113,7 @@ cts: place $(FLOW_STAMPS)/cts.sum
 # Global routing writes its figures from its hook, with the overflow taken from its log.
 $(FLOW_STAMPS)/route.sum: FORCE
 	$(call content_stamp,$(PROJECT_ROOT)/flow/global_route.tcl $(PROJECT_ROOT)/flow/antennas.tcl \
-	    $(PROJECT_ROOT)/flow/route_figures.tcl,$(FLOW_RESULTS)/5_1_grt.odb)
+	    $(PROJECT_ROOT)/flow/clock_balance.tcl $(PROJECT_ROOT)/flow/route_figures.tcl,$(FLOW_RESULTS)/5_1_grt.odb)
 
 route: cts $(FLOW_STAMPS)/route.sum
 	$(ORFS) route

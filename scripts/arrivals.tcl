@@ -34,8 +34,12 @@ proc load_layout {} {
 }
 
 # Arrivals at a pin as {clock edge transition} {early late}, in ns, from the timer's report.
-proc arrivals {pin} {
-    with_output_to_variable text { report_arrival -digits 6 $pin }
+proc arrivals {pin {scene ""}} {
+    if {$scene eq ""} {
+        with_output_to_variable text { report_arrival -digits 6 $pin }
+    } else {
+        with_output_to_variable text { report_arrival -scene $scene -digits 6 $pin }
+    }
     set found {}
     foreach line [split $text \n] {
         if {![regexp {\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)} $line -> clock edge rise_early rise_late fall_early fall_late]} {
@@ -53,8 +57,8 @@ proc arrivals {pin} {
 
 # The insertion delay of a clock pin's active transition, midway between early and late, and the
 # clock that brings it: {clock latency}, or {} if no clock reaches the pin.
-proc clock_latency {pin transition} {
-    dict for {key times} [arrivals $pin] {
+proc clock_latency {pin transition {scene ""}} {
+    dict for {key times} [arrivals $pin $scene] {
         lassign $key clock edge arrived
         if {$arrived ne $transition} {
             continue

@@ -1,0 +1,263 @@
+# Balance of the core_clk trunk, used after the tree is built and again on the first global routes.
+# The tree builder balances each leaf tree on its own, so the taps of the trunk end at different
+# insertion delays, and the gated trees of the engines are deeper than the ungated groups. Each tap
+# that ends early gets clock delay cells ahead of its branch buffer, and each one that ends late
+# loses some, until the latest sink below every tap lies within 30 ps of the latest sink below the
+# taps that have none.
+source [file join [file dirname [info script]] .. scripts arrivals.tcl]
+
+set ::delay_cells {clkbuf_1 clkdlybuf4s15_1 clkdlybuf4s18_1 clkdlybuf4s25_1 clkdlybuf4s50_1}
+
+proc driver_inst {net} {
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+            return [$pin getInst]
+        }
+    }
+    return NULL
+}
+
+proc output_net {inst} {
+    foreach term [$inst getITerms] {
+        if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+            return [$term getNet]
+        }
+    }
+    return NULL
+}
+
+proc sinks_below {net} {
+    set sinks {}
+    foreach pin [$net getITerms] {
+        if {![$pin isInputSignal]} {
+            continue
+        }
+        set inst [$pin getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sky130_fd_sc_hd__(clk)?(buf|inv|clkbuf|clkinv|clkdlybuf)} $master] && [output_net $inst] ne "NULL"} {
+            lappend sinks {*}[sinks_below [output_net $inst]]
+        } elseif {[regexp {^sky130_fd_sc_hd__s?e?df|^sky130_sram} $master]} {
+            lappend sinks $pin
+        }
+    }
+    return $sinks
+}
+
+proc pin_name {pin} {
+    return "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+}
+
+# the latest insertion delay of the sinks below a tap at the slow corner
+proc tap_latency {tap} {
+    set latest ""
+    foreach pin [sinks_below [output_net [$tap getInst]]] {
+        set found [clock_latency [get_pins [pin_name $pin]] r slow]
+        if {[llength $found] && ($latest eq "" || [lindex $found 1] > $latest)} {
+            set latest [lindex $found 1]
+        }
+    }
+    if {$latest eq ""} {
+        utl::error FLW 984 "no clocked sink below [[$tap getInst] getName]"
+    }
+    return $latest
+}
+
+# The taps are the ungated tap buffers and the engine clock gates. Each has a branch buffer, and
+# ahead of it the chain of delay cells from the root, nearest the branch last.
+proc trunk_taps {} {
+    set taps {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[string match core_clk_tap_* $name]} {
+            lappend taps [$inst findITerm A]
+        } elseif {[string match {g_engine\\\[?\\\].u_gate.u_cell} $name]} {
+            lappend taps [$inst findITerm CLK]
+        }
+    }
+    return $taps
+}
+
+# the buffer that drives the tap's leaf tree: the tap buffer itself, or the one behind a gate
+proc local_buffer {tap} {
+    set inst [$tap getInst]
+    if {[string match core_clk_tap_* [$inst getName]]} {
+        return $inst
+    }
+    foreach pin [[output_net $inst] getITerms] {
+        if {[$pin isInputSignal] && [string match core_clk_gate_driver_* [[$pin getInst] getName]]} {
+            return [$pin getInst]
+        }
+    }
+    utl::error FLW 983 "no buffer behind [$inst getName]"
+}
+
+proc delay_chain {branch} {
+    set chain {}
+    set driver [driver_inst [[$branch findITerm A] getNet]]
+    while {$driver ne "NULL" && [string match clock_delay_* [$driver getName]]} {
+        set chain [linsert $chain 0 $driver]
+        set driver [driver_inst [[$driver findITerm A] getNet]]
+    }
+    return $chain
+}
+
+proc delay_size {delay} {
+    lsearch $::delay_cells [string map {sky130_fd_sc_hd__ {}} [[$delay getMaster] getName]]
+}
+
+proc resize_delay {delay size} {
+    replace_cell [get_cells [$delay getName]] [get_lib_cells */sky130_fd_sc_hd__[lindex $::delay_cells $size]]
+}
+
+set ::branch_cells {clkbuf_16 buf_12 clkbuf_8 buf_6 clkbuf_4 clkbuf_2}
+
+proc resize_branch {branch size} {
+    replace_cell [get_cells [$branch getName]] [get_lib_cells */sky130_fd_sc_hd__[lindex $::branch_cells $size]]
+}
+
+proc remove_delay {entry delay} {
+    set inner [$entry getNet]
+    $entry disconnect
+    $entry connect [[$delay findITerm A] getNet]
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $inner
+}
+
+# The trunk is kept out of repair, so its cells and nets are freed while the balance works on them.
+proc trunk_objects {} {
+    set objects {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^(core_clk_root|core_clk_branch_|clock_delay_)} [$inst getName]]} {
+            lappend objects $inst [output_net $inst]
+        } elseif {[regexp {^(core_clk_tap_|core_clk_gate_driver_)} [$inst getName]]} {
+            lappend objects $inst
+        }
+    }
+    return $objects
+}
+
+# $estimate is the command that brings the parasitics up to date after each change.
+proc balance_trunk {estimate} {
+    foreach object [trunk_objects] {
+        $object setDoNotTouch 0
+    }
+    set tolerance 0.03
+    set taps [trunk_taps]
+    set branches [lmap tap $taps {driver_inst [$tap getNet]}]
+    {*}$estimate
+
+    # Each delay cell takes load off the root and moves every tap a little, so the balance is
+    # repeated until a pass changes nothing.
+    for {set pass 1} {$pass <= 4} {incr pass} {
+        set latencies [lmap tap $taps {tap_latency $tap}]
+        set references [lmap latency $latencies branch $branches {
+            expr {[llength [delay_chain $branch]] ? [continue] : $latency}
+        }]
+        set target [tcl::mathfunc::max {*}[expr {[llength $references] ? $references : $latencies}]]
+        set changes 0
+        foreach tap $taps branch $branches latency $latencies {
+            set before $latency
+            set entry [$branch findITerm A]
+            lassign [$branch getLocation] x y
+            set chain [delay_chain $branch]
+
+            # An early tap grows the chain one size at a time and a late one shrinks it, until the
+            # next step would leave it farther from the target.
+            for {set step 0} {$step < 24} {incr step} {
+                set error [expr {$latency - $target}]
+                if {abs($error) <= $tolerance || ($error > 0 && ![llength $chain])} {
+                    break
+                }
+                set last [lindex $chain end]
+                set undo ""
+                if {$error < 0 && [llength $chain] && [delay_size $last] < [llength $::delay_cells] - 1} {
+                    set undo [list resize_delay $last [delay_size $last]]
+                    resize_delay $last [expr {[delay_size $last] + 1}]
+                } elseif {$error < 0} {
+                    set name "clock_delay_[string map {core_clk_ {}} [$branch getName]]_[llength $chain]"
+                    insert_buffer -buffer_cell sky130_fd_sc_hd__[lindex $::delay_cells 0] -load_pins [get_pins [pin_name $entry]] \
+                        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name $name
+                    set chain [delay_chain $branch]
+                    set undo [list remove_delay $entry [lindex $chain end]]
+                } elseif {[delay_size $last] > 0} {
+                    set undo [list resize_delay $last [delay_size $last]]
+                    resize_delay $last [expr {[delay_size $last] - 1}]
+                } else {
+                    remove_delay $entry $last
+                }
+                {*}$estimate
+                set latency [tap_latency $tap]
+                set chain [delay_chain $branch]
+                incr changes
+                if {abs($latency - $target) > abs($error)} {
+                    if {$undo ne ""} {
+                        {*}$undo
+                        {*}$estimate
+                        set latency [tap_latency $tap]
+                        set chain [delay_chain $branch]
+                    }
+                    break
+                }
+            }
+            # The branch buffer's size then trims what the delay cells leave, in smaller steps.
+            for {set step 0} {$step < 6} {incr step} {
+                set error [expr {$latency - $target}]
+                set size [lsearch $::branch_cells [string map {sky130_fd_sc_hd__ {}} [[$branch getMaster] getName]]]
+                if {abs($error) <= $tolerance} {
+                    break
+                } elseif {$error < 0 && $size < [llength $::branch_cells] - 1} {
+                    set next [expr {$size + 1}]
+                } elseif {$error > 0 && $size > 0} {
+                    set next [expr {$size - 1}]
+                } else {
+                    break
+                }
+                resize_branch $branch $next
+                {*}$estimate
+                set latency [tap_latency $tap]
+                incr changes
+                if {abs($latency - $target) > abs($error)} {
+                    resize_branch $branch $size
+                    {*}$estimate
+                    set latency [tap_latency $tap]
+                    break
+                }
+            }
+            # Last, the tap's own buffer, the one that drives the leaf tree, trims in the finest steps.
+            set local [local_buffer $tap]
+            for {set step 0} {$step < 6} {incr step} {
+                set error [expr {$latency - $target}]
+                set size [lsearch $::branch_cells [string map {sky130_fd_sc_hd__ {}} [[$local getMaster] getName]]]
+                if {abs($error) <= $tolerance / 2} {
+                    break
+                } elseif {$error < 0 && $size < [llength $::branch_cells] - 1} {
+                    set next [expr {$size + 1}]
+                } elseif {$error > 0 && $size > 0} {
+                    set next [expr {$size - 1}]
+                } else {
+                    break
+                }
+                resize_branch $local $next
+                {*}$estimate
+                set latency [tap_latency $tap]
+                incr changes
+                if {abs($latency - $target) > abs($error)} {
+                    resize_branch $local $size
+                    {*}$estimate
+                    set latency [tap_latency $tap]
+                    break
+                }
+            }
+            utl::info FLW 986 [format "pass %d, %s: latest insertion %.3f ns, %.3f ns after %d delay cells, %s and %s" $pass \
+                [pin_name $tap] $before $latency [llength $chain] [[$branch getMaster] getName] [[$local getMaster] getName]]
+        }
+        if {!$changes} {
+            break
+        }
+    }
+    foreach object [trunk_objects] {
+        $object setDoNotTouch 1
+    }
+    set count [llength [concat {*}[lmap branch $branches {delay_chain $branch}]]]
+    utl::info FLW 987 "$count clock delay cells balance the trunk to [format %.3f $target] ns"
+}

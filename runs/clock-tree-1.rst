@@ -1,0 +1,47 @@
+Clock tree 1: the core_clk trunk
+================================
+
+The specification draws core_clk from the north-center pin to the middle band and out to the four engine gates and the bands. Run signoff-2 left that to the tree builder with its stock settings, and its insertion delay was 3.407 ns by the sign-off's mean arrival. The project's clock check, run on the sign-off's own extraction of that layout, puts the latest sink at 3.526 ns, which is over the specification's 3.5 ns. This record covers the trunk that replaced the stock tree, the attempts on the way, and what they cost.
+
+Each attempt was built from placement to the routed layout on the same placement, with 8 threads. Insertion and skew are over every register and SRAM clock pin at the slow corner, from the project's clock check. Two extractions were read: the flow's own, and the router's extractor run with the kit's slow-corner rules and the sign-off's via resistances. On the layout of signoff-2 the second read 0.06 ns below the sign-off's own extraction (3.464 against 3.526 ns at the latest sink), so it stands in for the sign-off only roughly.
+
+Trunk
+-----
+
+The final trunk has a root buffer below the pin and sixteen branch buffers in the middle band at the channel between engine columns 1 and 2. Each branch drives one wire on met3 and met4 to its tap: one of the four engine gates at its column's branch, or a buffer at the center of one of twelve groups of ungated sinks (each band of each column). A clock buffer beside each gate takes the gate's load. The tree builder makes only the leaf trees below the taps. clock_balance.tcl then evens out the taps, first on placement estimates after the tree and again on the first global routes, by clock delay cells ahead of each early tap's branch buffer and by the sizes of the branch and tap buffers.
+
+Attempts
+--------
+
+=============================================================== ======================= ==========================
+Tree                                                            Own extraction (ns)     Slow-corner rules (ns)
+=============================================================== ======================= ==========================
+stock builder (layout-2)                                        3.261 latest, 0.193     3.464 latest, 0.227
+stock builder, non-default rule on every level                  3.253, 0.187            3.461, 0.222
+1. trunk at channel 2-3, rule of twice width and spacing,
+   balance on the flow's estimate                               3.266, 0.360            3.528, 0.440
+2. as 1, balance on the slow-corner rules                       3.546, 0.635            3.900, 0.782
+3. as 1, one tap for all ungated sinks, no balance              3.406, 0.765            3.602, 0.817
+4. trunk at channel 1-2, with the rule                          3.560, 0.587            3.807, 0.607
+5. as 4, without the rule                                       3.330, 0.461            3.458, 0.433
+6. as 5, delay cells ahead of the branch buffers                3.252, 0.408            3.372, 0.379
+7. as 6, balance on the global routes too                       3.108, 0.335            3.254, 0.338
+8. as 7 with the rule again                                     3.220, 0.349            3.414, 0.290
+final: as 7 with buffer sizes, from a clean build               3.158, 0.470            3.275, 0.412
+=============================================================== ======================= ==========================
+
+The trunk takes the clock to the gates 0.3 to 0.6 ns sooner than the stock tree, whose builder climbs six levels to each gate. The leaf trees below the gates are no faster, so the gain is what reaches the registers: the latest sink moves from 3.46 to 3.28 ns by the slow-corner rules. The cost is skew. The stock builder balances its whole tree in one piece, while the trunk's taps are balanced on estimates, and what the estimates miss remains. After the tree the flow's placement estimate misjudged the far taps by up to 0.55 ns (attempts 1 and 4), and the global routes still by 0.02 to 0.11 ns (attempt 7). The earliest sink in every attempt is an SRAM clock pin that the builder reaches directly (engine 0's even bank at 2.86 ns), 0.12 ns before the registers of its column.
+
+A non-default rule of twice the width and spacing on the trunk made it slower. The slow-corner rules extracted its wires at 0.57 to 0.64 ohm per um, against 0.26 to 0.49 for the same routes at the default width, and attempt 8 was 0.15 ns later at the latest sink than attempt 7. The final trunk therefore keeps met3 and met4 but the default width.
+
+An inverter trunk (clkinv_16 root and branches) was tried at the clock-tree stage only: the branch inverters' input loaded the root with 0.89 pF, and the sinks came to 3.33 to 3.63 ns by placement estimate against 3.48 to 3.75 for the stock tree on the same estimate. Splitting each engine column into six groups below its gate added a level, and its latest group came to 3.47 ns on the slow-corner estimate at the clock-tree stage, so it was dropped there.
+
+Lane inputs
+-----------
+
+Run signoff-2 left shift-mode hold at +17 ps on the lane capture flops. The flow times only the functional constraints, where the lane inputs arrive 3 ns after the edge at the pin, while scan shift gives them 0 ns after the lane clock's mean arrival, so hold repair never saw these paths. Adding the shift-mode bound to the flow let repair pad some pins of a lane and not others, which took lane 3's capture skew to 0.56 to 0.61 ns against the 0.6 ns limit. Every lane input buffer is now the same delay cell (dlygate4sd3_1), which gives shift hold +0.33 ns at the fast corner on the flow's extraction and leaves functional setup on those inputs at +1.07 ns. The capture skew of the final layout is at most 0.117 ns at the slow corner.
+
+What was not checked
+--------------------
+
+The attempts were judged on the router's extractor, which the sign-off does not use; the sign-off's figures for the final tree are in run signoff-3. The balance is judged at the slow corner alone. No attempt used the sign-off's extraction inside the flow.

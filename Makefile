@@ -37,10 +37,12 @@ checks: layout-checks layout-checks-fail scan-shift scan-shift-fails reset-unkno
 signoff-run:
 	$(SIGNOFF) run signoff/rae.toml -j $(SIGNOFF_CORES) --out build/signoff/rae $(SIGNOFF_ARGS)
 
-# The own checks run even where the command fails, and the target then fails.
+# The views are built before the command runs, since it compares them with the committed ones. The
+# own checks and the rest of the hand-off run even where the command fails, and the target then fails.
 signoff: signoff-layout
-	status=0; $(MAKE) signoff-run || status=1; \
-	$(MAKE) scan-shift scan-shift-fails reset-unknowns reset-unknowns-fails || status=1; \
+	status=0; $(MAKE) views || status=1; \
+	$(MAKE) signoff-run || status=1; \
+	$(MAKE) signoff-clocks handoff scan-shift scan-shift-fails reset-unknowns reset-unknowns-fails || status=1; \
 	exit $$status
 
 clean:

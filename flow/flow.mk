@@ -22,7 +22,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PR
     WORK_HOME=$(FLOW_WORK) SRAM_VIEWS=$(SRAM_VIEWS) NUM_CORES=$(TOOL_THREADS) \
     -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place cts route finish pictures layout signoff-layout layout-checks layout-checks-fail ci-flow floorplan-check \
+.PHONY: synth floorplan place cts route finish pictures layout signoff-layout layout-checks layout-checks-fail signoff-clocks ci-flow floorplan-check \
     floorplan-check-fails equivalence timing-place flow-clean FORCE
 
 # Each stage starts again when the content of its own inputs changes: a stamp holds their sum and
@@ -185,6 +185,16 @@ layout-checks:
 	$(call layout_check,check_capture_skew.tcl,$(FINAL_DEF),$(FINAL_SPEF),typical,$(CHECK_WORK)/capture_skew_typical.log)
 	$(call check_floorplan,$(FINAL_DEF),$(CHECK_WORK)/floorplan.log)
 	grep -h -E '^(PASS|FAIL)' $(CHECK_WORK)/clocks.log $(CHECK_WORK)/capture_skew_*.log | grep -v reaches
+
+# The clock check again on the sign-off's extraction at the slow corner, after a sign-off run. The
+# per-lane capture skew on that extraction is part of the hand-off (capture-skew-report).
+SIGNOFF_SLOW_SPEF := $(PROJECT_ROOT)/build/signoff/rae/parasitics/ss_100C_1v60.spef
+
+signoff-clocks:
+	@mkdir -p $(CHECK_WORK)
+	test $(SIGNOFF_SLOW_SPEF) -nt $(FINAL_DEF) || { echo "FAIL: no sign-off extraction newer than the layout"; false; }
+	$(call layout_check,check_clocks.tcl,$(FINAL_DEF),$(SIGNOFF_SLOW_SPEF),slow,$(CHECK_WORK)/signoff_clocks.log)
+	grep -h -E '^(PASS|FAIL)' $(CHECK_WORK)/signoff_clocks.log | grep -v reaches
 
 layout-checks-fail:
 	@mkdir -p $(CHECK_WORK)

@@ -42,7 +42,8 @@ foreach clock [lsort [dict keys $limits]] {
     lassign [lindex $sorted 0] earliest earliest_pin
     lassign [lindex $sorted end] latest latest_pin
     set skew [expr {$latest - $earliest}]
-    puts [format "%s: %d sinks, insertion %.3f to %.3f ns, skew %.3f ns" $clock [llength $sorted] $earliest $latest $skew]
+    set mean [expr {[tcl::mathop::+ {*}[lmap sink $sorted {lindex $sink 0}]] / [llength $sorted]}]
+    puts [format "%s: %d sinks, insertion %.3f to %.3f ns, mean %.3f ns, skew %.3f ns" $clock [llength $sorted] $earliest $latest $mean $skew]
     foreach sink [concat [lrange $sorted 0 2] [lrange $sorted end-4 end]] {
         puts [format "  %.3f ns %s" {*}$sink]
     }

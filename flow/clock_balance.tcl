@@ -115,6 +115,14 @@ proc resize_branch {branch size} {
     replace_cell [get_cells [$branch getName]] [get_lib_cells */sky130_fd_sc_hd__[lindex $::branch_cells $size]]
 }
 
+proc cell_name {inst} {
+    string map {sky130_fd_sc_hd__ {}} [[$inst getMaster] getName]
+}
+
+proc abs_error {latency target} {
+    expr {abs($latency - $target)}
+}
+
 proc remove_delay {entry delay} {
     set inner [$entry getNet]
     $entry disconnect
@@ -138,8 +146,13 @@ proc trunk_objects {} {
 
 # $estimate is the command that brings the parasitics up to date after each change.
 proc balance_trunk {estimate} {
+
+    # A buffer that changes size may no longer fit where it was fixed, so legalization may move it.
     foreach object [trunk_objects] {
         $object setDoNotTouch 0
+        if {[string match *odb__dbInst $object] && [$object getPlacementStatus] eq "FIRM"} {
+            $object setPlacementStatus PLACED
+        }
     }
     set tolerance 0.03
     set taps [trunk_taps]
@@ -199,55 +212,31 @@ proc balance_trunk {estimate} {
                     break
                 }
             }
-            # The branch buffer's size then trims what the delay cells leave, in smaller steps.
-            for {set step 0} {$step < 6} {incr step} {
-                set error [expr {$latency - $target}]
-                set size [lsearch $::branch_cells [string map {sky130_fd_sc_hd__ {}} [[$branch getMaster] getName]]]
-                if {abs($error) <= $tolerance} {
-                    break
-                } elseif {$error < 0 && $size < [llength $::branch_cells] - 1} {
-                    set next [expr {$size + 1}]
-                } elseif {$error > 0 && $size > 0} {
-                    set next [expr {$size - 1}]
-                } else {
+            # The sizes of the branch buffer and of the buffer that drives the leaf tree then trim
+            # what the delay cells leave. Their delays do not follow the order of their sizes, so
+            # every size is tried and the best kept.
+            foreach buffer [list $branch [local_buffer $tap]] {
+                if {abs($latency - $target) <= $tolerance / 2} {
                     break
                 }
-                resize_branch $branch $next
+                set start [lsearch $::branch_cells [cell_name $buffer]]
+                set best [list [abs_error $latency $target] $start $latency]
+                for {set size 0} {$size < [llength $::branch_cells]} {incr size} {
+                    resize_branch $buffer $size
+                    {*}$estimate
+                    set trial [tap_latency $tap]
+                    if {[abs_error $trial $target] < [lindex $best 0]} {
+                        set best [list [abs_error $trial $target] $size $trial]
+                    }
+                }
+                resize_branch $buffer [lindex $best 1]
                 {*}$estimate
                 set latency [tap_latency $tap]
-                incr changes
-                if {abs($latency - $target) > abs($error)} {
-                    resize_branch $branch $size
-                    {*}$estimate
-                    set latency [tap_latency $tap]
-                    break
+                if {[lindex $best 1] != $start} {
+                    incr changes
                 }
             }
-            # Last, the tap's own buffer, the one that drives the leaf tree, trims in the finest steps.
             set local [local_buffer $tap]
-            for {set step 0} {$step < 6} {incr step} {
-                set error [expr {$latency - $target}]
-                set size [lsearch $::branch_cells [string map {sky130_fd_sc_hd__ {}} [[$local getMaster] getName]]]
-                if {abs($error) <= $tolerance / 2} {
-                    break
-                } elseif {$error < 0 && $size < [llength $::branch_cells] - 1} {
-                    set next [expr {$size + 1}]
-                } elseif {$error > 0 && $size > 0} {
-                    set next [expr {$size - 1}]
-                } else {
-                    break
-                }
-                resize_branch $local $next
-                {*}$estimate
-                set latency [tap_latency $tap]
-                incr changes
-                if {abs($latency - $target) > abs($error)} {
-                    resize_branch $local $size
-                    {*}$estimate
-                    set latency [tap_latency $tap]
-                    break
-                }
-            }
             utl::info FLW 986 [format "pass %d, %s: latest insertion %.3f ns, %.3f ns after %d delay cells, %s and %s" $pass \
                 [pin_name $tap] $before $latency [llength $chain] [[$branch getMaster] getName] [[$local getMaster] getName]]
         }

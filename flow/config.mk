@@ -58,7 +58,8 @@ export HOLD_SLACK_MARGIN = 0.15
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
-export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_figures.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_balance.tcl
+export SIGNOFF_EXTRACTOR = openroad
 
 # finishing
 export USE_FILL = 1

@@ -113,7 +113,8 @@ cts: place $(FLOW_STAMPS)/cts.sum
 # Global routing writes its figures from its hook, with the overflow taken from its log.
 $(FLOW_STAMPS)/route.sum: FORCE
 	$(call content_stamp,$(PROJECT_ROOT)/flow/global_route.tcl $(PROJECT_ROOT)/flow/antennas.tcl \
-	    $(PROJECT_ROOT)/flow/clock_balance.tcl $(PROJECT_ROOT)/flow/route_figures.tcl,$(FLOW_RESULTS)/5_1_grt.odb)
+	    $(PROJECT_ROOT)/flow/clock_balance.tcl $(PROJECT_ROOT)/flow/route_balance.tcl $(PROJECT_ROOT)/flow/route_figures.tcl \
+	    $(PROJECT_ROOT)/scripts/handoff/extract.tcl $(PROJECT_ROOT)/scripts/handoff/handoff.tcl,$(FLOW_RESULTS)/5_1_grt.odb)
 
 route: cts $(FLOW_STAMPS)/route.sum
 	$(ORFS) route

@@ -13,7 +13,10 @@ if {[info exists ::env(DATABASE)]} {
     }
     read_def $::env(DEF)
 }
-rename_registers [ord::get_db_block]
+# The flow's own use of this extraction keeps the netlist's names.
+if {![info exists ::env(KEEP_NAMES)]} {
+    rename_registers [ord::get_db_block]
+}
 
 # The technology LEF has no resistance for the cuts, so the kit's values are set before extraction.
 foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {

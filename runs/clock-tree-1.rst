@@ -8,7 +8,7 @@ Each attempt was built from placement to the routed layout on the same placement
 Trunk
 -----
 
-The final trunk has a root buffer below the pin and sixteen branch buffers in the middle band at the channel between engine columns 1 and 2. Each branch drives one wire on met3 and met4 to its tap: one of the four engine gates at its column's branch, or a buffer at the center of one of twelve groups of ungated sinks (each band of each column). A clock buffer beside each gate takes the gate's load. The tree builder makes only the leaf trees below the taps. clock_balance.tcl then evens out the taps, first on placement estimates after the tree and again on the first global routes, by clock delay cells ahead of each early tap's branch buffer and by the sizes of the branch and tap buffers.
+The final trunk has a root buffer below the pin and sixteen branch buffers in the middle band at the channel between engine columns 1 and 2. Each branch drives one wire on met3 and met4 to its tap: one of the four engine gates at its column's branch, or a buffer at the center of one of twelve groups of ungated sinks (each band of each column). A clock buffer beside each gate takes the gate's load. The tree builder makes only the leaf trees below the taps. clock_balance.tcl then evens out the taps three times: on placement estimates after the tree, on the first global routes, and on the routed layout extracted by OpenROAD as the sign-off extracts it (route_balance.tcl). It adds clock delay cells ahead of each early tap's branch buffer, takes them off a late one, and trims with the sizes of the branch buffer and of the buffer that drives the leaf tree. The cells that change on the routed layout are placed and routed again.
 
 Attempts
 --------
@@ -27,8 +27,18 @@ stock builder, non-default rule on every level                  3.253, 0.187    
 6. as 5, delay cells ahead of the branch buffers                3.252, 0.408            3.372, 0.379
 7. as 6, balance on the global routes too                       3.108, 0.335            3.254, 0.338
 8. as 7 with the rule again                                     3.220, 0.349            3.414, 0.290
-final: as 7 with buffer sizes, from a clean build               3.158, 0.470            3.275, 0.412
+9. as 7 with buffer sizes, from a clean build                   3.158, 0.470            3.275, 0.412
 =============================================================== ======================= ==========================
+
+The router's extractor also reads the trunk differently from OpenROAD's, which the sign-off uses (run views-2 found up to 40% less coupling on long clock wires). Attempt 9 read 3.322 ns at the latest sink and 0.429 ns of skew on the sign-off's own extraction, and the sign-off's figures were 3.141 ns of mean insertion and 0.302 ns of clock skew. The final step therefore balances once more on OpenROAD's extraction of the routed layout.
+
+=============================================================== ========================================
+Tree                                                            OpenROAD's slow-corner extraction (ns)
+=============================================================== ========================================
+stock builder (signoff-2, the sign-off's own extraction)        3.276 to 3.526, mean 3.407, skew 0.249
+9. balance after the tree and on the global routes              2.893 to 3.322, mean 3.142, skew 0.429
+final: 9 and the balance on the routed layout                   3.038 to 3.310, mean 3.167, skew 0.272
+=============================================================== ========================================
 
 The trunk takes the clock to the gates 0.3 to 0.6 ns sooner than the stock tree, whose builder climbs six levels to each gate. The leaf trees below the gates are no faster, so the gain is what reaches the registers: the latest sink moves from 3.46 to 3.28 ns by the slow-corner rules. The cost is skew. The stock builder balances its whole tree in one piece, while the trunk's taps are balanced on estimates, and what the estimates miss remains. After the tree the flow's placement estimate misjudged the far taps by up to 0.55 ns (attempts 1 and 4), and the global routes still by 0.02 to 0.11 ns (attempt 7). The earliest sink in every attempt is an SRAM clock pin that the builder reaches directly (engine 0's even bank at 2.86 ns), 0.12 ns before the registers of its column.
 
@@ -44,4 +54,4 @@ Run signoff-2 left shift-mode hold at +17 ps on the lane capture flops. The flow
 What was not checked
 --------------------
 
-The attempts were judged on the router's extractor, which the sign-off does not use; the sign-off's figures for the final tree are in run signoff-3. The balance is judged at the slow corner alone. No attempt used the sign-off's extraction inside the flow.
+Attempts 1 to 9 were judged on the router's extractor, and the final tree on OpenROAD's, which is the sign-off's extractor but not the sign-off itself; the sign-off's figures for the final tree are in run signoff-3. The balance is judged at the slow corner alone. The balance on the routed layout comes after hold repair, so it moves the clock by up to 0.1 ns at a tap without a second repair: the flow's worst hold slack at the fast corner fell from +0.124 to +0.092 ns with it.

@@ -115,6 +115,21 @@ proc resize_branch {branch size} {
     replace_cell [get_cells [$branch getName]] [get_lib_cells */sky130_fd_sc_hd__[lindex $::branch_cells $size]]
 }
 
+# A smaller buffer on a long wire can slow its edge past the design's transition limit of
+# 0.75 ns, so a size is taken only while the edge at every pin that it drives stays within 0.65 ns
+# at the slow corner, which leaves room for the extraction.
+set ::max_trunk_slew 0.65
+
+proc driven_slew {inst} {
+    set worst 0.0
+    foreach pin [[output_net $inst] getITerms] {
+        if {[$pin isInputSignal]} {
+            set worst [expr {max($worst, [get_property [get_pins [pin_name $pin]] slew_max])}]
+        }
+    }
+    return $worst
+}
+
 proc cell_name {inst} {
     string map {sky130_fd_sc_hd__ {}} [[$inst getMaster] getName]
 }
@@ -225,7 +240,7 @@ proc balance_trunk {estimate} {
                     resize_branch $buffer $size
                     {*}$estimate
                     set trial [tap_latency $tap]
-                    if {[abs_error $trial $target] < [lindex $best 0]} {
+                    if {[abs_error $trial $target] < [lindex $best 0] && [driven_slew $buffer] <= $::max_trunk_slew} {
                         set best [list [abs_error $trial $target] $size $trial]
                     }
                 }

@@ -407,7 +407,11 @@ The end macros sit 20 um in from the west and east core edges, because their wes
 Clock structure
 ---------------
 
-core_clk enters at the middle of the north edge, runs to the center of the middle band and branches to the four engine columns and to the north and south bands. Each engine's clock gate sits at its column's branch and also clocks that engine's two banks. The SRAM clock pins are on the register tree, not on a separate macro tree, so that the banks and the engine registers that talk to them see the same insertion delay. A pin with a register of its own clock within 150 um is hung on the nearest leaf of the register tree once the tree is built, and one farther than 100 um from that leaf's driver gets a clock buffer of its own beside the driver. A pin with no such register nearby stays on the clock net while the tree is built, and the tree builder buffers the way to it. In run layout-2 eight of the twenty pins were hung on leaves. At the slow corner core_clk's insertion delay must be at most 3.5 ns and its skew at most 0.7 ns over every register and SRAM clock pin. Each rx_clkk drives a tree local to its lane, with an insertion delay of at most 3.0 ns, and the spread over a lane's pins of pin-to-D delay less clock-pin-to-CK delay must be at most 0.6 ns. buf_clk drives the register port and the two pass-through stages.
+core_clk enters at the middle of the north edge. A root buffer below the pin drives a wire down the channel between engine columns 1 and 2 to sixteen branch buffers in the middle band, and each branch buffer drives its own wire on met3 and met4 to one tap. The taps are the four engine clock gates (sky130_fd_sc_hd__sdlclkp_4, with a clock buffer beside each that takes its load) at their columns' branches, where the middle band's center line crosses the column, and one buffer for each group of ungated registers, a group in each band of each column. The tree builder makes only the leaf trees below the taps. The taps are then balanced three times, after the tree on placement estimates, on the first global routes, and on the routed layout extracted with the kit's slow-corner rules: a tap that ends early gets clock delay cells ahead of its branch buffer, and the sizes of the branch buffer and of the buffer that drives the leaf tree trim the rest. Run clock-tree-1 records the attempts that led to this trunk.
+
+Each engine's clock gate also clocks that engine's two banks. The SRAM clock pins are on the register tree, not on a separate macro tree, so that the banks and the engine registers that talk to them see the same insertion delay. A pin with a register of its own clock within 150 um is hung on the nearest leaf of the register tree once the tree is built, and one farther than 100 um from that leaf's driver gets a clock buffer of its own beside the driver. A pin with no such register nearby stays on the clock net while the tree is built, and the tree builder buffers the way to it.
+
+At the slow corner core_clk's insertion delay must be at most 3.5 ns and its skew at most 0.7 ns over every register and SRAM clock pin. Each rx_clkk drives a tree local to its lane, with an insertion delay of at most 3.0 ns, and the spread over a lane's pins of pin-to-D delay less clock-pin-to-CK delay must be at most 0.6 ns. Every lane input enters through the same delay cell (sky130_fd_sc_hd__dlygate4sd3_1), so that scan shift, which times the lane inputs from 0 ns after the lane clock's mean arrival, has hold margin without padding some pins of a lane and not others. buf_clk drives the register port and the two pass-through stages.
 
 Power grid
 ----------

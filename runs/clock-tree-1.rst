@@ -37,8 +37,10 @@ Tree                                                            OpenROAD's slow-
 =============================================================== ========================================
 stock builder (signoff-2, the sign-off's own extraction)        3.276 to 3.526, mean 3.407, skew 0.249
 9. balance after the tree and on the global routes              2.893 to 3.322, mean 3.142, skew 0.429
-final: 9 and the balance on the routed layout                   3.038 to 3.310, mean 3.167, skew 0.272
+10. 9 and the balance on the routed layout                      3.038 to 3.310, mean 3.167, skew 0.272
 =============================================================== ========================================
+
+The first whole sign-off of attempt 10 (run signoff-3, first try) failed its transition check: the routed balance had put a clkbuf_2 on the 1,800 um branch to the tap bank, and its edge reached 1.04 ns against the design's 0.75 ns. The final balance takes a buffer size only while every pin it drives sees at most 0.65 ns at the slow corner. The sign-off's figures for the final tree are in run signoff-3.
 
 The trunk takes the clock to the gates 0.3 to 0.6 ns sooner than the stock tree, whose builder climbs six levels to each gate. The leaf trees below the gates are no faster, so the gain is what reaches the registers: the latest sink moves from 3.46 to 3.28 ns by the slow-corner rules. The cost is skew. The stock builder balances its whole tree in one piece, while the trunk's taps are balanced on estimates, and what the estimates miss remains. After the tree the flow's placement estimate misjudged the far taps by up to 0.55 ns (attempts 1 and 4), and the global routes still by 0.02 to 0.11 ns (attempt 7). The earliest sink in every attempt is an SRAM clock pin that the builder reaches directly (engine 0's even bank at 2.86 ns), 0.12 ns before the registers of its column.
 

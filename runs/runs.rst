@@ -86,3 +86,43 @@ Every run that decided something, oldest first. WNS is the worst setup slack at 
      - 0
      - 588,566
      - signoff-2.rst: SIGNOFF PASS
+   * - views-1
+     - 5ea6eea
+     - views
+     -
+     -
+     -
+     -
+     -
+     -
+     - views-1.rst: models within 7 ps of their own extraction, up to 140 ps from the sign-off's
+   * - views-2
+     - 673930b
+     - views
+     -
+     -
+     -
+     -
+     -
+     -
+     - views-2.rst: OpenROAD's extraction, models within 10 ps of the sign-off but scan_en
+   * - clock-tree-1
+     - a057787
+     - GDS
+     - +0.249
+     - 0
+     - +0.092
+     - 4
+     - 0
+     - 602,027
+     - clock-tree-1.rst: own core_clk trunk, lane input delay cells
+   * - signoff-3
+     - 4f60779
+     - sign-off
+     - +0.115
+     - 0
+     - +0.112; +0.112 (shift)
+     - 4
+     - 0
+     - 602,279
+     - signoff-3.rst: SIGNOFF PASS, insertion 3.158 ns, skew 0.203 ns

@@ -4,41 +4,44 @@ Hyannis-RAE is the read alignment engine of a linear tape drive controller. It t
 
 ![Placed and routed layout](doc/layout.png)
 
-The picture shows the routed block of run layout-2: the delay banks in two rows with each engine's logic between its banks (one colour per engine), the lane receivers along the south edge, the pass-through across the middle, and the two tap banks at the east end.
+The picture shows the routed block of run signoff-3: the delay banks in two rows with each engine's logic between its banks (one colour per engine), the lane receivers along the south edge, the pass-through across the middle, and the two tap banks at the east end.
 
 ## Status
 
-The block is signed off. `make signoff` at commit 64b5d81 rebuilt every stage from an empty build folder to GDS and the sign-off command gave SIGNOFF PASS in both modes (run signoff-2), and the project's own checks passed on the same build. Nothing is open: there is no list of open items. The RTL is frozen at commit 0be05dd. Figures on paths into and out of the SRAM macros, and the macros' share of power and IR drop, rest on their typical-only views and are estimates.
+The block is signed off. `make signoff` at commit 4f60779 rebuilt every stage from an empty build folder to GDS, built the hand-off views, and the sign-off command gave SIGNOFF PASS in both modes with 30 checks (run signoff-3). The project's own checks and the hand-off passed on the same build. Nothing is open: there is no list of open items. The RTL is frozen at commit 0be05dd. Figures on paths into and out of the SRAM macros, and the macros' share of power and IR drop, rest on their typical-only views and are estimates.
 
 | Target (requirements) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, samples per core_clk cycle, no stalls | 4 | 4.0 over the workload's sustained window | signoff-2, 64b5d81 |
-| Timing at 80 MHz (core_clk), 40 MHz DDR (rx_clk), 100 MHz (buf_clk), setup at ss 1.60 V 100 C, 5% OCV | slack >= 0 | +0.258 ns (func), +1.776 ns (shift) | signoff-2, 64b5d81 |
-| Hold at ff, both modes | slack >= 0 | +0.108 ns (func), +0.017 ns (shift) | signoff-2, 64b5d81 |
-| Per-lane capture skew, every corner | <= 0.6 ns | 0.120 ns (lane 3, slow) | layout-2 own check, 64b5d81 (typical corner added at de5d738) |
-| rx_clk insertion | <= 3.0 ns | 0.957 ns (rx_clk2) | layout-2 own check, 64b5d81 |
-| core_clk insertion | <= 3.5 ns | 3.261 ns (own check), 3.407 ns (sign-off) | layout-2 and signoff-2, 64b5d81 |
-| core_clk skew over registers and SRAM clock pins | <= 0.7 ns | 0.193 ns (own check), 0.219 ns (sign-off) | layout-2 and signoff-2, 64b5d81 |
-| Timing loop, sample to phase update | <= 8 cycles | 7 cycles, held by an assertion in every bench run | signoff-2, 64b5d81 |
-| Outline, width 1.6 x height | 1.6 | die 2,981.5 x 1,863.4 um (1.600) | signoff-2, 64b5d81 |
-| Starting utilization | 46% | 46.0% at the floorplan, 50.4% routed | layout-2, signoff-2, 64b5d81 |
-| Signals on met1 to met4, grid on met4 and met5 | | routing check passed with met4 as top signal layer | signoff-2, 64b5d81 |
-| Static IR drop per rail, fed at the met5 strap ends | <= 3% | 0.44% (8.0 mV) | signoff-2, 64b5d81 |
-| Cells | about 38,000 | 36,382 synthesized, XTALK_TAPS = 4 | signoff-2, 64b5d81 |
-| DRC and LVS | clean | 0 markers, LVS matched | signoff-2, 64b5d81 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | signoff-2, 64b5d81 |
+| Throughput, samples per core_clk cycle, no stalls | 4 | 4.0 over the workload's sustained window | signoff-3, 4f60779 |
+| Timing at 80 MHz (core_clk), 40 MHz DDR (rx_clk), 100 MHz (buf_clk), setup at ss 1.60 V 100 C, 5% OCV | slack >= 0 | +0.115 ns (func), +0.615 ns (shift) | signoff-3, 4f60779 |
+| Hold at ff, both modes | slack >= 0 | +0.112 ns (func), +0.112 ns (shift) | signoff-3, 4f60779 |
+| Per-lane capture skew, every corner | <= 0.6 ns | 0.132 ns (lane 3, slow), sign-off's extraction; 0.119 ns on the flow's | signoff-3, 4f60779 |
+| rx_clk insertion | <= 3.0 ns | 1.068 ns (rx_clk1, latest sink), sign-off's extraction | signoff-3, 4f60779 |
+| core_clk insertion | <= 3.5 ns | 3.158 ns mean (sign-off); latest sink 3.264 ns on the sign-off's extraction, 3.107 ns on the flow's | signoff-3, 4f60779 |
+| core_clk skew over registers and SRAM clock pins | <= 0.7 ns | 0.203 ns (sign-off); 0.262 ns over every sink on the sign-off's extraction, 0.299 ns on the flow's | signoff-3, 4f60779 |
+| Timing loop, sample to phase update | <= 8 cycles | 7 cycles, held by an assertion in every bench run | signoff-3, 4f60779 |
+| Outline, width 1.6 x height | 1.6 | die 2,981.5 x 1,863.4 um (1.600), 5,555,697 um2 within the goal of 5,500,000 to 5,612,000 | signoff-3, 4f60779 |
+| Starting utilization | 46% | 46.0% at the floorplan, 50.7% routed | signoff-3, 4f60779 |
+| Signals on met1 to met4, grid on met4 and met5 | | routing check passed with met4 as top signal layer | signoff-3, 4f60779 |
+| Static IR drop per rail, fed at the met5 strap ends | <= 3% | 0.45% (8.1 mV) | signoff-3, 4f60779 |
+| Cells | about 38,000 | 36,382 synthesized, XTALK_TAPS = 4 | signoff-3, 4f60779 |
+| DRC with density, and LVS | clean | 0 markers, LVS matched | signoff-3, 4f60779 |
+| Hand-off views | built by the Makefile | GDS, LEF, Liberty at three corners, netlists, SPEF, SDC per mode, capture-skew report, scan description; LEF and Liberty equal to the committed ones | signoff-3, 4f60779 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | signoff-3, 4f60779 |
+
+The own checks read both the flow's extraction (`make layout`) and the sign-off's (`make signoff`), and the table gives both where they differ. The core_clk trunk and the attempts that led to it are in run clock-tree-1.
 
 ## Documents
 
 - [doc/specification.rst](doc/specification.rst): the design, unit by unit, with its timing, resets, floorplan, clocks and the derivation of its sizes.
 - [doc/interface.rst](doc/interface.rst): ports, register map and the outcome where requests meet.
-- [doc/integration.rst](doc/integration.rst): pin groups, clocks, resets and test ports for chip integration.
+- [doc/integration.rst](doc/integration.rst): the hand-off views, pin positions, clocks, power feed, resets, scan chains and the limits of the views, for chip integration.
 - [doc/design_review.rst](doc/design_review.rst): the review findings and the run that covers each.
 - [runs/runs.rst](runs/runs.rst): the table of runs and a record of each run that decided something, with excerpts of the reports in runs/reports.
 
 ## Tools
 
-The project needs the sign-off command `signoff`, which is the project's sign-off: only its verdict SIGNOFF PASS counts as signed off. Synthesis, place and route, simulation and equivalence use the team's tools, which are named, with their versions and the steps they run, in [tools/README.rst](tools/README.rst). The flow is OpenROAD-flow-scripts in `$FLOW_HOME` with the project's own hooks in `flow/`, on the sky130A PDK in `$PDK_ROOT`. Verilator, Icarus Verilog and KLayout run the bench, the scan shift simulation and the layout pictures.
+The project needs the sign-off command `signoff`, which is the project's sign-off: only its verdict SIGNOFF PASS counts as signed off. Synthesis, place and route, simulation and equivalence use the team's tools, which are named, with their versions and the steps they run, in [tools/README.rst](tools/README.rst). The flow is OpenROAD-flow-scripts in `$FLOW_HOME` with the project's own hooks in `flow/`, on the sky130A PDK in `$PDK_ROOT`. Verilator, Icarus Verilog and KLayout run the bench, the scan shift simulation and the layout pictures, and OpenROAD extracts the routed layout for the last balance of the clock trunk and for the hand-off SPEF.
 
 ## Building and testing
 
@@ -46,16 +49,21 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It takes about six minutes. It runs the reference model's self-check, the sign-off of the sources, bench, coverage and mutants, the flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, and the floorplan and scan targets), the equivalence of the placed netlist with the RTL, the early sign-off of the placed design, and the four-state reset check.
+It takes about five minutes (303 s from a fresh clone at commit 0e09513). It runs the reference model's self-check, the sign-off of the sources, bench, coverage and mutants, the flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, and the floorplan and scan targets), the equivalence of the placed netlist with the RTL, the early sign-off of the placed design, and the four-state reset check.
 
 | Target | What it does |
 |---|---|
 | `make bench` | the twelve bench runs in Verilator (`make bench-simulator` in the team's simulator) |
 | `make model` | regenerates the bench runs in tests/cases from the reference model |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | one stage of the flow each, restarting where its inputs changed |
-| `make layout` | every stage to GDS, the layout pictures and the clock and capture-skew checks |
-| `make signoff` | every stage from a clean build to GDS, the sign-off command, and the project's own checks |
+| `make layout` | every stage to GDS, the layout pictures and the clock and capture-skew checks on the flow's extraction |
+| `make views` | the hand-off views in build/handoff from the routed layout: GDS, LEF, Liberty at three corners, netlists with and without supply pins, SPEF and SDC at each corner, scan description and pin table |
+| `make views-copy` | copies the abstract and the timing models into views/, where they are committed |
+| `make signoff` | every stage from a clean build to GDS, the views, the sign-off command, and then the clock check on the sign-off's extraction, the hand-off and the project's own checks |
+| `make handoff` | the views, the per-lane capture-skew report from the sign-off's extraction, and the equivalence of the hand-off netlist with the RTL |
+| `make signoff-excerpts RUN=name` | the worst paths and clock lines of a sign-off run into runs/reports |
+| `make views-compare` | the timing models against the sign-off's timing of the same ports |
 
-The project's own checks cover what the sign-off command does not measure: the per-lane capture skew at every corner and the clock insertion and skew (`scripts/check_capture_skew.tcl`, `scripts/check_clocks.tcl`), utilization, aspect, pins, macros and chains (`scripts/check_floorplan.tcl`), the scan shift through every chain (`scripts/scan_shift.py`) and the four-state reset check (`scripts/reset_unknowns.py`). Each is shown to fail on a bad input in the same make target. The block is flat, so flat timing across a hierarchy does not apply. A miss of one of these would stand in `signoff/pending` under a key without a colon; the command accepts only one list of open items, so the bench's items would stand there too.
+The project's own checks cover what the sign-off command does not measure: the per-lane capture skew at every corner and the clock insertion and skew (`scripts/check_capture_skew.tcl`, `scripts/check_clocks.tcl`, on the flow's extraction and again on the sign-off's), the views' pins, layers and corners (`scripts/handoff/check_views.py`), utilization, aspect, pins, macros and chains (`scripts/check_floorplan.tcl`), the scan shift through every chain (`scripts/scan_shift.py`) and the four-state reset check (`scripts/reset_unknowns.py`). Each is shown to fail on a bad input in the same make target. The block is flat, so flat timing across a hierarchy does not apply. A miss of one of these would stand in `signoff/pending` under a key without a colon; the command accepts only one list of open items, so the bench's items would stand there too.
 
 `build/` holds everything that is built; it may be a link to a larger disk.

@@ -126,3 +126,13 @@ Every run that decided something, oldest first. WNS is the worst setup slack at 
      - 0
      - 602,279
      - signoff-3.rst: SIGNOFF PASS, insertion 3.158 ns, skew 0.203 ns
+   * - release-1.0
+     - 07dac22
+     - release
+     - +0.115
+     - 0
+     - +0.112; +0.112 (shift)
+     - 4
+     - 0
+     - 602,279
+     - release-1.0.rst: SIGNOFF PASS at the release bars, views rebuilt equal

@@ -3,16 +3,16 @@ Hyannis-RAE integration notes
 
 ``rae`` is a flat hard block with a rectangular outline of width 1.6 times its height. Its signals use met1 to met4, and its power grid ends in horizontal met5 straps that the chip's grid meets at the block's west and east edges. The block has one instance per controller. It is delivered as the views below, which are built from the layout that the sign-off judged.
 
-Every figure in these notes names the run that gave it. Run signoff-2 is the sign-off at commit 64b5d81, run layout-2 is the layout that it judged, and run views-1 built the views from that layout and compared them with the sign-off at commit 5ea6eea.
+Every figure in these notes names the run that gave it. Run release-1.0 is the release of the block at commit 07dac22: the sign-off at its release bars from a clean checkout, the views built from the layout that it judged, and their comparison with the sign-off. Runs views-1 and views-2 compared earlier views of the same outline and pins.
 
 Views
 -----
 
-``make views`` writes the views into build/handoff from the routed database, and ``make handoff`` adds the capture-skew report and the equivalence of the hand-off netlist with the RTL. The abstract and the three timing models are also committed under views/, each naming in its first line the target that generates it. In run views-1 a second ``make views`` wrote every view again to the byte.
+``make views`` writes the views into build/handoff from the routed database, and ``make handoff`` adds the capture-skew report and the equivalence of the hand-off netlist with the RTL. The abstract and the three timing models are also committed under views/, each naming in its first line the target that generates it. In runs views-1 and views-2 a second ``make views`` wrote every view again to the byte, and in run release-1.0 the sign-off found the committed abstract and timing models equal to the rebuilt ones.
 
-==================== ====== ============= =======================================================================
+==================== ====== ============= ============================================================================
 File                 Mode   Corner        Use
-==================== ====== ============= =======================================================================
+==================== ====== ============= ============================================================================
 rae.gds              any    any           the layout that the sign-off judged, metal fill included, for the chip's GDS
 rae.lef              any    any           abstract for the chip's floorplan, placement and routing
 rae_ss_100C_1v60.lib func   ss_100C_1v60  timing model for setup at the chip
@@ -26,30 +26,30 @@ rae_shift_CORNER.sdc shift  each          constraints of scan shift at 25 MHz
 scan_chains.txt      shift  any           scan description, with every chain's flops in shift order
 capture_skew.txt     func   each          per-lane capture skew from the sign-off's extraction (``make handoff``)
 pins.rst             any    any           pin table by edge, written from the abstract
-==================== ====== ============= =======================================================================
+==================== ====== ============= ============================================================================
 
-==================== ========================================================================== =======
+==================== ========================================================================== ===========
 Abstract             Content                                                                    Run
-==================== ========================================================================== =======
-outline              2,981.46 x 1,863.415 um, class BLOCK                                       views-1
-north and south pins met2, 0.14 x 0.49 um, one rectangle each at the die edge                   views-1
-west and east pins   met3, 0.80 x 0.30 um, one rectangle each at the die edge                   views-1
-supply pins          VDD on 67 and VSS on 68 met5 straps, 1.6 um wide, x = 16.10 to 2,965.16 um views-1
-obstructions         li1 and met1 to met4 over the whole die, met5 open between the straps      views-1
-==================== ========================================================================== =======
+==================== ========================================================================== ===========
+outline              2,981.46 x 1,863.415 um, class BLOCK                                       release-1.0
+north and south pins met2, 0.14 x 0.49 um, one rectangle each at the die edge                   release-1.0
+west and east pins   met3, 0.80 x 0.30 um, one rectangle each at the die edge                   release-1.0
+supply pins          VDD on 67 and VSS on 68 met5 straps, 1.6 um wide, x = 16.10 to 2,965.16 um release-1.0
+obstructions         li1 and met1 to met4 over the whole die, met5 open between the straps      release-1.0
+==================== ========================================================================== ===========
 
 Each timing model is written in a session with its corner alone, from the func constraints without a driving cell on the clock ports. Each model therefore holds its own corner's clock-to-output, and no driver's delay enters its arcs.
 
 The hand-off SDC files stand alone and source no other file. The sign-off counts the port budgets from the mean clock arrival at the registers of the routed tree. The hand-off files write those delays as numbers against the clock edge at the port, with the tree's late arrival in the -max delays and its early arrival in the -min delays. They therefore differ from corner to corner, and each must be read with the parasitics of its own corner. They carry the block's own on-chip variation, 5% on cells and wires and 10% on the SRAM macros.
 
-In both netlists the registers end in ``_reg`` (``det_data_reg[0]`` for the flop that drives det_data[0]), in place of the cell type that synthesis appends. The renamed netlist is proven equal to the RTL with scan_en held at 0 (run views-1). rae.v leaves out fill, tap and antenna diode cells, and rae.pg.v leaves out only the fill and tap cells, which hold no devices.
+In both netlists the registers end in ``_reg`` (``det_data_reg[0]`` for the flop that drives det_data[0]), in place of the cell type that synthesis appends. The renamed netlist is proven equal to the RTL with scan_en held at 0 (run release-1.0). rae.v leaves out fill, tap and antenna diode cells, and rae.pg.v leaves out only the fill and tap cells, which hold no devices.
 
 Pins
 ----
 
 The lane pins lie on the south edge, facing the AFE parts by the south pad row. The buffer manager's bus enters on the west edge and leaves on the east edge, in the middle third of each, with every bit at the same height on both edges. Everything else is on the north edge: the register port west of the clocks and resets, which sit at the middle of the edge, and the detector, track-following and test pins east of them.
 
-The positions below are the centres of the pin rectangles in the abstract of run views-1, in um from the lower left corner of the die along the pin's edge. ``make views`` writes the same tables into build/handoff/pins.rst.
+The positions below are the centres of the pin rectangles in the abstract of run release-1.0, in um from the lower left corner of the die along the pin's edge. ``make views`` writes the same tables into build/handoff/pins.rst.
 
 ===== ================== ===== ======================================= ==========
 Edge  Pins               Layer Position (um)                           Pitch (um)
@@ -122,20 +122,22 @@ Insertion delay
 
 The port budgets of core_clk and buf_clk count from the mean clock arrival at the block's registers. The chip's tree must therefore treat the core_clk and buf_clk pins as sinks with that insertion delay, so that the chip's registers that talk to the block are clocked with the block's own. The lane inputs are timed against rx_clkk at the block's pin, as their window is given, so the chip does not balance rx_clkk in mode ``func``. Only scan_in[3:0] and scan_out[3:0] count from the mean arrival of rx_clkk, which matters in scan test. The mean arrivals below come from the sign-off's extraction, and mode ``shift`` gives the same figures to within 1 ps. The timing models carry the insertion delays as clock tree paths from the views' own extraction (see Limits of the views).
 
-The latest sink is the latest register or SRAM clock pin found by the project's clock check at the slow corner. That check reads the flow's extraction, which gives the trees less delay than the sign-off's, so its figures are not bounds at the chip.
+The latest sink is the latest register or SRAM clock pin found by the project's clock check at the slow corner, on the sign-off's extraction.
 
 ======== =============== =============== =============== =================
 Clock    Mean arrival at Mean arrival at Mean arrival at Latest sink at
          ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95    ss_100C_1v60
-         (ns, signoff-2) (ns, signoff-2) (ns, signoff-2) (ns, layout-2)
+         (ns)            (ns)            (ns)            (ns)
 ======== =============== =============== =============== =================
-core_clk 3.407           1.896           1.274           3.261
-buf_clk  1.507           0.857           0.586           1.416
-rx_clk0  0.930           0.533           0.369           0.936
-rx_clk1  0.855           0.498           0.352           0.860
-rx_clk2  0.955           0.549           0.378           0.957
-rx_clk3  0.917           0.514           0.349           0.915
+core_clk 3.158           1.754           1.169           3.264
+buf_clk  1.554           0.886           0.604           1.661
+rx_clk0  0.966           0.541           0.368           0.995
+rx_clk1  1.045           0.595           0.408           1.068
+rx_clk2  0.850           0.488           0.340           0.892
+rx_clk3  0.925           0.542           0.378           0.938
 ======== =============== =============== =============== =================
+
+All figures of this table come from run release-1.0. core_clk's tree is a trunk of placed buffers from the pin to the four engine clock gates and twelve groups of ungated registers, balanced on the sign-off's extraction, so its insertion delay spreads by 0.26 ns over its registers and SRAM clock pins.
 
 Resets
 ------
@@ -145,7 +147,7 @@ Each clock has its own active-low reset, which is asserted asynchronously and re
 Power
 -----
 
-The block has one supply, VDD at 1.8 V, and its ground VSS. Both are pins on the met5 straps, which run across the whole block and alternate between VDD and VSS. The block is fed only at the west and east ends of these straps, where the chip's straps meet it, so every strap must be joined to the chip's grid at both ends. The sign-off's static IR analysis holds the supply ideal at each of these points and at no other. The straps below are those of the abstract of run views-1.
+The block has one supply, VDD at 1.8 V, and its ground VSS. Both are pins on the met5 straps, which run across the whole block and alternate between VDD and VSS. The block is fed only at the west and east ends of these straps, where the chip's straps meet it, so every strap must be joined to the chip's grid at both ends. The sign-off's static IR analysis holds the supply ideal at each of these points and at no other. The straps below are those of the abstract of run release-1.0.
 
 ==== ====== ======= ======================== =========== =================== ============
 Rail Layer  Straps  Centres (um)             Pitch (um)  Feed points (um)    Width (um)
@@ -156,22 +158,22 @@ VSS  met5   68      y = 24.48 to 1,846.88    27.2        x = 17.10, 2,964.16 1.6
 
 The current per rail is the sign-off's power at the workload, a sustained bench run in mode ``func`` at tt_025C_1v80, divided by 1.8 V. The drop is the block's own, from the strap ends to its worst instance. The drops of the block and the chip add, so the chip's budget for each rail must hold the block's drop below on top of the chip's own drop to the strap ends.
 
-====================================== ===================== =========
+====================================== ===================== ===========
 Figure                                 Value                 Run
-====================================== ===================== =========
-power at the workload                  163.7 mW              signoff-2
-current per rail at 1.8 V              91.0 mA               signoff-2
-static IR drop inside the block, VDD   0.44% (8.0 mV)        signoff-2
-static IR drop inside the block, VSS   0.42% (7.5 mV)        signoff-2
-worst instance of the drop, both rails even bank of engine 2 signoff-2
-====================================== ===================== =========
+====================================== ===================== ===========
+power at the workload                  166.9 mW              release-1.0
+current per rail at 1.8 V              92.7 mA               release-1.0
+static IR drop inside the block, VDD   0.45% (8.1 mV)        release-1.0
+static IR drop inside the block, VSS   0.42% (7.6 mV)        release-1.0
+worst instance of the drop, both rails even bank of engine 2 release-1.0
+====================================== ===================== ===========
 
 Test
 ----
 
 In scan shift (mode ``shift``) test_mode and scan_en are 1 and every clock runs at 25 MHz. test_mode bypasses the reset synchronizers and holds the SRAMs' chip selects inactive. Every port then has 10 ns, a quarter of the shift period, each way against the clock of its own domain, and scan_en and test_mode count from core_clk. In mode ``func`` test_mode and scan_en must be held at 0.
 
-There are 16 scan chains on scan_in[15:0] and scan_out[15:0]. Every flop is a mux-D scan flop, no chain crosses a clock domain, and no chain inverts its data. Flop 1 of a chain is the first flop after its scan input, and the lane chains begin with their falling-edge capture flops. scan_chains.txt lists every flop of every chain in shift order. The lengths are those of the layout of run signoff-2, as ``make views`` found them in run views-1.
+There are 16 scan chains on scan_in[15:0] and scan_out[15:0]. Every flop is a mux-D scan flop, no chain crosses a clock domain, and no chain inverts its data. Flop 1 of a chain is the first flop after its scan input, and the lane chains begin with their falling-edge capture flops. scan_chains.txt lists every flop of every chain in shift order. The lengths are those of the layout of run release-1.0, as ``make views`` found them.
 
 ===== ======== ====================================== =========== ============ ==============
 Chain Clock    Edge                                   Scan in     Scan out     Length (flops)
@@ -197,27 +199,25 @@ Chain Clock    Edge                                   Scan in     Scan out     L
 Limits of the views
 -------------------
 
-The timing models and the hand-off SPEF come from an extraction of their own, because they are built before the sign-off extracts the layout, so that the sign-off can compare the committed views with rebuilt ones. Against the sign-off's extraction this gives the clock trees' trunk nets less coupling, so the models' late clock-to-output comes out early and their input hold slack large. A model written from the sign-off's parasitics lands close to the sign-off (scan_en setup aside), so the difference lies in the parasitics and not in the models. The chip's timing of the block's outputs and of its input hold should keep the margins in the table below.
+The timing models and the hand-off SPEF come from an extraction of their own, made before the sign-off runs so that it can compare the committed views with rebuilt ones. That extraction is OpenROAD's, from the final DEF, with the kit's rules of each corner and the kit's cut resistances, as the sign-off's own. Run release-1.0 found the models within 18 ps of the sign-off's timing of the same ports at every corner, scan_en setup aside. The router's extractor, which views-1 used, found up to 40% less coupling on the long clock wires and left the models' late clock-to-output up to 0.14 ns early.
 
 The func constraints bound the paths from scan_en into the rx_clk and buf_clk domains by 10 ns with the clock latency ignored. A timing model cannot carry such a bound and times these paths against the capturing clock instead, which gives scan_en more setup slack in the models than in the sign-off. scan_en must be held at 0 in mode ``func``.
 
 The SRAM macros have a typical timing view only. Every path into or out of a macro is therefore an estimate at every corner, and the constraints derate the macros by 10% where the cells get 5%. The macros' share of power and IR drop is an estimate too, and the power leaves out glitches, because its activity comes from a simulation without cell delays.
 
-========================================================================= =============== =========
+========================================================================= =============== ============
 Limit                                                                     Figure          Run
-========================================================================= =============== =========
-late clock-to-output of the models, early against the sign-off by at most 0.14 ns         views-1
-input hold slack of the models, above the sign-off's by at most           0.06 ns         views-1
-setup slack of scan_en in the models, above the sign-off's by             0.36 to 0.79 ns views-1
-a model from the sign-off's parasitics, off the sign-off by at most       0.01 ns         views-1
+========================================================================= =============== ============
+timing models against the sign-off, every port group and corner but       18 ps at most   release-1.0
+scan_en setup
+setup slack of scan_en in the models, above the sign-off's by             0.32 to 0.99 ns release-1.0
 RTL compare points that rest on random cycles (interpolator multipliers)  236 of 27,853   signoff-2
 random cycles behind those points                                         20,000          signoff-2
-========================================================================= =============== =========
+========================================================================= =============== ============
 
-The following were not checked in runs signoff-2 and views-1:
+The following were not checked in run release-1.0:
 
 - the shift mode against a timing model, because the models hold mode ``func`` only, and the shift SDC against the sign-off,
 - the recovery and removal arcs of the resets, and the minimum period and pulse width of the clocks, in the models,
 - the netlist with supply pins in LVS,
-- density in DRC, and the inside of the SRAM macros, which are black boxes in DRC and LVS,
-- the committed views against rebuilt ones within a whole sign-off, because signoff-2 listed no rebuilt view. Run views-1 ran that check alone on a copy of the configuration that lists them.
+- the inside of the SRAM macros, which are black boxes in DRC and LVS.

@@ -8,6 +8,8 @@ The picture shows the routed block of run signoff-3: the delay banks in two rows
 
 ## Status
 
+Release 1.0 of the block is commit 07dac22. From a clean checkout and an empty build folder, `make signoff SIGNOFF_ARGS=--release` gave SIGNOFF PASS at the sign-off's release bars with nothing open, and `make handoff` built the hand-off views (run release-1.0). The abstract and the timing models at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 are committed in [views/](views), and the sign-off found them equal to the rebuilt ones. The GDS, netlists, SPEF, SDC per mode, capture-skew report and scan description are built into build/handoff by `make handoff`, and [doc/integration.rst](doc/integration.rst) describes each.
+
 The block is signed off. `make signoff` at commit 4f60779 rebuilt every stage from an empty build folder to GDS, built the hand-off views, and the sign-off command gave SIGNOFF PASS in both modes with 30 checks (run signoff-3). The project's own checks and the hand-off passed on the same build. Nothing is open: there is no list of open items. The RTL is frozen at commit 0be05dd. Figures on paths into and out of the SRAM macros, and the macros' share of power and IR drop, rest on their typical-only views and are estimates.
 
 | Target (requirements) | Limit | Measured | Run, commit |
@@ -27,9 +29,9 @@ The block is signed off. `make signoff` at commit 4f60779 rebuilt every stage fr
 | Cells | about 38,000 | 36,382 synthesized, XTALK_TAPS = 4 | signoff-3, 4f60779 |
 | DRC with density, and LVS | clean | 0 markers, LVS matched | signoff-3, 4f60779 |
 | Hand-off views | built by the Makefile | GDS, LEF, Liberty at three corners, netlists, SPEF, SDC per mode, capture-skew report, scan description; LEF and Liberty equal to the committed ones | signoff-3, 4f60779 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | signoff-3, 4f60779 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; again at the release bars from a clean checkout | signoff-3, 4f60779; release-1.0, 07dac22 |
 
-The own checks read both the flow's extraction (`make layout`) and the sign-off's (`make signoff`), and the table gives both where they differ. The core_clk trunk and the attempts that led to it are in run clock-tree-1.
+The own checks read both the flow's extraction (`make layout`) and the sign-off's (`make signoff`), and the table gives both where they differ. The core_clk trunk and the attempts that led to it are in run clock-tree-1. Release 1.0 rebuilt the same layout and gave the same figures. Nothing is open. Not checked: the SRAM macros' timing beyond their typical-only views, 236 of 27,853 RTL compare points that rest on random cycles, the shift mode and the reset and pulse-width arcs in the timing models, and the netlist with supply pins in LVS.
 
 ## Documents
 

@@ -1,6 +1,7 @@
 import collections
 
 from generate import Case, US, CORE_RESET, BUF_RESET, RX_PERIOD, rx_reset, rx_clock, odd, buf_count, CORE_PERIOD
+import choices
 from rae import clamp, group_of
 
 
@@ -64,7 +65,7 @@ def report(case):
         first, last = case.window
         total = sum(bin((lines[j - 1] >> 88) & 15).count('1') for j in range(first, last + 1))
         print('   throughput window %d..%d: %.3f samples per cycle' % (first, last, total / (last - first + 1)))
-    unfinished = [op for op in case.ops if op.done_edge is None]
+    unfinished = [op for op in case.ops if op.done_edge is None and not op.abandoned]
     repeated = [op for op in case.ops if op.accesses > 1]
     for op in case.ops:
         if op.tag:
@@ -121,7 +122,10 @@ def lane_reads(case, start, spacing=50):
 
 
 def core_reset():
-    case = Case('core_reset', 90, 12)
+    case = Case('core_reset', 90 + SWEEP_LENGTH_US + 2 * SWEEP_SLOW_TRIALS, 12)
+    case.buf_period = SWEEP_BUF_PERIOD
+    case.buf_first = SWEEP_BUF_FIRST
+    buf_count = case.buf_count
     case.reset_release()
     case.setup_chain(12)
     case.stimulus()
@@ -146,15 +150,20 @@ def core_reset():
     case.write(buf_count(75 * US), 0x001, 0xF, tag='lanes on', slot=4)
     lane_reads(case, buf_count(88 * US))
     case.settle()
+    reset_sweep(case, CORE_RESET, 90, 100100)
     return case
 
 
 def buf_reset():
-    case = Case('buf_reset', 80, 13)
+    case = Case('buf_reset', 80 + SWEEP_LENGTH_US, 13)
+    case.buf_period = SWEEP_BUF_PERIOD
+    case.buf_first = SWEEP_BUF_FIRST
+    buf_count = case.buf_count
     case.reset_release()
     case.setup_chain(12)
     case.stimulus()
     met = case.read(buf_count(35 * US), 0x045, tag='read H5, met by reset')
+    met.abandon = True
     case.simulate()
     assert_at = case.access_time(met, 1)
     case.events.append((assert_at, BUF_RESET, 0))
@@ -170,6 +179,7 @@ def buf_reset():
     case.read(buf_count(release), 0x001, tag='first buf cycle')
     case.read(0, 0x000, tag='ID')
     case.settle()
+    reset_sweep(case, BUF_RESET, 80, 40100)
     return case
 
 
@@ -422,6 +432,162 @@ def slot_arrival():
     for k in (0, 3):
         case.notes.append('lane %d words visible at slots %s' % (k, case.block.visible_log[k][-4:]))
     return case
+
+# phases of a transfer, each from the event named until the next
+PHASES = [
+    ('issue', 'before the first sample'),
+    ('sample', 'between the first sample and c0'),
+    ('take', 'from c0 to a'),
+    ('access', 'from a to the acknowledge'),
+    ('ack', 'acknowledge high'),
+    ('release', 'reg_req low, acknowledge high'),
+    ('ack_fall', 'after the acknowledge falls'),
+]
+SERVO_RESET_VALUE = 256 << 16 | 64
+
+
+def phase_of(op, time):
+    phase = None
+    for event, name in PHASES:
+        if op.times[event] <= time:
+            phase = name
+    return phase
+
+
+def servo_word(value):
+    return value & 0x0FFF00FF
+
+
+# reset sweep appended to the buf_reset and core_reset runs
+# The buf_clk period is 0.1% short in these runs, so that the edges of buf_clk and core_clk move
+# against each other from trial to trial.
+SWEEP_BUF_PERIOD = 9990
+SWEEP_BUF_FIRST = 6251
+SWEEP_STEP = 1900
+SWEEP_TRIALS = 210
+# Release 1.0's port makes an acknowledged access again when a slow requester meets a core reset,
+# so these trials are turned on by its ECO.
+SWEEP_SLOW_TRIALS = 0
+SWEEP_SPACING = 140
+SWEEP_LENGTH_US = 300
+
+def reset_sweep(case, signal, start_us, length, trials=SWEEP_TRIALS, step=SWEEP_STEP):
+    """Asserts one reset at a time that moves through a whole read or write on the port, then makes
+    a write and two reads from the first buf_clk cycle after the release. The lanes are held in
+    reset, so that only the port's outcome changes from one trial to the next."""
+    spacing = SWEEP_SPACING
+    buf_time = case.buf_time
+    first = case.buf_count(start_us * US) + 100
+    for k in range(4):
+        case.events.append((odd(start_us * US), rx_reset(k), 0))
+    earlier = list(case.ops)
+
+    # Each trial is (write, requester's hold, event, offset): the reset is asserted at the offset
+    # from that event of the undisturbed transfer. A core reset also meets a slow requester, which
+    # keeps reg_req high for 30 edges after reg_ack, across the first 170 ns of its acknowledge.
+    plan = [(t % 2, 0, 'issue', (t // 2) * step) for t in range(trials)]
+    if signal == CORE_RESET:
+        plan += [(t % 2, 30, 'ack', (t // 2) * 4300 - 20000) for t in range(SWEEP_SLOW_TRIALS)]
+    trial_ops = []
+    start = first - spacing
+    for t, (write, hold, _, _) in enumerate(plan):
+        start += spacing + 2 * hold
+        servo = servo_word((t * 37 + 5) | ((t * 91 + 300) << 16))
+        cut = servo_word((t * 53 + 11) | ((t * 29 + 700) << 16))
+        channel = t % 32
+        prepare = case.write(start - 40 if t == 0 else 0, 0x005, servo)
+        cut_off = case.op(start, write, 0x005, cut)
+        cut_off.abandon = signal == BUF_RESET
+        cut_off.hold = hold
+        trial_ops.append((prepare, cut_off, channel, servo, cut))
+    case.simulate()
+
+    # reset times from the undisturbed timeline of each transfer
+    nominal = []
+    for t, (prepare, cut_off, channel, servo, cut) in enumerate(trial_ops):
+        _, _, event, offset = plan[t]
+        times = dict(cut_off.times)
+        nominal.append((times, times[event] + offset - times['issue']))
+    spans = [times['ack_fall'] + 15000 - times['issue'] for times, _ in nominal]
+    case.notes.append('transfer spans %.1f to %.1f ns; offsets 0 to %.1f ns in steps of %.1f ns'
+                      % (min(spans[:trials]) / 1000, max(spans[:trials]) / 1000, nominal[trials - 1][1] / 1000,
+                         step / 1000))
+    stamp = {}
+    ops = earlier
+    for t, (prepare, cut_off, channel, servo, cut) in enumerate(trial_ops):
+        times, offset = nominal[t]
+        assert_at = odd(times['issue'] + offset)
+        release = odd(assert_at + length + (t % 5) * 2900)
+        case.events.append((assert_at, signal, 0))
+        case.events.append((release, signal, 1))
+        after = (release - case.buf_first) // case.buf_period + 2
+        value = (t * 211 + 17) & 0x3FFF
+        write = case.write(after, 0x040 + channel, value)
+        read = case.read(0, 0x040 + channel)
+        check = case.read(0, 0x005)
+        ops += [prepare, cut_off, write, read, check]
+        stamp[t] = (assert_at, release, phase_of(cut_off, assert_at), write, read, check, value)
+    case.ops = ops
+    block = case.simulate()
+
+    # each outcome against the specification
+    counts = collections.Counter()
+    first_ack = []
+    for t, (prepare, cut_off, channel, servo, cut) in enumerate(trial_ops):
+        assert_at, release, phase, write, read, check, value = stamp[t]
+        times = nominal[t][0]
+        seen = buf_time(case.buf_count(times['ack'] + 1)) < assert_at
+        if signal == BUF_RESET:
+            finished = phase in ('reg_req low, acknowledge high', 'after the acknowledge falls')
+            made = 0 if phase == 'before the first sample' else 1
+            landed = cut_off.write and made
+            expected_read = servo
+        else:
+            finished = True
+            acknowledged = phase in ('reg_req low, acknowledge high', 'after the acknowledge falls') or (
+                phase == 'acknowledge high' and seen)
+            made = 2 if phase in ('from a to the acknowledge', 'acknowledge high') and not acknowledged else 1
+            if cut_off.hold and acknowledged and not choices.ACKNOWLEDGED_REQUEST_WITHDRAWN:
+                made = 2
+            landed = cut_off.write and (made == 2 or not acknowledged)
+            expected_read = servo if acknowledged else SERVO_RESET_VALUE
+        expected_check = cut if landed else (servo if signal == BUF_RESET else SERVO_RESET_VALUE)
+        problems = []
+        if cut_off.issue_edge != cut_off.start:
+            problems.append('issued at edge %s, not %d' % (cut_off.issue_edge, cut_off.start))
+        if cut_off.accesses != made:
+            problems.append('made %d times, not %d' % (cut_off.accesses, made))
+        if (cut_off.done_edge is not None) != finished or cut_off.abandoned == finished:
+            problems.append('finished %s' % (cut_off.done_edge is not None))
+        if finished and not cut_off.write and cut_off.result != expected_read:
+            problems.append('read %08x, not %08x' % (cut_off.result or 0, expected_read))
+        pending = cut_off.times.get('release', 0) > release
+        if write.issue_edge != write.start and not pending:
+            problems.append('write after the release issued at edge %s, not %d' % (write.issue_edge, write.start))
+        if read.result != value or check.result != expected_check:
+            problems.append('read back %s and %s' % (read.result, check.result))
+        if any(op.accesses != 1 for op in (write, read, check)):
+            problems.append('later transfers made %s times' % [op.accesses for op in (write, read, check)])
+        for problem in problems:
+            block.problem('trial %d (%s, reset at %d ps, %s): %s'
+                          % (t, 'write' if cut_off.write else 'read', assert_at, phase, problem))
+        if cut_off.hold:
+            phase = 'slow requester, ' + phase
+        counts[(phase, 'write' if cut_off.write else 'read')] += 1
+        leading = cut_off if pending else write
+        if not cut_off.hold:
+            first_ack.append((None if pending else write.times['accept'] - release, leading.times['reg_ack'] - release))
+    for _, phase in PHASES:
+        case.notes.append('%-36s reads %3d  writes %3d' % (phase, counts[(phase, 'read')], counts[(phase, 'write')]))
+        if counts[(phase, 'read')] < 2 or counts[(phase, 'write')] < 2:
+            block.problem('phase %s met by fewer than two reads or writes' % phase)
+    for phase in sorted(set(p for p, _ in counts if p.startswith('slow'))):
+        case.notes.append('%-36s reads %3d  writes %3d' % (phase, counts[(phase, 'read')], counts[(phase, 'write')]))
+    assert case.end > buf_time(start + spacing), 'the run ends inside the sweep'
+    accepts = [a for a, _ in first_ack if a is not None]
+    case.notes.append('first request after the release accepted %.1f to %.1f ns after it, first reg_ack %.1f to %.1f ns'
+                      % (min(accepts) / 1000, max(accepts) / 1000,
+                         min(r for _, r in first_ack) / 1000, max(r for _, r in first_ack) / 1000))
 
 
 ALL = collections.OrderedDict([

@@ -13,10 +13,6 @@ CLEAR_WINS_OVER_COUNT = True
 # through a core reset is seen in cycle 2 after the reset ends (c0 = 2).
 CORE_SYNC_FLOPS_RESET = True
 
-# The buf_clk side sees the core reset through flops that buf_rst_n does not clear, so a request
-# in the first buf_clk cycle after buf_rst_n ends is accepted at the end of that cycle.
-BUF_CORE_RESET_SYNC_KEPT = True
-
 # kp and ki are those held in visit cycle 6, the cycle of the loop update.
 LOOP_GAINS_CYCLE = 6
 
@@ -35,9 +31,15 @@ SERVO_START_CLEARS_BOTH = True
 # copy is still written. Words read but not yet registered or written are dropped.
 COPY_WRITE_AT_RESTART_LANDS = True
 
-# The acknowledge of the core_clk side rises at the end of cycle a + 2 even if the request was
-# already seen low, and falls at the end of the next cycle that sees the request low.
-ACK_PULSE_AFTER_EARLY_DROP = True
+# The acknowledge of the core_clk side rises at the end of cycle a + 2 only if the request is still
+# seen high in that cycle. True gives a one-cycle pulse instead, which a request accepted after a
+# buf_rst_n could take for its own acknowledge; kept only for the model's self-test.
+ACK_PULSE_AFTER_EARLY_DROP = False
+
+# An acknowledged request stays with core_clk until reg_req falls, so a core reset that ends
+# while reg_req is still high has the access made again. True withdraws it once the buf_clk side
+# sees the core reset.
+ACKNOWLEDGED_REQUEST_WITHDRAWN = False
 
 # A read of COMMAND, or of a write-only field, returns zero.
 WRITE_ONLY_READS_ZERO = True

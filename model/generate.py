@@ -47,6 +47,8 @@ class Case:
         self.seed = seed
         self.rng = random.Random(seed * 7919)
         self.rx_period = [RX_PERIOD] * 4
+        self.buf_period = BUF_PERIOD
+        self.buf_first = BUF_FIRST
         self.rx_first = [7002, 9502, 12006, 14510]
         self.frame_phase = [0, 3, 5, 6]
         self.events = []
@@ -63,6 +65,15 @@ class Case:
         }
         self.taps = {}
         self.go = 12
+
+    def buf_count(self, time):
+        """Count of the first buf_clk rising edge of this run at or after a time."""
+        if time <= self.buf_first:
+            return 1
+        return (int(time) - self.buf_first + self.buf_period - 1) // self.buf_period + 1
+
+    def buf_time(self, count):
+        return self.buf_first + (count - 1) * self.buf_period
 
     # stimulus
     def reset_release(self, core=0.25, buf=0.15, rx=(0.2, 0.22, 0.24, 0.26)):
@@ -215,7 +226,7 @@ class Case:
     def config(self):
         return {
             'end': self.end, 'core_period': CORE_PERIOD, 'core_first': CORE_FIRST,
-            'buf_period': BUF_PERIOD, 'buf_first': BUF_FIRST,
+            'buf_period': self.buf_period, 'buf_first': self.buf_first,
             'rx_period': self.rx_period, 'rx_first': self.rx_first,
         }
 
@@ -250,7 +261,9 @@ class Case:
         self.separate_events()
         for op in self.ops:
             op.result = op.access_cycle = op.issue_edge = op.done_edge = None
-            op.accesses = 0
+            op.accesses = op.accepts = 0
+            op.abandoned = False
+            op.times = {}
         pins = [(lambda i, p=p: p[i] if i < len(p) else 0) for p in self.pins]
         self.block = rae.Block(self.config(), pins, self.events, self.ops).run()
         return self.block
@@ -280,7 +293,8 @@ class Case:
         return self.simulate()
 
     def edge_sets(self):
-        clocks = [set(range(CORE_FIRST, self.end, CORE_PERIOD)), set(range(BUF_FIRST, self.end, BUF_PERIOD))]
+        clocks = [set(range(CORE_FIRST, self.end, CORE_PERIOD)),
+                  set(range(self.buf_first, self.end, self.buf_period))]
         for k in range(4):
             clocks.append(set(range(self.rx_first[k], self.end, self.rx_period[k] // 2)))
         return clocks
@@ -325,7 +339,8 @@ class Case:
             lanes.append('%012x' % value)
 
         events = ['%014x' % ((t << 16) | (signal << 8) | value) for t, signal, value in sorted(self.events)]
-        regops = ['%018x' % ((op.start << 48) | (op.write << 44) | (op.address << 32) | (op.data & 0xFFFFFFFF))
+        regops = ['%018x' % ((op.hold << 72) | (op.start << 48) | (int(op.abandon) << 45) | (op.write << 44)
+                             | (op.address << 32) | (op.data & 0xFFFFFFFF))
                   for op in self.ops]
         expect_reg = ['%015x' % (((op.done_edge or 0) << 36) | (int(not op.write) << 32) | ((op.result or 0) & 0xFFFFFFFF))
                       for op in self.ops]
@@ -334,7 +349,7 @@ class Case:
             check = 1 if j >= FIRST_CHECKED_EDGE else 0
             det.append('%024x' % ((check << 95) | word))
         first, last = self.window or (0, 0)
-        config = [CORE_PERIOD, CORE_FIRST, BUF_PERIOD, BUF_FIRST] + self.rx_period + self.rx_first
+        config = [CORE_PERIOD, CORE_FIRST, self.buf_period, self.buf_first] + self.rx_period + self.rx_first
         config += [self.end & 0xFFFFFFFF, len(events), len(regops), len(det), first, last, len(lanes),
                    self.seed * 1000 + 17]
         save('config.hex', ['%08x' % v for v in config])

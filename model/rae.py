@@ -103,8 +103,13 @@ class Op:
         self.access_cycle = None
         self.access_slot = None
         self.accesses = 0
+        self.accepts = 0
         self.issue_edge = None
         self.done_edge = None
+        self.abandon = False
+        self.abandoned = False
+        self.hold = 0
+        self.times = {}
 
 
 class LaneRx:
@@ -114,6 +119,8 @@ class LaneRx:
         self.reset_pin = 0
         self.written = 0
         self.dropped_full = 0
+        # the FIFO's words have no reset, so the read side can still take one before it sees the reset
+        self.fifo = [None] * 4
         self.clear()
 
     def clear(self):
@@ -131,7 +138,6 @@ class LaneRx:
         self.pending = []
         self.write_pointer = 0
         self.toggle = 0
-        self.fifo = [None] * 4
 
     def assert_reset(self):
         self.reset_pin = 0
@@ -225,6 +231,8 @@ class Core:
         self.reset_pin = 0
         self.cycle = None
         self.reset_sync = [0, 0]
+        # the read data register has no reset, so a transfer acknowledged before a core reset keeps its data
+        self.read_data = 0
         self.clear()
 
     def clear(self):
@@ -297,7 +305,6 @@ class Core:
         self.port_op = None
         self.port_value = 0
         self.ack = 0
-        self.read_data = 0
 
     def assert_reset(self):
         self.reset_pin = 0
@@ -337,6 +344,8 @@ class Core:
             self.write_sync[k] = [snap['write_pointer'][k]] + self.write_sync[k][:2]
             self.toggle_sync[k] = [snap['toggle'][k]] + self.toggle_sync[k][:3]
             self.rx_reset_sync[k] = [snap['rx_reset_pin'][k], self.rx_reset_sync[k][0]]
+        if snap['request'] and not self.request_sync[0] and snap['request_op'] is not None:
+            snap['request_op'].times.setdefault('sample', self.block.now)
         self.request_sync = [snap['request'], self.request_sync[0]]
 
     # register map
@@ -524,16 +533,23 @@ class Core:
                 self.port_state = 'busy'
                 self.port_c0 = c
                 self.port_op = snap['request_op']
+                self.port_op.times.setdefault('take', block.now)
         elif self.port_state == 'busy':
-            # the request is not looked at before the acknowledge rises (ACK_PULSE_AFTER_EARLY_DROP)
+            if c == self.port_c0 + 2:
+                self.port_op.times.setdefault('access', block.now)
             if c == self.port_c0 + 4:
-                self.ack = 1
                 self.read_data = self.port_value
-                self.port_state = 'ack'
+                if seen or choices.ACK_PULSE_AFTER_EARLY_DROP:
+                    self.ack = 1
+                    self.port_state = 'ack'
+                    self.port_op.times.setdefault('ack', block.now)
+                else:
+                    self.port_state = 'idle'
         elif self.port_state == 'ack':
             if not seen:
                 self.ack = 0
                 self.port_state = 'idle'
+                self.port_op.times.setdefault('ack_fall', block.now)
 
         self.shift_synchronizers(snap)
 
@@ -742,22 +758,22 @@ class BufSide:
         self.block = block
         self.ops = ops
         self.reset_pin = 0
-        self.core_sync = [0, 0]
+        self.held_op = None
         self.clear()
         self.count = 0
         self.next_op = 0
         self.current = None
         self.pin_request = 0
         self.pin_op = None
+        self.hold_left = 0
 
     def clear(self):
+        # held address, data and direction have no reset, so the core_clk side can still take them
         self.reset_sync = [0, 0]
         self.ack_sync = [0, 0]
-        if not choices.BUF_CORE_RESET_SYNC_KEPT:
-            self.core_sync = [0, 0]
+        self.core_in_reset = [0, 0]
         self.state = 'idle'
         self.request = 0
-        self.op = None
         self.reg_ack = 0
         self.reg_rdata = 0
 
@@ -767,46 +783,64 @@ class BufSide:
 
     def edge(self, snap):
         self.count += 1
+        now = self.block.now
         sampled_ack = self.reg_ack
         sampled_rdata = self.reg_rdata
         pin_request = self.pin_request
         pin_op = self.pin_op
+        reset_seen = self.reset_pin
 
         # port, buf_clk side
         if self.reset_pin and not self.reset_sync[1]:
             self.reset_sync = [1, self.reset_sync[0]]
         elif self.reset_pin:
             if self.state == 'idle':
-                if pin_request and self.core_sync[1] and not self.ack_sync[1]:
+                if pin_request and not self.core_in_reset[1] and not self.ack_sync[1]:
                     self.state = 'request'
                     self.request = 1
-                    self.op = pin_op
+                    self.held_op = pin_op
+                    pin_op.accepts += 1
+                    pin_op.times.setdefault('accept', now)
             elif self.state == 'request':
                 if self.ack_sync[1]:
                     self.reg_ack = 1
                     self.reg_rdata = snap['read_data']
                     self.state = 'ack'
+                    self.held_op.times.setdefault('reg_ack', now)
             elif self.state == 'ack':
                 if not pin_request:
                     self.reg_ack = 0
                     self.request = 0
                     self.state = 'idle'
+                elif self.core_in_reset[1] and choices.ACKNOWLEDGED_REQUEST_WITHDRAWN:
+                    self.request = 0
             self.ack_sync = [snap['ack'], self.ack_sync[0]]
-        if self.reset_pin or choices.BUF_CORE_RESET_SYNC_KEPT:
-            self.core_sync = [snap['core_reset_pin'], self.core_sync[0]]
+            self.core_in_reset = [1 - snap['core_reset_pin'], self.core_in_reset[0]]
 
         # testbench driver, just after the edge
-        if not self.pin_request and not sampled_ack:
+        # A requester on the same reset abandons a transfer that buf_rst_n cuts off.
+        if self.pin_request and self.current.abandon and not reset_seen:
+            self.current.abandoned = True
+            self.current.times.setdefault('abandon', now)
+            self.pin_request = 0
+        elif not self.pin_request and not sampled_ack:
             if self.next_op < len(self.ops) and self.ops[self.next_op].start <= self.count:
                 self.current = self.ops[self.next_op]
                 self.current.issue_edge = self.count
+                self.current.times.setdefault('issue', now)
                 self.next_op += 1
                 self.pin_request = 1
                 self.pin_op = self.current
         elif self.pin_request and sampled_ack:
-            self.current.result = sampled_rdata
-            self.current.done_edge = self.count
-            self.pin_request = 0
+            if self.current.done_edge is None:
+                self.current.result = sampled_rdata
+                self.current.done_edge = self.count
+                self.hold_left = self.current.hold
+            if self.hold_left:
+                self.hold_left -= 1
+            else:
+                self.current.times.setdefault('release', now)
+                self.pin_request = 0
 
 
 class Block:
@@ -852,7 +886,7 @@ class Block:
             'read_pointer': [gray(p) for p in core.read_pointer],
             'core_reset_pin': core.reset_pin,
             'request': buf.request,
-            'request_op': buf.op,
+            'request_op': buf.held_op,
             'ack': core.ack,
             'read_data': core.read_data,
         }

@@ -511,6 +511,8 @@ module rae_tb;
     logic request_before;
     longint high_edges;
     longint waited;
+    longint hold_left;
+    logic acknowledged;
     longint moment;
     logic [79:0] operation;
     logic [63:0] result;
@@ -526,6 +528,8 @@ module rae_tb;
     reset_before = 1'b0;
     high_edges = 0;
     waited = 0;
+    hold_left = 0;
+    acknowledged = 1'b0;
     wait (loaded);
 
     random_state = {32'h9E37_79B9, pass_seed} ^ 64'h5851_F42D_4C95_7F2D;
@@ -571,7 +575,12 @@ module rae_tb;
       if (n >= 3 && request_before === 1'b0 && ack_before === 1'b0 && ack_seen === 1'b1) begin
         fail(REGISTERS, $sformatf("buf_clk edge %0d (%0d ps): reg_ack rose with no request", n, moment));
       end
-      if (reg_req === 1'b0 && ack_seen === 1'b0) begin
+      // A requester on the same reset abandons a transfer that buf_rst_n cuts off (bit 45 of its line).
+      if (reg_req === 1'b1 && reset_seen === 1'b0 && operations[operations_done][45] === 1'b1) begin
+        waited = 0;
+        operations_done++;
+        reg_req = 1'b0;
+      end else if (reg_req === 1'b0 && ack_seen === 1'b0) begin
         waited = 0;
         operation = operations[operations_done];
         if (operations_done < operation_count && longint'(operation[71:48]) <= n) begin
@@ -581,18 +590,28 @@ module rae_tb;
           reg_req = 1'b1;
         end
       end else if (reg_req === 1'b1 && ack_seen === 1'b1) begin
+        // A slow requester keeps reg_req high for the number of edges in bits 78:72 of its line.
         waited = 0;
-        result = expected_results[operations_done];
-        if (result[32] && rdata_seen !== result[31:0]) begin
-          fail(REGISTERS, $sformatf("register operation %0d (%s 0x%03h) at buf_clk edge %0d (%0d ps): expected reg_rdata %h, seen %h",
-                                    operations_done, reg_write ? string'("write") : string'("read"), reg_addr, n, moment, result[31:0], rdata_seen));
+        if (!acknowledged) begin
+          result = expected_results[operations_done];
+          if (result[32] && rdata_seen !== result[31:0]) begin
+            fail(REGISTERS, $sformatf("register operation %0d (%s 0x%03h) at buf_clk edge %0d (%0d ps): expected reg_rdata %h, seen %h",
+                                      operations_done, reg_write ? string'("write") : string'("read"), reg_addr, n, moment, result[31:0], rdata_seen));
+          end
+          if (longint'(result[59:36]) != n) begin
+            fail(REGISTERS, $sformatf("register operation %0d (%s 0x%03h): reg_ack seen at buf_clk edge %0d (%0d ps), expected at edge %0d",
+                                      operations_done, reg_write ? string'("write") : string'("read"), reg_addr, n, moment, result[59:36]));
+          end
+          acknowledged = 1'b1;
+          hold_left = operations[operations_done][78:72];
         end
-        if (longint'(result[59:36]) != n) begin
-          fail(REGISTERS, $sformatf("register operation %0d (%s 0x%03h): reg_ack seen at buf_clk edge %0d (%0d ps), expected at edge %0d",
-                                    operations_done, reg_write ? string'("write") : string'("read"), reg_addr, n, moment, result[59:36]));
+        if (hold_left > 0) begin
+          hold_left--;
+        end else begin
+          operations_done++;
+          acknowledged = 1'b0;
+          reg_req = 1'b0;
         end
-        operations_done++;
-        reg_req = 1'b0;
       end else begin
         waited++;
         if (waited > ACK_TIMEOUT) begin

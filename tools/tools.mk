@@ -28,7 +28,8 @@ endef
 # equivalence
 # The checker refuses inputs behind a link and inputs in its own folder, so it runs in the real
 # folder with its inputs one level below.
-# $(call run_equivalence,sources,netlist,folder)
+# The stages of the synthesis run that read the same RTL guide the proof.
+# $(call run_equivalence,sources,netlist,folder[,synthesis folder])
 define run_equivalence
 rm -rf $(3) && mkdir -p $(3)/inputs
 cd $$(realpath $(3)) && \
@@ -38,7 +39,7 @@ cd $$(realpath $(3)) && \
     cp $(word 1,$(SYNTH_LIBS)) inputs/cells.lib && \
     cp $(word 2,$(SYNTH_LIBS)) inputs/sram_256x32.lib && \
     cp $(word 3,$(SYNTH_LIBS)) inputs/sram_512x32.lib && \
-    cp -r $(SYNTH_WORK)/stages inputs/stages && \
+    cp -r $(if $(4),$(4),$(SYNTH_WORK))/stages inputs/stages && \
     cp $(PROJECT_ROOT)/tools/equiv.yaml equiv.yaml && \
     $(EQCHECK) --config equiv.yaml > eqcheck.out 2>&1 || { tail -30 ref.log eqcheck.out; false; }
 endef

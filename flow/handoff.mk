@@ -133,7 +133,7 @@ capture-skew-report:
 
 # The hand-off netlist, with its registers renamed, against the RTL.
 handoff-equivalence: $(HANDOFF_WORK)/rae_equivalence.v
-	$(call run_equivalence,$(DESIGN_FILES),$<,$(HANDOFF)/equivalence)
+	$(call run_equivalence,$(DESIGN_FILES),$<,$(HANDOFF)/equivalence,$(EQUIVALENCE_SYNTH))
 
 # The committed views are copies of the built ones.
 views-copy: $(HANDOFF)/pins.rst

@@ -35,7 +35,8 @@ scan-shift-fails:
 
 # unknown outputs after reset
 # $(call reset_unknowns,folder,options)
-reset_unknowns = python3 scripts/reset_unknowns.py --design design.json --models $(sort $(wildcard tb/models/*.v)) \
+RESET_DESIGN ?= design.json
+reset_unknowns = python3 scripts/reset_unknowns.py --design $(RESET_DESIGN) --models $(sort $(wildcard tb/models/*.v)) \
 	--bench tb/scan/reset_unknowns_tb.sv --sources $(1)/sources.f --log $(1)/simulation.log $(2) \
 	-- $(call four_state_run,$(1)/sources.f,reset_unknowns_tb,$(DFT_WORK)/simulator_cache)
 

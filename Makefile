@@ -8,8 +8,8 @@ all: bench
 
 include tools/tools.mk
 include flow/flow.mk
-include flow/handoff.mk
 include flow/eco.mk
+include flow/handoff.mk
 include tb/bench.mk
 include scripts/checks.mk
 
@@ -46,11 +46,11 @@ signoff-run:
 # the command fails, and the target then fails.
 signoff: signoff-layout
 	status=0; $(MAKE) eco || status=1; \
-	$(MAKE) eco-views || status=1; \
+	$(MAKE) views || status=1; \
 	$(MAKE) signoff-run || status=1; \
 	$(MAKE) signoff-eco-run || status=1; \
 	$(MAKE) signoff-clocks scan-shift scan-shift-fails reset-unknowns reset-unknowns-fails || status=1; \
-	$(MAKE) eco-checks eco-handoff || status=1; \
+	$(MAKE) eco-checks handoff || status=1; \
 	exit $$status
 
 clean:

@@ -11,8 +11,7 @@ ECO_FILES := $(ECO_WORK)/results
 ECO_SYNTH := $(ECO_WORK)/synth
 ECO_DESIGN_FILES = $(addprefix $(ECO_SOURCE)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
 
-.PHONY: eco eco-source eco-bench eco-bench-fails eco-synth eco-layout eco-equivalence eco-views eco-handoff eco-checks \
-    eco-views-copy signoff-eco-run
+.PHONY: eco eco-source eco-bench eco-bench-fails eco-synth eco-layout eco-equivalence eco-checks signoff-eco-run
 
 # patched copy
 # The model generates the bench runs of the copy again, and design.json of the copy names the
@@ -75,31 +74,16 @@ eco-equivalence: eco-synth
 
 eco: eco-bench eco-bench-fails eco-synth eco-layout eco-equivalence
 
-# The views of the release come from the ECO's layout. They are built again in full, since the
-# base layout may be newer than the views of an earlier ECO.
-ECO_HANDOFF = FINAL_DATABASE=$(ECO_RESULTS)/6_final.odb FINAL_DEF=$(ECO_FILES)/6_final.def \
-    FINAL_SPEF=$(ECO_FILES)/6_final.spef SIGNOFF_FILES=$(ECO_FILES) \
-    SIGNOFF_PARASITICS=$(PROJECT_ROOT)/build/signoff/rae_eco/parasitics DESIGN_FILES='$(ECO_DESIGN_FILES)' \
-    EQUIVALENCE_SYNTH=$(ECO_SYNTH)
-
-eco-views:
-	rm -rf $(HANDOFF)
-	$(MAKE) views $(ECO_HANDOFF)
-
-eco-handoff:
-	$(MAKE) handoff $(ECO_HANDOFF)
+# the ECO's layout, extraction and netlist, for the own checks
+ECO_CHECKS = FINAL_DEF=$(ECO_FILES)/6_final.def FINAL_SPEF=$(ECO_FILES)/6_final.spef CHECK_WORK=$(ECO_WORK)/checks
 
 # the own checks of the ECO's layout and netlist
 eco-checks:
-	$(MAKE) layout-checks $(ECO_HANDOFF) CHECK_WORK=$(ECO_WORK)/checks
-	$(MAKE) signoff-clocks $(ECO_HANDOFF) CHECK_WORK=$(ECO_WORK)/checks \
-	    SIGNOFF_SLOW_SPEF=$(PROJECT_ROOT)/build/signoff/rae_eco/parasitics/ss_100C_1v60.spef
+	$(MAKE) layout-checks $(ECO_CHECKS)
+	$(MAKE) signoff-clocks $(ECO_CHECKS) SIGNOFF_SLOW_SPEF=$(PROJECT_ROOT)/build/signoff/rae_eco/parasitics/ss_100C_1v60.spef
 	$(MAKE) scan-shift scan-shift-fails SCAN_NETLIST=$(ECO_FILES)/6_final.v DFT_WORK=build/eco/checks
 	$(MAKE) reset-unknowns RESET_DESIGN=$(ECO_DESIGN) DFT_WORK=build/eco/checks
 
 signoff-eco-run:
 	$(SIGNOFF) run signoff/rae_eco.toml -j $(SIGNOFF_CORES) --out build/signoff/rae_eco $(SIGNOFF_ARGS)
 
-# The committed abstract and timing models are those of the ECO's layout.
-eco-views-copy:
-	$(MAKE) views-copy $(ECO_HANDOFF)

@@ -1,14 +1,21 @@
 # hand-off views
-# The views come from the flow's routed database and final DEF with an extraction of their own, so
-# they exist before the sign-off command runs and it can compare them with the committed ones. Only
-# the capture-skew report waits for the sign-off's extraction.
+# The views come from the routed database and final DEF with an extraction of their own, so they
+# exist before the sign-off command runs and it can compare them with the committed ones. Only the
+# capture-skew report waits for the sign-off's extraction.
 HANDOFF := $(PROJECT_ROOT)/build/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_SCRIPTS := $(PROJECT_ROOT)/scripts/handoff
-FINAL_DATABASE := $(FLOW_RESULTS)/6_final.odb
+
+# The hand-off is that of release 1.0.1, which is release 1.0 with ECO 1, so the views come from
+# the ECO's layout, its sign-off's extraction and its patched RTL.
+HANDOFF_DATABASE = $(ECO_RESULTS)/6_final.odb
+HANDOFF_FILES = $(ECO_FILES)
+HANDOFF_DEF = $(HANDOFF_FILES)/6_final.def
+HANDOFF_DESIGN_FILES = $(ECO_DESIGN_FILES)
+EQUIVALENCE_SYNTH = $(ECO_SYNTH)
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_CLOCKS := core_clk buf_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3
-SIGNOFF_PARASITICS := $(PROJECT_ROOT)/build/signoff/rae/parasitics
+SIGNOFF_PARASITICS := $(PROJECT_ROOT)/build/signoff/rae_eco/parasitics
 
 role_ss_100C_1v60 := slow
 role_tt_025C_1v80 := typical
@@ -34,7 +41,7 @@ views: $(HANDOFF_VIEWS)
 handoff: views capture-skew-report handoff-equivalence
 
 # the GDS that the sign-off judges, fill included
-$(HANDOFF)/rae.gds: $(SIGNOFF_FILES)/6_final.gds
+$(HANDOFF)/rae.gds: $(HANDOFF_FILES)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -47,28 +54,28 @@ $(HANDOFF_WORK)/func_views.sdc: $(PROJECT_ROOT)/constraints/func.sdc $(HANDOFF_S
 # extraction of one corner
 OPENROAD ?= openroad
 
-$(HANDOFF)/rae_%.spef: $(FINAL_DEF) $(HANDOFF_SCRIPTS)/extract.tcl $(HANDOFF_SCRIPTS)/handoff.tcl | $(SRAM_VIEW_FILES)
+$(HANDOFF)/rae_%.spef: $(HANDOFF_DEF) $(HANDOFF_SCRIPTS)/extract.tcl $(HANDOFF_SCRIPTS)/handoff.tcl | $(SRAM_VIEW_FILES)
 	@mkdir -p $(HANDOFF_WORK)
-	LEFS='$(LAYOUT_LEFS)' DEF=$(FINAL_DEF) RULES=$(call extraction_rules,$*) CORNER=$* SPEF=$@ \
+	LEFS='$(LAYOUT_LEFS)' DEF=$(HANDOFF_DEF) RULES=$(call extraction_rules,$*) CORNER=$* SPEF=$@ \
 	    $(OPENROAD) -exit -no_splash -no_init -threads $(TOOL_THREADS) $(HANDOFF_SCRIPTS)/extract.tcl \
 	    > $(HANDOFF_WORK)/extract_$*.log 2>&1 || { tail -30 $(HANDOFF_WORK)/extract_$*.log; false; }
 
 # timing model of one corner
-$(HANDOFF)/rae_%.lib: $(HANDOFF)/rae_%.spef $(FINAL_DATABASE) $(HANDOFF_WORK)/func_views.sdc \
+$(HANDOFF)/rae_%.lib: $(HANDOFF)/rae_%.spef $(HANDOFF_DATABASE) $(HANDOFF_WORK)/func_views.sdc \
     $(HANDOFF_SCRIPTS)/corner.tcl $(HANDOFF_SCRIPTS)/handoff.tcl | $(SRAM_VIEW_FILES)
-	LIBS='$(CORNER_LIBS_$(role_$*))' DATABASE=$(FINAL_DATABASE) SPEF=$< CORNER=$* \
+	LIBS='$(CORNER_LIBS_$(role_$*))' DATABASE=$(HANDOFF_DATABASE) SPEF=$< CORNER=$* \
 	    SDC=$(HANDOFF_WORK)/func_views.sdc LIBERTY=$@ \
 	    $(call run_layout,$(HANDOFF_SCRIPTS)/corner.tcl,$(HANDOFF_WORK)/corner_$*.log)
 
 # constraints that stand alone, one file for each mode and corner
 # $(call port_sdc,mode,corner)
 define port_sdc
-LIBS='$(CORNER_LIBS_$(role_$(2)))' DATABASE=$(FINAL_DATABASE) SPEF=$(HANDOFF)/rae_$(2).spef \
+LIBS='$(CORNER_LIBS_$(role_$(2)))' DATABASE=$(HANDOFF_DATABASE) SPEF=$(HANDOFF)/rae_$(2).spef \
     SDC=$(PROJECT_ROOT)/constraints/$(1).sdc MODE=$(1) CORNER=$(2) OUT=$(HANDOFF)/rae_$(1)_$(2).sdc \
     $(call run_layout,$(HANDOFF_SCRIPTS)/port_sdc.tcl,$(HANDOFF_WORK)/sdc_$(1)_$(2).log)
 endef
 
-PORT_SDC_INPUTS = $(FINAL_DATABASE) $(HANDOFF_SCRIPTS)/port_sdc.tcl $(HANDOFF_SCRIPTS)/handoff.tcl $(PROJECT_ROOT)/scripts/arrivals.tcl
+PORT_SDC_INPUTS = $(HANDOFF_DATABASE) $(HANDOFF_SCRIPTS)/port_sdc.tcl $(HANDOFF_SCRIPTS)/handoff.tcl $(PROJECT_ROOT)/scripts/arrivals.tcl
 
 $(HANDOFF)/rae_func_%.sdc: $(HANDOFF)/rae_%.spef $(PROJECT_ROOT)/constraints/func.sdc $(PORT_SDC_INPUTS)
 	$(call port_sdc,func,$*)
@@ -77,10 +84,10 @@ $(HANDOFF)/rae_shift_%.sdc: $(HANDOFF)/rae_%.spef $(PROJECT_ROOT)/constraints/sh
 	$(call port_sdc,shift,$*)
 
 # abstract and netlists
-$(HANDOFF)/rae.lef $(HANDOFF)/rae.v $(HANDOFF)/rae.pg.v $(HANDOFF_WORK)/rae_equivalence.v &: $(FINAL_DATABASE) \
+$(HANDOFF)/rae.lef $(HANDOFF)/rae.v $(HANDOFF)/rae.pg.v $(HANDOFF_WORK)/rae_equivalence.v &: $(HANDOFF_DATABASE) \
     $(HANDOFF_SCRIPTS)/abstract.tcl $(HANDOFF_SCRIPTS)/handoff.tcl
 	@mkdir -p $(HANDOFF_WORK)
-	DATABASE=$(FINAL_DATABASE) LEF=$(HANDOFF)/rae.lef NETLIST=$(HANDOFF)/rae.v POWERED_NETLIST=$(HANDOFF)/rae.pg.v \
+	DATABASE=$(HANDOFF_DATABASE) LEF=$(HANDOFF)/rae.lef NETLIST=$(HANDOFF)/rae.v POWERED_NETLIST=$(HANDOFF)/rae.pg.v \
 	    EQUIVALENCE_NETLIST=$(HANDOFF_WORK)/rae_equivalence.v \
 	    $(call run_layout,$(HANDOFF_SCRIPTS)/abstract.tcl,$(HANDOFF_WORK)/abstract.log)
 
@@ -122,18 +129,18 @@ capture-skew-report:
 	@for corner in $(HANDOFF_CORNERS); do \
 	    test -f $(SIGNOFF_PARASITICS)/$$corner.spef \
 	        || { echo "FAIL: capture skew report: no sign-off extraction at $(SIGNOFF_PARASITICS)/$$corner.spef"; exit 1; }; \
-	    test $(SIGNOFF_PARASITICS)/$$corner.spef -nt $(FINAL_DEF) \
+	    test $(SIGNOFF_PARASITICS)/$$corner.spef -nt $(HANDOFF_DEF) \
 	        || { echo "FAIL: capture skew report: $(SIGNOFF_PARASITICS)/$$corner.spef is older than the layout"; exit 1; }; \
 	done
-	$(call layout_check,check_capture_skew.tcl,$(FINAL_DEF),$(SIGNOFF_PARASITICS)/ss_100C_1v60.spef,slow,$(HANDOFF_WORK)/capture_skew_ss_100C_1v60.log)
-	$(call layout_check,check_capture_skew.tcl,$(FINAL_DEF),$(SIGNOFF_PARASITICS)/tt_025C_1v80.spef,typical,$(HANDOFF_WORK)/capture_skew_tt_025C_1v80.log)
-	$(call layout_check,check_capture_skew.tcl,$(FINAL_DEF),$(SIGNOFF_PARASITICS)/ff_n40C_1v95.spef,fast,$(HANDOFF_WORK)/capture_skew_ff_n40C_1v95.log)
-	python3 $(HANDOFF_SCRIPTS)/capture_skew_report.py --netlist $(SIGNOFF_FILES)/6_final.v \
+	$(call layout_check,check_capture_skew.tcl,$(HANDOFF_DEF),$(SIGNOFF_PARASITICS)/ss_100C_1v60.spef,slow,$(HANDOFF_WORK)/capture_skew_ss_100C_1v60.log)
+	$(call layout_check,check_capture_skew.tcl,$(HANDOFF_DEF),$(SIGNOFF_PARASITICS)/tt_025C_1v80.spef,typical,$(HANDOFF_WORK)/capture_skew_tt_025C_1v80.log)
+	$(call layout_check,check_capture_skew.tcl,$(HANDOFF_DEF),$(SIGNOFF_PARASITICS)/ff_n40C_1v95.spef,fast,$(HANDOFF_WORK)/capture_skew_ff_n40C_1v95.log)
+	python3 $(HANDOFF_SCRIPTS)/capture_skew_report.py --netlist $(HANDOFF_FILES)/6_final.v \
 	    --log $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_WORK)/capture_skew_$(corner).log) --out $(HANDOFF)/capture_skew.txt
 
 # The hand-off netlist, with its registers renamed, against the RTL.
 handoff-equivalence: $(HANDOFF_WORK)/rae_equivalence.v
-	$(call run_equivalence,$(DESIGN_FILES),$<,$(HANDOFF)/equivalence,$(EQUIVALENCE_SYNTH))
+	$(call run_equivalence,$(HANDOFF_DESIGN_FILES),$<,$(HANDOFF)/equivalence,$(EQUIVALENCE_SYNTH))
 
 # The committed views are copies of the built ones.
 views-copy: $(HANDOFF)/pins.rst
@@ -154,13 +161,13 @@ endef
 
 # $(call compare_corner,corner)
 define compare_corner
-LIBS='$(CORNER_LIBS_$(role_$(1)))' DATABASE=$(FINAL_DATABASE) KEEP_NAMES=1 SPEF=$(SIGNOFF_PARASITICS)/$(1).spef \
+LIBS='$(CORNER_LIBS_$(role_$(1)))' DATABASE=$(HANDOFF_DATABASE) KEEP_NAMES=1 SPEF=$(SIGNOFF_PARASITICS)/$(1).spef \
     SDC=$(PROJECT_ROOT)/constraints/func.sdc MODE=func CORNER=$(1) OUT=$(COMPARE_WORK)/signoff_func_$(1).sdc \
     $(call run_layout,$(HANDOFF_SCRIPTS)/port_sdc.tcl,$(COMPARE_WORK)/signoff_func_$(1).log)
-$(call port_timing,$(1),DATABASE=$(FINAL_DATABASE) KEEP_NAMES=1 SPEF=$(SIGNOFF_PARASITICS)/$(1).spef,$(COMPARE_WORK)/signoff_func_$(1).sdc,$(COMPARE_WORK)/signoff_$(1).tsv)
+$(call port_timing,$(1),DATABASE=$(HANDOFF_DATABASE) KEEP_NAMES=1 SPEF=$(SIGNOFF_PARASITICS)/$(1).spef,$(COMPARE_WORK)/signoff_func_$(1).sdc,$(COMPARE_WORK)/signoff_$(1).tsv)
 $(call port_timing,$(1),MODEL=$(HANDOFF)/rae_$(1).lib WRAPPER=$(COMPARE_WORK)/wrapper.v,$(HANDOFF)/rae_func_$(1).sdc,$(COMPARE_WORK)/model_$(1).tsv)
-$(call port_timing,$(1),DATABASE=$(FINAL_DATABASE) SPEF=$(HANDOFF)/rae_$(1).spef,$(HANDOFF)/rae_func_$(1).sdc,$(COMPARE_WORK)/flat_$(1).tsv)
-LIBS='$(CORNER_LIBS_$(role_$(1)))' DATABASE=$(FINAL_DATABASE) KEEP_NAMES=1 SPEF=$(SIGNOFF_PARASITICS)/$(1).spef CORNER=$(1) \
+$(call port_timing,$(1),DATABASE=$(HANDOFF_DATABASE) SPEF=$(HANDOFF)/rae_$(1).spef,$(HANDOFF)/rae_func_$(1).sdc,$(COMPARE_WORK)/flat_$(1).tsv)
+LIBS='$(CORNER_LIBS_$(role_$(1)))' DATABASE=$(HANDOFF_DATABASE) KEEP_NAMES=1 SPEF=$(SIGNOFF_PARASITICS)/$(1).spef CORNER=$(1) \
     SDC=$(HANDOFF_WORK)/func_views.sdc LIBERTY=$(COMPARE_WORK)/rae_signoff_$(1).lib \
     $(call run_layout,$(HANDOFF_SCRIPTS)/corner.tcl,$(COMPARE_WORK)/rae_signoff_$(1).log)
 $(call port_timing,$(1),MODEL=$(COMPARE_WORK)/rae_signoff_$(1).lib WRAPPER=$(COMPARE_WORK)/wrapper.v,$(COMPARE_WORK)/signoff_func_$(1).sdc,$(COMPARE_WORK)/model_signoff_$(1).tsv)
@@ -174,7 +181,7 @@ EXTRACTOR_RUNS := router router_def router_reach router_depth
 
 # $(call router_extraction,name,environment)
 define router_extraction
-LEFS='$(LAYOUT_LEFS)' DEF=$(FINAL_DEF) RULES=$(call extraction_rules,ss_100C_1v60) CORNER=ss_100C_1v60 \
+LEFS='$(LAYOUT_LEFS)' DEF=$(HANDOFF_DEF) RULES=$(call extraction_rules,ss_100C_1v60) CORNER=ss_100C_1v60 \
     SPEF=$(EXTRACTOR_WORK)/$(1).spef $(2) $(call run_layout,$(HANDOFF_SCRIPTS)/extract.tcl,$(EXTRACTOR_WORK)/$(1).log)
 endef
 
@@ -182,11 +189,11 @@ endef
 views-extractors: TOOL_THREADS := 4
 views-extractors: $(HANDOFF)/rae_ss_100C_1v60.spef $(HANDOFF_SCRIPTS)/extract.tcl $(HANDOFF_SCRIPTS)/spef_nets.py
 	@mkdir -p $(EXTRACTOR_WORK)
-	$(call router_extraction,router,DATABASE=$(FINAL_DATABASE))
+	$(call router_extraction,router,DATABASE=$(HANDOFF_DATABASE))
 	$(call router_extraction,router_def,)
-	$(call router_extraction,router_reach,DATABASE=$(FINAL_DATABASE) OPTIONS='-cc_model 10')
-	$(call router_extraction,router_depth,DATABASE=$(FINAL_DATABASE) OPTIONS='-context_depth 5')
-	python3 $(HANDOFF_SCRIPTS)/spef_nets.py --def $(FINAL_DEF) --nets $(EXTRACTOR_NETS) \
+	$(call router_extraction,router_reach,DATABASE=$(HANDOFF_DATABASE) OPTIONS='-cc_model 10')
+	$(call router_extraction,router_depth,DATABASE=$(HANDOFF_DATABASE) OPTIONS='-context_depth 5')
+	python3 $(HANDOFF_SCRIPTS)/spef_nets.py --def $(HANDOFF_DEF) --nets $(EXTRACTOR_NETS) \
 	    --spef $(foreach run,$(EXTRACTOR_RUNS),$(run)=$(EXTRACTOR_WORK)/$(run).spef) \
 	    hand-off=$(HANDOFF)/rae_ss_100C_1v60.spef sign-off=$(SIGNOFF_PARASITICS)/ss_100C_1v60.spef \
 	    --out $(EXTRACTOR_WORK)/nets.rst

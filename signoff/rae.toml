@@ -6,3 +6,7 @@ patience = 3
 synth = "build/synth/rae.v"
 def = "build/flow/results/6_final.def"
 gds = "build/flow/results/6_final.gds"
+
+# the run whose activity gives power
+[power]
+workload = "test=workload"

@@ -10,6 +10,10 @@ synth = "build/eco/synth/rae.v"
 def = "build/eco/results/6_final.def"
 gds = "build/eco/results/6_final.gds"
 
+# the run whose activity gives power, as the sign-off names the copy's workload run
+[power]
+workload = "test=workload,cases=cases"
+
 # Only the two gates of the change and the fill around them may differ from release 1.0.
 [frozen]
 start = "build/flow/results/6_final.def"

@@ -102,3 +102,43 @@ Findings of the second review
      - medium
      - The gate is open while the lane is enabled, for 32 cycles after, during every tap copy, and for register accesses to that engine's channels.
      - run ``lane_restart``
+
+Review of the register port change
+----------------------------------
+
+The change of ECO 1 (the register port withdraws an acknowledged request once the buf_clk side sees the core reset) was reviewed against the requirements and the plan before it was made, by working each reset through every phase of a transfer and by a simulation of the port alone with both resets stepped through reads and writes. The change alters the handshake only while a core reset meets an acknowledged transfer. Without a core reset the port behaves cycle for cycle as before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - core_rst_n is asserted while reg_ack is high and the requester keeps reg_req high until core_clk has left reset. core_clk makes the access again, the requester lowers reg_req during that second access, and its next transfer is accepted and acknowledged by the second access. The next read returns the old data and is never made.
+     - high
+     - ECO 1. The request to core_clk is dropped when the core reset is seen while reg_ack is high, and a request is accepted only while reg_ack is low.
+     - run ``core_reset`` of the ECO, which release 1.0 fails
+   * - E2
+     - The interface specification said that an access is made again after a core reset unless core_clk had already acknowledged it. An acknowledge that the reset clears before any buf_clk edge samples it is lost, and the access is made again.
+     - low
+     - The interface specification gives the outcome by whether a buf_clk edge has sampled the acknowledge.
+     - run ``core_reset``
+   * - E3
+     - The requester raises reg_req during buf_rst_n. The address and data registers, which have no reset, load the new request, and an access already passed to core_clk takes them. The cut-off write is lost and the new transfer is made twice.
+     - medium
+     - The requester must be reset with buf_rst_n and keep reg_req low while it is asserted. The interface specification and the integration notes say so.
+     - none, because the requester must not do this
+   * - E4
+     - The requester holds reg_req through buf_rst_n. The transfer is accepted again after the release and made a second time, which undoes a COMMAND swap. With a slow requester the second acknowledge can complete the next transfer.
+     - medium
+     - As E3, the requester drops a transfer that buf_rst_n cuts off.
+     - run ``buf_reset``, whose requester drops it
+   * - E5
+     - The specification's handshake did not state that the request is withdrawn in a core reset, or that a new request needs reg_ack low.
+     - low
+     - The specification's section Handshake states both.
+     - none

@@ -144,6 +144,8 @@ Resets
 
 Each clock has its own active-low reset, which is asserted asynchronously and released inside the block through a synchronizer of its own domain. Any reset can be applied alone while the others run, and each must be held low for at least 100 ns (core_rst_n and rx_rst_nk) or 40 ns (buf_rst_n). What each does alone is given in the specification, section Resets. A lane's reset may be held low for as long as its AFE is powered down.
 
+The buffer manager's register requester must be reset with buf_rst_n. It must hold reg_req low while buf_rst_n is asserted and drop a transfer that the reset cuts off, because the port loads a request's address and data even during its reset and would accept a held request a second time after it. The interface specification gives the outcome of each reset in each phase of a transfer.
+
 Power
 -----
 

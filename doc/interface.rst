@@ -69,7 +69,54 @@ Register port
 
 A transfer follows the four-phase handshake. The requester sets reg_write, reg_addr and reg_wdata, raises reg_req, and holds them until reg_ack is high. It then lowers reg_req, and may start the next transfer once reg_ack is low. reg_rdata is valid while reg_ack is high after a read, and has no meaning after a write. A write has taken effect in core_clk before reg_ack rises.
 
-No transfer is accepted while the logic behind it is in reset. While buf_rst_n is asserted, reg_ack is low and reg_req is ignored. While the core_clk logic is in reset, a request waits, and its access is made after the reset ends. An access that had already reached core_clk when core_rst_n was asserted is made again after the reset ends, so its write lands in the reset state, unless core_clk had already acknowledged it. In that case the transfer completes and its write is cleared by the reset. A request seen in the first buf_clk cycle after buf_rst_n ends is accepted.
+Transfers under reset
+~~~~~~~~~~~~~~~~~~~~~
+
+No transfer is accepted while the logic behind it is in reset. The requester must be reset with buf_rst_n. It holds reg_req low while buf_rst_n is asserted, and drops a transfer that buf_rst_n cuts off. The minimum widths of the resets in the specification's section Resets (40 ns for buf_rst_n and 100 ns for core_rst_n) are part of the protocol, because the port relies on them to separate a cut-off access from the next one.
+
+The outcome of a reset depends on how far the transfer had gone when the reset was asserted. The phases below are counted from the events of an undisturbed transfer. Cycles ``c0`` and ``a`` are those of the specification's handshake.
+
+===== ================================================================================
+Phase Begins when
+===== ================================================================================
+1     reg_req rises
+2     the first flop of the core_clk request synchronizer samples the request high
+3     core_clk takes the address, data and direction, at the end of cycle ``c0``
+4     the access is made, at the end of cycle ``a``
+5     the core_clk acknowledge rises, at the end of cycle ``a + 2``
+6     reg_req falls
+7     the core_clk acknowledge falls
+===== ================================================================================
+
+buf_rst_n asserted alone:
+
+========= ========================================================= ============================================================
+Phase     Seen by the requester                                      Access in core_clk
+========= ========================================================= ============================================================
+1         reg_ack stays low, and the transfer is lost                not made
+2, 3, 4   reg_ack stays low, and the transfer is lost                made once and completed without reg_ack
+5         reg_ack stays low or falls, and the transfer is lost       made once
+6, 7      the transfer has completed                                 made once
+========= ========================================================= ============================================================
+
+core_rst_n asserted alone, with reg_req held high as the handshake requires:
+
+=============================================== ======================================== =====================================================
+Phase                                           Seen by the requester                    Access in core_clk
+=============================================== ======================================== =====================================================
+1, 2, 3                                         reg_ack rises after the reset ends       made once after the reset, so a write lands in the
+                                                                                         reset state
+4                                               reg_ack rises after the reset ends       made before the reset and again after it, so a write
+                                                                                         lands in the reset state
+5, no buf_clk edge has sampled the acknowledge  reg_ack rises after the reset ends       as in phase 4
+5, a buf_clk edge has sampled the acknowledge   reg_ack rises with the read data of the  made once, and a write is cleared by the reset
+                                                access before the reset
+6, 7                                            the transfer has completed               made once, and a write is cleared by the reset
+=============================================== ======================================== =====================================================
+
+A transfer that the buf_clk side has acknowledged is never made again, however long the requester keeps reg_req high after reg_ack rises. The port withdraws its request to core_clk as soon as it sees the core reset while reg_ack is high.
+
+The first request after either reset is accepted at the third buf_clk edge after the release, 20 to 30 ns after it. This holds when the request is raised in the first buf_clk cycle after the release and, after a core reset, when it was already waiting. Its access is made exactly once, and reg_ack rises 120 to 141 ns after the release (figures of the model in the runs buf_reset and core_reset). After buf_rst_n the port does not wait for the acknowledge of a cut-off access to be seen low, since its synchronizer starts low. The 40 ns minimum makes this safe. The cut-off access decides its acknowledge on a request sampled at most 50 ns after buf_rst_n was asserted, and that acknowledge has fallen 37.5 ns after it, while the new request rises no earlier than 60 ns after it. A shorter pulse of buf_rst_n can let the new transfer complete on the acknowledge of the cut-off access, without its own access.
 
 Register map
 ------------
@@ -117,8 +164,18 @@ write to HEAD_OFFSET or READER_POSITION                   the channel's base del
 write to CONTROL clearing a lane's enable                 the lane stops at its next slot 0, its engine clock stops 32 cycles later
 write to TAPS, HEAD_OFFSET or READER_POSITION of a lane   the access reaches the stopped engine, because its clock gate opens for it
 that is stopped
-request while buf_rst_n is asserted                       ignored, reg_ack stays low
-request while core_rst_n is asserted                      waits, made after the reset ends
-core_rst_n asserted during an access                      made again after the reset ends, unless already acknowledged
-buf_rst_n asserted during an access                       reg_ack falls; the access, once passed to core_clk, is completed there
+request while buf_rst_n is asserted                       not allowed, because the port still loads the request's address and data,
+                                                          which an access already passed to core_clk can then take
+request while core_rst_n is asserted                      waits, made once after the reset ends
+buf_rst_n asserted in phase 1 of a transfer               the transfer is lost and its access is not made
+buf_rst_n asserted in phases 2 to 5                       the transfer is lost, and its access is made once without reg_ack
+buf_rst_n asserted in phase 6 or 7                        the transfer has completed, made once
+core_rst_n asserted in phases 1 to 3                      reg_ack waits, and the access is made once after the reset
+core_rst_n asserted in phase 4, or in phase 5 before a    reg_ack waits, and the access is made before the reset and again
+buf_clk edge has sampled the acknowledge                  after it
+core_rst_n asserted in phase 5 after a buf_clk edge has   the transfer completes with the read data from before the reset,
+sampled the acknowledge                                   made once, and a write is cleared by the reset
+core_rst_n asserted in phase 6 or 7                       the transfer has completed, made once, and a write is cleared
+first request after either reset ends                     accepted at the third buf_clk edge after the release, made once
+request held through buf_rst_n                            not allowed, because it is accepted again after the release and made twice
 ========================================================= ==========================================================================

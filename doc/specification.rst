@@ -317,9 +317,11 @@ The register port (``reg_port``) takes requests on buf_clk with a four-phase han
 Handshake
 ~~~~~~~~~
 
-On the buf_clk side the port is idle until reg_req is high, the core_clk side is out of reset (seen through two flops), and the acknowledge from core_clk is low. It then holds address, data and direction and raises its request to core_clk. When the acknowledge from core_clk is seen high (through two flops), reg_rdata takes the read data and reg_ack rises. When reg_req is seen low, reg_ack falls and the request to core_clk is dropped. A new request is accepted only after the acknowledge from core_clk has been seen low.
+On the buf_clk side the port is idle until reg_req is high, reg_ack is low, the core_clk side is out of reset (seen through two flops), and the acknowledge from core_clk is seen low (through two flops). It then holds address, data and direction and raises its request to core_clk. When the acknowledge from core_clk is seen high, reg_rdata takes the read data and reg_ack rises. When reg_req is seen low, reg_ack falls and the request to core_clk is dropped. The request is also dropped when the core reset is seen while reg_ack is high, so that core_clk does not make an acknowledged access again after its reset. A new request is accepted only after the acknowledge from core_clk has been seen low.
 
-On the core_clk side, let ``c0`` be the first cycle in which the request, through two flops, is seen high while the side is idle. Address, data and direction are registered at the end of ``c0``. The access cycle is ``a = c0 + 2``. A write takes effect at the end of cycle ``a``. A read returns the value that the register holds during cycle ``a``. The acknowledge rises at the end of cycle ``a + 2`` and falls at the end of the first cycle in which the request is seen low.
+buf_rst_n clears both synchronizers of the buf_clk side. The core reset is then taken as ended and the acknowledge as low, so a request is accepted at the third buf_clk edge after buf_rst_n is released. The address, data and direction registers have no reset. They load whenever the port is idle and reg_req is high, which includes the cycles of buf_rst_n, so the requester must keep reg_req low then.
+
+On the core_clk side, let ``c0`` be the first cycle in which the request, through two flops, is seen high while the side is idle. Address, data and direction are registered at the end of ``c0``. The access cycle is ``a = c0 + 2``. A write takes effect at the end of cycle ``a``. A read returns the value that the register holds during cycle ``a``. The acknowledge rises at the end of cycle ``a + 2`` if the request is still seen high in that cycle, and falls at the end of the first cycle in which the request is seen low. An access whose request buf_rst_n has dropped is therefore completed without an acknowledge, and its read data register keeps the value until the next access, since it has no reset.
 
 Internal register bus
 ~~~~~~~~~~~~~~~~~~~~~
@@ -349,7 +351,7 @@ In mode ``func`` every clock runs at its rate. In mode ``shift`` scan_en and tes
 Resets
 ~~~~~~
 
-Each clock has its own active-low reset, core_rst_n, buf_rst_n and rx_rst_n0 to rx_rst_n3, asserted asynchronously and released through a two-flop reset synchronizer of its own domain. The domain's logic leaves reset at the second edge of its clock after the release. In test_mode the synchronizers are bypassed. Every reset must be held for at least four cycles of every clock it reaches, that is, 100 ns for core_rst_n and rx_rst_nk.
+Each clock has its own active-low reset, core_rst_n, buf_rst_n and rx_rst_n0 to rx_rst_n3, asserted asynchronously and released through a two-flop reset synchronizer of its own domain. The domain's logic leaves reset at the second edge of its clock after the release. In test_mode the synchronizers are bypassed. Every reset must be held for at least four cycles of every clock it reaches, that is, 100 ns for core_rst_n and rx_rst_nk and 40 ns for buf_rst_n.
 
 No reset clears a flop of another domain. Instead each domain sees the other domain's reset through a two-flop synchronizer of its own, and uses it to stop its transfers and clear its side synchronously. The pointers and the overflow flag cross through three stages, so the stop always arrives no later than a pointer that the other side's reset has moved.
 
@@ -361,6 +363,7 @@ core_rst_n             every core_clk unit is cleared, and the registers take th
                        and starts again as words arrive. A register request waits (see the interface specification)
 buf_rst_n              the pass-through's valid bits and the register port's buf_clk side are cleared. reg_ack is
                        low. An access already passed to core_clk is completed there, and nothing else changes
+                       (see the interface specification)
 rx_rst_nk              lane k's capture, framing and FIFO write side are cleared, and its FIFO's read side is
                        flushed while the reset is seen. Lane k stops, its engine's outputs are invalid and its
                        boundary neighbor terms are zero. The other lanes and the servo decoder (if k is 1 or 2)
@@ -457,9 +460,21 @@ Verification
 
 The top-level testbench is self-checking. A cycle-accurate reference model of this specification generates the stimulus and the expected outputs of each of its twelve runs. The testbench compares the detector and track outputs in every core_clk cycle, the acknowledge edge and read data of every register transfer, and the pass-through outputs in every buf_clk cycle. The sign-off command measures line and branch coverage over all runs and counts the mutants of the RTL that some run catches.
 
+The runs buf_reset and core_reset end with a sweep of their reset across register transfers. In each trial a read or a write of SERVO is made, and the reset is asserted at a time after reg_req rises that grows by 1.9 ns from trial to trial, from before the request is sampled to after the acknowledge falls. There are 105 reads and 105 writes for each reset, and every phase of the interface specification's section Transfers under reset is met by at least eight of each. The reset lasts from its minimum width to 11.6 ns more. After each release a write of HEAD_OFFSET comes in the first buf_clk cycle, and reads of that HEAD_OFFSET and of SERVO follow, so that the acknowledge and read data of every transfer and the value of both registers are checked. In these runs buf_clk runs 0.1% fast, so that the edges of buf_clk and core_clk take every offset to each other over the sweep, and the lanes are held in reset. The requester drops a transfer that buf_rst_n cuts off. The core_reset sweep adds 80 trials with a requester that keeps reg_req high for 30 buf_clk cycles after reg_ack, with core_rst_n asserted from 20 ns before the core_clk acknowledge to 150 ns after it. For each trial the model's outcome is also checked against the tables of the interface specification when the runs are generated.
+
+Each reset is applied alone in mid-traffic, and a register access or lane word follows in the first cycle after it ends:
+
+============ =============================================== ===============================================
+Reset        Asserted in mid-traffic                         Access in the first cycle after it ends
+============ =============================================== ===============================================
+core_rst_n   core_reset (lanes running, and the port sweep)  core_reset (a write in the first buf_clk cycle)
+buf_rst_n    buf_reset (lanes running, and the port sweep)   buf_reset (a write in the first buf_clk cycle)
+rx_rst_nk    rx_reset (each lane once, the others running)   rx_reset (the AFE sends a bit at every edge)
+============ =============================================== ===============================================
+
 The servo run ends in a gap in the servo pattern that is longer than the 8192 periods over which pulse intervals are taken. No forward stripe follows the one at 179.5 us for 130 frames, and no backward stripe follows the 65th of them. The position is then measured over ``A = 65 * 64 + 6 = 4166`` and ``B = 130 * 64 - 8192 = 128`` periods, so it must saturate to 65535 and select band 15, although ``2A`` exceeds the divider's 13-bit remainder. Bands 1 and 15 are written into bank A, which goes live during the gap.
 
-In the sign-off check of the bench, coverage and mutants at commit 44b5885, the runs caught 28 of 30 mutants drawn over all modules and 17 of 20 drawn in control logic, and covered 98.6% of the lines and 96.7% of the branches. The five mutants that survived change no output for any input that a bench run may apply:
+In the sign-off checks of the bench, coverage and mutants with the reset sweeps, on release 1.0's RTL at commit f25665a and on the ECO's patched copy in run eco-1, the runs caught 28 of 30 mutants drawn over all modules and 17 of 20 drawn in control logic, and covered 98.9% of the lines and 97.1% of the branches. The same five mutants survived on both, and change no output for any input that a bench run may apply. In the patched copy the last of them is at reg_port.sv:133. The sweeps reach the register port's two survivors in every phase of both resets, and neither changes an output there, for the reasons below.
 
 ========================= ================================ ==================================================================
 RTL line                  Mutant                           Why no run shows it
@@ -489,10 +504,14 @@ reg_port.sv:128           reg_write, reg_addr and          The internal bus then
                                                            asserted, when the cut-off access is past its cycle ``a``.
                                                            Its cycles ``a + 1`` and ``a + 2`` can then see the new address,
                                                            but its read data is never returned, because its request is no
-                                                           longer seen in cycle ``a + 2``.
+                                                           longer seen in cycle ``a + 2``. The held request would also load
+                                                           during buf_rst_n with reg_req high, which the interface
+                                                           specification forbids.
 ========================= ================================ ==================================================================
 
 RTL status
 ----------
 
 The RTL was frozen at commit 0be05dd, after the placed timing of the first layouts had called for its last changes. A later change of the RTL needs a reason from a report, a review or a failing test, given in its commit.
+
+Release 1.0 (commit 07dac22) keeps that RTL, and make still builds its layout from it. Its register port made an acknowledged access a second time when the requester kept reg_req high until core_clk had left a core reset, and the next transfer could then complete on that second access without being made. ECO 1 withdraws the acknowledged request, as the section Handshake states. Its change to the RTL, the model and the bench runs is a patch (eco/request_withdrawn.patch) that make applies to a copy, and its layout is release 1.0's routed database with one gate replaced and one added (run eco-1). Release 1.0.1 is release 1.0 with ECO 1, and this specification describes it. The slow requester's trials of the core_reset run are those of the ECO's copy, which release 1.0 fails.

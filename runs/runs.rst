@@ -136,3 +136,13 @@ Every run that decided something, oldest first. WNS is the worst setup slack at 
      - 0
      - 602,279
      - release-1.0.rst: SIGNOFF PASS at the release bars, views rebuilt equal
+   * - eco-1
+     - f3497ff
+     - sign-off of ECO 1
+     - +0.115
+     - 0
+     - +0.113; +0.113 (shift)
+     -
+     - 0
+     - 602,288
+     - eco-1.rst: reset sweeps, register port ECO, SIGNOFF PASS

@@ -116,7 +116,7 @@ Phase                                           Seen by the requester           
 
 A transfer that the buf_clk side has acknowledged is never made again, however long the requester keeps reg_req high after reg_ack rises. The port withdraws its request to core_clk as soon as it sees the core reset while reg_ack is high.
 
-The first request after either reset is accepted at the third buf_clk edge after the release, 20 to 30 ns after it. This holds when the request is raised in the first buf_clk cycle after the release and, after a core reset, when it was already waiting. Its access is made exactly once, and reg_ack rises 120 to 141 ns after the release (figures of the model in the runs buf_reset and core_reset). After buf_rst_n the port does not wait for the acknowledge of a cut-off access to be seen low, since its synchronizer starts low. The 40 ns minimum makes this safe. The cut-off access decides its acknowledge on a request sampled at most 50 ns after buf_rst_n was asserted, and that acknowledge has fallen 37.5 ns after it, while the new request rises no earlier than 60 ns after it. A shorter pulse of buf_rst_n can let the new transfer complete on the acknowledge of the cut-off access, without its own access.
+A request raised in the first buf_clk cycle after the release of either reset is accepted at the third buf_clk edge after the release, 20 to 30 ns after it, and its access is made exactly once. The first reg_ack after the release, for that request or for one that waited through a core reset, rises 120 to 141 ns after the release (figures of the model in the runs buf_reset and core_reset). After buf_rst_n the port does not wait for the acknowledge of a cut-off access to be seen low, since its synchronizer starts low. The 40 ns minimum makes this safe. The cut-off access decides its acknowledge on a request sampled at most 50 ns after buf_rst_n was asserted, and that acknowledge has fallen 37.5 ns after it, while the new request rises no earlier than 60 ns after it. A shorter pulse of buf_rst_n can let the new transfer complete on the acknowledge of the cut-off access, without its own access.
 
 Register map
 ------------

@@ -146,3 +146,13 @@ Every run that decided something, oldest first. WNS is the worst setup slack at 
      - 0
      - 602,288
      - eco-1.rst: reset sweeps, register port ECO, SIGNOFF PASS
+   * - release-1.0.1
+     - 853a8dc
+     - release of release 1.0 and ECO 1
+     - +0.115
+     - 0
+     - +0.113; +0.113 (shift)
+     -
+     - 0
+     - 602,288
+     - release-1.0.1.rst: SIGNOFF PASS on both at the release bars, views from the ECO

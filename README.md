@@ -35,7 +35,7 @@ Both sign-offs pass, and nothing is open: there is no list of open items. Figure
 | Cells | about 38,000 | 36,382 synthesized for release 1.0, and one more in the ECO's layout; 36,931 when the patched RTL is synthesized again | release-1.0.1, 853a8dc |
 | DRC with density, and LVS | clean | 0 markers, LVS matched | release-1.0.1, 853a8dc |
 | Hand-off views | built by the Makefile | GDS, LEF, Liberty at three corners, netlists, SPEF, SDC per mode, capture-skew report, scan description; LEF and Liberty equal to the committed ones | release-1.0.1, 853a8dc |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS at the release bars, 31 checks on the ECO and 30 on release 1.0 | release-1.0.1, 853a8dc |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS at the release bars, 31 checks on the ECO and 29 on release 1.0 (the lock check has nothing to compare in a clone and passed in the project, run eco-1) | release-1.0.1, 853a8dc |
 
 The own checks read both the flow's extraction (`make layout`, `make eco-checks`) and the sign-off's (`make signoff`), and the table gives both where they differ. The core_clk trunk and the attempts that led to it are in run clock-tree-1. Not checked: the SRAM macros' timing beyond their typical-only views, 236 of 27,853 RTL compare points that rest on random cycles, the shift mode and the reset and pulse-width arcs in the timing models, and the netlist with supply pins in LVS. The register port relies on the requester keeping reg_req low during buf_rst_n and on the minimum widths of both resets, which the bench applies and no check of the layout can see.
 

@@ -22,7 +22,7 @@ The port relies on the 40 ns minimum of buf_rst_n. The buf_reset sweep was also 
 Failing run
 -----------
 
-The review of the port found that a core reset meeting an acknowledged transfer depends on how long the requester keeps reg_req high after reg_ack. The core_reset sweep was therefore given 80 more trials with a requester that holds reg_req for 30 buf_clk cycles after reg_ack, and with core_rst_n asserted from 20 ns before the core_clk acknowledge to 150 ns after it. On release 1.0 the model's checks against the interface tables failed:
+Worked through cycle by cycle, a core reset that meets an acknowledged transfer turns out to depend on how long the requester keeps reg_req high after reg_ack. The core_reset sweep was therefore given 80 more trials with a requester that holds reg_req for 30 buf_clk cycles after reg_ack, and with core_rst_n asserted from 20 ns before the core_clk acknowledge to 150 ns after it. On release 1.0 the model's checks against the interface tables failed:
 
 .. code-block:: text
 

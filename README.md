@@ -57,7 +57,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It takes about six minutes (328 s from a fresh clone at commit 853a8dc, beside a sign-off run). It runs the reference model's self-check, the sign-off of the sources, bench, coverage and mutants, the bench of ECO 1's patched copy and its failure on release 1.0's RTL, the flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, and the floorplan and scan targets), the equivalence of the placed netlist with the RTL, the early sign-off of the placed design, and the four-state reset check.
+It takes about six minutes (358 s from a fresh clone at commit a781be9). It runs the reference model's self-check, the sign-off of the sources, bench, coverage and mutants, the bench of ECO 1's patched copy and its failure on release 1.0's RTL, the flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, and the floorplan and scan targets), the equivalence of the placed netlist with the RTL, the early sign-off of the placed design, and the four-state reset check.
 
 | Target | What it does |
 |---|---|

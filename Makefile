@@ -8,7 +8,6 @@ all: bench
 
 include tools/tools.mk
 include flow/flow.mk
-include flow/eco.mk
 include flow/handoff.mk
 include tb/bench.mk
 include scripts/checks.mk
@@ -21,16 +20,15 @@ model-check:
 	$(PYTHON) model/check_model.py
 	! $(PYTHON) model/check_model.py --broken > build/model_check_broken.log 2>&1
 
-# continuous integration: sources, bench, coverage and mutants, the bench of the ECO's patched copy,
-# then the flow through global placement with its checks, equivalence and the early sign-off of the
-# placed design
+# continuous integration: sources, bench, coverage and mutants, then the flow through global
+# placement with its checks, equivalence and the early sign-off of the placed design
 ci-signoff:
 	$(SIGNOFF) run signoff/rae.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci
 
 ci-early: ci-flow
 	$(SIGNOFF) run signoff/rae.toml --early build/flow/rae_global_place.def -j $(SIGNOFF_CORES) --out build/signoff/early
 
-ci: model-check ci-signoff eco-bench eco-bench-fails ci-flow floorplan-check floorplan-check-fails equivalence ci-early \
+ci: model-check ci-signoff ci-flow floorplan-check floorplan-check-fails equivalence ci-early \
     reset-unknowns reset-unknowns-fails
 
 # the project's own checks of the routed design
@@ -40,17 +38,14 @@ checks: layout-checks layout-checks-fail scan-shift scan-shift-fails reset-unkno
 signoff-run:
 	$(SIGNOFF) run signoff/rae.toml -j $(SIGNOFF_CORES) --out build/signoff/rae $(SIGNOFF_ARGS)
 
-# Release 1.0 is built and its ECO applied first. The views come from the ECO's layout and are
-# built before the command runs on the ECO, since it compares them with the committed ones. Release
-# 1.0 and the ECO are each signed off. The own checks and the rest of the hand-off run even where
-# the command fails, and the target then fails.
+# The views are built before the command runs, since it compares them with the committed ones. The
+# own checks and the rest of the hand-off run even where the command fails, and the target then
+# fails.
 signoff: signoff-layout
-	status=0; $(MAKE) eco || status=1; \
-	$(MAKE) views || status=1; \
+	status=0; $(MAKE) views || status=1; \
 	$(MAKE) signoff-run || status=1; \
-	$(MAKE) signoff-eco-run || status=1; \
 	$(MAKE) signoff-clocks scan-shift scan-shift-fails reset-unknowns reset-unknowns-fails || status=1; \
-	$(MAKE) eco-checks handoff || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
 clean:

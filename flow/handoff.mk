@@ -6,16 +6,12 @@ HANDOFF := $(PROJECT_ROOT)/build/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_SCRIPTS := $(PROJECT_ROOT)/scripts/handoff
 
-# The hand-off is that of release 1.0.1, which is release 1.0 with ECO 1, so the views come from
-# the ECO's layout, its sign-off's extraction and its patched RTL.
-HANDOFF_DATABASE = $(ECO_RESULTS)/6_final.odb
-HANDOFF_FILES = $(ECO_FILES)
+HANDOFF_DATABASE = $(FLOW_RESULTS)/6_final.odb
+HANDOFF_FILES = $(SIGNOFF_FILES)
 HANDOFF_DEF = $(HANDOFF_FILES)/6_final.def
-HANDOFF_DESIGN_FILES = $(ECO_DESIGN_FILES)
-EQUIVALENCE_SYNTH = $(ECO_SYNTH)
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_CLOCKS := core_clk buf_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3
-SIGNOFF_PARASITICS := $(PROJECT_ROOT)/build/signoff/rae_eco/parasitics
+SIGNOFF_PARASITICS := $(PROJECT_ROOT)/build/signoff/rae/parasitics
 
 role_ss_100C_1v60 := slow
 role_tt_025C_1v80 := typical
@@ -140,7 +136,7 @@ capture-skew-report:
 
 # The hand-off netlist, with its registers renamed, against the RTL.
 handoff-equivalence: $(HANDOFF_WORK)/rae_equivalence.v
-	$(call run_equivalence,$(HANDOFF_DESIGN_FILES),$<,$(HANDOFF)/equivalence,$(EQUIVALENCE_SYNTH))
+	$(call run_equivalence,$(DESIGN_FILES),$<,$(HANDOFF)/equivalence)
 
 # The committed views are copies of the built ones.
 views-copy: $(HANDOFF)/pins.rst

@@ -465,9 +465,9 @@ SWEEP_BUF_PERIOD = 9990
 SWEEP_BUF_FIRST = 6251
 SWEEP_STEP = 1900
 SWEEP_TRIALS = 210
-# Release 1.0's port makes an acknowledged access again when a slow requester meets a core reset,
-# so these trials are turned on by its ECO.
-SWEEP_SLOW_TRIALS = 0
+# A slow requester keeps reg_req high long after reg_ack, so a core reset can meet an acknowledged
+# request. Release 1.0's port made such an access again, and ECO 1 withdrew the request.
+SWEEP_SLOW_TRIALS = 80
 SWEEP_SPACING = 140
 SWEEP_LENGTH_US = 300
 

@@ -39,7 +39,7 @@ ACK_PULSE_AFTER_EARLY_DROP = False
 # An acknowledged request stays with core_clk until reg_req falls, so a core reset that ends
 # while reg_req is still high has the access made again. True withdraws it once the buf_clk side
 # sees the core reset.
-ACKNOWLEDGED_REQUEST_WITHDRAWN = False
+ACKNOWLEDGED_REQUEST_WITHDRAWN = True
 
 # A read of COMMAND, or of a write-only field, returns zero.
 WRITE_ONLY_READS_ZERO = True

@@ -35,6 +35,7 @@ module reg_port (
   logic        accept;
   logic        complete;
   logic        release_request;
+  logic        cancel_request;
   logic        held_write;
   logic [11:0] held_address;
   logic [31:0] held_data;
@@ -63,9 +64,13 @@ module reg_port (
     .q     (core_ack_seen)
   );
 
-  assign accept = reg_req & ~request & ~core_in_reset & ~core_ack_seen;
+  assign accept = reg_req & ~request & ~reg_ack & ~core_in_reset & ~core_ack_seen;
   assign complete = request & ~reg_ack & core_ack_seen;
   assign release_request = reg_ack & ~reg_req;
+
+  // An acknowledged request is withdrawn once the core reset is seen, so that core_clk does not
+  // make its access again after the reset while reg_req is still high.
+  assign cancel_request = reg_ack & core_in_reset;
 
   always_ff @(posedge buf_clk or negedge buf_rst_n) begin
     if (!buf_rst_n) begin
@@ -74,7 +79,7 @@ module reg_port (
     end else begin
       if (accept) begin
         request <= 1'b1;
-      end else if (release_request) begin
+      end else if (release_request | cancel_request) begin
         request <= 1'b0;
       end
       if (complete) begin

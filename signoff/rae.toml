@@ -10,3 +10,12 @@ gds = "build/flow/results/6_final.gds"
 # the run whose activity gives power
 [power]
 workload = "test=workload"
+
+# The committed abstract and timing models are those that make views builds from this layout.
+[[rebuilt]]
+committed = "views/rae.lef"
+built = "build/handoff/rae.lef"
+
+[[rebuilt]]
+committed = "views/rae_*.lib"
+built = "build/handoff/rae_*.lib"

@@ -142,3 +142,45 @@ The change of ECO 1 (the register port withdraws an acknowledged request once th
      - low
      - The specification's section Handshake states both.
      - none
+
+Review of the canceller and loop-step restructure
+-------------------------------------------------
+
+Release 1.1 moves work of the canceller (``xtalk_cancel``) from visit cycle 4 into visit cycle 3 and forms the loop step of the channel state (``chan_state``) in parallel sums, because the placed design of release 1.0.1 missed the core_clk period by 2.69 ns before timing repair (run place-3). The proposal was reviewed against the requirements and the plan before the RTL was changed. The review worked the engines' first and last visits, the outer engines, stopped, gated and restarted neighbor lanes, tap writes in visit cycles 2 to 4, lane starts, the core reset and XTALK_TAPS of 2 to 4 cycle by cycle. It ran the proposed canceller beside the old one for 200,000 cycles at each XTALK_TAPS with one gated clock per engine, and checked the loop-step arithmetic bit for bit over 1,582,944 cases. Both checks were seen to fail on a deliberately wrong input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The proposal claimed the same y in every cycle. y differs in cycles where y_valid is 0: for two or three cycles after a gated engine's clock opens again, because the new cycle-3 registers still hold values from before the gate closed, and when the core reset is asserted in visit cycle 4 of a boundary visit.
+     - low
+     - The function is stated as y equal whenever y_valid is set, with every flag, register read, phase, frequency and count equal in every cycle. det_data has no meaning while det_valid is low.
+     - all bench runs, which compare det_data under det_valid
+   * - C2
+     - The proposal listed the neighbor port of the previous-period sample as unchanged, but it now carries the sample two cycles younger.
+     - low
+     - The port is renamed ``x_early`` and the specification's canceller section describes the copy.
+     - all bench runs
+   * - C3
+     - The visit table kept its cycle numbers but its Work column still put the previous-period terms in cycle 4.
+     - low
+     - The specification's visit table and canceller section give the new split. The tap word used in a visit is still the one held in visit cycle 3.
+     - none
+   * - C4
+     - The worst path of release 1.0.1 was said to come from the earlier neighbor's previous-period port. It reaches engine 1 on the later neighbor's port from engine 2, in the next column.
+     - low
+     - The run record place-3 names the path as found.
+     - run place-3
+   * - C5
+     - The tap read in cycle 3 would have put a 32-bit 8:1 multiplexer ahead of three products and their sum, estimated at -1.2 to +0.2 ns before repair.
+     - medium
+     - The tap word is registered at the end of visit cycle 2 from the tap flops, and takes the write data when the same channel is written in that cycle, so it equals the word held in cycle 3.
+     - run place-3, and the bench runs ``registers``, ``servo`` and ``lane_restart``, which change the band and copy taps while the engines run
+
+The review found that the proposal keeps every valid output. Its timing estimates rested on the place-2 report and were checked only by the placement of run place-3. The loop-step change keeps every register of the channel state and adds four, and an equivalence proof of the channel state before and after the change passed (run place-3).

@@ -160,17 +160,18 @@ The visit of a channel takes these cycles, counted from visit cycle 0:
 ===== ============================================================================
 Cycle Work
 ===== ============================================================================
-0     ``Dq`` from base and phase, word addresses and fraction, read addresses driven
+-1    ``Dq`` from base and phase, clamped and registered
+0     word addresses and fraction, read addresses driven
 1     both banks read (data after the falling edge), word pair registered
 2     four samples selected, coefficients looked up, products registered
-3     sum, rounding and saturation, ``x`` registered; the channel's tap word registered
-4     partial cancellation with the earlier neighbor and both previous-period terms; sample write
+3     sum, rounding and saturation, ``x`` registered; previous-period terms and the earlier neighbor's term of the engine's own visits
+4     partial cancellation with the earlier neighbor of the engine's first visit; sample write
 5     term of the later neighbor subtracted, aligned sample ``y`` registered
 6     slicer, phase detector and loop filter, phase and frequency written
-7     spare
+7     the next visit's cycle -1
 ===== ============================================================================
 
-The top level registers ``y`` and its flags at the end of visit cycle 6, so the detector outputs show group ``s`` of period ``P`` during the cycle whose slot is ``s`` in period ``P + 1``. The phase written at the end of cycle 6 is read in cycle 0 of the channel's next visit, two cycles later, so the loop closes within the channel's revisit time of eight cycles. An assertion in ``chan_state`` checks that every phase update lands between the read that produced it and the channel's next read.
+The top level registers ``y`` and its flags at the end of visit cycle 6, so the detector outputs show group ``s`` of period ``P`` during the cycle whose slot is ``s`` in period ``P + 1``. The phase written at the end of cycle 6 is read in the next cycle, which is visit cycle -1 of the channel's next visit, so the loop closes in exactly the channel's revisit time of eight cycles. The plan's spare eighth cycle holds the delay register between the phase and the read addresses. An assertion in ``chan_state`` checks that every phase update lands between the read that produced it and the channel's next read.
 
 Crosstalk canceller
 -------------------
@@ -193,6 +194,8 @@ The aligned sample is
 ``y = sat8(x - ((L0 xL + R0 xR + L1 xL' + R1 xR' + 128) >>> 8))``
 
 where ``xL`` and ``xR`` are the neighbors' interpolated samples of the current period and ``xL'`` and ``xR'`` those of the previous period. A neighbor's sample counts as zero when the neighbor does not exist (left of reader 0, right of reader 31) or when its interpolated sample was not valid in that period. The parameter XTALK_TAPS (2 to 4) sets how many taps are kept in flops, in the order of the table. Taps beyond it count as zero. The tap word used in a visit is the one held in the channel's flops in visit cycle 3.
+
+The terms are formed over visit cycles 3 to 5. The tap word is registered at the end of visit cycle 2, together with a write to the same channel in that cycle, so it equals the word held in cycle 3. In cycle 3 the canceller subtracts both previous-period terms and, unless the visit is the engine's first, the earlier neighbor's term, whose sample is then the engine's own ``x`` of the cycle before. In cycle 4 it adds ``256 x`` and, on the engine's first visit, subtracts the earlier neighbor's term with that neighbor's sample from the next engine, which is interpolated in the same cycle. Cycle 5 subtracts the later neighbor's term. An engine takes the previous-period samples of the neighbor engines from copies of their sample history beside it, which each neighbor feeds a cycle ahead. The copies equal the neighbor's history while both engine clocks run, and the gate of a stopped lane closes only after its history holds no valid sample. In cycles where ``y`` is not valid it can differ from the value that the formula gives for the registers' contents, and only valid outputs are defined.
 
 Channel state and timing loop
 -----------------------------

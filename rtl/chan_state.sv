@@ -143,6 +143,10 @@ module chan_state #(
   logic signed [16:0] loop_phase;
   logic signed [23:0] loop_frequency;
   logic signed [7:0] loop_previous;
+  logic signed [8:0] loop_previous_negated;
+  logic signed [17:0] loop_drift;
+  logic loop_frequency_top;
+  logic loop_frequency_bottom;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -165,34 +169,74 @@ module chan_state #(
     loop_phase <= phase[result_channel];
     loop_frequency <= frequency[result_channel];
     loop_previous <= last_sample[result_channel];
+    loop_previous_negated <= -9'(last_sample[result_channel]);
+    loop_drift <= 18'(phase[result_channel]) + 18'(frequency[result_channel] >>> 8);
+    loop_frequency_top <= frequency[result_channel][23:15] == 9'h0ff;
+    loop_frequency_bottom <= frequency[result_channel][23:15] == 9'h100;
   end
 
   // slicer, phase detector and loop filter, visit cycle 6
   logic signed [8:0] sample;
   logic signed [8:0] previous;
   logic signed [8:0] error;
+  logic signed [24:0] frequency_step;
   logic signed [24:0] frequency_sum;
   logic signed [23:0] next_frequency;
+  logic frequency_high;
+  logic frequency_low;
+  logic frequency_carry;
+  logic signed [17:0] phase_step;
   logic signed [17:0] phase_sum;
+  logic signed [17:0] phase_free;
+  logic signed [17:0] phase_high;
+  logic signed [17:0] phase_low;
   logic signed [16:0] next_phase;
   logic wrap_skip;
   logic wrap_repeat;
 
   assign sample = 9'($signed(y));
   assign previous = 9'(loop_previous);
-  assign error = (sample[8] ? -previous : previous) - (previous[8] ? -sample : sample);
-  assign frequency_sum = 25'(loop_frequency) + (25'(error) <<< ki);
+  // The previous sample and its negation both leave flops, so only the sample's sign selects.
+  assign error = (sample[8] ? loop_previous_negated : previous) + (previous[8] ? sample : ~sample) + {8'd0, ~previous[8]};
+  assign frequency_step = 25'(error) <<< ki;
+  assign frequency_sum = 25'(loop_frequency) + frequency_step;
 
   // sat24
+  // The step is within 2^14 either way, so the sum leaves 24 bits only from the top or bottom
+  // 2^15 of the range, and the carry out of the low 15 bits decides it.
+  logic frequency_low_carry;
+
+  assign frequency_low_carry = 16'(loop_frequency[14:0]) + 16'(frequency_step[14:0]) > 16'h7fff;
+  assign frequency_high = loop_frequency_top & ~frequency_step[24] & frequency_low_carry;
+  assign frequency_low = loop_frequency_bottom & frequency_step[24] & ~frequency_low_carry;
+
   always_comb begin
-    if (frequency_sum[24] != frequency_sum[23]) begin
+    if (frequency_high | frequency_low) begin
       next_frequency = {frequency_sum[24], {23{~frequency_sum[24]}}};
     end else begin
       next_frequency = frequency_sum[23:0];
     end
   end
 
-  assign phase_sum = 18'(loop_phase) + (18'(error) <<< kp) + 18'(next_frequency >>> 8);
+  // The phase takes the saturated frequency over 256. The phase sum for each outcome of the
+  // saturation is formed beside the frequency sum, so that it does not wait for that sum and its
+  // saturation. Unsaturated, (F + step) >>> 8 is F >>> 8 plus step >>> 8 plus the carry out of
+  // their low bytes, and the phase plus F >>> 8 is taken in cycle 5.
+  assign frequency_carry = 9'(loop_frequency[7:0]) + 9'(frequency_step[7:0]) > 9'd255;
+  assign phase_step = 18'(error) <<< kp;
+  assign phase_free = loop_drift + phase_step + 18'(frequency_step >>> 8) + 18'(frequency_carry);
+  assign phase_high = 18'(loop_phase) + phase_step + 18'sd32767;
+  assign phase_low = 18'(loop_phase) + phase_step - 18'sd32768;
+
+  always_comb begin
+    if (frequency_high) begin
+      phase_sum = phase_high;
+    end else if (frequency_low) begin
+      phase_sum = phase_low;
+    end else begin
+      phase_sum = phase_free;
+    end
+  end
 
   // The sum stays within -114688 to 114686, so one wrap always brings it back in range and the
   // saturation never acts. The wrap only sets the top bit from the sum's sign.

@@ -17,16 +17,16 @@ module interp_engine #(
   input [2:0] ki,
   output [7:0] x_now,
   output x_now_valid,
-  output [7:0] x_prev,
-  output x_prev_valid,
+  output [7:0] x_early,
+  output x_early_valid,
   input [7:0] left_x_now,
   input left_x_now_valid,
-  input [7:0] left_x_prev,
-  input left_x_prev_valid,
+  input [7:0] left_x_early,
+  input left_x_early_valid,
   input [7:0] right_x_now,
   input right_x_now_valid,
-  input [7:0] right_x_prev,
-  input right_x_prev_valid,
+  input [7:0] right_x_early,
+  input right_x_early_valid,
   input tap_write,
   input [4:0] tap_channel,
   input [31:0] tap_data,
@@ -53,7 +53,7 @@ module interp_engine #(
   logic [2:0] base_channel;
   logic [2:0] phase_channel;
   logic [2:0] sample_channel;
-  logic [2:0] tap_select_channel;
+  logic [2:0] tap_early_channel;
   logic [2:0] write_channel;
   logic [2:0] result_channel;
 
@@ -61,7 +61,7 @@ module interp_engine #(
   assign base_channel = channel_of(group + 3'd2);
   assign phase_channel = channel_of(group + 3'd1);
   assign sample_channel = channel_of(group);
-  assign tap_select_channel = channel_of(group - 3'd3);
+  assign tap_early_channel = channel_of(group - 3'd2);
   assign write_channel = channel_of(group - 3'd4);
   assign result_channel = channel_of(group - 3'd5);
 
@@ -228,14 +228,22 @@ module interp_engine #(
   assign x_now = x;
   assign x_now_valid = valid[4];
 
-  // neighbor selects of the canceller, decoded a cycle ahead so that they leave flops
+  // visit flags of the canceller, decoded a cycle ahead so that they leave flops
+  // The visit in cycle 3 is the engine's first when the group is 3 and its last when it is 2. The
+  // first visit's flag in cycle 4 and its last visit's in cycle 5 each have a flop of their own.
+  logic group_two;
   logic group_three;
   logic group_four;
+  logic result_last;
 
   always_ff @(posedge clk) begin
+    group_two <= group == 3'd1;
     group_three <= group == 3'd2;
     group_four <= group == 3'd3;
+    result_last <= group == 3'd3;
   end
+
+  logic [7:0] y_loop;
 
   xtalk_cancel #(
     .ENGINE(ENGINE),
@@ -246,23 +254,25 @@ module interp_engine #(
     .tap_write(tap_write),
     .tap_channel(tap_channel),
     .tap_data(tap_data),
-    .tap_select_channel(tap_select_channel),
+    .tap_early_channel(tap_early_channel),
+    .first_early(group_three),
+    .last_early(group_two),
     .first_visit(group_four),
-    .last_visit(group_three),
-    .last_result(group_four),
+    .last_result(result_last),
     .x(x),
     .x_valid(valid[4]),
     .left_x_now(left_x_now),
     .left_x_now_valid(left_x_now_valid),
-    .left_x_prev(left_x_prev),
-    .left_x_prev_valid(left_x_prev_valid),
+    .left_x_early(left_x_early),
+    .left_x_early_valid(left_x_early_valid),
     .right_x_now(right_x_now),
     .right_x_now_valid(right_x_now_valid),
-    .right_x_prev(right_x_prev),
-    .right_x_prev_valid(right_x_prev_valid),
-    .x_prev(x_prev),
-    .x_prev_valid(x_prev_valid),
-    .y(y)
+    .right_x_early(right_x_early),
+    .right_x_early_valid(right_x_early_valid),
+    .x_early(x_early),
+    .x_early_valid(x_early_valid),
+    .y(y),
+    .y_loop(y_loop)
   );
 
   chan_state #(
@@ -282,7 +292,7 @@ module interp_engine #(
     .result_run(run[5]),
     .result_start(start[5]),
     .result_valid(valid[5]),
-    .y(y),
+    .y(y_loop),
     .y_valid(y_valid),
     .y_lost(y_lost),
     .reg_access(reg_access),

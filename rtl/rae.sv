@@ -88,8 +88,8 @@ module rae #(
   logic [3:0]       engine_clk;
   logic [5:0][7:0]  x_now;
   logic [5:0]       x_now_valid;
-  logic [5:0][7:0]  x_prev;
-  logic [5:0]       x_prev_valid;
+  logic [5:0][7:0]  x_early;
+  logic [5:0]       x_early_valid;
   logic [3:0][7:0]  y;
   logic [3:0]       y_valid;
   logic [3:0]       y_lost;
@@ -209,12 +209,12 @@ module rae #(
 
   assign x_now[0] = 8'd0;
   assign x_now_valid[0] = 1'b0;
-  assign x_prev[0] = 8'd0;
-  assign x_prev_valid[0] = 1'b0;
+  assign x_early[0] = 8'd0;
+  assign x_early_valid[0] = 1'b0;
   assign x_now[5] = 8'd0;
   assign x_now_valid[5] = 1'b0;
-  assign x_prev[5] = 8'd0;
-  assign x_prev_valid[5] = 1'b0;
+  assign x_early[5] = 8'd0;
+  assign x_early_valid[5] = 1'b0;
 
   for (genvar engine = 0; engine < LANES; engine++) begin : g_engine
     logic [5:0] drain_count;
@@ -233,7 +233,8 @@ module rae #(
     end
 
     // The gate stays open for 32 cycles after the lane is disabled, so that the pipeline and its
-    // valid flags empty.
+    // valid flags empty. The neighbors' copies of the canceller history rely on this: the history's
+    // valid flags are all 0 some 21 cycles after the lane is disabled, before the clock stops.
     always_ff @(posedge core_clk or negedge core_reset_n) begin
       if (!core_reset_n) begin
         drain_count <= 6'd0;
@@ -272,16 +273,16 @@ module rae #(
       .ki                 (ki),
       .x_now              (x_now[engine + 1]),
       .x_now_valid        (x_now_valid[engine + 1]),
-      .x_prev             (x_prev[engine + 1]),
-      .x_prev_valid       (x_prev_valid[engine + 1]),
+      .x_early            (x_early[engine + 1]),
+      .x_early_valid      (x_early_valid[engine + 1]),
       .left_x_now         (x_now[engine]),
       .left_x_now_valid   (x_now_valid[engine]),
-      .left_x_prev        (x_prev[engine]),
-      .left_x_prev_valid  (x_prev_valid[engine]),
+      .left_x_early       (x_early[engine]),
+      .left_x_early_valid (x_early_valid[engine]),
       .right_x_now        (x_now[engine + 2]),
       .right_x_now_valid  (x_now_valid[engine + 2]),
-      .right_x_prev       (x_prev[engine + 2]),
-      .right_x_prev_valid (x_prev_valid[engine + 2]),
+      .right_x_early      (x_early[engine + 2]),
+      .right_x_early_valid(x_early_valid[engine + 2]),
       .tap_write          (tap_write),
       .tap_channel        (tap_channel),
       .tap_data           (tap_data),

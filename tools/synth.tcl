@@ -26,6 +26,10 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # A clock gate stays even where it is never shut.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*"]
 
+# The layout estimate takes the constraints' 5% late derate. Without it synthesis counted no derate
+# and built ripple-carry adders on paths that then missed the clock once placed (run place-3).
+set_layout_estimate -figures {derate 0.05}
+
 synthesize -stages $::env(SYNTH_STAGES)
 report_results
 report_cell_usage > $::env(SYNTH_REPORTS)/cells.txt

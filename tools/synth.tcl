@@ -30,7 +30,10 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sd
 # and built ripple-carry adders on paths that then missed the clock once placed (run place-3).
 set_layout_estimate -figures {derate 0.05}
 
-synthesize -stages $::env(SYNTH_STAGES)
+# High effort also builds at medium effort and keeps the better netlist. At medium effort the loop
+# step's sums came out up to 1.3 ns slower in some builds of nearly the same RTL once placed, and
+# with them the placed timing before repair (run place-3).
+synthesize -effort high -stages $::env(SYNTH_STAGES)
 report_results
 report_cell_usage > $::env(SYNTH_REPORTS)/cells.txt
 report_estimate > $::env(SYNTH_REPORTS)/estimate.txt

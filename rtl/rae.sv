@@ -303,6 +303,7 @@ module rae #(
     .clk         (core_clk),
     .rst_n       (core_reset_n),
     .test_mode   (test_mode),
+    .scan_en     (scan_en),
     .band        (band),
     .reg_busy    (bus_busy),
     .reg_access  (bus_access),

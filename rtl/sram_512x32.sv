@@ -1,5 +1,6 @@
 module sram_512x32 (
-  input  logic        clk,
+  input  logic        port0_clk,
+  input  logic        port1_clk,
   input  logic        test_mode,
   input  logic        port0_enable,
   input  logic        port0_write,
@@ -12,14 +13,14 @@ module sram_512x32 (
 );
 
   sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
-    .clk0   (clk),
+    .clk0   (port0_clk),
     .csb0   (~port0_enable | test_mode),
     .web0   (~port0_write),
     .wmask0 (4'b1111),
     .addr0  (port0_address),
     .din0   (port0_write_data),
     .dout0  (port0_read_data),
-    .clk1   (clk),
+    .clk1   (port1_clk),
     .csb1   (~port1_enable | test_mode),
     .addr1  (port1_address),
     .dout1  (port1_read_data)

@@ -2,6 +2,7 @@ module tap_store (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
   input  logic [3:0]  band,
   input  logic        reg_busy,
   input  logic        reg_access,
@@ -31,6 +32,14 @@ module tap_store (
   logic [5:0]  copy_cycle;
   logic        copy_read;
   logic        taps_select;
+  logic        bank_a_port0_enable;
+  logic        bank_b_port0_enable;
+  logic        bank_a_port1_enable;
+  logic        bank_b_port1_enable;
+  logic        bank_a_port0_clk;
+  logic        bank_a_port1_clk;
+  logic        bank_b_port0_clk;
+  logic        bank_b_port1_clk;
   logic [31:0] bank_a_port0_data;
   logic [31:0] bank_b_port0_data;
   logic [31:0] bank_a_port1_data;
@@ -87,29 +96,67 @@ module tap_store (
   // Reads of the tap range keep port 0 selected for the whole access, so the word read in cycle a - 1
   // is on the pins in cycle a.
   assign taps_select = reg_busy & taps_hit & (reg_access | ~reg_write);
+  assign bank_a_port0_enable = taps_select & live_bank;
+  assign bank_b_port0_enable = taps_select & ~live_bank;
+  assign bank_a_port1_enable = copy_read & ~live_bank;
+  assign bank_b_port1_enable = copy_read & live_bank;
+
+  // bank clocks
+  // Each port's clock edges pass only in the cycles in which the port is enabled. The macro draws
+  // its clock energy on every edge, enabled or not, and the banks are idle nearly always (run
+  // area-1).
+  clock_gate u_gate_a0 (
+    .clk         (clk),
+    .enable      (bank_a_port0_enable),
+    .test_enable (scan_en),
+    .gated_clk   (bank_a_port0_clk)
+  );
+
+  clock_gate u_gate_a1 (
+    .clk         (clk),
+    .enable      (bank_a_port1_enable),
+    .test_enable (scan_en),
+    .gated_clk   (bank_a_port1_clk)
+  );
+
+  clock_gate u_gate_b0 (
+    .clk         (clk),
+    .enable      (bank_b_port0_enable),
+    .test_enable (scan_en),
+    .gated_clk   (bank_b_port0_clk)
+  );
+
+  clock_gate u_gate_b1 (
+    .clk         (clk),
+    .enable      (bank_b_port1_enable),
+    .test_enable (scan_en),
+    .gated_clk   (bank_b_port1_clk)
+  );
 
   sram_512x32 u_bank_a (
-    .clk              (clk),
+    .port0_clk        (bank_a_port0_clk),
+    .port1_clk        (bank_a_port1_clk),
     .test_mode        (test_mode),
-    .port0_enable     (taps_select & live_bank),
+    .port0_enable     (bank_a_port0_enable),
     .port0_write      (reg_write),
     .port0_address    (reg_addr[8:0]),
     .port0_write_data (reg_wdata),
     .port0_read_data  (bank_a_port0_data),
-    .port1_enable     (copy_read & ~live_bank),
+    .port1_enable     (bank_a_port1_enable),
     .port1_address    ({band, copy_cycle[4:0]}),
     .port1_read_data  (bank_a_port1_data)
   );
 
   sram_512x32 u_bank_b (
-    .clk              (clk),
+    .port0_clk        (bank_b_port0_clk),
+    .port1_clk        (bank_b_port1_clk),
     .test_mode        (test_mode),
-    .port0_enable     (taps_select & ~live_bank),
+    .port0_enable     (bank_b_port0_enable),
     .port0_write      (reg_write),
     .port0_address    (reg_addr[8:0]),
     .port0_write_data (reg_wdata),
     .port0_read_data  (bank_b_port0_data),
-    .port1_enable     (copy_read & live_bank),
+    .port1_enable     (bank_b_port1_enable),
     .port1_address    ({band, copy_cycle[4:0]}),
     .port1_read_data  (bank_b_port1_data)
   );

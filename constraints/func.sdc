@@ -10,11 +10,13 @@ set_clock_uncertainty -setup 0.30 [get_clocks buf_clk]
 set_clock_uncertainty -setup 0.75 [get_clocks rx_clk*]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
-# test mode
+# test controls
 # Test mode is 0 in functional operation. Its paths, the reset bypass and the SRAM chip selects,
-# are timed in the shift mode. The scan enable stays free, so that the shift paths get their hold
-# repair in this mode too.
+# are timed in the shift mode.
 set_case_analysis 0 [get_ports test_mode]
+# The scan enable is 0 in functional operation, so the scan inputs of the flops and the test enable
+# of the clock gates carry no functional path. It is timed in the shift mode.
+set_case_analysis 0 [get_ports scan_en]
 
 # drivers and loads
 set_load 0.010 [all_outputs]
@@ -92,8 +94,8 @@ foreach {clock chains} $chains_by_clock {
     set_output_delay {*}$outside -max $budget $outputs
 }
 
-# The scan enable and test mode reach every domain but count from core_clk alone, with a quarter of
-# its period. Their paths into the other domains are then bounded by the crossings from core_clk.
+# The scan enable and test mode are held at 0 above, and keep a quarter of the period like the
+# other scan ports.
 set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -max 3.125 [get_ports {scan_en test_mode}]
@@ -127,7 +129,7 @@ set_max_delay 10.0 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # slew
-# The SRAMs' address and mask pins ask for 0.04 ns, which no cell meets. The flow's copy of their
-# Liberty drops that limit, and this one holds those pins with every other net. Their tables are
-# flat in slew, so it changes none of their timing.
-set_max_transition 0.75 [current_design]
+# The cells' own limit of 1.5 ns holds every net. The SRAMs' address and mask pins ask for 0.04 ns,
+# which no cell meets, so they are held to this limit too. The flow's copy of their Liberty holds
+# them to 0.75 ns instead. Their tables are flat in slew, so neither changes their timing.
+set_max_transition 1.5 [current_design]

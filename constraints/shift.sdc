@@ -7,12 +7,6 @@ foreach clock {core_clk buf_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3} {
 set_clock_uncertainty -setup 1.2 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
-# Shift holds the scan enable and the test mode, which bypasses the reset synchronizers and holds
-# the SRAM chip selects inactive.
-set_case_analysis 1 [get_ports scan_en]
-# Test mode is held with the scan enable for the whole shift.
-set_case_analysis 1 [get_ports test_mode]
-
 # drivers and loads
 set_load 0.010 [all_outputs]
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
@@ -57,11 +51,11 @@ foreach {clock names} $outputs_by_clock {
     set_output_delay {*}$outside -max 10.0 [get_ports $names]
 }
 
-# The scan enable and test mode reach every domain but count from core_clk alone. Their paths into
-# the other domains are then bounded by the crossings from core_clk below.
-set outside [at_mean_arrival core_clk]
-set_input_delay {*}$outside -min 0.0 [get_ports {scan_en test_mode}]
-set_input_delay {*}$outside -max 10.0 [get_ports {scan_en test_mode}]
+# The scan enable and test mode reach every domain. They are set before the shift starts and held
+# for all of it, so, like the resets, they are bounded as asynchronous inputs. Their hold is not
+# checked, since neither changes while a clock runs.
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports {scan_en test_mode}]
+set_false_path -hold -from [get_ports {scan_en test_mode}]
 
 # clock domain crossings
 # Lane words cross into core_clk through Gray-coded FIFO pointers and synchronizers, so only the
@@ -92,7 +86,7 @@ set_max_delay 10.0 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # slew
-# The SRAMs' address and mask pins ask for 0.04 ns, which no cell meets. The flow's copy of their
-# Liberty drops that limit, and this one holds those pins with every other net. Their tables are
-# flat in slew, so it changes none of their timing.
-set_max_transition 0.75 [current_design]
+# The cells' own limit of 1.5 ns holds every net. The SRAMs' address and mask pins ask for 0.04 ns,
+# which no cell meets, so they are held to this limit too. The flow's copy of their Liberty holds
+# them to 0.75 ns instead. Their tables are flat in slew, so neither changes their timing.
+set_max_transition 1.5 [current_design]

@@ -173,7 +173,7 @@ worst instance of the drop, both rails even bank of engine 2 release-1.0.1
 Test
 ----
 
-In scan shift (mode ``shift``) test_mode and scan_en are 1 and every clock runs at 25 MHz. test_mode bypasses the reset synchronizers and holds the SRAMs' chip selects inactive. Every port then has 10 ns, a quarter of the shift period, each way against the clock of its own domain, and scan_en and test_mode count from core_clk. In mode ``func`` test_mode and scan_en must be held at 0.
+In scan shift (mode ``shift``) test_mode and scan_en are 1 and every clock runs at 25 MHz. test_mode bypasses the reset synchronizers and holds the SRAMs' chip selects inactive. Every port then has 10 ns, a quarter of the shift period, each way against the clock of its own domain. scan_en and test_mode reach every domain. They are bounded like the resets, at 10 ns from the port to every flop, and have no hold check, so they must be set before the shift starts and held for all of it. In mode ``func`` test_mode and scan_en must be held at 0, and the timing models and constraints of mode ``func`` hold them there.
 
 There are 16 scan chains on scan_in[15:0] and scan_out[15:0]. Every flop is a mux-D scan flop, no chain crosses a clock domain, and no chain inverts its data. Flop 1 of a chain is the first flop after its scan input, and the lane chains begin with their falling-edge capture flops. scan_chains.txt lists every flop of every chain in shift order. The lengths are those of the layout of run release-1.0.1, as ``make views`` found them.
 

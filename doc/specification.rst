@@ -349,7 +349,7 @@ buf_clk      10 ns       buffer manager       pass-through stages, register port
 
 The six clocks are asynchronous to each other. The AFE sample clocks and core_clk are derived from one board reference, so each lane delivers exactly one word per period on average. A lane whose clock leaves that relation overflows or underruns its FIFO, which is counted and followed by a realignment of that lane alone.
 
-In mode ``func`` every clock runs at its rate. In mode ``shift`` scan_en and test_mode are 1 and every clock runs at 25 MHz (40 ns).
+In mode ``func`` every clock runs at its rate, and scan_en and test_mode are 0. In mode ``shift`` every clock runs at 25 MHz (40 ns), and scan_en and test_mode are set before the shift starts and held for all of it. Both are timed in that mode as asynchronous inputs, bounded at 10 ns like the resets.
 
 Resets
 ~~~~~~

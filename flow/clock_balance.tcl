@@ -62,7 +62,7 @@ proc tap_latency {tap} {
     return $latest
 }
 
-# The taps are the ungated tap buffers and the engine clock gates. Each has a branch buffer, and
+# The taps are the ungated tap buffers, the engine clock gates and the tap bank clock gates. Each has a branch buffer, and
 # ahead of it the chain of delay cells from the root, nearest the branch last.
 proc trunk_taps {} {
     set taps {}
@@ -70,18 +70,22 @@ proc trunk_taps {} {
         set name [$inst getName]
         if {[string match core_clk_tap_* $name]} {
             lappend taps [$inst findITerm A]
-        } elseif {[string match {g_engine\\\[?\\\].u_gate.u_cell} $name]} {
+        } elseif {[string match {g_engine\\\[?\\\].u_gate.u_cell} $name] || [string match {u_tap_store.u_gate_??.u_cell} $name]} {
             lappend taps [$inst findITerm CLK]
         }
     }
     return $taps
 }
 
-# the buffer that drives the tap's leaf tree: the tap buffer itself, or the one behind a gate
+# the buffer that drives the tap's leaf tree: the tap buffer itself, the one behind an engine's gate,
+# or none behind a tap bank's gate, which drives its clock pin alone
 proc local_buffer {tap} {
     set inst [$tap getInst]
     if {[string match core_clk_tap_* [$inst getName]]} {
         return $inst
+    }
+    if {[string match u_tap_store.* [$inst getName]]} {
+        return {}
     }
     foreach pin [[output_net $inst] getITerms] {
         if {[$pin isInputSignal] && [string match core_clk_gate_driver_* [[$pin getInst] getName]]} {
@@ -115,9 +119,9 @@ proc resize_branch {branch size} {
     replace_cell [get_cells [$branch getName]] [get_lib_cells */sky130_fd_sc_hd__[lindex $::branch_cells $size]]
 }
 
-# A smaller buffer on a long wire can slow its edge past the design's transition limit of
-# 0.75 ns, so a size is taken only while the edge at every pin that it drives stays within 0.65 ns
-# at the slow corner, which leaves room for the extraction.
+# A smaller buffer on a long wire slows its edge, so a size is taken only while the edge at every
+# pin that it drives stays within 0.65 ns at the slow corner, which leaves room for the extraction
+# under the clocks' limit.
 set ::max_trunk_slew 0.65
 
 proc driven_slew {inst} {
@@ -230,7 +234,7 @@ proc balance_trunk {estimate} {
             # The sizes of the branch buffer and of the buffer that drives the leaf tree then trim
             # what the delay cells leave. Their delays do not follow the order of their sizes, so
             # every size is tried and the best kept.
-            foreach buffer [list $branch [local_buffer $tap]] {
+            foreach buffer [concat $branch [local_buffer $tap]] {
                 if {abs($latency - $target) <= $tolerance / 2} {
                     break
                 }
@@ -251,9 +255,9 @@ proc balance_trunk {estimate} {
                     incr changes
                 }
             }
-            set local [local_buffer $tap]
-            utl::info FLW 986 [format "pass %d, %s: latest insertion %.3f ns, %.3f ns after %d delay cells, %s and %s" $pass \
-                [pin_name $tap] $before $latency [llength $chain] [[$branch getMaster] getName] [[$local getMaster] getName]]
+            set buffers [lmap buffer [concat $branch [local_buffer $tap]] {[$buffer getMaster] getName}]
+            utl::info FLW 986 [format "pass %d, %s: latest insertion %.3f ns, %.3f ns after %d delay cells, %s" $pass \
+                [pin_name $tap] $before $latency [llength $chain] [join $buffers " and "]]
         }
         if {!$changes} {
             break

@@ -99,20 +99,16 @@ balance_trunk {estimate_parasitics -placement}
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # port budgets
-# The port delays count from the registers' mean clock arrival, which exists only now.
+# The port delays count from the registers' mean clock arrival, which exists only now, so both
+# modes are read again.
 set ::clock_tree_built 1
-source $::env(TREE_SDC_FILE)
+source [file join [file dirname [info script]] modes.tcl]
 
-# lane inputs in scan shift
-# Scan shift times the lane inputs from 0 ns after the lane clock's mean arrival, where the
-# functional mode allows 3 ns after the edge at the pin. That shortest delay is added here as well,
-# so that hold repair covers the lane capture flops in both modes. Repair would pad some pins of a
-# lane and not others, which widens the lane's capture skew, so every lane input buffer becomes the
-# same delay cell instead, which gives the shift paths their hold margin on its own.
-foreach lane {0 1 2 3} {
-    set inputs [get_ports [list rx_frame$lane rx_data$lane* rx_servo$lane]]
-    set_input_delay {*}[at_mean_arrival rx_clk$lane] -min 0.0 -add_delay $inputs
-}
+# lane input cells
+# The shift mode times the lane inputs from 0 ns after the lane clock's mean arrival. Hold repair
+# would pad some pins of a lane and not others, which widens the lane's capture skew, so every lane
+# input buffer becomes the same delay cell instead, which gives the shift paths their hold margin
+# on its own.
 foreach port [get_ports {rx_frame* rx_data* rx_servo*}] {
     set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
     set loads [lmap pin [$net getITerms] { expr {[$pin isInputSignal] ? [$pin getInst] : [continue]} }]
@@ -121,13 +117,6 @@ foreach port [get_ports {rx_frame* rx_data* rx_servo*}] {
     }
     replace_cell [get_cells [[lindex $loads 0] getName]] [get_lib_cells */sky130_fd_sc_hd__dlygate4sd3_1]
 }
-
-# The reset bypass of test mode is timed in the shift mode alone, which bounds it from the reset
-# ports at 10 ns like any asynchronous input. Test mode is left free from here on, so that the
-# bypass and the reset trees behind it are repaired together with the functional paths. Test mode
-# itself is constant in both modes, so no path starts from it.
-unset_case_analysis [get_ports test_mode]
-set_false_path -from [get_ports test_mode]
 
 estimate_parasitics -placement
 repair_timing_helper

@@ -1,7 +1,7 @@
 # core_clk enters at the middle of the north edge. Its trunk is built here from placed clock
 # buffers: a root buffer below the pin, and in the middle band one branch buffer for each tap,
 # which drives its own wire out to that tap. The taps are the four engine clock gates at their
-# columns' branches and one buffer for each group of ungated sinks. The tree builder then makes
+# columns' branches, the two tap bank clock gates, and one buffer for each group of ungated sinks. The tree builder then makes
 # only the leaf trees below the taps, and clock_balance.tcl evens out the taps afterwards.
 source [file join [file dirname [info script]] padding.tcl]
 set block [ord::get_db_block]
@@ -132,6 +132,34 @@ foreach k {0 1 2 3} {
     set gated [[$driver findITerm X] getNet]
     lappend gated_nets $gated
     utl::info FLW 973 "clock gate of engine $k at [micron [lindex [$gate getLocation] 0]] [micron [lindex [$gate getLocation] 1]] um"
+}
+
+# tap bank clock gates
+# Each port of a tap bank has a gate of its own, which stands beside the port's clock pin, drives it
+# alone and takes a branch of the trunk like an engine's gate, so that the balance evens it out
+# with the rest. Port 0's pin lies on the bank's west edge and port 1's on its edge that faces the
+# middle band.
+foreach bank {a b} {
+    set macro [macro_named "u_tap_store.u_bank_$bank.u_macro"]
+    foreach port {0 1} {
+        set gate [$block findInst "u_tap_store.u_gate_$bank$port.u_cell"]
+        if {$gate eq "NULL"} {
+            utl::error FLW 954 "no clock gate u_tap_store.u_gate_$bank$port.u_cell"
+        }
+        set width [[$gate getMaster] getWidth]
+        set box [[$macro findITerm clk$port] getBBox]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$port == 0} {
+            place_fixed $gate [expr {[[$macro getBBox] xMin] - 10 * $dbu - $width}] $pin_y
+        } elseif {$pin_y > [[$macro getBBox] yMin] + [[$macro getBBox] dy] / 2} {
+            place_fixed $gate [expr {$pin_x - $width / 2}] [expr {[[$macro getBBox] yMax] + 10 * $dbu}]
+        } else {
+            place_fixed $gate [expr {$pin_x - $width / 2}] [expr {[[$macro getBBox] yMin] - 10 * $dbu - $row_height}]
+        }
+        lappend gates $gate
+        utl::info FLW 955 "clock gate of tap bank $bank port $port at [micron [lindex [$gate getLocation] 0]] [micron [lindex [$gate getLocation] 1]] um"
+    }
 }
 
 # SRAM clock pins

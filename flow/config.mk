@@ -33,12 +33,22 @@ export MAX_ROUTING_LAYER = met4
 
 # placement
 # Global placement keeps to the regions of regions.tcl. Its own timing repair is left to the
-# clock tree stage, since the placer would put the new buffers outside the regions.
+# clock tree stage, since the placer would put the new buffers outside the regions. Routability
+# mode is off: it spread each engine over its whole region, and the long wires that this left on
+# the loop step cost up to 2.5 ns before repair (run place-3). The routed die stays near half full.
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_KEEP_OVERFLOW = 0
-export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/regions.tcl
+# From global placement on, every stage that buffers or repairs times the scan shift mode beside
+# the functional one (modes.tcl), so that port buffers, repair and hold padding cover both. The
+# stages read only the functional constraints, and SDC_FILE is gone after placement, so the hooks
+# take both files under names of their own.
+export FUNC_SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export SHIFT_SDC_FILE = $(PROJECT_DIR)/constraints/shift.sdc
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/modes.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/place_resize.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/regions_drop.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
@@ -49,16 +59,16 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export TREE_SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.15
 
 # routing
-# Antennas are repaired once, with a margin, in antennas.tcl after global routing.
+# Antennas are repaired once, with a margin, in antennas.tcl after global routing. The routed
+# layout gets the last trunk balance and then the last repair (route_repair.tcl).
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
-export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_balance.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
 export SIGNOFF_EXTRACTOR = openroad
 
 # finishing

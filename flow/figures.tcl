@@ -1,13 +1,14 @@
-# Figures of a stage for the run table: slack at each corner, area and utilization, with the
-# parasitics that the stage has at hand. The router's counts are added where the stage has them.
-proc slack_figures {corner side} {
-    set paths [find_timing_paths -path_delay $side -scenes $corner -group_path_count 100000 -endpoint_count 1 -slack_max 0]
+# Figures of a stage for the run table: slack in each scene (a corner, or a corner of the shift
+# mode where the stage has loaded it), area and utilization, with the parasitics that the stage has
+# at hand. The router's counts are added where the stage has them.
+proc slack_figures {scene side} {
+    set paths [find_timing_paths -path_delay $side -scenes $scene -group_path_count 100000 -endpoint_count 1 -slack_max 0]
     set total 0.0
     foreach path $paths {
         set total [expr {$total + [get_property $path slack]}]
     }
     set worst ""
-    foreach path [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -endpoint_count 1] {
+    foreach path [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1 -endpoint_count 1] {
         set slack [get_property $path slack]
         if {$worst eq "" || $slack < $worst} {
             set worst $slack
@@ -19,11 +20,11 @@ proc slack_figures {corner side} {
 proc write_figures {stage args} {
     set file [open [file join $::env(FIGURES_DIR) $stage.txt] w]
     puts $file "stage $stage"
-    foreach corner {slow fast} {
-        lassign [slack_figures $corner max] worst total count
-        puts $file [format "setup_%s  WNS %.3f ns  TNS %.2f ns  failing %d" $corner $worst $total $count]
-        lassign [slack_figures $corner min] worst total count
-        puts $file [format "hold_%s   WNS %.3f ns  TNS %.2f ns  failing %d" $corner $worst $total $count]
+    foreach scene [lmap scene [sta::scenes] {$scene name}] {
+        lassign [slack_figures $scene max] worst total count
+        puts $file [format "setup_%s  WNS %.3f ns  TNS %.2f ns  failing %d" $scene $worst $total $count]
+        lassign [slack_figures $scene min] worst total count
+        puts $file [format "hold_%s   WNS %.3f ns  TNS %.2f ns  failing %d" $scene $worst $total $count]
     }
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]

@@ -35,12 +35,13 @@ define content_stamp
 endef
 
 # SRAM views
-# The flow reads copies of the SRAM views: Liberty without the 0.04 ns slew limit on address and
-# mask pins, which no cell meets, and LEF with a gate area on every input, so that the router
-# protects them against antenna faults.
+# The flow reads copies of the SRAM views: Liberty with a slew limit of 0.75 ns in place of the
+# 0.04 ns on address and mask pins, which no cell meets, and LEF with a gate area on every input, so
+# that the router protects them against antenna faults.
 $(SRAM_VIEWS)/%.lib: $(PDK_SRAMS)/lib/%_TT_1p8V_25C.lib
 	@mkdir -p $(@D)
-	sed '/max_transition *: *0.04 *;/d' $< > $@
+	sed 's/max_transition *: *0.04 *;/max_transition : 0.75 ;/' $< > $@
+	grep -q 'max_transition : 0.75 ;' $@
 
 $(SRAM_VIEWS)/%.lef: $(PDK_SRAMS)/lef/%.lef
 	@mkdir -p $(@D)
@@ -93,7 +94,8 @@ floorplan: $(FLOORPLAN_INPUTS)
 # placement
 $(FLOW_STAMPS)/place.sum: FORCE
 	$(call content_stamp,$(PROJECT_ROOT)/flow/regions.tcl $(PROJECT_ROOT)/flow/scan_stitch.tcl \
-	    $(PROJECT_ROOT)/flow/regions_drop.tcl $(PROJECT_ROOT)/flow/padding.tcl $(PROJECT_ROOT)/flow/place_repair.tcl,$(FLOW_RESULTS)/3_1_place_gp_skip_io.odb)
+	    $(PROJECT_ROOT)/flow/regions_drop.tcl $(PROJECT_ROOT)/flow/padding.tcl $(PROJECT_ROOT)/flow/place_repair.tcl \
+	    $(PROJECT_ROOT)/flow/modes.tcl $(PROJECT_ROOT)/flow/place_resize.tcl $(PROJECT_ROOT)/constraints/shift.sdc,$(FLOW_RESULTS)/3_1_place_gp_skip_io.odb)
 
 place: $(FLOORPLAN_INPUTS) $(FLOW_STAMPS)/place.sum
 	$(ORFS) place
@@ -103,7 +105,8 @@ place: $(FLOORPLAN_INPUTS) $(FLOW_STAMPS)/place.sum
 $(FLOW_STAMPS)/cts.sum: FORCE
 	$(call content_stamp,$(PROJECT_ROOT)/flow/clock_tree.tcl $(PROJECT_ROOT)/flow/clock_repair.tcl \
 	    $(PROJECT_ROOT)/flow/clock_balance.tcl $(PROJECT_ROOT)/scripts/arrivals.tcl \
-	    $(PROJECT_ROOT)/flow/figures.tcl $(PROJECT_ROOT)/tools/tools.mk,$(FLOW_RESULTS)/4_1_cts.odb)
+	    $(PROJECT_ROOT)/flow/figures.tcl $(PROJECT_ROOT)/flow/modes.tcl $(PROJECT_ROOT)/constraints/shift.sdc \
+	    $(PROJECT_ROOT)/tools/tools.mk,$(FLOW_RESULTS)/4_1_cts.odb)
 
 cts: place $(FLOW_STAMPS)/cts.sum
 	$(ORFS) cts
@@ -113,7 +116,8 @@ cts: place $(FLOW_STAMPS)/cts.sum
 # Global routing writes its figures from its hook, with the overflow taken from its log.
 $(FLOW_STAMPS)/route.sum: FORCE
 	$(call content_stamp,$(PROJECT_ROOT)/flow/global_route.tcl $(PROJECT_ROOT)/flow/antennas.tcl \
-	    $(PROJECT_ROOT)/flow/clock_balance.tcl $(PROJECT_ROOT)/flow/route_balance.tcl $(PROJECT_ROOT)/flow/route_figures.tcl \
+	    $(PROJECT_ROOT)/flow/clock_balance.tcl $(PROJECT_ROOT)/flow/route_balance.tcl $(PROJECT_ROOT)/flow/route_repair.tcl \
+	    $(PROJECT_ROOT)/flow/route_figures.tcl $(PROJECT_ROOT)/flow/modes.tcl $(PROJECT_ROOT)/constraints/shift.sdc \
 	    $(PROJECT_ROOT)/scripts/handoff/extract.tcl $(PROJECT_ROOT)/scripts/handoff/handoff.tcl,$(FLOW_RESULTS)/5_1_grt.odb)
 
 route: cts $(FLOW_STAMPS)/route.sum
@@ -230,16 +234,21 @@ endef
 CI_LOG := $(FLOW_WORK)/ci_checks.log
 
 ci-flow: $(FLOORPLAN_INPUTS) $(FLOW_STAMPS)/place.sum
-	$(ORFS) 3_3_place_gp
+	$(ORFS) 3_3_place_gp do-3_4_place_resized
 	$(call write_def,3_3_place_gp.odb,rae_global_place.def)
+	$(call write_def,3_4_place_resized.odb,rae_place_resized.def)
 	LIBS='$(SYNTH_LIBS)' PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd DATABASE=$(FLOW_RESULTS)/3_3_place_gp.odb \
 	    SDC=$(PROJECT_ROOT)/constraints/func.sdc REPORT=$(FLOW_WORK)/ci_checks.txt \
 	    $(call run_layout,$(PROJECT_ROOT)/flow/ci_checks.tcl,$(CI_LOG))
 	@! sed -n '/checks: reading constraints/,/checks: constraints read/p' $(CI_LOG) | grep WARNING
 
-# The placed design and the flow settings against the floorplan and scan targets.
+# The placed design and the flow settings against the floorplan and scan targets, and its setup
+# slack before timing repair against its bound.
+BOUND_SETTINGS = BOUND_LIBS='$(SYNTH_LIBS)' BOUND_SDC=$(1) PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd
+
 floorplan-check: ci-flow
-	$(call check_floorplan,$(FLOW_WORK)/rae_global_place.def,$(FLOW_WORK)/check_floorplan.log)
+	$(call BOUND_SETTINGS,$(PROJECT_ROOT)/constraints/func.sdc) \
+	    $(call check_floorplan,$(FLOW_WORK)/rae_place_resized.def,$(FLOW_WORK)/check_floorplan.log)
 
 # The last netlist of the CI flow, placed and with its chains, against the RTL with scan held off
 EQUIV_WORK := $(PROJECT_ROOT)/build/equiv
@@ -261,6 +270,11 @@ floorplan-check-fails: ci-flow
 	! cmp -s $(FLOW_WORK)/rae_global_place.def $(FLOW_WORK)/flipped_macro.def
 	! $(call check_floorplan,$(FLOW_WORK)/flipped_macro.def,$(FLOW_WORK)/flipped_macro.log)
 	grep -F 'g_engine\[0\].u_engine.u_bank_odd.u_macro is R0, not MX' $(FLOW_WORK)/flipped_macro.log
+	sed 's/-period 12.5 /-period 11.0 /' $(PROJECT_ROOT)/constraints/func.sdc > $(FLOW_WORK)/short_period.sdc
+	! cmp -s $(PROJECT_ROOT)/constraints/func.sdc $(FLOW_WORK)/short_period.sdc
+	! $(call BOUND_SETTINGS,$(FLOW_WORK)/short_period.sdc) \
+	    $(call check_floorplan,$(FLOW_WORK)/rae_place_resized.def,$(FLOW_WORK)/short_period.log)
+	grep -F 'placed setup slack before repair is' $(FLOW_WORK)/short_period.log
 
 flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects $(FLOW_STAMPS)

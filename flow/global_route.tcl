@@ -12,3 +12,7 @@ set_extraction_rules_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.open
 balance_trunk {estimate_parasitics -global_routing}
 detailed_placement
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The flow's repairs of this stage time both modes on the tree as built.
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] modes.tcl]

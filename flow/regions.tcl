@@ -1,7 +1,9 @@
 # Left to itself, the placer packs the logic into one heap near the middle of the die, far from the
 # banks and pins that it serves. Regions give global placement the plan's columns: each engine in
 # the middle band of its column and each lane's receiver in the south band under its pins, and
-# the two pass-through stages in the west and east halves. The placer treats a region as a fence,
+# the two pass-through stages in the west and east halves. An engine's interpolator, canceller and
+# channel state take the south half of its column and the rest of the engine the north half, so
+# that the loop from the interpolated sample to the phase never crosses the spine. The placer treats a region as a fence,
 # so a spine across the middle band, the tap bank column, the north band and parts of the south
 # band stay free for the shared logic, the write staging of the banks and the port buffers. The
 # regions are removed after global placement, so that repair and the clock tree may place their
@@ -60,10 +62,14 @@ foreach k {0 1 2 3} bank $even {
     set east [expr {([$box xMax] + [[$next getBBox] xMin]) / 2}]
     set split [expr {[$box xMin] + $staging_width}]
     set lane_top [expr {($bottom + $south_top) / 2}]
+    dict set regions loop_$k [region loop_$k [list \
+        [list $west [$box yMax] $east [expr {$middle_y - $spine / 2}]]]]
     dict set regions engine_$k [region engine_$k [list \
-        [list $west [$box yMax] $east [expr {$middle_y - $spine / 2}]] \
         [list $west [expr {$middle_y + $spine / 2}] $east [[[lindex $odd $k] getBBox] yMin]]]]
     dict set regions lane_$k [region lane_$k [list [list $west $bottom $east $lane_top] [list $split $lane_top $east $south_top]]]
+    foreach unit {u_xtalk.* u_chan_state.* tap_sample* h0* h1* h2* h3* product_* x*} {
+        dict set labels "g_engine\\\[$k\\\].u_engine.$unit" loop_$k
+    }
     dict set labels "g_engine\\\[$k\\\].*" engine_$k
     dict set labels "g_lane\\\[$k\\\].*" lane_$k
 }

@@ -68,5 +68,3 @@ if {[llength $changed]} {
 } else {
     global_route -end_incremental
 }
-
-source [file join [file dirname [info script]] route_figures.tcl]

@@ -51,9 +51,37 @@ An inverter trunk (clkinv_16 root and branches) was tried at the clock-tree stag
 Lane inputs
 -----------
 
-Run signoff-2 left shift-mode hold at +17 ps on the lane capture flops. The flow times only the functional constraints, where the lane inputs arrive 3 ns after the edge at the pin, while scan shift gives them 0 ns after the lane clock's mean arrival, so hold repair never saw these paths. Adding the shift-mode bound to the flow let repair pad some pins of a lane and not others, which took lane 3's capture skew to 0.56 to 0.61 ns against the 0.6 ns limit. Every lane input buffer is now the same delay cell (dlygate4sd3_1), which gives shift hold +0.33 ns at the fast corner on the flow's extraction and leaves functional setup on those inputs at +1.07 ns. The capture skew of the final layout is at most 0.117 ns at the slow corner.
+Run signoff-2 left shift-mode hold at +17 ps on the lane capture flops. The flow times only the functional constraints, where the lane inputs arrive 3 ns after the edge at the pin, while scan shift gives them 0 ns after the lane clock's mean arrival, so hold repair never saw these paths. Adding the shift-mode bound to the flow let repair pad some pins of a lane and not others, which took lane 3's capture skew to 0.56 to 0.61 ns against the 0.6 ns limit. Every lane input buffer is now the same delay cell (dlygate4sd3_1), which gives shift hold +0.33 ns at the fast corner on the flow's extraction and leaves functional setup on those inputs at +1.07 ns. The capture skew of the final layout is at most 0.117 ns at the slow corner. The flow now times the shift mode itself (modes.tcl), so the added bound is gone and the delay cells stay. In the layout of the last repair below, shift hold on the lane capture flops is +0.314 ns at the fast corner on OpenROAD's extraction, and the capture skew at most 0.066 ns at the slow corner.
+
+Last repair after the routed balance
+------------------------------------
+
+Up to release 1.0.1 the balance on the routed layout was the last step of routing, so it resized trunk cells after the last hold repair, which ran on the global routes. The flow now repairs once more after that balance (route_repair.tcl), in both modes (modes.tcl). The balanced layout is extracted by OpenROAD with the kit's max rules for the slow corner and its min rules for the fast one, setup and then hold are repaired against those parasitics, and the new and resized cells are placed and routed again while every other cell stays locked. The repair only sizes cells and adds new ones, so that no routed wire is left on a moved cell or a swapped pin.
+
+How much the old order cost was measured on release 1.0.1's build. Its routed layout before the balance and after it (the flow's route.def and 5_route) were each extracted by OpenROAD with the kit's min rules and timed at the fast corner with the release's own constraints, one mode at a time.
+
+==================================== ================= ===================== =====================
+Release 1.0.1, fast corner           Worst hold (ns)   Endpoints under 0.1   Endpoints under 0.15
+==================================== ================= ===================== =====================
+before the routed balance            +0.099            1                     76
+after it                             +0.112            0                     69
+==================================== ================= ===================== =====================
+
+Both modes gave the same worst endpoints. The balance moved single endpoints by up to 53 ps either way (52 lost more than 20 ps and 42 gained as much), but it did not lower the worst hold slack on this extraction, so the fall from +0.124 to +0.092 ns noted below is not reproduced here.
+
+The layout with the new order was built from an empty build folder at commit 2de9142, with constraints that hold scan_en and test_mode at 0 in the functional mode and leave their late paths into the other domains untimed in the shift mode. On the routed extraction the last repair found 46 endpoints under the hold margin of 0.15 ns, and OpenROAD's timing of each mode put the same 51 endpoints under it. The repair added 517 hold buffers and resized 23 cells, and made no setup change.
+
+======================== ========== ========== ========== ==========
+OpenROAD extraction      Setup slow Hold fast  Setup slow Hold fast
+                         (func)     (func)     (shift)    (shift)
+======================== ========== ========== ========== ==========
+before the last repair   +0.905     +0.112     +4.446     +0.112
+after it                 +0.904     +0.176     +4.446     +0.176
+======================== ========== ========== ========== ==========
+
+No clock cell changed in the last repair, but the router's pass over the new cells rerouted parts of 14 clock leaf nets beside them. On OpenROAD's slow-corner extraction core_clk's latest sink moved from 3.465 to 3.461 ns and its skew from 0.369 to 0.371 ns, and no endpoint lost more than 22 ps of hold at the fast corner.
 
 What was not checked
 --------------------
 
-Attempts 1 to 9 were judged on the router's extractor, and the final tree on OpenROAD's, which is the sign-off's extractor but not the sign-off itself; the sign-off's figures for the final tree are in run signoff-3. The balance is judged at the slow corner alone. The balance on the routed layout comes after hold repair, so it moves the clock by up to 0.1 ns at a tap without a second repair: the flow's worst hold slack at the fast corner fell from +0.124 to +0.092 ns with it.
+Attempts 1 to 9 were judged on the router's extractor, and the final tree on OpenROAD's, which is the sign-off's extractor but not the sign-off itself; the sign-off's figures for the final tree are in run signoff-3. The balance is judged at the slow corner alone. Before the last repair was added, the balance on the routed layout came after hold repair and moved the clock by up to 0.1 ns at a tap, and the flow's worst hold slack at the fast corner fell from +0.124 to +0.092 ns with it. The figures of the last repair are the flow's and OpenROAD's, not the sign-off's, which was not run on that layout. The router still reroutes clock wires beside the cells of the last repair, which no step repairs after it.

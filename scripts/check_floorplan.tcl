@@ -18,6 +18,11 @@ proc microns {value} {
 foreach lef $::env(LEFS) {
     read_lef $lef
 }
+if {[info exists ::env(BOUND_LIBS)]} {
+    foreach lib $::env(BOUND_LIBS) {
+        read_liberty $lib
+    }
+}
 read_def $::env(DEF)
 set block [ord::get_db_block]
 
@@ -350,6 +355,24 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 set flops [llength [lmap inst [$block getInsts] { expr {[is_flop $inst] ? $inst : [continue]} }]]
 check {$stitched == $flops} "$stitched of $flops flops are on the chains"
+
+# placed timing before repair
+# On the placed design after the electrical repair and before any timing repair, the worst setup
+# slack at the slow corner must be within 5% of the core_clk period. Only the CI run gives the
+# libraries and constraints, since the bound means nothing once timing has been repaired.
+if {[info exists ::env(BOUND_LIBS)]} {
+    read_sdc $::env(BOUND_SDC)
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+    set bound [expr {-0.05 * [get_property [get_clocks core_clk] period]}]
+    set paths [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1]
+    check {[llength $paths]} "no timed path in the placed design"
+    set worst [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]]
+    puts "placed setup slack before repair: [format %.3f $worst] ns, bound [format %.3f $bound] ns"
+    check {$worst >= $bound} "placed setup slack before repair is [format %.3f $worst] ns, below [format %.3f $bound] ns"
+    report_checks -path_delay max -group_path_count 5 -format end
+    report_checks -path_delay max
+}
 
 puts "floorplan and scan: $passed passed, $failed failed"
 if {$failed} {

@@ -11,6 +11,16 @@ gds = "build/flow/results/6_final.gds"
 [power]
 workload = "test=workload"
 
+# release 1.1: at least 10% less cell area and 5% less workload power than release 1.0.1 (602,288 um2
+# and 166.9 mW, run release-1.0.1)
+[[goal]]
+figure = "cell_area_um2"
+max = 542059
+
+[[goal]]
+figure = "power_mw"
+max = 158.5
+
 # The committed abstract and timing models are those that make views builds from this layout.
 [[rebuilt]]
 committed = "views/rae.lef"

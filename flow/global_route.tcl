@@ -16,3 +16,11 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # The flow's repairs of this stage time both modes on the tree as built.
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] modes.tcl]
+
+# setup margin of this stage
+# The global routes' estimate read setup 0.73 ns worse than the tree stage had left it, and the
+# repair here sized up 3,826 cells (16,000 um2) to mend 30 endpoints, which the routed layout's
+# extraction then showed with 0.55 ns to spare (run place-3). This stage therefore mends only what
+# misses by more than 0.6 ns, and the last repair on the routed layout's extraction
+# (route_repair.tcl) takes the rest.
+set ::env(SETUP_SLACK_MARGIN) -0.6

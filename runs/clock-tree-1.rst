@@ -69,7 +69,7 @@ after it                             +0.112            0                     69
 
 Both modes gave the same worst endpoints. The balance moved single endpoints by up to 53 ps either way (52 lost more than 20 ps and 42 gained as much), but it did not lower the worst hold slack on this extraction, so the fall from +0.124 to +0.092 ns noted below is not reproduced here.
 
-The layout with the new order was built from an empty build folder at commit 2de9142, with constraints that hold scan_en and test_mode at 0 in the functional mode and leave their late paths into the other domains untimed in the shift mode. On the routed extraction the last repair found 46 endpoints under the hold margin of 0.15 ns, and OpenROAD's timing of each mode put the same 51 endpoints under it. The repair added 517 hold buffers and resized 23 cells, and made no setup change.
+The layout with the new order was built from an empty build folder at commit 2de9142, with constraints that hold scan_en and test_mode at 0 in the functional mode. In the shift mode that build left their late paths into the other domains untimed; the constraints as committed bound both ports as asynchronous inputs instead, which the early sign-off accepts. On the routed extraction the last repair found 46 endpoints under the hold margin of 0.15 ns, and OpenROAD's timing of each mode put the same 51 endpoints under it. The repair added 517 hold buffers and resized 23 cells, and made no setup change.
 
 ======================== ========== ========== ========== ==========
 OpenROAD extraction      Setup slow Hold fast  Setup slow Hold fast

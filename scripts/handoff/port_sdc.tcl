@@ -1,7 +1,7 @@
-# The sign-off's SDC counts port delays from a register clock pin near the mean arrival, found by a
-# helper of this machine. The hand-off SDC writes them as plain numbers against the clock edge at
-# the port: each delay gains the pin's late arrival for -max and its early arrival for -min, as the
-# sign-off's timer takes them for inputs and outputs alike.
+# The sign-off's SDC counts port delays from a register clock pin near the mean arrival, which
+# at_mean_arrival picks from the clock tree as built. The hand-off SDC writes them as plain numbers
+# against the clock edge at the port: each delay gains the pin's late arrival for -max and its early
+# arrival for -min, as the sign-off's timer takes them for inputs and outputs alike.
 source [file join [file dirname [info script]] handoff.tcl]
 source [file join [file dirname [info script]] .. arrivals.tcl]
 

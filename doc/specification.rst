@@ -443,12 +443,13 @@ delay range                    the filter spans four samples ending at least one
                                the largest delay is 256 - 6 = 250 samples (Dq at most 16000)
 head offset                    14 bits of 1/64 sample cover the whole delay range
 tap banks                      16 bands times 32 channels give 512 words of four 8-bit taps
-timing loop                    the phase is read in visit cycle 0 and written at the end of cycle 6, so the loop
-                               closes in 7 cycles, within the 8-cycle revisit
+timing loop                    the phase is read in visit cycle -1 and written at the end of cycle 6, so the loop
+                               closes in 8 cycles, the channel's revisit
 phase                          17 bits hold one sample either side of zero at 2^16 per sample, which leaves
                                2^10 steps per 1/64 sample for the loop's proportional and integral terms
-core outline                   the macros take 2.095 mm2; with the synthesized cell area the core is sized for
-                               46% utilization at a width of 1.6 times its height
+core outline                   the macros take 2.095 mm2; with the synthesized cell area at RTL freeze the core
+                               was sized for 46% utilization at a width of 1.6 times its height, and that outline
+                               (die 2,981.46 x 1,863.415 um) is kept
 macro gaps                     four 479.78 um delay banks and one 683.1 um tap bank in a row, 20 um in from each
                                core edge, leave gaps of about 79 um, above the 60 um seen to route on this kit
 ============================== =====================================================================================

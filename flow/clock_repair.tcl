@@ -118,8 +118,10 @@ foreach port [get_ports {rx_frame* rx_data* rx_servo*}] {
     replace_cell [get_cells [[lindex $loads 0] getName]] [get_lib_cells */sky130_fd_sc_hd__dlygate4sd3_1]
 }
 
+# The tree leaves only a few setup misses. Sizing all cells together for them sized up 3,013 cells
+# for two endpoints (run place-3), so this repair changes a few cells at a time.
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -few_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -19,11 +19,11 @@ export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/$(sram).lef)
 export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(sram).gds)
 
 # floorplan
-# The core takes the cells and macros at 46%, and is 1.6 times as wide as it is tall. The side
-# margins are 1.6 times the top and bottom ones, so the die keeps the same ratio.
-export CORE_UTILIZATION = 46
-export CORE_ASPECT_RATIO = 0.625
-export CORE_MARGIN = 10 10 16 16
+# The outline is the one fixed at RTL freeze, where the core took the synthesized cells and the
+# macros at 46% and was 1.6 times as wide as it is tall, with side margins 1.6 times the top and
+# bottom ones. It is given by its corners, so that later RTL keeps the same die.
+export DIE_AREA = 0 0 2981.46 1863.415
+export CORE_AREA = 16.1 10.88 2965.16 1852.32
 export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl

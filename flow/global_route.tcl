@@ -20,7 +20,8 @@ source [file join [file dirname [info script]] modes.tcl]
 # setup margin of this stage
 # The global routes' estimate read setup 0.73 ns worse than the tree stage had left it, and the
 # repair here sized up 3,826 cells (16,000 um2) to mend 30 endpoints, which the routed layout's
-# extraction then showed with 0.55 ns to spare (run place-3). This stage therefore mends only what
-# misses by more than 0.6 ns, and the last repair on the routed layout's extraction
-# (route_repair.tcl) takes the rest.
-set ::env(SETUP_SLACK_MARGIN) -0.6
+# extraction then showed with 0.55 ns to spare; with a margin of -0.6 ns it still sized up 1,461
+# (run place-3). Setup is therefore repaired here only where it misses by more than 2 ns, and the
+# last repair on the routed layout's extraction (route_repair.tcl) takes the rest. Hold is repaired
+# here as before.
+set ::env(SETUP_SLACK_MARGIN) -2.0

@@ -44,11 +44,12 @@ Step Change                                                                     
 7    interpolator, canceller and loop step in one half of the engine's column                                -0.276     canceller -0.28
 8    both modes, slew limit 1.5 ns with half of it held at placement                                          -1.278     loop step -1.28, canceller -0.59
 9    synthesis at high effort                                                                                 -0.529     canceller -0.53
-10   tap bank clock gates, end strips one row longer (the layout of release 1.1)                              -0.507     canceller -0.51
+10   tap bank clock gates, end strips one row longer                                                          -0.507     canceller -0.51
+11   the outline of release 1.0.1 given by its corners (the layout of release 1.1)                             -0.280     loop step -0.28, canceller -0.13
 ==== ======================================================================================================== ========== ====================================
 
 In step 4 and again in steps 6 and 8 the loop step's paths carried 2 to 2.5 ns of slew buffers on long wires. The placer's routability mode had spread each engine over its whole region, and the region's two halves lie on either side of the 240 um spine, so the canceller and the channel state of engine 0 were placed 300 to 500 um apart. Step 5 packs the engines and step 7 keeps the loop from the interpolated sample to the phase in the south half. The synthesis netlists of steps 8 and 9 read the same RTL; at medium effort the loop step's sums came out slow, and high effort, which also builds at medium and keeps the better netlist, left the whole placed design within the bound.
 
-In the layout of step 10 only 14 endpoints miss, all in the canceller's visit cycle 3 (``u_xtalk.sum_early``, the tap word times three samples and their sum), and the setup repair at placement has little to do (run release-1.1). The CI check holds this bound on every landing.
+Up to step 10 the die followed the synthesized area at 46%, and grew by 0.6% with the restructured RTL. Step 11 fixes it at release 1.0.1's outline. In its layout 33 endpoints miss, by at most 0.28 ns, in the loop step and in the canceller's visit cycle 3 (``u_xtalk.sum_early``, the tap word times three samples and their sum), and the setup repair at placement has little to do (run release-1.1). The CI check holds this bound on every landing.
 
 The loop step's restructure keeps every register of the channel state and adds four. An equivalence proof of the channel state of release 1.0.1 against the new one (Yosys ``equiv_make``, ``equiv_simple``, ``equiv_induct``) proved all 1,101 compare points, and the same proof failed with the positive saturation constant changed by one, with the phase-and-frequency sum off by one, and with the bound of the saturation detect changed. It is not part of CI. The canceller changes which registers exist, so it was checked by its review's cycle-by-cycle simulation and by the bench.

@@ -23,7 +23,9 @@ STAGES = [
     ('final', 'base/6_final'),
     ('eco', 'eco/6_final'),
 ]
-CONNECTED_STAGES = ('synthesis', 'eco')
+# A release without an ECO ends at its own final database.
+FINAL = 'eco'
+CONNECTED_STAGES = ['synthesis', FINAL]
 CLOCK_PORTS = ('core_clk', 'rx_clk0', 'rx_clk1', 'rx_clk2', 'rx_clk3', 'buf_clk')
 LANE_INPUTS = re.compile(r'^(rx_frame\d|rx_data\d\[\d+\]|rx_servo\d)$')
 CLOCK_NAMES = re.compile(r'^(clkbuf_\d|clkbuf_leaf_|clkinv_\d|core_clk_|sram_clock_|clock_delay_)')
@@ -250,7 +252,7 @@ def area_breakdown(folder, synthesis_pins, final_pins):
         if pin['instance'] != 'PORT' and pin['direction'] == 'INPUT' and pin['net'] in port_nets:
             lane_buffers.add(pin['instance'])
 
-    clock_members = clock_network(final_pins, stages['eco'])[0] | clock_network(synthesis_pins, stages['synthesis'])[0]
+    clock_members = clock_network(final_pins, stages[FINAL])[0] | clock_network(synthesis_pins, stages['synthesis'])[0]
     totals = collections.defaultdict(lambda: {'count': 0, 'area': 0.0})
     kinds = collections.defaultdict(lambda: {'count': 0, 'area': 0.0})
     detail = collections.defaultdict(lambda: {'count': 0, 'area': 0.0})
@@ -496,6 +498,11 @@ def main():
     project, signoff, output = (os.path.abspath(argument) for argument in sys.argv[1:])
     pdk = os.environ.get('PDK_ROOT', '/opt/pdk')
     results = os.path.join(project, 'build', 'flow', 'results', 'sky130hd', 'rae')
+    global FINAL
+    if not os.path.exists(os.path.join(results, 'eco', '6_final.odb')):
+        FINAL = 'final'
+        STAGES.pop()
+        CONNECTED_STAGES[1] = FINAL
     report = json.load(open(need(os.path.join(signoff, 'report.json'))))
     figures = report['figures']
     synthesis_report = open(need(os.path.join(project, 'build', 'synth', 'reports', 'cells.txt'))).read()
@@ -508,9 +515,9 @@ def main():
 
     folder = dump_stages(results, output)
     synthesis_pins = load_pins(folder, 'synthesis')
-    final_pins = load_pins(folder, 'eco')
+    final_pins = load_pins(folder, FINAL)
     stages, totals, detail, synthesis_units, kinds = area_breakdown(folder, synthesis_pins, final_pins)
-    final = stages['eco']
+    final = stages[FINAL]
 
     # check against the sign-off and the synthesis report
     counted = [row for row in final.values() if row['type'] in ('CORE', 'CORE_ANTENNACELL')]

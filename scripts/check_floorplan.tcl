@@ -35,8 +35,7 @@ foreach line [split [read $file] \n] {
     }
 }
 close $file
-check {[dict get $settings CORE_UTILIZATION] == 46} "CORE_UTILIZATION is [dict get $settings CORE_UTILIZATION], not 46"
-check {abs([dict get $settings CORE_ASPECT_RATIO] - 1 / 1.6) < 1e-6} "CORE_ASPECT_RATIO is not 1/1.6"
+check {[dict exists $settings DIE_AREA] && [dict exists $settings CORE_AREA]} "the outline is not given by its corners"
 check {[dict get $settings MAX_ROUTING_LAYER] eq "met4"} "signals may route above met4"
 
 # outline

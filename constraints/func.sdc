@@ -130,6 +130,6 @@ set_false_path -hold -from $resets
 
 # slew
 # The cells' own limit of 1.5 ns holds every net. The SRAMs' address and mask pins ask for 0.04 ns,
-# which no cell meets, so they are held to this limit too. The flow's copy of their Liberty holds
-# them to 0.75 ns instead. Their tables are flat in slew, so neither changes their timing.
+# which no cell meets, so the flow's copy of their Liberty drops that limit and this one holds those
+# pins with every other net. Their tables are flat in slew, so it changes none of their timing.
 set_max_transition 1.5 [current_design]

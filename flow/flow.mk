@@ -35,15 +35,14 @@ define content_stamp
 endef
 
 # SRAM views
-# The flow reads copies of the SRAM views: Liberty with a slew limit of 0.75 ns in place of the
-# 0.04 ns on address and mask pins, which no cell meets, and LEF with a gate area on every input, so
-# that the router protects them against antenna faults.
-$(SRAM_VIEWS)/%.lib: $(PDK_SRAMS)/lib/%_TT_1p8V_25C.lib
+# The flow reads copies of the SRAM views: Liberty without the 0.04 ns slew limit on address and
+# mask pins, which no cell meets, and LEF with a gate area on every input, so that the router
+# protects them against antenna faults. The copies are made again when this file changes.
+$(SRAM_VIEWS)/%.lib: $(PDK_SRAMS)/lib/%_TT_1p8V_25C.lib $(PROJECT_ROOT)/flow/flow.mk
 	@mkdir -p $(@D)
-	sed 's/max_transition *: *0.04 *;/max_transition : 0.75 ;/' $< > $@
-	grep -q 'max_transition : 0.75 ;' $@
+	sed '/max_transition *: *0.04 *;/d' $< > $@
 
-$(SRAM_VIEWS)/%.lef: $(PDK_SRAMS)/lef/%.lef
+$(SRAM_VIEWS)/%.lef: $(PDK_SRAMS)/lef/%.lef $(PROJECT_ROOT)/flow/flow.mk
 	@mkdir -p $(@D)
 	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
 

@@ -156,3 +156,23 @@ Every run that decided something, oldest first. WNS is the worst setup slack at 
      - 0
      - 602,288
      - release-1.0.1.rst: SIGNOFF PASS on both at the release bars, views from the ECO
+   * - area-1
+     - 853a8dc
+     - release 1.0.1, measured
+     - +0.115
+     - 0
+     - +0.113; +0.113 (shift)
+     -
+     - 0
+     - 602,288
+     - area-1.rst: area by step and unit, power by class, SRAM clock energy on every edge
+   * - place-3
+     - 7a8c792
+     - placement, before timing repair
+     - -0.280
+     - -4.65
+     -
+     -
+     -
+     - 522,814 (after electrical repair)
+     - place-3.rst: placed timing before repair from -2.687 to -0.280 ns

@@ -277,3 +277,9 @@ floorplan-check-fails: ci-flow
 
 flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects $(FLOW_STAMPS)
+
+# Power recovery on the routed database, for its figures only: nothing is written back.
+power-trial:
+	LIBS='$(SYNTH_LIBS)' PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd DATABASE=$(FLOW_RESULTS)/6_final.odb \
+	    SPEF=$(FLOW_RESULTS)/6_final.spef SDC=$(PROJECT_ROOT)/constraints/func.sdc \
+	    $(call run_layout,$(PROJECT_ROOT)/flow/power_trial.tcl,$(FLOW_WORK)/power_trial.log)

@@ -1,0 +1,1 @@
+228s/18'(loop_phase) + phase_step + /((18'(loop_phase) + phase_step) | 18'sh08000) + /

@@ -1,0 +1,44 @@
+UNIT_WORK := build/units
+LOOP_WORK := $(UNIT_WORK)/loop_saturation
+LOOP_FAILS := $(UNIT_WORK)/loop_saturation_fails
+LOOP_BENCH := tests/units/loop_saturation_tb.sv
+
+.PHONY: loop-saturation loop-saturation-fails
+
+# loop saturation of the channel state
+# The generator writes no files when its stimulus misses a limit of F, so a failed run is made again.
+$(LOOP_WORK)/stimulus.hex $(LOOP_WORK)/expected.hex &: tests/units/loop_saturation.py model/rae.py model/choices.py
+	rm -f $(LOOP_WORK)/stimulus.hex $(LOOP_WORK)/expected.hex
+	python3 tests/units/loop_saturation.py --out $(LOOP_WORK)
+
+# $(call loop_saturation_run,folder,cache)
+loop_saturation_run = $(call unit_run,$(1)/sources.f,loop_saturation_tb,$(2),+data=$(LOOP_WORK)) \
+	> $(1)/simulation.log 2>&1
+
+loop-saturation: $(LOOP_WORK)/expected.hex
+	printf '%s\n' rtl/chan_state.sv $(LOOP_BENCH) > $(LOOP_WORK)/sources.f
+	$(call loop_saturation_run,$(LOOP_WORK),$(UNIT_WORK)/simulator_cache) || { tail -n 12 $(LOOP_WORK)/simulation.log; false; }
+	tail -n 3 $(LOOP_WORK)/simulation.log
+	tail -n 1 $(LOOP_WORK)/simulation.log | grep -q '^PASS: loop saturation'
+
+# Each mutant is a sed script on a copy of chan_state.sv, and its run must end on a mismatch.
+define loop_saturation_mutant
+mkdir -p $(LOOP_FAILS)/$(1)
+sed -f tests/units/$(1).sed $(LOOP_FAILS)/clean/chan_state.sv > $(LOOP_FAILS)/$(1)/chan_state.sv
+! cmp -s $(LOOP_FAILS)/clean/chan_state.sv $(LOOP_FAILS)/$(1)/chan_state.sv
+printf '%s\n' $(LOOP_FAILS)/$(1)/chan_state.sv $(LOOP_BENCH) > $(LOOP_FAILS)/$(1)/sources.f
+! $(call loop_saturation_run,$(LOOP_FAILS)/$(1),$(UNIT_WORK)/simulator_cache_fails)
+tail -n 1 $(LOOP_FAILS)/$(1)/simulation.log | grep '^FAIL: loop saturation: '
+endef
+
+loop-saturation-fails: $(LOOP_WORK)/expected.hex
+	rm -rf $(LOOP_FAILS) && mkdir -p $(LOOP_FAILS)/clean
+	cp rtl/chan_state.sv $(LOOP_FAILS)/clean/chan_state.sv
+	printf '%s\n' $(LOOP_FAILS)/clean/chan_state.sv $(LOOP_BENCH) > $(LOOP_FAILS)/clean/sources.f
+	$(call loop_saturation_run,$(LOOP_FAILS)/clean,$(UNIT_WORK)/simulator_cache_fails) \
+	    || { tail -n 12 $(LOOP_FAILS)/clean/simulation.log; false; }
+	tail -n 1 $(LOOP_FAILS)/clean/simulation.log | grep '^PASS: loop saturation'
+	$(call loop_saturation_mutant,phase_low_bit9)
+	$(call loop_saturation_mutant,top_detect_bit19)
+	$(call loop_saturation_mutant,phase_high_bit15)
+	@echo "PASS: loop saturation fails on each of three mutants of chan_state.sv and passes on the copy"

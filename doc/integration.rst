@@ -3,12 +3,12 @@ Hyannis-RAE integration notes
 
 ``rae`` is a flat hard block with a rectangular outline of width 1.6 times its height. Its signals use met1 to met4, and its power grid ends in horizontal met5 straps that the chip's grid meets at the block's west and east edges. The block has one instance per controller. It is delivered as the views below, which are built from the layout that the sign-off judged.
 
-Every figure in these notes names the run that gave it. Run release-1.0.1 is the release of the block at commit 853a8dc: release 1.0 with ECO 1, the sign-offs of both at their release bars from a clean checkout, the views built from the ECO's layout that the sign-off judged, and their comparison with the sign-off. ECO 1 replaced one gate of the register port and added one. The outline, pins, grid, clock tree and scan chains are release 1.0's, and every figure of these notes came out the same in runs release-1.0 and release-1.0.1 but those of the timing models. Runs views-1 and views-2 compared earlier views of the same outline and pins.
+Every figure in these notes names the run that gave it. Run release-1.1 is the release of the block at commit cce9ae5: its sign-off at the release bars from a clean checkout, the views built from the layout that the sign-off judged, and their comparison with the sign-off. Release 1.1 keeps the outline, pins and power grid of releases 1.0 and 1.0.1, while its cells, clock tree, scan chains and timing models are new. Runs views-1 and views-2 compared earlier views of the same outline and pins.
 
 Views
 -----
 
-``make views`` writes the views into build/handoff from the ECO's routed database, and ``make handoff`` adds the capture-skew report and the equivalence of the hand-off netlist with the RTL. The abstract and the three timing models are also committed under views/, each naming in its first line the target that generates it. In runs views-1 and views-2 a second ``make views`` wrote every view again to the byte, and in run release-1.0.1 the sign-off found the committed abstract and timing models equal to the rebuilt ones.
+``make views`` writes the views into build/handoff from the routed database, and ``make handoff`` adds the capture-skew report and the equivalence of the hand-off netlist with the RTL. The abstract and the three timing models are also committed under views/, each naming in its first line the target that generates it. In runs views-1 and views-2 a second ``make views`` wrote every view again to the byte, and in run release-1.1 the sign-off found the committed abstract and timing models equal to the rebuilt ones.
 
 ==================== ====== ============= ============================================================================
 File                 Mode   Corner        Use
@@ -31,25 +31,25 @@ pins.rst             any    any           pin table by edge, written from the ab
 ==================== ========================================================================== ===========
 Abstract             Content                                                                    Run
 ==================== ========================================================================== ===========
-outline              2,981.46 x 1,863.415 um, class BLOCK                                       release-1.0.1
-north and south pins met2, 0.14 x 0.49 um, one rectangle each at the die edge                   release-1.0.1
-west and east pins   met3, 0.80 x 0.30 um, one rectangle each at the die edge                   release-1.0.1
-supply pins          VDD on 67 and VSS on 68 met5 straps, 1.6 um wide, x = 16.10 to 2,965.16 um release-1.0.1
-obstructions         li1 and met1 to met4 over the whole die, met5 open between the straps      release-1.0.1
+outline              2,981.46 x 1,863.415 um, class BLOCK                                       release-1.1
+north and south pins met2, 0.14 x 0.49 um, one rectangle each at the die edge                   release-1.1
+west and east pins   met3, 0.80 x 0.30 um, one rectangle each at the die edge                   release-1.1
+supply pins          VDD on 67 and VSS on 68 met5 straps, 1.6 um wide, x = 16.10 to 2,965.16 um release-1.1
+obstructions         li1 and met1 to met4 over the whole die, met5 open between the straps      release-1.1
 ==================== ========================================================================== ===========
 
 Each timing model is written in a session with its corner alone, from the func constraints without a driving cell on the clock ports. Each model therefore holds its own corner's clock-to-output, and no driver's delay enters its arcs.
 
 The hand-off SDC files stand alone and source no other file. The sign-off counts the port budgets from the mean clock arrival at the registers of the routed tree. The hand-off files write those delays as numbers against the clock edge at the port, with the tree's late arrival in the -max delays and its early arrival in the -min delays. They therefore differ from corner to corner, and each must be read with the parasitics of its own corner. They carry the block's own on-chip variation, 5% on cells and wires and 10% on the SRAM macros.
 
-In both netlists the registers end in ``_reg`` (``det_data_reg[0]`` for the flop that drives det_data[0]), in place of the cell type that synthesis appends. The renamed netlist is proven equal to the RTL as ECO 1 patches it, with scan_en held at 0 (run release-1.0.1). rae.v leaves out fill, tap and antenna diode cells, and rae.pg.v leaves out only the fill and tap cells, which hold no devices.
+In both netlists the registers end in ``_reg`` (``det_data_reg[0]`` for the flop that drives det_data[0]), in place of the cell type that synthesis appends. The renamed netlist is proven equal to the RTL, with scan_en held at 0 (run release-1.1). rae.v leaves out fill, tap and antenna diode cells, and rae.pg.v leaves out only the fill and tap cells, which hold no devices.
 
 Pins
 ----
 
 The lane pins lie on the south edge, facing the AFE parts by the south pad row. The buffer manager's bus enters on the west edge and leaves on the east edge, in the middle third of each, with every bit at the same height on both edges. Everything else is on the north edge: the register port west of the clocks and resets, which sit at the middle of the edge, and the detector, track-following and test pins east of them.
 
-The positions below are the centres of the pin rectangles in the abstract of run release-1.0.1, in um from the lower left corner of the die along the pin's edge. ``make views`` writes the same tables into build/handoff/pins.rst.
+The positions below are the centres of the pin rectangles in the abstract of run release-1.1, in um from the lower left corner of the die along the pin's edge. ``make views`` writes the same tables into build/handoff/pins.rst.
 
 ===== ================== ===== ======================================= ==========
 Edge  Pins               Layer Position (um)                           Pitch (um)
@@ -129,15 +129,15 @@ Clock    Mean arrival at Mean arrival at Mean arrival at Latest sink at
          ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95    ss_100C_1v60
          (ns)            (ns)            (ns)            (ns)
 ======== =============== =============== =============== =================
-core_clk 3.158           1.754           1.169           3.264
-buf_clk  1.554           0.886           0.604           1.661
-rx_clk0  0.966           0.541           0.368           0.995
-rx_clk1  1.045           0.595           0.408           1.068
-rx_clk2  0.850           0.488           0.340           0.892
-rx_clk3  0.925           0.542           0.378           0.938
+core_clk 3.231           1.792           1.186           3.362
+buf_clk  1.169           0.677           0.473           1.203
+rx_clk0  1.096           0.619           0.422           1.110
+rx_clk1  1.096           0.621           0.424           1.119
+rx_clk2  0.888           0.518           0.361           0.933
+rx_clk3  0.999           0.573           0.397           1.012
 ======== =============== =============== =============== =================
 
-All figures of this table come from run release-1.0.1. core_clk's tree is a trunk of placed buffers from the pin to the four engine clock gates and twelve groups of ungated registers, balanced on the sign-off's extraction, so its insertion delay spreads by 0.26 ns over its registers and SRAM clock pins.
+All figures of this table come from run release-1.1. core_clk's tree is a trunk of placed buffers from the pin to the engine and tap-bank clock gates and the groups of ungated registers, balanced on OpenROAD's extraction of the routed layout, and its insertion delay spreads by 0.30 ns over its registers and SRAM clock pins on the sign-off's extraction.
 
 Resets
 ------
@@ -149,7 +149,7 @@ The buffer manager's register requester must be reset with buf_rst_n. It must ho
 Power
 -----
 
-The block has one supply, VDD at 1.8 V, and its ground VSS. Both are pins on the met5 straps, which run across the whole block and alternate between VDD and VSS. The block is fed only at the west and east ends of these straps, where the chip's straps meet it, so every strap must be joined to the chip's grid at both ends. The sign-off's static IR analysis holds the supply ideal at each of these points and at no other. The straps below are those of the abstract of run release-1.0.1.
+The block has one supply, VDD at 1.8 V, and its ground VSS. Both are pins on the met5 straps, which run across the whole block and alternate between VDD and VSS. The block is fed only at the west and east ends of these straps, where the chip's straps meet it, so every strap must be joined to the chip's grid at both ends. The sign-off's static IR analysis holds the supply ideal at each of these points and at no other. The straps below are those of the abstract of run release-1.1.
 
 ==== ====== ======= ======================== =========== =================== ============
 Rail Layer  Straps  Centres (um)             Pitch (um)  Feed points (um)    Width (um)
@@ -163,11 +163,12 @@ The current per rail is the sign-off's power at the workload, a sustained bench 
 ====================================== ===================== ===========
 Figure                                 Value                 Run
 ====================================== ===================== ===========
-power at the workload                  166.9 mW              release-1.0.1
-current per rail at 1.8 V              92.7 mA               release-1.0.1
-static IR drop inside the block, VDD   0.45% (8.1 mV)        release-1.0.1
-static IR drop inside the block, VSS   0.42% (7.6 mV)        release-1.0.1
-worst instance of the drop, both rails even bank of engine 2 release-1.0.1
+power at the workload                  151.6 mW              release-1.1
+current per rail at 1.8 V              84.2 mA               release-1.1
+static IR drop inside the block, VDD   0.45% (8.2 mV)        release-1.1
+static IR drop inside the block, VSS   0.43% (7.7 mV)        release-1.1
+worst instance of the drop, VDD        even bank of engine 2 release-1.1
+worst instance of the drop, VSS        a buffer north of it  release-1.1
 ====================================== ===================== ===========
 
 Test
@@ -175,7 +176,7 @@ Test
 
 In scan shift (mode ``shift``) test_mode and scan_en are 1 and every clock runs at 25 MHz. test_mode bypasses the reset synchronizers and holds the SRAMs' chip selects inactive. Every port then has 10 ns, a quarter of the shift period, each way against the clock of its own domain. scan_en and test_mode reach every domain. They are bounded like the resets, at 10 ns from the port to every flop, and have no hold check, so they must be set before the shift starts and held for all of it. In mode ``func`` test_mode and scan_en must be held at 0, and the timing models and constraints of mode ``func`` hold them there.
 
-There are 16 scan chains on scan_in[15:0] and scan_out[15:0]. Every flop is a mux-D scan flop, no chain crosses a clock domain, and no chain inverts its data. Flop 1 of a chain is the first flop after its scan input, and the lane chains begin with their falling-edge capture flops. scan_chains.txt lists every flop of every chain in shift order. The lengths are those of the layout of run release-1.0.1, as ``make views`` found them.
+There are 16 scan chains on scan_in[15:0] and scan_out[15:0]. Every flop is a mux-D scan flop, no chain crosses a clock domain, and no chain inverts its data. Flop 1 of a chain is the first flop after its scan input, and the lane chains begin with their falling-edge capture flops. scan_chains.txt lists every flop of every chain in shift order. The lengths are those of the layout of run release-1.1, as ``make views`` found them.
 
 ===== ======== ====================================== =========== ============ ==============
 Chain Clock    Edge                                   Scan in     Scan out     Length (flops)
@@ -185,39 +186,39 @@ Chain Clock    Edge                                   Scan in     Scan out     L
 2     rx_clk2  falling for flops 1 to 9, then rising  scan_in[2]  scan_out[2]  378
 3     rx_clk3  falling for flops 1 to 10, then rising scan_in[3]  scan_out[3]  422
 4     buf_clk  rising                                 scan_in[4]  scan_out[4]  375
-5     core_clk rising                                 scan_in[5]  scan_out[5]  640
-6     core_clk rising                                 scan_in[6]  scan_out[6]  639
-7     core_clk rising                                 scan_in[7]  scan_out[7]  639
-8     core_clk rising                                 scan_in[8]  scan_out[8]  640
-9     core_clk rising                                 scan_in[9]  scan_out[9]  639
-10    core_clk rising                                 scan_in[10] scan_out[10] 639
-11    core_clk rising                                 scan_in[11] scan_out[11] 639
-12    core_clk rising                                 scan_in[12] scan_out[12] 640
-13    core_clk rising                                 scan_in[13] scan_out[13] 639
-14    core_clk rising                                 scan_in[14] scan_out[14] 639
-15    core_clk rising                                 scan_in[15] scan_out[15] 639
+5     core_clk rising                                 scan_in[5]  scan_out[5]  669
+6     core_clk rising                                 scan_in[6]  scan_out[6]  669
+7     core_clk rising                                 scan_in[7]  scan_out[7]  669
+8     core_clk rising                                 scan_in[8]  scan_out[8]  668
+9     core_clk rising                                 scan_in[9]  scan_out[9]  669
+10    core_clk rising                                 scan_in[10] scan_out[10] 669
+11    core_clk rising                                 scan_in[11] scan_out[11] 669
+12    core_clk rising                                 scan_in[12] scan_out[12] 668
+13    core_clk rising                                 scan_in[13] scan_out[13] 669
+14    core_clk rising                                 scan_in[14] scan_out[14] 669
+15    core_clk rising                                 scan_in[15] scan_out[15] 668
 ===== ======== ====================================== =========== ============ ==============
 
 Limits of the views
 -------------------
 
-The timing models and the hand-off SPEF come from an extraction of their own, made before the sign-off runs so that it can compare the committed views with rebuilt ones. That extraction is OpenROAD's, from the final DEF, with the kit's rules of each corner and the kit's cut resistances, as the sign-off's own. Run release-1.0.1 found the models within 18 ps of the sign-off's timing of the same ports at every corner, scan_en setup aside. The router's extractor, which views-1 used, found up to 40% less coupling on the long clock wires and left the models' late clock-to-output up to 0.14 ns early.
+The timing models and the hand-off SPEF come from an extraction of their own, made before the sign-off runs so that it can compare the committed views with rebuilt ones. That extraction is OpenROAD's, from the final DEF, with the kit's rules of each corner and the kit's cut resistances, as the sign-off's own. Run release-1.1 found the models within 7 ps of the sign-off's timing of the same ports at every corner, but for the setup of bm_in, where the models give up to 49 ps less slack (see below). The router's extractor, which views-1 used, found up to 40% less coupling on the long clock wires and left the models' late clock-to-output up to 0.14 ns early.
 
-The func constraints bound the paths from scan_en into the rx_clk and buf_clk domains by 10 ns with the clock latency ignored. A timing model cannot carry such a bound and times these paths against the capturing clock instead, which gives scan_en more setup slack in the models than in the sign-off. scan_en must be held at 0 in mode ``func``.
+The setup slack of bm_in is 49 ps lower in the ss_100C_1v60 model than in the sign-off, 26 ps lower at tt_025C_1v80 and 11 ps lower at ff_n40C_1v95. A model written from the sign-off's own parasitics differs by the same amount, so the difference comes from the way the model folds these paths into its arcs and not from the extraction, and it errs on the safe side. scan_en and test_mode are held at 0 by case analysis in mode ``func``, so neither the models nor the func constraints time them.
 
 The SRAM macros have a typical timing view only. Every path into or out of a macro is therefore an estimate at every corner, and the constraints derate the macros by 10% where the cells get 5%. The macros' share of power and IR drop is an estimate too, and the power leaves out glitches, because its activity comes from a simulation without cell delays.
 
 ========================================================================= =============== ============
 Limit                                                                     Figure          Run
 ========================================================================= =============== ============
-timing models against the sign-off, every port group and corner but       18 ps at most   release-1.0.1
-scan_en setup
-setup slack of scan_en in the models, above the sign-off's by             0.32 to 0.99 ns release-1.0.1
+timing models against the sign-off, every port group and corner but       7 ps at most    release-1.1
+bm_in setup
+setup slack of bm_in in the models, below the sign-off's by               11 to 49 ps     release-1.1
 RTL compare points that rest on random cycles (interpolator multipliers)  236 of 27,853   signoff-2
 random cycles behind those points                                         20,000          signoff-2
 ========================================================================= =============== ============
 
-The following were not checked in run release-1.0.1:
+The following were not checked in run release-1.1:
 
 - the shift mode against a timing model, because the models hold mode ``func`` only, and the shift SDC against the sign-off,
 - the recovery and removal arcs of the resets, and the minimum period and pulse width of the clocks, in the models,

@@ -478,18 +478,20 @@ rx_rst_nk    rx_reset (each lane once, the others running)   rx_reset (the AFE s
 
 The servo run ends in a gap in the servo pattern that is longer than the 8192 periods over which pulse intervals are taken. No forward stripe follows the one at 179.5 us for 130 frames, and no backward stripe follows the 65th of them. The position is then measured over ``A = 65 * 64 + 6 = 4166`` and ``B = 130 * 64 - 8192 = 128`` periods, so it must saturate to 65535 and select band 15, although ``2A`` exceeds the divider's 13-bit remainder. Bands 1 and 15 are written into bank A, which goes live during the gap.
 
-In the sign-off checks of the bench, coverage and mutants with the reset sweeps, on release 1.0's RTL at commit f25665a and on the ECO's patched copy in run eco-1, the runs caught 28 of 30 mutants drawn over all modules and 17 of 20 drawn in control logic, and covered 98.9% of the lines and 97.1% of the branches. The same five mutants survived on both, and change no output for any input that a bench run may apply. In the patched copy the last of them is at reg_port.sv:133. The sweeps reach the register port's two survivors in every phase of both resets, and neither changes an output there, for the reasons below.
+In the sign-off of release 1.1 (run release-1.1), the runs caught 26 of 30 mutants drawn over all modules and 17 of 20 drawn in control logic, and covered 98.3% of the lines and 96.5% of the branches. Seven mutants survived. Four of them change no output for any input that a bench run may apply, for the reasons in the table below. The sweeps reach the register port's two survivors in every phase of both resets, and neither changes an output there. The other three lie in the saturation of the loop frequency, which no top-level run reaches, and a unit bench catches each of them.
+
+The loop frequency F reaches its limits only when the tape runs about 50% off the sample rate. The reference model, with the loop made unstable by kp 0 and ki 7, took F no further than 2.7 million of its 8.4 million in 400 us (``python3 tests/units/loop_reach.py``). The unit bench of the channel state (``make loop-saturation``, in CI) therefore drives two channel-state units alone, engines 0 and 3, and chooses each aligned sample so that the phase detector keeps its sign. It takes F of six channels per unit into both limits and back at every kp and ki, with the phase wrapping both ways, and compares the phase, the frequency, y_valid, y_lost, the delay and every register read in every cycle against the reference model's loop step. Its run fails when a channel misses a limit. ``make loop-saturation-fails`` runs it on three mutants of a copy of chan_state.sv, each of which fails. The clamp of the phase after a wrap is the only part of the loop step that it cannot reach, because one wrap always brings the sum back into range.
 
 ========================= ================================ ==================================================================
 RTL line                  Mutant                           Why no run shows it
 ========================= ================================ ==================================================================
-sram_512x32.sv:23         port 1 of tap bank B is          A copy takes port 1 data only in the cycle after a read that
-                          selected in every cycle          selects the port in the design as well, so the extra reads
-                                                           change no output.
-interp_engine.sv:95       the run flags of engine 2 are    The flags shift in the lane's run bit, which the core reset
-                          not reset                        clears, and the engine's clock gate is open during reset. A core
-                                                           reset lasts at least eight core_clk cycles, so the five flags are
-                                                           clear when it ends.
+chan_state.sv:174, 228    bit 19 of F held at 1 in the     These change the loop step only while F is within 2^15 of a limit
+and 229                   top-limit detect, and bits of    and the step would leave the 24 bits, which no top-level run
+                          the phase sums taken when F      reaches. The unit bench of the channel state fails on each.
+                          saturates high or low
+clock_gate.sv:8           the clock gate of tap bank A's   The port is only ever selected in cycles that open its gate, so
+                          port 1 is always open            the extra clock edges read nothing and change no output. They
+                                                           change only power.
 sync_2ff.sv:13            the second flop of the register  The first flop is still cleared, so the second one clears at the
                           port's request synchronizer is   first core_clk edge of the reset. At that edge only reg_write,
                           not reset                        reg_addr and reg_wdata of the internal bus can load, and every
@@ -500,7 +502,7 @@ reset_sync.sv:19          the reset synchronizer of lane   The mutant differs on
                                                            and every bench run is in mode ``func``. With test_mode high the
                                                            macros are deselected, so the detector outputs have no
                                                            reference to compare with.
-reg_port.sv:128           reg_write, reg_addr and          The internal bus then follows the held request, which changes
+reg_port.sv:133           reg_write, reg_addr and          The internal bus then follows the held request, which changes
                           reg_wdata of the internal bus    only when a request is accepted. A request is accepted while the
                           load in every cycle but ``c0``   core_clk side is idle, or after buf_rst_n has cut off an access.
                                                            In the second case it is accepted at the third buf_clk edge after
@@ -513,9 +515,13 @@ reg_port.sv:128           reg_write, reg_addr and          The internal bus then
                                                            specification forbids.
 ========================= ================================ ==================================================================
 
+The lines and branches that the top-level runs leave uncovered are the saturation of F (chan_state.sv:214 to 234), the 8-bit saturations of the interpolator and the canceller (interp_engine.sv:221, xtalk_cancel.sv:211), which the workload's levels never reach, and the bypass of the reset synchronizers in scan test (reset_sync.sv:19).
+
 RTL status
 ----------
 
 The RTL was frozen at commit 0be05dd, after the placed timing of the first layouts had called for its last changes. A later change of the RTL needs a reason from a report, a review or a failing test, given in its commit.
 
-Release 1.0 (commit 07dac22) keeps that RTL, and make still builds its layout from it. Its register port made an acknowledged access a second time when the requester kept reg_req high until core_clk had left a core reset, and the next transfer could then complete on that second access without being made. ECO 1 withdraws the acknowledged request, as the section Handshake states. Its change to the RTL, the model and the bench runs is a patch (eco/request_withdrawn.patch) that make applies to a copy, and its layout is release 1.0's routed database with one gate replaced and one added (run eco-1). Release 1.0.1 is release 1.0 with ECO 1, and this specification describes it. The slow requester's trials of the core_reset run are those of the ECO's copy, which release 1.0 fails.
+Release 1.0 (commit 07dac22) kept that RTL. Its register port made an acknowledged access a second time when the requester kept reg_req high until core_clk had left a core reset, and the next transfer could then complete on that second access without being made. ECO 1 withdrew the acknowledged request, as the section Handshake states, as a patch on a copy of the RTL and two gates on release 1.0's routed database (run eco-1), and release 1.0.1 (commit 853a8dc) is release 1.0 with ECO 1.
+
+Release 1.1 carries ECO 1 in the RTL, with the slow requester's trials in the core_reset run. Its other RTL changes have these reasons: the canceller's visit cycles 3 to 5 and the loop step were restructured because the placed design missed core_clk by 2.69 ns before timing repair (run place-3, reviewed as design review C1 to C5), and each port of each tap bank has a clock gate because the SRAM model draws its clock energy on every edge while the tap banks are idle nearly always (run area-1). The function, the throughput and the bench runs are those of release 1.0.1.

@@ -176,3 +176,13 @@ Every run that decided something, oldest first. WNS is the worst setup slack at 
      -
      - 522,814 (after electrical repair)
      - place-3.rst: placed timing before repair from -2.687 to -0.280 ns
+   * - release-1.1
+     - cce9ae5
+     - release
+     - +0.056
+     - 0
+     - +0.172; +0.172 (shift)
+     - 40
+     - 0
+     - 541,294
+     - release-1.1.rst: SIGNOFF PASS at the release bars, area -10.1%, power -9.2%, views rebuilt equal

@@ -4,40 +4,48 @@ Hyannis-RAE is the read alignment engine of a linear tape drive controller. It t
 
 ![Placed and routed layout](doc/layout.png)
 
-The picture shows the routed block of run signoff-3, which release 1.0.1 keeps but for two gates of the register port: the delay banks in two rows with each engine's logic between its banks (one colour per engine), the lane receivers along the south edge, the pass-through across the middle, and the two tap banks at the east end.
+The picture shows the routed block of release 1.1: the delay banks in two rows with each engine's logic between its banks (one colour per engine, its interpolator, canceller and channel state in the south half of the middle band), the lane receivers along the south edge, the pass-through across the middle, and the two tap banks at the east end.
 
 ## Status
 
-Release 1.0.1 of the block is commit 853a8dc. It is release 1.0 (commit 07dac22) with ECO 1, which changes the register port so that an acknowledged transfer is never made a second time after a core reset. From a clean checkout and an empty build folder, `make signoff SIGNOFF_ARGS=--release` built release 1.0, applied the ECO to its routed database, and gave SIGNOFF PASS at the release bars with nothing open on both, and `make handoff` built the hand-off views from the ECO's layout (run release-1.0.1). The abstract and the timing models at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 are committed in [views/](views), and the sign-off found them equal to the rebuilt ones. The GDS, netlists, SPEF, SDC per mode, capture-skew report and scan description are built into build/handoff by `make handoff`, and [doc/integration.rst](doc/integration.rst) describes each.
+Release 1.1 of the block is commit cce9ae5. It is a new implementation of release 1.0.1's function with less cell area and power. From a clean checkout placed beside the locked files and an empty build folder, `make signoff SIGNOFF_ARGS=--release` and then `make handoff` ran as recorded in run release-1.1, which the table below and [runs/release-1.1.rst](runs/release-1.1.rst) report. The abstract and the timing models at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 are committed in [views/](views), and the sign-off compares them with the rebuilt ones. The GDS, netlists, SPEF, SDC per mode, capture-skew report and scan description are built into build/handoff by `make handoff`, and [doc/integration.rst](doc/integration.rst) describes each.
 
-Changed since release 1.0:
+Release 1.0.1 (commit 853a8dc, release 1.0 with ECO 1) stays buildable from its commit: check it out and run `make signoff SIGNOFF_ARGS=--release` and `make handoff` there, as its README says.
 
-- The register port drops its request to core_clk when the buf_clk side sees the core reset while reg_ack is high, and accepts a request only while reg_ack is low (ECO 1, run eco-1). In release 1.0 a requester that kept reg_req high after reg_ack until core_clk had left a core reset had the access made twice, and its next read could complete on the second access without being made. The change is a patch in [eco/](eco) that make applies to a copy of the RTL, and a script on release 1.0's routed database (flow/eco.tcl) that replaces one gate and adds one. Release 1.0's RTL and scripts are unchanged, and `make signoff` still builds and signs off its layout.
-- The runs buf_reset and core_reset sweep their reset across 210 reads and writes in steps of 1.9 ns, with a write and two reads from the first buf_clk cycle after each release, and the core_reset run of the ECO adds 80 trials with a slow requester. The reference model was corrected where the sweeps showed it wrong (it crashed on a request cut off between its first sample and its take).
-- The interface specification gives the outcome of each reset in each phase of a transfer, and requires the requester to share buf_rst_n and keep reg_req low while it is asserted. The design review gains the review of the change.
+Changed since release 1.0.1:
 
-Both sign-offs pass, and nothing is open: there is no list of open items. Figures on paths into and out of the SRAM macros, and the macros' share of power and IR drop, rest on their typical-only views and are estimates. The table gives the figures of release 1.0.1 (the ECO's layout) from run release-1.0.1, which equal those of run eco-1.
+- ECO 1 is in the RTL: the register port withdraws an acknowledged request at a core reset, and the core_reset run keeps its 80 trials with a slow requester. The ECO's patch, layout script and configuration are gone from this release.
+- The canceller forms its previous-period terms and the earlier neighbor's term of the engine's own visits in visit cycle 3, from a tap word registered at the end of cycle 2 and from registers that take the neighbor engines' history a cycle ahead; only the boundary neighbor's term stays in cycle 4. The loop step forms the phase sum for each outcome of the frequency saturation beside the frequency sum. Both were reviewed before the change (design review C1 to C5). The placed design before timing repair now misses core_clk by 0.280 ns at most, against 2.687 ns (run place-3), and CI holds it within 5% of the period.
+- Each port of each tap bank has a clock gate with the port's enable. The SRAM model draws its clock energy on every edge, and the tap banks are idle nearly always (run area-1).
+- scan_en and test_mode are held at 0 in func by case analysis and are timed in shift as asynchronous inputs. The flow's repairs see both modes, and the last hold repair runs after the routed balance of the clock trunk (run clock-tree-1).
+- Synthesis counts the constraints' 5% derate and builds at high effort. The placer's routability mode is off, each engine's interpolator, canceller and channel state keep to one half of its column, and the repairs after placement give slack back for area. The design's slew limit is the cells' 1.5 ns, and the outline is release 1.0.1's, given by its corners.
+- After the release commit, a unit bench of the channel state (`make loop-saturation`, in CI) drives the loop frequency into both of its limits, which no top-level run reaches, and catches the three mutants of the loop step that the sign-off's mutation check left alive.
 
-| Target (requirements) | Limit | Measured | Run, commit |
+Release 1.1 gave SIGNOFF PASS at the release bars with 31 checks passed and nothing open, the lock check included, and the rebuilt check found the committed views equal to the rebuilt ones. It meets the three targets of its job: the placed design before timing repair misses core_clk by 0.280 ns (at most 0.625 ns), the routed standard-cell area is 541,294 um2 (at most 542,059 um2, 10.1% below release 1.0.1), and the workload power is 151.6 mW (at most 158.5 mW, 9.2% below). Every target of release 1.0.1 still holds. There is no list of open items. The table gives release 1.1's figures from run release-1.1 at commit cce9ae5, beside those of release 1.0.1 from run release-1.0.1 at commit 853a8dc.
+
+| Target | Limit or goal | Release 1.1 | Release 1.0.1 |
 |---|---|---|---|
-| Throughput, samples per core_clk cycle, no stalls | 4 | 4.0 over the workload's sustained window | release-1.0.1, 853a8dc |
-| Timing at 80 MHz (core_clk), 40 MHz DDR (rx_clk), 100 MHz (buf_clk), setup at ss 1.60 V 100 C, 5% OCV | slack >= 0 | +0.115 ns (func), +0.615 ns (shift) | release-1.0.1, 853a8dc |
-| Hold at ff, both modes | slack >= 0 | +0.113 ns (func), +0.113 ns (shift) | release-1.0.1, 853a8dc |
-| Per-lane capture skew, every corner | <= 0.6 ns | 0.132 ns (lane 3, slow), sign-off's extraction; 0.131 ns on the flow's | release-1.0.1, 853a8dc |
-| rx_clk insertion | <= 3.0 ns | 1.068 ns (rx_clk1, latest sink), sign-off's extraction | release-1.0.1, 853a8dc |
-| core_clk insertion | <= 3.5 ns | 3.158 ns mean (sign-off); latest sink 3.264 ns on the sign-off's extraction, 3.107 ns on the flow's | release-1.0.1, 853a8dc |
-| core_clk skew over registers and SRAM clock pins | <= 0.7 ns | 0.203 ns (sign-off); 0.262 ns over every sink on the sign-off's extraction, 0.299 ns on the flow's | release-1.0.1, 853a8dc |
-| Timing loop, sample to phase update | <= 8 cycles | 7 cycles, held by an assertion in every bench run | release-1.0.1, 853a8dc |
-| Outline, width 1.6 x height | 1.6 | die 2,981.5 x 1,863.4 um (1.600), 5,555,697 um2 within the goal of 5,500,000 to 5,612,000 | release-1.0.1, 853a8dc |
-| Starting utilization | 46% | 46.0% at the floorplan, 50.7% routed | release-1.0.1, 853a8dc |
-| Signals on met1 to met4, grid on met4 and met5 | | routing check passed with met4 as top signal layer | release-1.0.1, 853a8dc |
-| Static IR drop per rail, fed at the met5 strap ends | <= 3% | 0.45% (8.1 mV) | release-1.0.1, 853a8dc |
-| Cells | about 38,000 | 36,382 synthesized for release 1.0, and one more in the ECO's layout; 36,931 when the patched RTL is synthesized again | release-1.0.1, 853a8dc |
-| DRC with density, and LVS | clean | 0 markers, LVS matched | release-1.0.1, 853a8dc |
-| Hand-off views | built by the Makefile | GDS, LEF, Liberty at three corners, netlists, SPEF, SDC per mode, capture-skew report, scan description; LEF and Liberty equal to the committed ones | release-1.0.1, 853a8dc |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS at the release bars, 31 checks on the ECO and 29 on release 1.0 (the lock check has nothing to compare in a clone and passed in the project, run eco-1) | release-1.0.1, 853a8dc |
+| Throughput, samples per core_clk cycle, no stalls | 4 | 4.0 over the workload's sustained window | 4.0 |
+| Timing at 80 MHz (core_clk), 40 MHz DDR (rx_clk), 100 MHz (buf_clk), setup at ss 1.60 V 100 C, 5% OCV | slack >= 0 | +0.056 ns (func), +1.474 ns (shift) | +0.115 ns, +0.615 ns |
+| Hold at ff, both modes | slack >= 0 | +0.172 ns (func), +0.172 ns (shift) | +0.113 ns, +0.113 ns |
+| Per-lane capture skew, every corner | <= 0.6 ns | 0.061 ns (lane 3, slow), sign-off's extraction; 0.061 ns on the flow's | 0.132 ns |
+| rx_clk insertion | <= 3.0 ns | 1.119 ns (rx_clk1, latest sink), sign-off's extraction | 1.068 ns |
+| core_clk insertion | <= 3.5 ns | 3.231 ns mean (sign-off); latest sink 3.362 ns on the sign-off's extraction, 3.161 ns on the flow's | 3.158 ns mean |
+| core_clk skew over registers and SRAM clock pins | <= 0.7 ns | 0.217 ns (sign-off); 0.301 ns over every sink on the sign-off's extraction, 0.325 ns on the flow's | 0.203 ns |
+| Timing loop, sample to phase update | <= 8 cycles | 8 cycles, the channel's revisit, held by an assertion in every bench run | 8 cycles (given as 7 in its README, without the delay register) |
+| Outline, width 1.6 x height | 1.6 | die 2,981.5 x 1,863.4 um (1.600), 5,555,697 um2 within the goal of 5,500,000 to 5,612,000 | the same |
+| Starting utilization | 46% | 46.0% at the floorplan, 49.6% routed | 46.0%, 50.7% |
+| Signals on met1 to met4, grid on met4 and met5 | | routing check passed with met4 as top signal layer | the same |
+| Static IR drop per rail, fed at the met5 strap ends | <= 3% | 0.45% (8.2 mV) | 0.45% (8.1 mV) |
+| Cells | about 38,000 | 38,394 synthesized, 46,456 placed | 36,382, 52,726 |
+| Placed WNS before timing repair, ss_100C_1v60 (goal of the job) | >= -0.625 ns | -0.280 ns (CI, run place-3) | -2.687 ns |
+| Standard-cell area, routed (goal of the job) | <= 542,059 um2 | 541,294 um2 | 602,288 um2 |
+| Power at the workload, sign-off (goal of the job) | <= 158.5 mW | 151.6 mW | 166.9 mW |
+| DRC with density, and LVS | clean | 0 markers, LVS matched | the same |
+| Hand-off views | built by the Makefile | GDS, LEF, Liberty at three corners, netlists, SPEF, SDC per mode, capture-skew report, scan description; LEF and Liberty equal to the committed ones | the same |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS at the release bars, 31 checks, with the lock check in the clone | SIGNOFF PASS, 29 and 31 checks |
 
-The own checks read both the flow's extraction (`make layout`, `make eco-checks`) and the sign-off's (`make signoff`), and the table gives both where they differ. The core_clk trunk and the attempts that led to it are in run clock-tree-1. Not checked: the SRAM macros' timing beyond their typical-only views, 236 of 27,853 RTL compare points that rest on random cycles, the shift mode and the reset and pulse-width arcs in the timing models, and the netlist with supply pins in LVS. The register port relies on the requester keeping reg_req low during buf_rst_n and on the minimum widths of both resets, which the bench applies and no check of the layout can see.
+The own checks read both the flow's extraction (`make layout`) and the sign-off's (`make signoff`), and the table gives both where they differ. Not checked: the SRAM macros' timing beyond their typical-only views, 236 of 27,853 RTL compare points that rest on random cycles in the equivalence proof, the shift mode and the reset and pulse-width arcs in the timing models, and the netlist with supply pins in LVS. The register port relies on the requester keeping reg_req low during buf_rst_n and on the minimum widths of both resets, which the bench applies and no check of the layout can see. The sign-off adds the specification's assumed SRAM power of 52 mW to what the SRAM Liberty gives (31.1 mW in release 1.0.1, 22.2 mW in release 1.1), as the locked limits state it, so its power and IR-drop figures are pessimistic.
 
 ## Documents
 
@@ -57,7 +65,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It takes about six minutes (358 s from a fresh clone at commit a781be9). It runs the reference model's self-check, the sign-off of the sources, bench, coverage and mutants, the bench of ECO 1's patched copy and its failure on release 1.0's RTL, the flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, and the floorplan and scan targets), the equivalence of the placed netlist with the RTL, the early sign-off of the placed design, and the four-state reset check.
+It takes about six minutes (349 s from a fresh clone at commit 793319c, with an empty HOME). It runs the reference model's self-check, the sign-off of the sources, bench, coverage and mutants, the flow through the electrical repair of the placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, the floorplan and scan targets, and the placed setup slack before timing repair within 5% of the core_clk period), the equivalence of the placed netlist with the RTL, the early sign-off of the placed design, and the four-state reset check.
 
 | Target | What it does |
 |---|---|
@@ -65,11 +73,9 @@ It takes about six minutes (358 s from a fresh clone at commit a781be9). It runs
 | `make model` | regenerates the bench runs in tests/cases from the reference model |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | one stage of the flow each, restarting where its inputs changed |
 | `make layout` | every stage to GDS, the layout pictures and the clock and capture-skew checks on the flow's extraction |
-| `make views` | the hand-off views in build/handoff from the ECO's routed layout: GDS, LEF, Liberty at three corners, netlists with and without supply pins, SPEF and SDC at each corner, scan description and pin table |
+| `make views` | the hand-off views in build/handoff from the routed layout: GDS, LEF, Liberty at three corners, netlists with and without supply pins, SPEF and SDC at each corner, scan description and pin table |
 | `make views-copy` | copies the abstract and the timing models into views/, where they are committed |
-| `make eco` | ECO 1 on release 1.0's routed database: the patched copy of the RTL and runs, its bench and its failure on release 1.0's RTL, its synthesis, the layout script with fill and GDS, and the equivalence of its netlist with the patched RTL |
-| `make eco-checks` | the layout, clock, scan-shift and reset checks on the ECO |
-| `make signoff` | every stage of release 1.0 from a clean build to GDS, ECO 1, the views, the sign-off command on release 1.0 and on the ECO, and then the clock checks on the sign-off's extraction, the hand-off and the project's own checks on both |
+| `make signoff` | every stage from a clean build to GDS, the views, the sign-off command, and then the clock checks on the sign-off's extraction, the scan shift and reset checks and the hand-off |
 | `make handoff` | the views, the per-lane capture-skew report from the sign-off's extraction, and the equivalence of the hand-off netlist with the RTL |
 | `make signoff-excerpts RUN=name` | the worst paths and clock lines of a sign-off run into runs/reports |
 | `make views-compare` | the timing models against the sign-off's timing of the same ports |

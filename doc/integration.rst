@@ -211,11 +211,10 @@ The SRAM macros have a typical timing view only. Every path into or out of a mac
 ========================================================================= =============== ============
 Limit                                                                     Figure          Run
 ========================================================================= =============== ============
-timing models against the sign-off, every port group and corner but       7 ps at most    release-1.1
-bm_in setup
+timing models against the sign-off, every port and corner but bm_in setup 7 ps at most    release-1.1
 setup slack of bm_in in the models, below the sign-off's by               11 to 49 ps     release-1.1
-RTL compare points that rest on random cycles (interpolator multipliers)  236 of 27,853   signoff-2
-random cycles behind those points                                         20,000          signoff-2
+RTL compare points that rest on random cycles (interpolator multipliers)  324 of 28,829   release-1.1
+random cycles behind those points                                         20,000          release-1.1
 ========================================================================= =============== ============
 
 The following were not checked in run release-1.1:

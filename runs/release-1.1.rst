@@ -27,8 +27,7 @@ throughput, samples per core_clk cycle                     4.0                  
 setup slack, func and shift, ss_100C_1v60                  +0.115 ns, +0.615 ns          +0.056 ns, +1.474 ns
 hold slack, func and shift, ff_n40C_1v95                   +0.113 ns, +0.113 ns          +0.172 ns, +0.172 ns
 core_clk insertion (mean) and skew, sign-off               3.158 ns, 0.203 ns            3.231 ns, 0.217 ns
-core_clk latest sink and skew over every sink, own check   3.264 ns, 0.262 ns            3.362 ns, 0.301 ns
-on the sign-off's extraction
+latest core_clk sink and skew, sign-off's extraction       3.264 ns, 0.262 ns            3.362 ns, 0.301 ns
 the same on the flow's extraction                          3.107 ns, 0.299 ns            3.161 ns, 0.325 ns
 rx_clk latest sink, sign-off's extraction                  1.068 ns (rx_clk1)            1.119 ns (rx_clk1)
 per-lane capture skew, worst lane and corner               0.132 ns (lane 3, slow)       0.061 ns (lane 3, slow)
@@ -42,7 +41,7 @@ mutants caught, all and control                            28 of 30, 17 of 20   
 DRC markers (density included), LVS                        0, matched                    0, matched
 ========================================================== ============================= =============================
 
-The timing loop closed in 8 cycles in both releases. Release 1.0.1's README gave 7, counting from the phase read to the update and leaving out the delay register that holds the plan's spare eighth cycle. The per-lane capture skew is the worst spread of the hand-off's capture-skew report, which reads the sign-off's extraction.
+The latest sink and the skew over every register and SRAM clock pin come from the project's clock check. The timing loop closed in 8 cycles in both releases. Release 1.0.1's README gave 7, counting from the phase read to the update and leaving out the delay register that holds the plan's spare eighth cycle. The per-lane capture skew is the worst spread of the hand-off's capture-skew report, which reads the sign-off's extraction.
 
 Targets of the job
 ------------------
@@ -70,15 +69,13 @@ scan flop replacement                        56,455             58,484
 electrical repair at placement               70,814 (8,233)     42,012 (4,282)
 setup repair at placement                    37,012 (6,135)     -4,984 (1,137)
 clock tree                                   18,197 (982)       16,545 (963)
-repairs after the tree, after global         10,703 (117)       4,028 (564)
-routing and on the routed layout
+repairs after the tree and after routing     10,703 (117)       4,028 (564)
 antenna diodes and buffers                   1,557 (285)        2,695 (522)
-port buffers, tie cells, chain outputs,      1,270 (592)        1,369 (594)
-lane delay cells, trunk balance, ECO 1
+other steps (ports, ties, lanes, trunk, ECO) 1,270 (592)        1,369 (594)
 total, as the sign-off counts it             602,288 (52,726)   541,294 (46,456)
 ============================================ ================== ==================
 
-Cell counts are in parentheses and are net of removed cells. Setup repair at placement now gives back more area than it adds: it inserted 2,764 cells and removed 1,627, and its 3,707 resized cells lost 4,501 um2, because the placement is within 0.28 ns of the period before it and every repair spends slack beyond its margin of 0.05 ns. Release 1.0.1's repair inserted 11,110 cells, removed 4,975 and grew 9,755. The repair cells left in the routed layout, by the names that the repairs give them:
+Cell counts are in parentheses and are net of removed cells. The repairs after routing include the last repair on the routed layout, and the other steps are the port buffers, tie cells, chain outputs, lane delay cells, the trunk's routed balance and ECO 1. Setup repair at placement now gives back more area than it adds: it inserted 2,764 cells and removed 1,627, and its 3,707 resized cells lost 4,501 um2, because the placement is within 0.28 ns of the period before it and every repair spends slack beyond its margin of 0.05 ns. Release 1.0.1's repair inserted 11,110 cells, removed 4,975 and grew 9,755. The repair cells left in the routed layout, by the names that the repairs give them:
 
 ======================================= ============= ===========
 Repair cells in the routed layout       Release 1.0.1 Release 1.1
@@ -144,5 +141,5 @@ What failed or went unchecked
 - Four mutants survived the sign-off's mutation check among 30 drawn over all modules, against two in release 1.0.1, and the check passed at 86.7% with a bar of 85%. Three are in the loop step's saturation of the frequency, which no top-level run reaches because it needs a tape about 50% off the sample rate. A unit bench of the channel state (``make loop-saturation``, in CI, added after this commit) drives the frequency into both limits and fails on each of the three. The fourth holds the clock gate of tap bank A's port 1 open, which changes only power. The specification's section Verification lists all survivors with their reasons.
 - The same saturation code and the 8-bit saturations of the interpolator and canceller are the lines and branches that the top-level runs leave uncovered (98.3% and 96.5%).
 - Global routing ended with an overflow of 40 tracks on 40 gcell edges, against 4 in release 1.0, and detailed routing then finished with no violation. Where the overflow lies was not examined.
-- As in release 1.0.1, the SRAM macros have typical timing views only, 236 compare points of the RTL check rest on random cycles, the timing models hold mode ``func`` alone without the recovery, removal and pulse-width arcs, and the netlist with supply pins was not run through LVS.
+- As in release 1.0.1, the SRAM macros have typical timing views only, the RTL check rests on 20,000 random cycles for some compare points (324 of 28,829 in the interpolator's products, against 236 of 27,853), the timing models hold mode ``func`` alone without the recovery, removal and pulse-width arcs, and the netlist with supply pins was not run through LVS.
 - The equivalence of the loop step before and after its restructure was proven on the channel state alone in run place-3, outside CI. The canceller's restructure has no such proof, since its new registers hold values that the old one never formed. It rests on the review's 200,000 cycles of the old and new canceller side by side (design review C1 to C5) and on the bench.

@@ -10,12 +10,12 @@ The picture shows the routed block of release 1.1: the delay banks in two rows w
 
 Release 1.1 of the block is commit cce9ae5. It is a new implementation of release 1.0.1's function with less cell area and power. From a clean checkout placed beside the locked files and an empty build folder, `make signoff SIGNOFF_ARGS=--release` and then `make handoff` ran as recorded in run release-1.1, which the table below and [runs/release-1.1.rst](runs/release-1.1.rst) report. The abstract and the timing models at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 are committed in [views/](views), and the sign-off compares them with the rebuilt ones. The GDS, netlists, SPEF, SDC per mode, capture-skew report and scan description are built into build/handoff by `make handoff`, and [doc/integration.rst](doc/integration.rst) describes each.
 
-Release 1.0.1 (commit 853a8dc, release 1.0 with ECO 1) stays buildable from its commit: check it out and run `make signoff SIGNOFF_ARGS=--release` and `make handoff` there, as its README says.
+Release 1.0.1 (commit 853a8dc, release 1.0 with ECO 1) stays buildable from its commit. In a clean checkout of that commit, `make signoff SIGNOFF_ARGS=--release` and then `make handoff` build and sign it off, as its README says.
 
 Changed since release 1.0.1:
 
 - ECO 1 is in the RTL: the register port withdraws an acknowledged request at a core reset, and the core_reset run keeps its 80 trials with a slow requester. The ECO's patch, layout script and configuration are gone from this release.
-- The canceller forms its previous-period terms and the earlier neighbor's term of the engine's own visits in visit cycle 3, from a tap word registered at the end of cycle 2 and from registers that take the neighbor engines' history a cycle ahead; only the boundary neighbor's term stays in cycle 4. The loop step forms the phase sum for each outcome of the frequency saturation beside the frequency sum. Both were reviewed before the change (design review C1 to C5). The placed design before timing repair now misses core_clk by 0.280 ns at most, against 2.687 ns (run place-3), and CI holds it within 5% of the period.
+- The canceller forms its previous-period terms and the earlier neighbor's term of the engine's own visits in visit cycle 3, from a tap word registered at the end of cycle 2 and from registers that take the neighbor engines' history a cycle ahead. Only the boundary neighbor's term stays in cycle 4. The loop step forms the phase sum for each outcome of the frequency saturation beside the frequency sum. Both were reviewed before the change (design review C1 to C5). The placed design before timing repair now misses core_clk by 0.280 ns at most, against 2.687 ns (run place-3), and CI holds it within 5% of the period.
 - Each port of each tap bank has a clock gate with the port's enable. The SRAM model draws its clock energy on every edge, and the tap banks are idle nearly always (run area-1).
 - scan_en and test_mode are held at 0 in func by case analysis and are timed in shift as asynchronous inputs. The flow's repairs see both modes, and the last hold repair runs after the routed balance of the clock trunk (run clock-tree-1).
 - Synthesis counts the constraints' 5% derate and builds at high effort. The placer's routability mode is off, each engine's interpolator, canceller and channel state keep to one half of its column, and the repairs after placement give slack back for area. The design's slew limit is the cells' 1.5 ns, and the outline is release 1.0.1's, given by its corners.
@@ -45,7 +45,9 @@ Release 1.1 gave SIGNOFF PASS at the release bars with 31 checks passed and noth
 | Hand-off views | built by the Makefile | GDS, LEF, Liberty at three corners, netlists, SPEF, SDC per mode, capture-skew report, scan description; LEF and Liberty equal to the committed ones | the same |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS at the release bars, 31 checks, with the lock check in the clone | SIGNOFF PASS, 29 and 31 checks |
 
-The own checks read both the flow's extraction (`make layout`) and the sign-off's (`make signoff`), and the table gives both where they differ. Not checked: the SRAM macros' timing beyond their typical-only views, 236 of 27,853 RTL compare points that rest on random cycles in the equivalence proof, the shift mode and the reset and pulse-width arcs in the timing models, and the netlist with supply pins in LVS. The register port relies on the requester keeping reg_req low during buf_rst_n and on the minimum widths of both resets, which the bench applies and no check of the layout can see. The sign-off adds the specification's assumed SRAM power of 52 mW to what the SRAM Liberty gives (31.1 mW in release 1.0.1, 22.2 mW in release 1.1), as the locked limits state it, so its power and IR-drop figures are pessimistic.
+The own checks read both the flow's extraction (`make layout`) and the sign-off's (`make signoff`), and the table gives both where they differ. Not checked: the SRAM macros' timing beyond their typical-only views, 324 of 28,829 RTL compare points that rest on random cycles in the sign-off's RTL check, the shift mode and the reset and pulse-width arcs in the timing models, and the netlist with supply pins in LVS. The register port relies on the requester keeping reg_req low during buf_rst_n and on the minimum widths of both resets, which the bench applies and no check of the layout can see. The sign-off adds the specification's assumed SRAM power of 52 mW to what the SRAM Liberty gives (31.1 mW in release 1.0.1, 22.2 mW in release 1.1), as the locked limits state it, so its power and IR-drop figures are pessimistic.
+
+Nothing of the sign-off is open. Run release-1.1 lists what it found weak or left unchecked: four mutants that no top-level run can catch (three of them caught by the unit bench since), the lines of the loop's and the filters' saturations that no top-level run covers, a global-route overflow of 40 tracks that detailed routing cleared, and timing models that give bm_in up to 49 ps less setup slack than the sign-off.
 
 ## Documents
 
@@ -65,7 +67,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It takes about six minutes (349 s from a fresh clone at commit 793319c, with an empty HOME). It runs the reference model's self-check, the sign-off of the sources, bench, coverage and mutants, the flow through the electrical repair of the placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, the floorplan and scan targets, and the placed setup slack before timing repair within 5% of the core_clk period), the equivalence of the placed netlist with the RTL, the early sign-off of the placed design, and the four-state reset check.
+It takes about twelve minutes (724 s from a fresh clone at commit 1fa1347, with an empty HOME, on a machine that built the layout in 15 minutes, where the run at commit 793319c took 349 s on one that built it in 7). It runs the reference model's self-check, the sign-off of the sources, bench, coverage and mutants, the flow through the electrical repair of the placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, the floorplan and scan targets, and the placed setup slack before timing repair within 5% of the core_clk period), the equivalence of the placed netlist with the RTL, the early sign-off of the placed design, the four-state reset check, and the unit bench of the loop saturation with its failure on three mutants.
 
 | Target | What it does |
 |---|---|
@@ -79,6 +81,8 @@ It takes about six minutes (349 s from a fresh clone at commit 793319c, with an 
 | `make handoff` | the views, the per-lane capture-skew report from the sign-off's extraction, and the equivalence of the hand-off netlist with the RTL |
 | `make signoff-excerpts RUN=name` | the worst paths and clock lines of a sign-off run into runs/reports |
 | `make views-compare` | the timing models against the sign-off's timing of the same ports |
+| `make loop-saturation`, `loop-saturation-fails` | the unit bench of the channel state's loop saturation, and its failure on three mutants |
+| `make power-trial` | the router's power recovery on the routed database, for its figures only |
 
 The project's own checks cover what the sign-off command does not measure: the per-lane capture skew at every corner and the clock insertion and skew (`scripts/check_capture_skew.tcl`, `scripts/check_clocks.tcl`, on the flow's extraction and again on the sign-off's), the views' pins, layers and corners (`scripts/handoff/check_views.py`), utilization, aspect, pins, macros and chains (`scripts/check_floorplan.tcl`), the scan shift through every chain (`scripts/scan_shift.py`) and the four-state reset check (`scripts/reset_unknowns.py`). Each is shown to fail on a bad input in the same make target. The block is flat, so flat timing across a hierarchy does not apply. A miss of one of these would stand in `signoff/pending` under a key without a colon; the command accepts only one list of open items, so the bench's items would stand there too.
 

@@ -1,13 +1,27 @@
-# clocks
-create_clock -name core_clk -period 12.5 [get_ports core_clk]
-create_clock -name buf_clk -period 10.0 [get_ports buf_clk]
-foreach lane {0 1 2 3} {
-    create_clock -name rx_clk$lane -period 25.0 [get_ports rx_clk$lane]
+# grade
+# The block has two grades on one layout, core_clk at 100 MHz with the lanes at 50 MHz, and core_clk
+# at 80 MHz with the lanes at 40 MHz. The environment names the grade's periods, and the 100 MHz
+# grade, which binds, is the default.
+set core_period 10.0
+set lane_period 20.0
+if {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+}
+if {[info exists ::env(LANE_PERIOD)]} {
+    set lane_period $::env(LANE_PERIOD)
 }
 
-set_clock_uncertainty -setup 0.375 [get_clocks core_clk]
+# clocks
+# Setup uncertainty is 3% of each period at both grades.
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name buf_clk -period 10.0 [get_ports buf_clk]
+foreach lane {0 1 2 3} {
+    create_clock -name rx_clk$lane -period $lane_period [get_ports rx_clk$lane]
+}
+
+set_clock_uncertainty -setup [expr {0.03 * $core_period}] [get_clocks core_clk]
 set_clock_uncertainty -setup 0.30 [get_clocks buf_clk]
-set_clock_uncertainty -setup 0.75 [get_clocks rx_clk*]
+set_clock_uncertainty -setup [expr {0.03 * $lane_period}] [get_clocks rx_clk*]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # test controls
@@ -35,7 +49,9 @@ source /opt/signoff/sdc.tcl
 
 # lanes
 # Data is valid from 3.0 ns before to 3.0 ns after each forwarded edge at the pin, so it changes
-# between 3.0 and 9.5 ns after the edge that launched it. Both edges launch data.
+# between 3.0 ns and half a lane period less 3.0 ns after the edge that launched it, 7.0 ns at
+# 100 MHz and 9.5 ns at 80 MHz. Both edges launch data.
+set lane_change [expr {0.5 * $lane_period - 3.0}]
 set lane_inputs {
     0 {rx_frame0 rx_data0* rx_servo0}
     1 {rx_frame1 rx_data1*}
@@ -45,9 +61,9 @@ set lane_inputs {
 foreach {lane names} $lane_inputs {
     set inputs [get_ports $names]
     set_input_delay -clock rx_clk$lane -min 3.0 $inputs
-    set_input_delay -clock rx_clk$lane -max 9.5 $inputs
+    set_input_delay -clock rx_clk$lane -max $lane_change $inputs
     set_input_delay -clock rx_clk$lane -clock_fall -add_delay -min 3.0 $inputs
-    set_input_delay -clock rx_clk$lane -clock_fall -add_delay -max 9.5 $inputs
+    set_input_delay -clock rx_clk$lane -clock_fall -add_delay -max $lane_change $inputs
 }
 
 # buffer manager pass-through
@@ -98,7 +114,7 @@ foreach {clock chains} $chains_by_clock {
 # other scan ports.
 set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_en test_mode}]
-set_input_delay {*}$outside -max 3.125 [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -max [expr {0.25 * $core_period}] [get_ports {scan_en test_mode}]
 
 # clock domain crossings
 # Lane words cross into core_clk through Gray-coded FIFO pointers and synchronizers, so only the

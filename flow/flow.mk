@@ -3,6 +3,16 @@ include $(PROJECT_ROOT)/tools/tools.mk
 
 DESIGN_JSON ?= $(PROJECT_ROOT)/design.json
 FLOW_WORK := $(PROJECT_ROOT)/build/flow
+
+# grade
+# The layout is closed at the 100 MHz grade, which binds, and its checks run there. GRADE=80 times
+# the same layout at the 80 MHz grade. The constraints take the periods from the environment, and
+# every stage starts again when they change.
+GRADE ?= 100
+export CORE_PERIOD := $(if $(filter 80,$(GRADE)),12.5,10.0)
+export LANE_PERIOD := $(if $(filter 80,$(GRADE)),25.0,20.0)
+GRADE_FILE := $(FLOW_WORK)/grade.txt
+$(shell mkdir -p $(FLOW_WORK) && echo "core_clk $(CORE_PERIOD) ns, rx_clk $(LANE_PERIOD) ns" > $(GRADE_FILE))
 FLOW_RESULTS := $(FLOW_WORK)/results/sky130hd/rae/base
 FLOW_STAMPS := $(FLOW_WORK)/stamps
 SRAM_VIEWS := $(FLOW_WORK)/views
@@ -54,7 +64,7 @@ SYNTH_LEFS := $(PLATFORM_LEF)/sky130_fd_sc_hd.tlef $(PLATFORM_LEF)/sky130_fd_sc_
     $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/$(sram).lef)
 
 $(FLOW_STAMPS)/synth.sum: FORCE | $(SRAM_VIEW_FILES)
-	$(call content_stamp,$(DESIGN_JSON) $(DESIGN_FILES) $(PROJECT_ROOT)/constraints/func.sdc \
+	$(call content_stamp,$(DESIGN_JSON) $(DESIGN_FILES) $(PROJECT_ROOT)/constraints/func.sdc $(GRADE_FILE) \
 	    $(PROJECT_ROOT)/tools/synth.tcl $(SRAM_VIEW_FILES),$(SYNTH_NETLIST))
 
 $(SYNTH_NETLIST): $(FLOW_STAMPS)/synth.sum
@@ -74,7 +84,7 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(PROJECT_ROOT)/constraints/func.sdc
 
 # floorplan
 $(FLOW_STAMPS)/floorplan.sum: FORCE | $(SRAM_VIEW_FILES)
-	$(call content_stamp,$(PROJECT_ROOT)/flow/config.mk $(PROJECT_ROOT)/flow/floorplan.tcl \
+	$(call content_stamp,$(PROJECT_ROOT)/flow/config.mk $(PROJECT_ROOT)/flow/floorplan.tcl $(GRADE_FILE) \
 	    $(PROJECT_ROOT)/flow/scan_swap.tcl $(SRAM_VIEW_FILES),$(FLOW_RESULTS)/2_1_floorplan.odb)
 
 $(FLOW_STAMPS)/tapcell.sum: FORCE
@@ -269,7 +279,7 @@ floorplan-check-fails: ci-flow
 	! cmp -s $(FLOW_WORK)/rae_global_place.def $(FLOW_WORK)/flipped_macro.def
 	! $(call check_floorplan,$(FLOW_WORK)/flipped_macro.def,$(FLOW_WORK)/flipped_macro.log)
 	grep -F 'g_engine\[0\].u_engine.u_bank_odd.u_macro is R0, not MX' $(FLOW_WORK)/flipped_macro.log
-	sed 's/-period 12.5 /-period 11.0 /' $(PROJECT_ROOT)/constraints/func.sdc > $(FLOW_WORK)/short_period.sdc
+	sed 's/-period $$core_period /-period [expr {0.88 * $$core_period}] /' $(PROJECT_ROOT)/constraints/func.sdc > $(FLOW_WORK)/short_period.sdc
 	! cmp -s $(PROJECT_ROOT)/constraints/func.sdc $(FLOW_WORK)/short_period.sdc
 	! $(call BOUND_SETTINGS,$(FLOW_WORK)/short_period.sdc) \
 	    $(call check_floorplan,$(FLOW_WORK)/rae_place_resized.def,$(FLOW_WORK)/short_period.log)

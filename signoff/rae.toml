@@ -2,10 +2,16 @@ include = ["signoff/rae.limits.toml", "signoff/rae.common.toml"]
 design = "design.json"
 patience = 3
 
-[files]
-synth = "build/synth/rae.v"
-def = "build/flow/results/6_final.def"
-gds = "build/flow/results/6_final.gds"
+# the 80 MHz grade
+# The constraints take the grade's periods from these variables.
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD = "12.5", LANE_PERIOD = "25.0" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
 
 # the run whose activity gives power
 [power]
@@ -20,12 +26,3 @@ max = 542059
 [[goal]]
 figure = "power_mw"
 max = 158.5
-
-# The committed abstract and timing models are those that make views builds from this layout.
-[[rebuilt]]
-committed = "views/rae.lef"
-built = "build/handoff/rae.lef"
-
-[[rebuilt]]
-committed = "views/rae_*.lib"
-built = "build/handoff/rae_*.lib"

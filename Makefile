@@ -30,7 +30,7 @@ ci-early: ci-flow
 	$(SIGNOFF) run signoff/rae.toml --early build/flow/rae_global_place.def -j $(SIGNOFF_CORES) --out build/signoff/early
 
 ci: model-check ci-signoff ci-flow floorplan-check floorplan-check-fails equivalence ci-early \
-    reset-unknowns reset-unknowns-fails loop-saturation loop-saturation-fails
+    reset-unknowns reset-unknowns-fails loop-saturation loop-saturation-fails tap-gates tap-gates-fails
 
 # the project's own checks of the routed design
 checks: layout-checks layout-checks-fail scan-shift scan-shift-fails reset-unknowns reset-unknowns-fails

@@ -491,7 +491,10 @@ and 229                   top-limit detect, and bits of    and the step would le
                           saturates high or low
 clock_gate.sv:8           the clock gate of tap bank A's   The port is only ever selected in cycles that open its gate, so
                           port 1 is always open            the extra clock edges read nothing and change no output. They
-                                                           change only power.
+                                                           change only power. The unit bench of the tap store
+                                                           (``make tap-gates``, in CI) counts the edges at every tap-bank
+                                                           clock pin in every cycle and fails on it, but the sign-off's
+                                                           figure still counts it as a survivor.
 sync_2ff.sv:13            the second flop of the register  The first flop is still cleared, so the second one clears at the
                           port's request synchronizer is   first core_clk edge of the reset. At that edge only reg_write,
                           not reset                        reg_addr and reg_wdata of the internal bus can load, and every

@@ -42,3 +42,36 @@ loop-saturation-fails: $(LOOP_WORK)/expected.hex
 	$(call loop_saturation_mutant,top_detect_bit19)
 	$(call loop_saturation_mutant,phase_high_bit15)
 	@echo "PASS: loop saturation fails on each of three mutants of chan_state.sv and passes on the copy"
+
+# clock gates and copies of the tap store
+TAP_WORK := $(UNIT_WORK)/tap_gates
+TAP_FAILS := $(UNIT_WORK)/tap_gates_fails
+TAP_SOURCES := rtl/clock_gate.sv rtl/sram_512x32.sv tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v \
+	tb/models/sky130_fd_sc_hd__sdlclkp_4.v tests/units/tap_gates_tb.sv
+
+.PHONY: tap-gates tap-gates-fails
+
+# $(call tap_gates_run,folder,cache)
+tap_gates_run = $(call unit_run,$(1)/sources.f,tap_gates_tb,$(2)) > $(1)/simulation.log 2>&1
+
+tap-gates:
+	mkdir -p $(TAP_WORK)
+	printf '%s\n' rtl/tap_store.sv $(TAP_SOURCES) > $(TAP_WORK)/sources.f
+	$(call tap_gates_run,$(TAP_WORK),$(UNIT_WORK)/simulator_cache_tap_gates) || { tail -n 12 $(TAP_WORK)/simulation.log; false; }
+	tail -n 3 $(TAP_WORK)/simulation.log
+	tail -n 1 $(TAP_WORK)/simulation.log | grep -q '^PASS: tap gates'
+
+# The mutant ties the enable of u_gate_a1 to 1 in a copy of tap_store.sv, and its run must end on a mismatch.
+tap-gates-fails:
+	rm -rf $(TAP_FAILS) && mkdir -p $(TAP_FAILS)/clean $(TAP_FAILS)/a1_open
+	cp rtl/tap_store.sv $(TAP_FAILS)/clean/tap_store.sv
+	printf '%s\n' $(TAP_FAILS)/clean/tap_store.sv $(TAP_SOURCES) > $(TAP_FAILS)/clean/sources.f
+	$(call tap_gates_run,$(TAP_FAILS)/clean,$(UNIT_WORK)/simulator_cache_tap_gates_fails) \
+	    || { tail -n 12 $(TAP_FAILS)/clean/simulation.log; false; }
+	tail -n 1 $(TAP_FAILS)/clean/simulation.log | grep '^PASS: tap gates'
+	sed -f tests/units/tap_gates_a1_open.sed $(TAP_FAILS)/clean/tap_store.sv > $(TAP_FAILS)/a1_open/tap_store.sv
+	! cmp -s $(TAP_FAILS)/clean/tap_store.sv $(TAP_FAILS)/a1_open/tap_store.sv
+	printf '%s\n' $(TAP_FAILS)/a1_open/tap_store.sv $(TAP_SOURCES) > $(TAP_FAILS)/a1_open/sources.f
+	! $(call tap_gates_run,$(TAP_FAILS)/a1_open,$(UNIT_WORK)/simulator_cache_tap_gates_fails)
+	tail -n 1 $(TAP_FAILS)/a1_open/simulation.log | grep '^FAIL: tap gates: .*bank A port 1: 1 clock edges, expected 0'
+	@echo "PASS: tap gates fails on the mutant that holds bank A's port-1 gate open and passes on the copy"

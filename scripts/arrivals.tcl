@@ -24,6 +24,7 @@ proc load_layout {} {
     read_def $::env(DEF)
     read_sdc $::env(SDC)
     set_propagated_clock [all_clocks]
+    puts "grade: core_clk [get_property [get_clocks core_clk] period] ns, rx_clk0 [get_property [get_clocks rx_clk0] period] ns"
     if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
         read_spef $::env(SPEF)
         return "extracted parasitics"

@@ -369,7 +369,7 @@ if {[info exists ::env(BOUND_LIBS)]} {
     set paths [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1]
     check {[llength $paths]} "no timed path in the placed design"
     set worst [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]]
-    puts "placed setup slack before repair: [format %.3f $worst] ns, bound [format %.3f $bound] ns"
+    puts "placed setup slack before repair: [format %.3f $worst] ns, bound [format %.3f $bound] ns, core_clk at [get_property [get_clocks core_clk] period] ns"
     check {$worst >= $bound} "placed setup slack before repair is [format %.3f $worst] ns, below [format %.3f $bound] ns"
     report_checks -path_delay max -group_path_count 5 -format end
     report_checks -path_delay max

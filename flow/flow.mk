@@ -9,8 +9,12 @@ FLOW_WORK := $(PROJECT_ROOT)/build/flow
 # the same layout at the 80 MHz grade. The constraints take the periods from the environment, and
 # every stage starts again when they change.
 GRADE ?= 100
-export CORE_PERIOD := $(if $(filter 80,$(GRADE)),12.5,10.0)
-export LANE_PERIOD := $(if $(filter 80,$(GRADE)),25.0,20.0)
+CORE_PERIOD_80 := 12.5
+LANE_PERIOD_80 := 25.0
+CORE_PERIOD_100 := 10.0
+LANE_PERIOD_100 := 20.0
+export CORE_PERIOD := $(CORE_PERIOD_$(GRADE))
+export LANE_PERIOD := $(LANE_PERIOD_$(GRADE))
 GRADE_FILE := $(FLOW_WORK)/grade.txt
 $(shell mkdir -p $(FLOW_WORK) && echo "core_clk $(CORE_PERIOD) ns, rx_clk $(LANE_PERIOD) ns" > $(GRADE_FILE))
 FLOW_RESULTS := $(FLOW_WORK)/results/sky130hd/rae/base

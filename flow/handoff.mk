@@ -26,7 +26,9 @@ $(HANDOFF)/%: TOOL_THREADS := 4
 
 HANDOFF_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/rae_$(corner).lib)
 HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/rae_$(corner).spef)
-HANDOFF_SDC := $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/rae_$(mode)_$(corner).sdc))
+HANDOFF_GRADES := 80 100
+HANDOFF_SDC := $(foreach grade,$(HANDOFF_GRADES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/rae_func_$(grade)_$(corner).sdc)) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/rae_shift_$(corner).sdc)
 HANDOFF_VIEWS := $(HANDOFF)/rae.gds $(HANDOFF)/rae.lef $(HANDOFF_LIBERTY) $(HANDOFF)/rae.v $(HANDOFF)/rae.pg.v \
     $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF)/scan_chains.txt $(HANDOFF)/pins.rst
 
@@ -63,21 +65,26 @@ $(HANDOFF)/rae_%.lib: $(HANDOFF)/rae_%.spef $(HANDOFF_DATABASE) $(HANDOFF_WORK)/
 	    SDC=$(HANDOFF_WORK)/func_views.sdc LIBERTY=$@ \
 	    $(call run_layout,$(HANDOFF_SCRIPTS)/corner.tcl,$(HANDOFF_WORK)/corner_$*.log)
 
-# constraints that stand alone, one file for each mode and corner
-# $(call port_sdc,mode,corner)
+# constraints that stand alone, one file for each mode, corner and grade
+# Scan shift runs at 25 MHz at both grades, so it has one file for each corner.
+# $(call port_sdc,mode,corner,grade)
 define port_sdc
-LIBS='$(CORNER_LIBS_$(role_$(2)))' DATABASE=$(HANDOFF_DATABASE) SPEF=$(HANDOFF)/rae_$(2).spef \
-    SDC=$(PROJECT_ROOT)/constraints/$(1).sdc MODE=$(1) CORNER=$(2) OUT=$(HANDOFF)/rae_$(1)_$(2).sdc \
-    $(call run_layout,$(HANDOFF_SCRIPTS)/port_sdc.tcl,$(HANDOFF_WORK)/sdc_$(1)_$(2).log)
+CORE_PERIOD=$(CORE_PERIOD_$(3)) LANE_PERIOD=$(LANE_PERIOD_$(3)) \
+    LIBS='$(CORNER_LIBS_$(role_$(2)))' DATABASE=$(HANDOFF_DATABASE) SPEF=$(HANDOFF)/rae_$(2).spef \
+    SDC=$(PROJECT_ROOT)/constraints/$(1).sdc MODE=$(1) CORNER=$(2) OUT=$@ \
+    $(call run_layout,$(HANDOFF_SCRIPTS)/port_sdc.tcl,$(HANDOFF_WORK)/$(notdir $(@:.sdc=.log)))
 endef
 
 PORT_SDC_INPUTS = $(HANDOFF_DATABASE) $(HANDOFF_SCRIPTS)/port_sdc.tcl $(HANDOFF_SCRIPTS)/handoff.tcl $(PROJECT_ROOT)/scripts/arrivals.tcl
 
-$(HANDOFF)/rae_func_%.sdc: $(HANDOFF)/rae_%.spef $(PROJECT_ROOT)/constraints/func.sdc $(PORT_SDC_INPUTS)
-	$(call port_sdc,func,$*)
+$(HANDOFF)/rae_func_80_%.sdc: $(HANDOFF)/rae_%.spef $(PROJECT_ROOT)/constraints/func.sdc $(PORT_SDC_INPUTS)
+	$(call port_sdc,func,$*,80)
+
+$(HANDOFF)/rae_func_100_%.sdc: $(HANDOFF)/rae_%.spef $(PROJECT_ROOT)/constraints/func.sdc $(PORT_SDC_INPUTS)
+	$(call port_sdc,func,$*,100)
 
 $(HANDOFF)/rae_shift_%.sdc: $(HANDOFF)/rae_%.spef $(PROJECT_ROOT)/constraints/shift.sdc $(PORT_SDC_INPUTS)
-	$(call port_sdc,shift,$*)
+	$(call port_sdc,shift,$*,100)
 
 # abstract and netlists
 $(HANDOFF)/rae.lef $(HANDOFF)/rae.v $(HANDOFF)/rae.pg.v $(HANDOFF_WORK)/rae_equivalence.v &: $(HANDOFF_DATABASE) \
@@ -161,8 +168,8 @@ LIBS='$(CORNER_LIBS_$(role_$(1)))' DATABASE=$(HANDOFF_DATABASE) KEEP_NAMES=1 SPE
     SDC=$(PROJECT_ROOT)/constraints/func.sdc MODE=func CORNER=$(1) OUT=$(COMPARE_WORK)/signoff_func_$(1).sdc \
     $(call run_layout,$(HANDOFF_SCRIPTS)/port_sdc.tcl,$(COMPARE_WORK)/signoff_func_$(1).log)
 $(call port_timing,$(1),DATABASE=$(HANDOFF_DATABASE) KEEP_NAMES=1 SPEF=$(SIGNOFF_PARASITICS)/$(1).spef,$(COMPARE_WORK)/signoff_func_$(1).sdc,$(COMPARE_WORK)/signoff_$(1).tsv)
-$(call port_timing,$(1),MODEL=$(HANDOFF)/rae_$(1).lib WRAPPER=$(COMPARE_WORK)/wrapper.v,$(HANDOFF)/rae_func_$(1).sdc,$(COMPARE_WORK)/model_$(1).tsv)
-$(call port_timing,$(1),DATABASE=$(HANDOFF_DATABASE) SPEF=$(HANDOFF)/rae_$(1).spef,$(HANDOFF)/rae_func_$(1).sdc,$(COMPARE_WORK)/flat_$(1).tsv)
+$(call port_timing,$(1),MODEL=$(HANDOFF)/rae_$(1).lib WRAPPER=$(COMPARE_WORK)/wrapper.v,$(HANDOFF)/rae_func_100_$(1).sdc,$(COMPARE_WORK)/model_$(1).tsv)
+$(call port_timing,$(1),DATABASE=$(HANDOFF_DATABASE) SPEF=$(HANDOFF)/rae_$(1).spef,$(HANDOFF)/rae_func_100_$(1).sdc,$(COMPARE_WORK)/flat_$(1).tsv)
 LIBS='$(CORNER_LIBS_$(role_$(1)))' DATABASE=$(HANDOFF_DATABASE) KEEP_NAMES=1 SPEF=$(SIGNOFF_PARASITICS)/$(1).spef CORNER=$(1) \
     SDC=$(HANDOFF_WORK)/func_views.sdc LIBERTY=$(COMPARE_WORK)/rae_signoff_$(1).lib \
     $(call run_layout,$(HANDOFF_SCRIPTS)/corner.tcl,$(COMPARE_WORK)/rae_signoff_$(1).log)

@@ -13,9 +13,10 @@ include tb/bench.mk
 include scripts/checks.mk
 include tests/units/units.mk
 
-# reference model and its generated bench runs
+# reference model and its generated bench runs at both grades
 model:
 	$(PYTHON) model/generate.py
+	$(PYTHON) model/generate.py --grade 100
 
 model-check:
 	$(PYTHON) model/check_model.py

@@ -464,7 +464,20 @@ Verification
 
 The top-level testbench is self-checking. A cycle-accurate reference model of this specification generates the stimulus and the expected outputs of each of its twelve runs. The testbench compares the detector and track outputs in every core_clk cycle, the acknowledge edge and read data of every register transfer, and the pass-through outputs in every buf_clk cycle. The sign-off command measures line and branch coverage over all runs and counts the mutants of the RTL that some run catches.
 
-The runs buf_reset and core_reset end with a sweep of their reset across register transfers. In each trial a read or a write of SERVO is made, and the reset is asserted at a time after reg_req rises that grows by 1.9 ns from trial to trial, from before the request is sampled to after the acknowledge falls. There are 105 reads and 105 writes for each reset, and every phase of the interface specification's section Transfers under reset is met by at least eight of each. The reset lasts from its minimum width to 11.6 ns more. After each release a write of HEAD_OFFSET comes in the first buf_clk cycle, and reads of that HEAD_OFFSET and of SERVO follow, so that the acknowledge and read data of every transfer and the value of both registers are checked. In these runs buf_clk runs 0.1% fast, so that the edges of buf_clk and core_clk take every offset to each other over the sweep, and the lanes are held in reset. The requester drops a transfer that buf_rst_n cuts off. The core_reset sweep adds 80 trials with a requester that keeps reg_req high for 30 buf_clk cycles after reg_ack, with core_rst_n asserted from 20 ns before the core_clk acknowledge to 150 ns after it. For each trial the model's outcome is also checked against the tables of the interface specification when the runs are generated.
+The model writes the twelve runs at each grade, into tests/cases at 80 MHz and into tests/cases_100 at 100 MHz, which the testbench reads with +cases=tests/cases_100. The 100 MHz runs are the 80 MHz runs with the times of the tape, the lanes, core_clk and the run's events scaled by 0.8, so every run makes the same core_clk cycles and the same tape samples at both grades. buf_clk keeps its 10 ns period, so a register transfer takes fewer core_clk cycles at 100 MHz. The two slow lanes of the run slot_arrival keep their period 4 ps long, which is 160 ppm at 80 MHz and 200 ppm at 100 MHz. Where a time in this section is not given for each grade, it is that of the 80 MHz grade.
+
+The runs buf_reset and core_reset end with a sweep of their reset across register transfers. In each trial a read or a write of SERVO is made, and the reset is asserted at a time after reg_req rises that grows by a fixed step from trial to trial, from before the request is sampled to after the acknowledge falls. There are 105 reads and 105 writes for each reset, and every phase of the interface specification's section Transfers under reset is met by at least eight of each. After each release a write of HEAD_OFFSET comes in the first buf_clk cycle, and reads of that HEAD_OFFSET and of SERVO follow, so that the acknowledge and read data of every transfer and the value of both registers are checked. In these runs buf_clk runs 0.1% fast, so that the edges of buf_clk and core_clk take every offset to each other over the sweep, and the lanes are held in reset. The trials are spaced in buf_clk cycles, so the sweep lasts as long at both grades. The requester drops a transfer that buf_rst_n cuts off. The core_reset sweep adds 80 trials with a requester that keeps reg_req high for 30 buf_clk cycles after reg_ack, with core_rst_n asserted from shortly before the core_clk acknowledge to well inside that hold. For each trial the model's outcome is also checked against the tables of the interface specification when the runs are generated.
+
+==================================== ====================== ======================
+Reset sweep                          80 MHz                 100 MHz
+==================================== ====================== ======================
+transfer span                        175.0 to 187.4 ns      155.0 to 164.8 ns
+offset step, last offset             1.9 ns, 197.6 ns       1.52 ns, 158.1 ns
+reset width, core_rst_n              100.1 to 111.7 ns      80.1 to 89.4 ns
+reset width, buf_rst_n               40.1 to 51.7 ns        40.1 to 49.4 ns
+slow requester, core_rst_n asserted  20 ns before to 148 ns 16 ns before to 118 ns
+                                     after the acknowledge  after the acknowledge
+==================================== ====================== ======================
 
 Each reset is applied alone in mid-traffic, and a register access or lane word follows in the first cycle after it ends:
 

@@ -1,7 +1,6 @@
 import math
 import random
 
-SAMPLE_PS = 100000
 PULSE_SPAN = 8
 PULSE_STEPS = 1024
 
@@ -18,13 +17,14 @@ def raised_cosine(x, rolloff):
 class Tape:
     """Bit position of the tape against time, from a list of (time in ps, bits per sample)."""
 
-    def __init__(self, segments, phase=0.0):
+    def __init__(self, segments, phase, sample_ps):
+        self.sample_ps = sample_ps
         self.starts = []
         position = phase
         previous = None
         for time, rate in sorted(segments):
             if previous is not None:
-                position += (time - previous[0]) * previous[1] / SAMPLE_PS
+                position += (time - previous[0]) * previous[1] / sample_ps
             self.starts.append((time, position, rate))
             previous = (time, rate)
 
@@ -35,7 +35,7 @@ class Tape:
                 start = entry
             else:
                 break
-        return start[1] + (time - start[0]) * start[2] / SAMPLE_PS
+        return start[1] + (time - start[0]) * start[2] / self.sample_ps
 
 
 class Afe:
@@ -43,10 +43,11 @@ class Afe:
 
     def __init__(self, scenario):
         self.scenario = sc = scenario
-        self.tape = Tape(sc['tape_rate'], sc.get('tape_phase', 0.3))
+        self.sample_ps = sc['sample_ps']
+        self.tape = Tape(sc['tape_rate'], sc.get('tape_phase', 0.3), self.sample_ps)
         rng = random.Random(sc['seed'])
         self.noise = random.Random(sc['seed'] + 1)
-        total_bits = int(self.tape.bits(sc['end'] + 4 * SAMPLE_PS)) + 64
+        total_bits = int(self.tape.bits(sc['end'] + 4 * self.sample_ps)) + 64
         self.data = [[rng.choice((-1, 1)) for _ in range(total_bits + 64)] for _ in range(32)]
         self.rolloff = sc.get('rolloff', 0.5)
         self.table = [raised_cosine(i / PULSE_STEPS - PULSE_SPAN, self.rolloff)
@@ -56,7 +57,7 @@ class Afe:
     def reader_lead(self, channel):
         sc = self.scenario
         x = (channel + 0.5) / 32.0
-        return (sc['head_lead'][channel] + sc['tape_skew'] * x) * SAMPLE_PS
+        return (sc['head_lead'][channel] + sc['tape_skew'] * x) * self.sample_ps
 
     def data_signal(self, channel, time):
         if channel < 0 or channel > 31:
@@ -79,19 +80,20 @@ class Afe:
     def servo_signal(self, reader, time):
         sc = self.scenario
         servo = sc['servo']
+        sample = self.sample_ps
         lead = 0.0
         if reader == 3:
-            lead = (sc['tape_skew'] + self.step_value(servo.get('reader3_lead', [(0, 0.0)]), time / SAMPLE_PS)) * SAMPLE_PS
-        local = time + lead - servo['start'] * SAMPLE_PS
-        frame = servo['frame'] * SAMPLE_PS
-        sigma = servo.get('width', 1.0) * SAMPLE_PS
+            lead = (sc['tape_skew'] + self.step_value(servo.get('reader3_lead', [(0, 0.0)]), time / sample)) * sample
+        local = time + lead - servo['start'] * sample
+        frame = servo['frame'] * sample
+        sigma = servo.get('width', 1.0) * sample
         n0 = int(math.floor(local / frame))
         total = 0.0
         for n in range(n0 - 1, n0 + 2):
             if n < 0:
                 continue
             forward = n * frame
-            stripe_time = forward / SAMPLE_PS + servo['start']
+            stripe_time = forward / sample + servo['start']
             ratio = self.step_value(servo['ratio'], stripe_time)
             backward = forward + ratio * frame
             if not self.stripe_lost(servo, 'forward', stripe_time):

@@ -1,6 +1,7 @@
 import collections
 
-from generate import Case, US, CORE_RESET, BUF_RESET, RX_PERIOD, rx_reset, rx_clock, odd, buf_count, CORE_PERIOD
+from generate import (Case, US, MICROSECOND, CORE_RESET, BUF_RESET, RX_PERIOD, CORE_PERIOD, rx_reset, rx_clock, odd,
+                      buf_count, scaled, edge_time)
 import choices
 from rae import clamp, group_of
 
@@ -25,7 +26,7 @@ def report(case):
     core = block.core
     lines = block.lines
     print('== %s: %d core_clk edges, %.1f us, %d register operations, %d events'
-          % (case.name, len(lines), case.end / US, len(case.ops), len(case.events)))
+          % (case.name, len(lines), case.end / MICROSECOND, len(case.ops), len(case.events)))
     for note in case.notes:
         print('   ' + note)
     starts = collections.defaultdict(list)
@@ -90,7 +91,7 @@ def report(case):
 
 def workload():
     case = Case('workload', 130, 11)
-    case.rx_first = [7002, 31506, 56010, 80514]
+    case.rx_first = [edge_time(t) for t in (7002, 31506, 56010, 80514)]
     case.reset_release()
     case.setup_chain(15)
     case.stimulus()
@@ -122,7 +123,8 @@ def lane_reads(case, start, spacing=50):
 
 
 def core_reset():
-    case = Case('core_reset', 90 + SWEEP_LENGTH_US + 2 * SWEEP_SLOW_TRIALS, 12)
+    case = Case('core_reset', 90, 12)
+    case.end += (SWEEP_LENGTH_US + 2 * SWEEP_SLOW_TRIALS) * MICROSECOND
     case.buf_period = SWEEP_BUF_PERIOD
     case.buf_first = SWEEP_BUF_FIRST
     buf_count = case.buf_count
@@ -135,12 +137,12 @@ def core_reset():
     case.simulate()
     assert_at = case.access_time(first)
     case.events.append((assert_at, CORE_RESET, 0))
-    case.events.append((odd(assert_at + 200000), CORE_RESET, 1))
+    case.events.append((odd(assert_at + scaled(200000)), CORE_RESET, 1))
     case.notes.append('core reset 1 from %d ps, in the access cycle of a CONTROL write' % assert_at)
     case.simulate()
 
     assert_at = case.time_at_slot(65 * US, 3)
-    release = odd(assert_at + 250000)
+    release = odd(assert_at + scaled(250000))
     case.events.append((assert_at, CORE_RESET, 0))
     case.events.append((release, CORE_RESET, 1))
     case.notes.append('core reset 2 from %d ps to %d ps, idle port' % (assert_at, release))
@@ -150,12 +152,14 @@ def core_reset():
     case.write(buf_count(75 * US), 0x001, 0xF, tag='lanes on', slot=4)
     lane_reads(case, buf_count(88 * US))
     case.settle()
-    reset_sweep(case, CORE_RESET, 90, 100100)
+    # core_rst_n reaches the lanes, so its shortest pulse is four rx_clk cycles
+    reset_sweep(case, CORE_RESET, 90, 4 * RX_PERIOD + 100)
     return case
 
 
 def buf_reset():
-    case = Case('buf_reset', 80 + SWEEP_LENGTH_US, 13)
+    case = Case('buf_reset', 80, 13)
+    case.end += SWEEP_LENGTH_US * MICROSECOND
     case.buf_period = SWEEP_BUF_PERIOD
     case.buf_first = SWEEP_BUF_FIRST
     buf_count = case.buf_count
@@ -167,12 +171,12 @@ def buf_reset():
     case.simulate()
     assert_at = case.access_time(met, 1)
     case.events.append((assert_at, BUF_RESET, 0))
-    case.events.append((odd(assert_at + 200000), BUF_RESET, 1))
+    case.events.append((odd(assert_at + scaled(200000)), BUF_RESET, 1))
     case.notes.append('buf reset 1 from %d ps, one cycle after the access' % assert_at)
     case.write(buf_count(45 * US), 0x049, 400, tag='H9 write', slot=slot_for(9))
     case.read(buf_count(47 * US), 0x049, tag='H9 read')
     assert_at = odd(60 * US + 1234)
-    release = odd(assert_at + 150000)
+    release = odd(assert_at + scaled(150000))
     case.events.append((assert_at, BUF_RESET, 0))
     case.events.append((release, BUF_RESET, 1))
     case.notes.append('buf reset 2 from %d ps to %d ps, idle port' % (assert_at, release))
@@ -259,7 +263,7 @@ def registers():
 
 def servo():
     case = Case('servo', 1022, 16)
-    case.rx_first = [7002, 31506, 56010, 119504]
+    case.rx_first = [edge_time(t) for t in (7002, 31506, 56010, 119504)]
     case.frame_phase = [0, 3, 5, 0]
     case.reset_release()
     case.events.append((1, rx_clock(3), 0))
@@ -283,8 +287,9 @@ def servo():
     last = servo['start'] + 28 * frame
     servo['lost'] = {'forward': [(last + 1, last + 130 * frame - 1)],
                      'backward': [(last + 65 * frame + 1, last + 130 * frame - 1)]}
+    sample = 8 * CORE_PERIOD / MICROSECOND
     case.notes.append('servo gap: forward stripes missing from %.1f us to %.1f us, backward stripes from %.1f us'
-                      % ((last + frame) / 10, (last + 129 * frame) / 10, (last + 66 * frame) / 10))
+                      % ((last + frame) * sample, (last + 129 * frame) * sample, (last + 66 * frame) * sample))
 
     # the saturated position selects band 15, so bank A takes bands 1 and 15 and goes live
     case.tap_words(1, 'A', start=buf_count(300 * US))
@@ -298,7 +303,7 @@ def servo():
 
 def start_phases():
     case = Case('start_phases', 90, 17)
-    case.rx_first = [7002, 31506, 58010, 84514]
+    case.rx_first = [edge_time(t) for t in (7002, 31506, 58010, 84514)]
     case.reset_release()
     for k in (1, 2, 3):
         case.events.append((1, rx_clock(k), 0))
@@ -359,11 +364,12 @@ def rate_offset():
 
 def clock_offset():
     case = Case('clock_offset', 110, 19)
-    case.rx_period[1] = 24900
-    case.rx_period[2] = 25100
+    case.rx_period[1] = scaled(24900)
+    case.rx_period[2] = scaled(25100)
     # odd first edges keep the two clocks off the edges of the others
-    case.rx_first = [7002, 9503, 12007, 14510]
-    case.notes.append('rx_clk1 period 24900 ps, 4000 ppm fast; rx_clk2 period 25100 ps, 4000 ppm slow')
+    case.rx_first = [edge_time(t) for t in (7002, 9503, 12007, 14510)]
+    case.notes.append('rx_clk1 period %d ps, 4000 ppm fast; rx_clk2 period %d ps, 4000 ppm slow'
+                      % (case.rx_period[1], case.rx_period[2]))
     case.reset_release()
     case.setup_chain(12)
 
@@ -421,9 +427,9 @@ def lane_restart():
 
 def slot_arrival():
     case = Case('slot_arrival', 90, 22)
-    case.rx_period = [25004, RX_PERIOD, RX_PERIOD, 25004]
+    case.rx_period = [RX_PERIOD + 4, RX_PERIOD, RX_PERIOD, RX_PERIOD + 4]
     # odd first edges keep the two slow clocks off the edges of the others
-    case.rx_first = [82901, 31506, 56010, 92500 + 2901]
+    case.rx_first = [edge_time(t) for t in (82901, 31506, 56010, 92500 + 2901)]
     case.frame_phase = [0, 3, 5, 6]
     case.reset_release()
     case.setup_chain(12)
@@ -460,7 +466,8 @@ def servo_word(value):
 
 # reset sweep appended to the buf_reset and core_reset runs
 # The buf_clk period is 0.1% short in these runs, so that the edges of buf_clk and core_clk move
-# against each other from trial to trial.
+# against each other from trial to trial. The trials are spaced in buf_clk edges, so the sweep
+# lasts as long at both grades, while its offsets scale with core_clk.
 SWEEP_BUF_PERIOD = 9990
 SWEEP_BUF_FIRST = 6251
 SWEEP_STEP = 1900
@@ -484,10 +491,12 @@ def reset_sweep(case, signal, start_us, length, trials=SWEEP_TRIALS, step=SWEEP_
 
     # Each trial is (write, requester's hold, event, offset): the reset is asserted at the offset
     # from that event of the undisturbed transfer. A core reset also meets a slow requester, which
-    # keeps reg_req high for 30 edges after reg_ack, across the first 170 ns of its acknowledge.
+    # keeps reg_req high for 30 edges after reg_ack, from just before the core_clk acknowledge to
+    # well inside the requester's hold.
+    step = scaled(step)
     plan = [(t % 2, 0, 'issue', (t // 2) * step) for t in range(trials)]
     if signal == CORE_RESET:
-        plan += [(t % 2, 30, 'ack', (t // 2) * 4300 - 20000) for t in range(SWEEP_SLOW_TRIALS)]
+        plan += [(t % 2, 30, 'ack', scaled((t // 2) * 4300 - 20000)) for t in range(SWEEP_SLOW_TRIALS)]
     trial_ops = []
     start = first - spacing
     for t, (write, hold, _, _) in enumerate(plan):
@@ -517,7 +526,7 @@ def reset_sweep(case, signal, start_us, length, trials=SWEEP_TRIALS, step=SWEEP_
     for t, (prepare, cut_off, channel, servo, cut) in enumerate(trial_ops):
         times, offset = nominal[t]
         assert_at = odd(times['issue'] + offset)
-        release = odd(assert_at + length + (t % 5) * 2900)
+        release = odd(assert_at + length + (t % 5) * scaled(2900))
         case.events.append((assert_at, signal, 0))
         case.events.append((release, signal, 1))
         after = (release - case.buf_first) // case.buf_period + 2

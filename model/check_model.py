@@ -1,10 +1,11 @@
+import functools
 import random
 import sys
 
 import afe
 import choices
+import generate
 import rae
-from generate import Case, US
 
 
 def check_table():
@@ -79,8 +80,9 @@ def check_broken():
     return errors
 
 
-def check_block():
-    case = Case('check', 40, 3)
+def check_block(grade):
+    generate.use_grade(grade)
+    case = generate.Case('check', 40, 3)
     case.reset_release()
     case.read(1, 0x000, tag='ID')
     case.setup_chain(8)
@@ -106,8 +108,10 @@ def main():
         ('interpolation', check_interpolation),
         ('loop lock with the specified sign', check_lock),
         ('loop with the detector inverted must fail to lock', check_broken),
-        ('block start-up, alignment and register port', check_block),
     ]
+    for grade in generate.GRADES:
+        checks.append(('block start-up, alignment and register port at %s MHz' % grade,
+                       functools.partial(check_block, grade)))
     failed = 0
     for name, check in checks:
         try:

@@ -705,7 +705,8 @@ class Core:
                 self.repeats[i] = min(255, self.repeats[i] + 1)
                 block.channel_log[i]['repeats'] += 1
         if valid:
-            block.outputs[i].append(((block.now - 12500 * group_of(i)[1]) // 100000, y, lost))
+            period = block.config['core_period']
+            block.outputs[i].append(((block.now - period * group_of(i)[1]) // (8 * period), y, lost))
         return valid, lost, y
 
     def servo_decode(self, c):

@@ -16,4 +16,4 @@ sdc = ["constraints/shift.sdc"]
 
 # the run whose activity gives power
 [power]
-workload = "test=workload"
+workload = "test=workload,cases=cases_100"

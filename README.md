@@ -72,7 +72,7 @@ It takes about twelve minutes (724 s from a fresh clone at commit 1fa1347, with 
 | Target | What it does |
 |---|---|
 | `make bench` | the twelve bench runs in Verilator (`make bench-simulator` in the team's simulator) |
-| `make model` | regenerates the bench runs in tests/cases from the reference model |
+| `make model` | regenerates the bench runs from the reference model, in tests/cases at 80 MHz and tests/cases_100 at 100 MHz |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | one stage of the flow each, restarting where its inputs changed |
 | `make layout` | every stage to GDS, the layout pictures and the clock and capture-skew checks on the flow's extraction |
 | `make views` | the hand-off views in build/handoff from the routed layout: GDS, LEF, Liberty at three corners, netlists with and without supply pins, SPEF and SDC at each corner, scan description and pin table |

@@ -24,11 +24,14 @@ model-check:
 
 # continuous integration: sources, bench, coverage and mutants, then the flow through global
 # placement with its checks, equivalence and the early sign-off of the placed design
+# Coverage and mutants run at the 80 MHz grade only, since the 100 MHz grade's cases make the same
+# core_clk cycles. The flow, its bound and the early sign-off run at the 100 MHz grade, which binds.
 ci-signoff:
 	$(SIGNOFF) run signoff/rae.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci
+	$(SIGNOFF) run signoff/rae_100.toml --only design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_100
 
 ci-early: ci-flow
-	$(SIGNOFF) run signoff/rae.toml --early build/flow/rae_global_place.def -j $(SIGNOFF_CORES) --out build/signoff/early
+	$(SIGNOFF) run signoff/rae_100.toml --early build/flow/rae_global_place.def -j $(SIGNOFF_CORES) --out build/signoff/early
 
 ci: model-check ci-signoff ci-flow floorplan-check floorplan-check-fails equivalence ci-early \
     reset-unknowns reset-unknowns-fails loop-saturation loop-saturation-fails tap-gates tap-gates-fails
@@ -37,8 +40,12 @@ ci: model-check ci-signoff ci-flow floorplan-check floorplan-check-fails equival
 checks: layout-checks layout-checks-fail scan-shift scan-shift-fails reset-unknowns reset-unknowns-fails
 
 # whole sign-off from a clean build: every stage to GDS, the command, then the own checks
+# Both grades are signed off on the one layout, one after the other.
 signoff-run:
-	$(SIGNOFF) run signoff/rae.toml -j $(SIGNOFF_CORES) --out build/signoff/rae $(SIGNOFF_ARGS)
+	status=0; \
+	$(SIGNOFF) run signoff/rae.toml -j $(SIGNOFF_CORES) --out build/signoff/rae $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run signoff/rae_100.toml -j $(SIGNOFF_CORES) --out build/signoff/rae_100 $(SIGNOFF_ARGS) || status=1; \
+	exit $$status
 
 # The views are built before the command runs, since it compares them with the committed ones. The
 # own checks and the rest of the hand-off run even where the command fails, and the target then

@@ -184,3 +184,50 @@ Release 1.1 moves work of the canceller (``xtalk_cancel``) from visit cycle 4 in
      - run place-3, and the bench runs ``registers``, ``servo`` and ``lane_restart``, which change the band and copy taps while the engines run
 
 The review found that the proposal keeps every valid output. Its timing estimates rested on the place-2 report and were checked only by the placement of run place-3. The loop-step change keeps every register of the channel state and adds four, and an equivalence proof of the channel state before and after the change passed (run place-3).
+
+Review of the 100 MHz restructure
+---------------------------------
+
+The 100 MHz grade left four units of release 1.1 beyond the placed bound at a core_clk period of 10 ns (run grade-1): the canceller in visit cycles 3, 4 and 5, and the delay banks' read address in visit cycle 0. Two changes were proposed. The read address forms the word addresses as a select among three 5-bit differences and keeps every register of ``interp_engine``. The canceller (``xtalk_cancel``) registers the radix-4 Booth digits of each product a cycle ahead, moves terms between visit cycles 2 to 5, replaces the neighbor copies by registered digits and takes the visit flags from the group. Both were reviewed against the requirements and the plan before the RTL was changed. The review worked the engines' first and last visits, the outer engines, lane starts and stops, gated engines and gated neighbors, tap writes in visit cycles 2 to 5, the core reset in mid-visit and XTALK_TAPS of 2 to 4 cycle by cycle. It checked the address identity over all 4,194,304 pairs of sample index and delay, and the Booth rows and bias over all 65,536 operand pairs. It ran the proposed canceller beside release 1.1's for 1,000,000 cycles at each XTALK_TAPS, with gated engine clocks, tap copies and core resets. Each check was seen to fail on a deliberately wrong input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The canceller takes the next engine's ``x_now`` without its valid flag, because ``x`` is zero whenever ``valid[4]`` is low. That holds only because the engine's clock gate is open during a core reset, so that ``x``, which has no reset, loads zero at the first edge. With the gate closed during the reset, the engine keeps its last sample, and the next engine's first visit subtracts it. The side-by-side run with only that change gave 263 mismatches in 1,000,000 cycles, all on first visits.
+     - medium
+     - ``x`` is reset to zero with the valid flags, so it is zero whenever ``x_now_valid`` is low in every cycle. The specification's canceller section states the rule, and an assertion in ``interp_engine`` holds it.
+     - all bench runs, with the assertion, and a side-by-side run with the gate closed during the reset
+   * - G2
+     - Release 1.1 passed the sign-off's mutation check with 26 of 30 mutants killed, against a bar of 85%, so one more survivor fails it. The hand-written recode, row selection and bias of the canceller give new mutants whose effect on ``y`` is confined to a few operand values or hidden by saturation.
+     - medium
+     - The mutation check runs on the restructured RTL before the merge, and any canceller survivor gets a bench case or unit check that kills it.
+     - the sign-off's mutation check
+   * - G3
+     - The odd bank's select was written as the even bank's low difference less 4, and synthesis shares the two, so the odd path passes one more full adder. In the synthesized netlist without wires the odd address path has 0.79 ns less slack than the even one (+1.47 and +2.26 ns, against -0.45 and -0.93 ns for release 1.1).
+     - low
+     - The odd word is taken from bits 4 and 2 of the even low difference ``v``. It is ``Ih - Dh`` when ``v[4]`` is 0 and ``v[2]`` is 1, ``Ih - Dh - 2`` when ``v[4]`` is 1 and ``v[2]`` is 0, and ``Ih - Dh - 1`` otherwise. This form was checked over all pairs.
+     - the equivalence proof of ``interp_engine`` against release 1.1, and the placed report of run grade-2
+   * - G4
+     - The canceller's side-by-side bench counts tap writes in visit cycles 2 to 4 but not 5, sets no floor on unsaturated outputs (about 27% of those compared are saturated), and models ``x`` as zero when not valid by construction, so it cannot show G1. A fault that drops the mask of ``x_early`` shows only as unknown values from power-up.
+     - low
+     - The bench counts writes in visit cycle 5 and unsaturated outputs at each XTALK_TAPS with a minimum for each, and its list of faults gains the gate closed during the reset and the unmasked ``x_early``.
+     - ``make canceller-side-by-side-fails``
+   * - G5
+     - The proposal described one digit set for the earlier neighbor's term and a masked port sample, and the prototype uses two digit sets and no mask. The description also said that each product's constant part is added a cycle early, but the earlier neighbor's is added in visit cycle 4 with its rows, and ``earlier_term`` still ends in a carry-propagate sum.
+     - low
+     - The specification's canceller section gives the two digit sets, the condition of G1 and the cycle in which each constant is added.
+     - none
+   * - G6
+     - The timing claims were checked on the synthesized netlists without wires at 10 ns. The slack of ``sum_early`` rose from +0.45 to +2.41 ns, that of the cycle-4 products from +0.46 to +2.67 ns and that of ``y_loop`` from +0.98 to +2.59 ns. Placement cost these endpoints 1.1 to 1.7 ns in run grade-1, so cycle 5 is expected to be the worst of the canceller at about +0.9 ns once placed. No new path comes within 2.4 ns of the period, and the cycle-2 path from the next engine's history keeps 7.2 ns.
+     - low
+     - None needed. If cycle 5 misses once placed, the select of the last visit's sample moves into the row selection, as the two digit sets of cycle 4 do.
+     - the placed report of run grade-2
+
+The review found that both proposals keep every valid output and that the read-address change keeps every register value in every cycle. Its timing figures come from synthesized netlists without wires and are confirmed only by the placement of run grade-2. The loop step and ``read_hold`` of the channel state, which neither proposal changes, were not reviewed.

@@ -1,16 +1,25 @@
 Hyannis-RAE read alignment engine
 =================================
 
-Hyannis-RAE takes 32 data readers and two servo readers from four read-channel AFE parts, aligns every reader in time, removes crosstalk from its neighbors, and streams four aligned 8-bit samples per core_clk cycle to the detector. Each reader delivers 8-bit samples at 10 MS/s over one DDR pin. The delay of a channel is its head offset, plus the tape skew times its reader position, plus the lane latency, plus its timing-loop phase. The block also carries the buffer manager's 145-bit bus from west to east through two pipeline stages.
+Hyannis-RAE takes 32 data readers and two servo readers from four read-channel AFE parts, aligns every reader in time, removes crosstalk from its neighbors, and streams four aligned 8-bit samples per core_clk cycle to the detector. Each reader delivers 8-bit samples over one DDR pin, at 10 MS/s in the 80 MHz grade and at 12.5 MS/s in the 100 MHz grade. The delay of a channel is its head offset, plus the tape skew times its reader position, plus the lane latency, plus its timing-loop phase. The block also carries the buffer manager's 145-bit bus from west to east through two pipeline stages.
 
-The block is implemented flat, as one level named ``rae``, in sky130hd. It contains about 38,000 standard cells and ten SRAM macros.
+The block is implemented flat, as one level named ``rae``, in sky130hd. It contains about 40,000 standard cells and ten SRAM macros. One layout serves two grades, which differ only in their clock periods:
+
+============ ============ ================ ================
+Grade        core_clk     rx_clk0..3       samples per reader
+============ ============ ================ ================
+80 MHz       12.5 ns      25 ns, DDR       10 MS/s
+100 MHz      10.0 ns      20 ns, DDR       12.5 MS/s
+============ ============ ================ ================
+
+The function in core_clk cycles is the same at both grades. Where this specification gives a time in ns that depends on the grade, it gives both.
 
 Samples, channels and engines
 -----------------------------
 
 Samples are 8-bit two's complement values. Reader ``i`` (0 to 31) is data pin ``i mod 8`` of lane ``i div 8`` and is called channel ``i``. Within engine ``k`` the channel is addressed by its local number ``c = i mod 8``.
 
-core_clk runs at 80 MHz, eight cycles per sample period. The cycles of a period are numbered by the slot counter, which is 0 in the first cycle after the core reset ends and counts modulo 8. A period begins with slot 0. The period counter counts periods from the core reset and is 13 bits wide.
+core_clk runs eight cycles per sample period. The cycles of a period are numbered by the slot counter, which is 0 in the first cycle after the core reset ends and counts modulo 8. A period begins with slot 0. The period counter counts periods from the core reset and is 13 bits wide.
 
 Each engine visits one channel per cycle, so each channel is visited once per period and the four engines together produce four samples per cycle. The visit of group ``s`` (0 to 7) begins in the cycle after slot ``s``, that is, in the cycle whose slot is ``s + 1`` modulo 8. In group ``s`` the engines visit these channels:
 
@@ -249,7 +258,7 @@ The frequency term carries any residual difference between the tape's bit rate a
 
 The result is then saturated to -65536 and 65535.
 
-The drive must keep the tape's bit rate at or below the sample rate of 10 MS/s over its whole speed tolerance. The loop then drifts toward smaller delays, and only repeats occur, which are marked invalid. A skip loses one recorded bit, which the detector is told through det_lost with the next valid sample.
+The drive must keep the tape's bit rate at or below the sample rate (10 MS/s or 12.5 MS/s) over its whole speed tolerance. The loop then drifts toward smaller delays, and only repeats occur, which are marked invalid. A skip loses one recorded bit, which the detector is told through det_lost with the next valid sample.
 
 Loop step
 ~~~~~~~~~
@@ -339,13 +348,14 @@ The pass-through (``bm_pass``) carries bm_in_data, bm_in_be and bm_in_valid to b
 Clocks, modes and resets
 ------------------------
 
-============ =========== ==================== ============================================
-Clock        Period      Source               Contents
-============ =========== ==================== ============================================
-core_clk     12.5 ns     SoC clock generator  every unit but the lane front ends and buf_clk logic
-rx_clk0..3   25 ns, DDR  AFE k                capture, framing, FIFO write side of lane k
-buf_clk      10 ns       buffer manager       pass-through stages, register port handshake
-============ =========== ==================== ============================================
+============ ================== ==================== ============================================
+Clock        Period             Source               Contents
+============ ================== ==================== ============================================
+core_clk     10 ns or 12.5 ns   SoC clock generator  every unit but the lane front ends and buf_clk logic
+rx_clk0..3   20 ns or 25 ns,    AFE k                capture, framing, FIFO write side of lane k
+             DDR
+buf_clk      10 ns              buffer manager       pass-through stages, register port handshake
+============ ================== ==================== ============================================
 
 The six clocks are asynchronous to each other. The AFE sample clocks and core_clk are derived from one board reference, so each lane delivers exactly one word per period on average. A lane whose clock leaves that relation overflows or underruns its FIFO, which is counted and followed by a realignment of that lane alone.
 
@@ -354,7 +364,7 @@ In mode ``func`` every clock runs at its rate, and scan_en and test_mode are 0. 
 Resets
 ~~~~~~
 
-Each clock has its own active-low reset, core_rst_n, buf_rst_n and rx_rst_n0 to rx_rst_n3, asserted asynchronously and released through a two-flop reset synchronizer of its own domain. The domain's logic leaves reset at the second edge of its clock after the release. In test_mode the synchronizers are bypassed. Every reset must be held for at least four cycles of every clock it reaches, that is, 100 ns for core_rst_n and rx_rst_nk and 40 ns for buf_rst_n.
+Each clock has its own active-low reset, core_rst_n, buf_rst_n and rx_rst_n0 to rx_rst_n3, asserted asynchronously and released through a two-flop reset synchronizer of its own domain. The domain's logic leaves reset at the second edge of its clock after the release. In test_mode the synchronizers are bypassed. Every reset must be held for at least four cycles of every clock it reaches, that is, 100 ns for core_rst_n and rx_rst_nk and 40 ns for buf_rst_n in the 80 MHz grade, and 80 ns and 40 ns in the 100 MHz grade.
 
 No reset clears a flop of another domain. Instead each domain sees the other domain's reset through a two-flop synchronizer of its own, and uses it to stop its transfers and clear its side synchronously. The pointers and the overflow flag cross through three stages, so the stop always arrives no later than a pointer that the other side's reset has moved.
 
@@ -422,7 +432,7 @@ At the slow corner core_clk's insertion delay must be at most 3.5 ns and its ske
 Power grid
 ----------
 
-The grid uses met1 rails, met4 vertical straps between the macros, and met5 horizontal straps over everything. Each macro's met4 supply pins (vccd1 and vssd1) join the met5 straps. The block is fed only at the west and east ends of its met5 straps, where the chip's straps meet it, and the static drop must stay within 3% on each rail. Each delay bank is taken at 6 mW and each tap bank at 2 mW.
+The grid uses met1 rails, met4 vertical straps between the macros, and met5 horizontal straps over everything. Each macro's met4 supply pins (vccd1 and vssd1) join the met5 straps. The block is fed only at the west and east ends of its met5 straps, where the chip's straps meet it, and the static drop must stay within 3% on each rail. Each delay bank is taken at 6 mW and each tap bank at 2 mW in the 80 MHz grade, and at 7.5 mW and 2.5 mW in the 100 MHz grade.
 
 Sizes and margins
 -----------------
@@ -430,10 +440,13 @@ Sizes and margins
 ============================== =====================================================================================
 Quantity                       Derivation
 ============================== =====================================================================================
-throughput                     32 readers at 10 MS/s give 320 MS/s, which is 4 samples per 80 MHz cycle
-lane word                      eight data samples and one servo sample of 8 bits give 72 bits per 100 ns
-lane input window              a bit lasts 12.5 ns and is valid 3.0 ns either side of its edge, so it changes
-                               between 3.0 and 9.5 ns after the previous edge
+throughput                     32 readers at 10 MS/s give 320 MS/s, which is 4 samples per 80 MHz cycle, and
+                               at 12.5 MS/s 400 MS/s, 4 samples per 100 MHz cycle
+lane word                      eight data samples and one servo sample of 8 bits give 72 bits per sample period
+                               (100 ns or 80 ns)
+lane input window              a bit lasts half an rx_clk period (12.5 ns or 10 ns) and is valid 3.0 ns either
+                               side of its edge, so it changes between 3.0 ns and 9.5 ns or 7.0 ns after the
+                               previous edge
 FIFO depth                     one word in reserve, one arriving per period, and up to seven cycles of arrival
                                jitter need three words; the fourth absorbs a lane running slightly fast before
                                the overflow is counted

@@ -190,6 +190,8 @@ Review of the 100 MHz restructure
 
 The 100 MHz grade left four units of release 1.1 beyond the placed bound at a core_clk period of 10 ns (run grade-1): the canceller in visit cycles 3, 4 and 5, and the delay banks' read address in visit cycle 0. Two changes were proposed. The read address forms the word addresses as a select among three 5-bit differences and keeps every register of ``interp_engine``. The canceller (``xtalk_cancel``) registers the radix-4 Booth digits of each product a cycle ahead, moves terms between visit cycles 2 to 5, replaces the neighbor copies by registered digits and takes the visit flags from the group. Both were reviewed against the requirements and the plan before the RTL was changed. The review worked the engines' first and last visits, the outer engines, lane starts and stops, gated engines and gated neighbors, tap writes in visit cycles 2 to 5, the core reset in mid-visit and XTALK_TAPS of 2 to 4 cycle by cycle. It checked the address identity over all 4,194,304 pairs of sample index and delay, and the Booth rows and bias over all 65,536 operand pairs. It ran the proposed canceller beside release 1.1's for 1,000,000 cycles at each XTALK_TAPS, with gated engine clocks, tap copies and core resets. Each check was seen to fail on a deliberately wrong input.
 
+A third proposal restructures the loop step of the channel state (``chan_state``), whose ``frequency``, ``phase`` and ``repeats`` lay within 0.5 ns of the bound in run grade-1. Visit cycle 5 registers the detector's offset for both signs of ``y``, so that no adder precedes the shifters. Cycle 6 reduces the frequency and phase sums through explicit carry-save levels to one adder each and registers them. Cycle 7 saturates, wraps and writes the phase, the frequency, the pending flags and the wrap counts, and every read of them takes the staged result meanwhile. ``reg_port`` keeps a copy of kp and ki for each engine. The review worked WRAPS reads and clears in every visit cycle, counts at 254 and 255, wraps in consecutive visits, lane starts and stops, the engine's clock gate, LOOP writes with the gate closed, register writes and the core reset in mid-visit cycle by cycle. It compared the loop arithmetic with the reference model's loop update for every combination of last sample, sample, kp and ki at 171 pairs of phase and frequency near zero, the wrap and the frequency limits, and at 24 random vectors (817,889,280 cases). It ran the proposed channel state beside release 1.1's for 400,000 cycles in each of six runs, with a random register bus and one that keeps the register port's timing, a random engine clock gate, core resets and the loop state set near its limits, comparing every output and every channel's state each cycle. Both checks were seen to fail on deliberately wrong inputs.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 8 32 20
@@ -229,5 +231,35 @@ The 100 MHz grade left four units of release 1.1 beyond the placed bound at a co
      - low
      - None needed. If cycle 5 misses once placed, the select of the last visit's sample moves into the row selection, as the two digit sets of cycle 4 do.
      - the placed report of run grade-2
+   * - G7
+     - The proposal writes the phase, the frequency, the last sample, ``primed`` and both pending flags at the end of cycle 6 and adds three flops for the held wrap counts. The prototype registers the three phase sums, the frequency sum and the top and bottom flags at the end of cycle 6 instead, and saturates, wraps and writes in cycle 7. The unit synthesized alone grows from 905 to 993 flops and from 45,694 to 49,008 um2. The loop still closes in eight cycles, but only through the bypass into the cycle -1 read. Cycle 7 of a visit is cycle -1 of the channel's next visit. The specification's loop derivation still says that the phase written at the end of cycle 6 is read in the next cycle.
+     - medium
+     - The proposal describes the staged write and its bypass. The specification's visit table (cycles 6 and 7), loop derivation and sizes follow, and the two channel-order assertions are stated against the staged write.
+     - the side-by-side run against release 1.1
+   * - G8
+     - The placement regions label only registers under ``g_engine[k]`` into engine k's loop region. The kp and ki copies in ``reg_port`` are shared logic, so global placement keeps them out of the loop regions, which are exclusive, and copy k cannot sit beside engine k's loop step. In the prototype's unit synthesis at 10 ns the five worst endpoints start at ki or kp (``stage_frequency[23]`` -0.334 ns from ki, ``stage_high[17]`` -0.314 ns from kp, inputs taken at 1.0 ns).
+     - medium
+     - The placement regions take copy k of kp and ki into engine k's loop region.
+     - the placed report of run grade-2
+   * - G9
+     - The stage flops now start a chain through the saturation select, the wrap, the bypass, the 8-way read, the delay adder and its clamp to ``delay``, with +0.177 ns in the unit synthesized alone (release 1.1: +0.088 ns from ``phase_channel``). The bypass also puts the stage on the cycle-5 operand reads (``loop_drift`` +0.476 ns), although ``result_channel`` (group - 5) never equals the stage's channel (group + 1), and on ``read_hold`` (+0.503 ns). Placement took 1.1 to 1.7 ns from such endpoints in run grade-1.
+     - medium
+     - The cycle-5 operands are read from the stored values without the bypass, which removes a path that can never be exercised but is still timed. The cycle -1 read selects the staged phase after the 8-way read, by ``stage_write`` and a compare of the stage's channel with ``phase_channel``, rather than through eight selects ahead of it.
+     - the placed report of run grade-2
+   * - G10
+     - The proposal's WRAPS read adds the held increment to the stored count, which puts an 8-bit incrementer on the path into ``read_hold``. That path was already at -0.145 ns placed in run grade-1.
+     - low
+     - The prototype forms the saturated increment from the count of the stage's channel and selects it with a 2:1 select, and ``read_hold`` keeps +0.503 ns in the unit synthesized alone. A WRAPS clear of the same channel in cycle 6 drops the held increment, and one in cycle 7 is assigned after it. Release 1.1's values were seen in every visit cycle, at 254 and 255, and with the gate closed while an increment was held.
+     - the side-by-side run, which fails when the clear does not drop the increment and when the read skips the held increment
+   * - G11
+     - The stage's data flops have no reset. They are used only while ``stage_write`` or ``stage_count`` is set, and both are reset, so no unknown reached an output or the state in the 4-state side-by-side run with resets in mid-visit. The check of unknowns after reset on the routed netlist was not run on the new netlist.
+     - low
+     - None in the RTL. The reset-unknowns check runs on the restructured netlist before the merge.
+     - ``make reset-unknowns``
+   * - G12
+     - The four kp and ki copies are equal only because they share their reset and write condition, and the LOOP read shows copy 0 alone. After a scan shift they differ until the core reset. Because the registers change, the equivalence checker cannot prove ``reg_port`` against release 1.1 register by register.
+     - low
+     - The specification's register section states that LOOP holds one value for all engines and that the core reset follows a scan test. The copies rest on the bench runs with LOOP writes.
+     - all bench runs
 
-The review found that both proposals keep every valid output and that the read-address change keeps every register value in every cycle. Its timing figures come from synthesized netlists without wires and are confirmed only by the placement of run grade-2. The loop step and ``read_hold`` of the channel state, which neither proposal changes, were not reviewed.
+The review found that both proposals keep every valid output and that the read-address change keeps every register value in every cycle. The loop-step prototype keeps every output and every channel's phase, frequency, flags and wrap counts (stored plus held) of release 1.1 in every cycle, and its arithmetic equals the reference model's. Its timing figures come from synthesized netlists without wires and are confirmed only by the placement of run grade-2.

@@ -12,6 +12,7 @@ include flow/handoff.mk
 include tb/bench.mk
 include scripts/checks.mk
 include tests/units/units.mk
+include tests/equivalence/equivalence.mk
 
 # reference model and its generated bench runs at both grades
 model:
@@ -34,7 +35,8 @@ ci-early: ci-flow
 	$(SIGNOFF) run signoff/rae_100.toml --early build/flow/rae_global_place.def -j $(SIGNOFF_CORES) --out build/signoff/early
 
 ci: model-check ci-signoff ci-flow floorplan-check floorplan-check-fails equivalence ci-early \
-    reset-unknowns reset-unknowns-fails loop-saturation loop-saturation-fails tap-gates tap-gates-fails
+    reset-unknowns reset-unknowns-fails loop-saturation loop-saturation-fails tap-gates tap-gates-fails \
+    loop-step-equivalence loop-step-equivalence-fails
 
 # the project's own checks of the routed design
 checks: layout-checks layout-checks-fail scan-shift scan-shift-fails reset-unknowns reset-unknowns-fails

@@ -52,4 +52,4 @@ In step 4 and again in steps 6 and 8 the loop step's paths carried 2 to 2.5 ns o
 
 Up to step 10 the die followed the synthesized area at 46%, and grew by 0.6% with the restructured RTL. Step 11 fixes it at release 1.0.1's outline. In its layout 33 endpoints miss, by at most 0.28 ns, in the loop step and in the canceller's visit cycle 3 (``u_xtalk.sum_early``, the tap word times three samples and their sum), and the setup repair at placement has little to do (run release-1.1). The CI check holds this bound on every landing.
 
-The loop step's restructure keeps every register of the channel state and adds four. An equivalence proof of the channel state of release 1.0.1 against the new one (Yosys ``equiv_make``, ``equiv_simple``, ``equiv_induct``) proved all 1,101 compare points, and the same proof failed with the positive saturation constant changed by one, with the phase-and-frequency sum off by one, and with the bound of the saturation detect changed. It is not part of CI. The canceller changes which registers exist, so it was checked by its review's cycle-by-cycle simulation and by the bench.
+The loop step's restructure keeps every register of the channel state and adds four. An equivalence proof of the channel state of release 1.0.1 against the new one, first run outside CI with Yosys (``equiv_make``, ``equiv_simple``, ``equiv_induct``), proved all 1,101 compare points and failed with the positive saturation constant changed by one, with the phase-and-frequency sum off by one, and with the bound of the saturation detect changed. The proof now runs in CI with the equivalence checker (``make loop-step-equivalence``, under a minute), which proves each unit's netlist against its own RTL and then the two netlists against each other. It fails with a trace on the phase-and-frequency sum off by one (``make loop-step-equivalence-fails``). With the phase constant at positive frequency saturation off by one, or with the top bound of the saturation detect changed, the checker gives no answer within its 300 s budget, and the unit bench of the loop saturation fails on both. The canceller changes which registers exist, so it was checked by its review's cycle-by-cycle simulation and by the bench.

@@ -10,7 +10,7 @@ SRAM_MODELS := $(sort $(wildcard tb/models/sky130_sram_*.v))
 # The chains are traced in the final netlist, which the layout writes and this check never rebuilds.
 # $(call scan_shift,netlist,folder)
 scan_shift = python3 scripts/scan_shift.py --netlist $(1) --work $(2) --bench tb/scan/scan_shift_tb.sv \
-	--models $(SRAM_MODELS)
+	--models $(SRAM_MODELS) --sources $(2)/sources.f -- $(call netlist_run,$(2)/sources.f,scan_shift_tb,$(2)/cache)
 
 scan-shift:
 	$(call scan_shift,$(SCAN_NETLIST),$(DFT_WORK)/scan_shift)

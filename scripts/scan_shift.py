@@ -76,8 +76,13 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--models", nargs="*", default=[], help="the macros' models")
     parser.add_argument("--bench", required=True)
+    parser.add_argument("--sources", required=True, help="the source list to write")
     parser.add_argument("--minutes", type=float, default=20)
+    parser.add_argument("command", nargs=argparse.REMAINDER)
     args = parser.parse_args()
+    command = args.command[1:] if args.command[:1] == ["--"] else args.command
+    if not command:
+        fail("no simulator command given")
     work = pathlib.Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
     netlist = pathlib.Path(args.netlist)
@@ -111,26 +116,16 @@ def main():
     plusargs += [f"+inverted{chain}={int(inverted)}" for chain, (_, inverted) in enumerate(chains)]
 
     # simulation
-    # The kit's functional models get a unit delay on every flop and latch, so that a flop behind
-    # a longer branch of the clock tree still takes its neighbor's old value.
     cell_models = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "sky130A/libs.ref/sky130_fd_sc_hd/verilog"
-    binary = work / "scan_shift.vvp"
-    compile_log = work / "compile.log"
-    command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-DUNIT_DELAY=#1", "-s", "scan_shift_tb", "-o", str(binary),
-               args.bench, str(netlist), *args.models,
-               str(cell_models / "primitives.v"), str(cell_models / "sky130_fd_sc_hd.v")]
-    start = time.monotonic()
-    done = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, errors="replace")
-    compile_log.write_text(done.stdout)
-    if done.returncode:
-        fail(f"the simulator did not compile the netlist (exit {done.returncode}, see {compile_log})")
-    compiled = time.monotonic() - start
-
+    sources = pathlib.Path(args.sources)
+    sources.parent.mkdir(parents=True, exist_ok=True)
+    sources.write_text("\n".join([args.bench, str(netlist), *args.models, str(cell_models / "primitives.v"),
+                                  str(cell_models / "sky130_fd_sc_hd.v")]) + "\n")
     start = time.monotonic()
     simulation_log = work / "simulation.log"
     try:
-        done = subprocess.run(["vvp", "-n", str(binary), *plusargs], stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
-                              text=True, errors="replace", timeout=args.minutes * 60)
+        done = subprocess.run([*command, *plusargs], stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                              errors="replace", timeout=args.minutes * 60)
     except subprocess.TimeoutExpired:
         fail(f"the simulation did not end within {args.minutes} minutes")
     simulation_log.write_text(done.stdout)
@@ -138,7 +133,7 @@ def main():
     for line in lines:
         if line.startswith("mismatch"):
             print(line)
-    print(f"compiled in {compiled:.0f} s, simulated in {time.monotonic() - start:.0f} s; log in {simulation_log}")
+    print(f"simulated in {time.monotonic() - start:.0f} s; log in {simulation_log}")
     verdicts = [line for line in lines if re.match(r"(PASS|FAIL):", line)]
     verdict = verdicts[-1] if verdicts else ""
     if verdict.startswith("FAIL"):

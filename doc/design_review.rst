@@ -192,6 +192,8 @@ The 100 MHz grade left four units of release 1.1 beyond the placed bound at a co
 
 A third proposal restructures the loop step of the channel state (``chan_state``), whose ``frequency``, ``phase`` and ``repeats`` lay within 0.5 ns of the bound in run grade-1. Visit cycle 5 registers the detector's offset for both signs of ``y``, so that no adder precedes the shifters. Cycle 6 reduces the frequency and phase sums through explicit carry-save levels to one adder each and registers them. Cycle 7 saturates, wraps and writes the phase, the frequency, the pending flags and the wrap counts, and every read of them takes the staged result meanwhile. ``reg_port`` keeps a copy of kp and ki for each engine. The review worked WRAPS reads and clears in every visit cycle, counts at 254 and 255, wraps in consecutive visits, lane starts and stops, the engine's clock gate, LOOP writes with the gate closed, register writes and the core reset in mid-visit cycle by cycle. It compared the loop arithmetic with the reference model's loop update for every combination of last sample, sample, kp and ki at 171 pairs of phase and frequency near zero, the wrap and the frequency limits, and at 24 random vectors (817,889,280 cases). It ran the proposed channel state beside release 1.1's for 400,000 cycles in each of six runs, with a random register bus and one that keeps the register port's timing, a random engine clock gate, core resets and the loop state set near its limits, comparing every output and every channel's state each cycle. Both checks were seen to fail on deliberately wrong inputs.
 
+A fourth change concerns the lane aligner (``lane_align``), whose lane words missed the bound by 0.653 ns in the placed integration build, because the fill level drove both their load enable and the FIFO read select. The words now load at every slot 0 from a flop of their own (``word_load``). Each lane receiver selects the second newest word while its lane is stopped and the read position while it runs, from ``lane_running``. The review worked starts, running takes, stops by the lane enable, underruns, overflows and flushes at slot 0 and elsewhere, disabled lanes, core resets at any slot, the servo decoder's use of lanes 0 and 3, and the engines' neighbor terms cycle by cycle. It showed that the old and new read selects differ only while a lane is stopped and not starting, when nothing is taken. It ran the side-by-side bench against release 1.1's receivers and aligner on three more faults, and the twelve bench runs with the new port wired to the wrong lane.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 8 32 20
@@ -261,5 +263,30 @@ A third proposal restructures the loop step of the channel state (``chan_state``
      - low
      - The specification's register section states that LOOP holds one value for all engines and that the core reset follows a scan test. The copies rest on the bench runs with LOOP writes.
      - all bench runs
+   * - G13
+     - The new ``running`` input of ``lane_rx`` is connected only in ``rae``, and the side-by-side bench wires the receivers to the aligner itself. With every receiver's ``running`` taken from lane 0, all twelve bench runs at 100 MHz passed. A start with exactly two words waiting takes the same entry from either index, so only a start with three or more words waiting shows the fault.
+     - medium
+     - ``lane_rx`` asserts that ``take`` implies ``running`` and that ``take_second_newest`` implies the lane is stopped. With the assertion, the twelve runs failed with the wrong wiring and passed with the correct one.
+     - all bench runs, with the assertion
+   * - G14
+     - A word that is not taken is still loaded, for example at an underrun from the entry at the read position, which rx_clk may be writing, and during a core reset in every cycle. The reason of the lane FIFO's qualified crossing in the sign-off configuration still says that FIFO words are read only behind the synchronized write pointer. The sign-off's crossings check accepts the crossing when its select, enable or clock gate follows from the synchronizer, and it does not judge data stability, so it cannot show an unqualified load. The read select still depends on the synchronized write pointer, so the check is expected to pass. It was not run, because no routed netlist of the change exists.
+     - low
+     - The reason says that FIFO words are used only behind the synchronized write pointer and that a word loaded without being taken is discarded.
+     - the sign-off's crossings check on the routed netlist
+   * - G15
+     - A metastable word is never used. The engine samples ``lane_word`` into ``new_sample`` in every cycle, but the sample reaches only the banks' write data, whose chip select is off while ``run[4]`` is clear. The servo decoder uses its samples and loads ``previous_sample`` only when both servo lanes run. No register read, neighbor term or output takes the word. ``new_sample`` samples the word at the next edge, so the statement of the specification's lane aligner section that the word has a full cycle to settle before any flop samples it is not exact.
+     - low
+     - The lane aligner section states that the word and every register loaded from it are discarded while run is clear.
+     - the side-by-side run, with each lane word compared while its run bit is set
+   * - G16
+     - The reset value of ``word_load`` has no effect. The synchronized write pointer is reset, so nothing is taken at the first slot 0 after a core reset. The side-by-side run passed with the value inverted. If the sign-off's mutation check draws that constant, it can end as a survivor (G2).
+     - low
+     - None in the RTL. The value keeps ``word_load`` equal to the slot 0 decode in every cycle, and a survivor there is explained by this row.
+     - the sign-off's mutation check
+   * - G17
+     - In the placement before repair at 10 ns, the worst lane word endpoint goes from -0.653 to +2.437 ns, on a path from the synchronized write pointer through the select's buffer tree (0.94 ns for a fan-out of 72). ``word_load`` drives 272 enables within that slack, and ``lane_running`` keeps +2.833 ns. ``underrun_count`` fell from +0.944 to +0.232 ns on a path from the register address, which the change does not touch.
+     - low
+     - None needed.
+     - the placed report of run grade-2
 
-The review found that both proposals keep every valid output and that the read-address change keeps every register value in every cycle. The loop-step prototype keeps every output and every channel's phase, frequency, flags and wrap counts (stored plus held) of release 1.1 in every cycle, and its arithmetic equals the reference model's. Its timing figures come from synthesized netlists without wires and are confirmed only by the placement of run grade-2.
+The review found that both proposals keep every valid output and that the read-address change keeps every register value in every cycle. The loop-step prototype keeps every output and every channel's phase, frequency, flags and wrap counts (stored plus held) of release 1.1 in every cycle, and its arithmetic equals the reference model's. Its timing figures come from synthesized netlists without wires and are confirmed only by the placement of run grade-2. The lane aligner change keeps every output of release 1.1's receivers and aligner and each lane word while its run bit is set, and its read select agrees with release 1.1's whenever a word is taken.

@@ -12,6 +12,7 @@ include flow/handoff.mk
 include tb/bench.mk
 include scripts/checks.mk
 include tests/units/units.mk
+include tests/equivalence/canceller.mk
 
 # reference model and its generated bench runs
 model:

@@ -163,10 +163,10 @@ Cycle Work
 -1    ``Dq`` from base and phase, clamped and registered
 0     word addresses and fraction, read addresses driven
 1     both banks read (data after the falling edge), word pair registered
-2     four samples selected, coefficients looked up, products registered
-3     sum, rounding and saturation, ``x`` registered; previous-period terms and the earlier neighbor's term of the engine's own visits
-4     partial cancellation with the earlier neighbor of the engine's first visit; sample write
-5     term of the later neighbor subtracted, aligned sample ``y`` registered
+2     four samples selected, coefficients looked up, products registered; neighbors' previous-period samples selected and recoded
+3     sum, rounding and saturation, ``x`` registered; previous-period terms summed
+4     ``256 x`` added, earlier neighbor's term registered; sample write
+5     later neighbor's term added, aligned sample ``y`` registered
 6     slicer, phase detector and loop filter, phase and frequency written
 7     the next visit's cycle -1
 ===== ============================================================================
@@ -195,7 +195,18 @@ The aligned sample is
 
 where ``xL`` and ``xR`` are the neighbors' interpolated samples of the current period and ``xL'`` and ``xR'`` those of the previous period. A neighbor's sample counts as zero when the neighbor does not exist (left of reader 0, right of reader 31) or when its interpolated sample was not valid in that period. The parameter XTALK_TAPS (2 to 4) sets how many taps are kept in flops, in the order of the table. Taps beyond it count as zero. The tap word used in a visit is the one held in the channel's flops in visit cycle 3.
 
-The terms are formed over visit cycles 3 to 5. The tap word is registered at the end of visit cycle 2, together with a write to the same channel in that cycle, so it equals the word held in cycle 3. In cycle 3 the canceller subtracts both previous-period terms and, unless the visit is the engine's first, the earlier neighbor's term, whose sample is then the engine's own ``x`` of the cycle before. In cycle 4 it adds ``256 x`` and, on the engine's first visit, subtracts the earlier neighbor's term with that neighbor's sample from the next engine, which is interpolated in the same cycle. Cycle 5 subtracts the later neighbor's term. An engine takes the previous-period samples of the neighbor engines from copies of their sample history beside it, which each neighbor feeds a cycle ahead. The copies equal the neighbor's history while both engine clocks run, and the gate of a stopped lane closes only after its history holds no valid sample. In cycles where ``y`` is not valid it can differ from the value that the formula gives for the registers' contents, and only valid outputs are defined.
+The canceller forms ``y`` from ``(256 x + 127 - S) >>> 8``, which equals ``x - ((S + 128) >>> 8)`` for the sum ``S`` of the four terms, over visit cycles 2 to 5. Each product is a radix-4 Booth product of a tap and a sample, and the digits of one of the two are registered in the cycle before the product. The digits are those of the negated operand, so every term is added, and the constant part of each product is added a cycle early with the other addends. The tap word is registered at the end of visit cycle 2, together with a write to the same channel in that cycle, so it equals the word held in cycle 3, and every term takes its tap from that register or from registers loaded from it.
+
+===== ================================================ ==========================================================
+Cycle Work                                             Sample
+===== ================================================ ==========================================================
+2     previous-period samples selected and recoded     the engine's own history, or on the engine's first and last visits the neighbor engine's ``x_early``
+3     127 less both previous-period terms              the recoded samples, with the previous-period taps
+4     ``256 x`` added, earlier neighbor's term formed  the engine's own ``x`` of the cycle before, or on its first visit the next engine's ``x``, interpolated in the same cycle
+5     later neighbor's term added, ``y`` registered    the engine's own ``x``, or on its last visit the next engine's ``x``, held from cycle 4
+===== ================================================ ==========================================================
+
+The previous-period samples of a neighbor engine are taken from its sample history, which it drives as ``x_early``, and registered beside the engine that uses them. An engine's ``x`` is zero in every cycle in which it is not valid, so the next engine's current sample is used as it arrives, and a previous-period sample counts only while its valid flag is set. The gate of a stopped lane closes only after its history holds no valid sample. In cycles where ``y`` is not valid it can differ from the value that the formula gives for the registers' contents, and only valid outputs are defined.
 
 Channel state and timing loop
 -----------------------------

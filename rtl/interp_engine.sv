@@ -228,21 +228,6 @@ module interp_engine #(
   assign x_now = x;
   assign x_now_valid = valid[4];
 
-  // visit flags of the canceller, decoded a cycle ahead so that they leave flops
-  // The visit in cycle 3 is the engine's first when the group is 3 and its last when it is 2. The
-  // first visit's flag in cycle 4 and its last visit's in cycle 5 each have a flop of their own.
-  logic group_two;
-  logic group_three;
-  logic group_four;
-  logic result_last;
-
-  always_ff @(posedge clk) begin
-    group_two <= group == 3'd1;
-    group_three <= group == 3'd2;
-    group_four <= group == 3'd3;
-    result_last <= group == 3'd3;
-  end
-
   logic [7:0] y_loop;
 
   xtalk_cancel #(
@@ -251,14 +236,11 @@ module interp_engine #(
   ) u_xtalk (
     .clk(clk),
     .rst_n(rst_n),
+    .group(group),
     .tap_write(tap_write),
     .tap_channel(tap_channel),
     .tap_data(tap_data),
     .tap_early_channel(tap_early_channel),
-    .first_early(group_three),
-    .last_early(group_two),
-    .first_visit(group_four),
-    .last_result(result_last),
     .x(x),
     .x_valid(valid[4]),
     .left_x_now(left_x_now),

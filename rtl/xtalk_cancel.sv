@@ -4,14 +4,11 @@ module xtalk_cancel #(
 ) (
   input clk,
   input rst_n,
+  input [2:0] group,
   input tap_write,
   input [4:0] tap_channel,
   input [31:0] tap_data,
   input [2:0] tap_early_channel,
-  input first_early,
-  input last_early,
-  input first_visit,
-  input last_result,
   input [7:0] x,
   input x_valid,
   input [7:0] left_x_now,
@@ -40,6 +37,74 @@ module xtalk_cancel #(
   localparam bit HAS_LATER_PREV = LATER_PREV_TAP < XTALK_TAPS;
   localparam bit HAS_LATER_PORT = ENGINE == 1 || ENGINE == 2;
 
+  // Booth products
+  // Every product is formed from the radix-4 digits of minus one operand, registered a cycle
+  // ahead, so it is added. Digit j is {negate, two, one} in bits 3j+2:3j. Each row has its top
+  // bit inverted in place of a sign extension, and the bias (the negate bits less 512 per row)
+  // is added separately, a cycle early where the product sits in a tight cycle.
+  function automatic logic [11:0] negated_digits(input logic [7:0] value);
+    logic [8:0] bits;
+    logic [2:0] triple;
+    logic [11:0] digits;
+    bits = {value, 1'b0};
+    for (int j = 0; j < 4; j++) begin
+      triple = bits[2*j +: 3];
+      digits[3*j] = triple[1] ^ triple[0];
+      digits[3*j+1] = triple == 3'b100 || triple == 3'b011;
+      digits[3*j+2] = !triple[2];
+    end
+    return digits;
+  endfunction
+
+  function automatic logic [9:0] booth_select(input logic [2:0] digit, input logic [7:0] multiplicand);
+    logic [9:0] single;
+    single = {{2{multiplicand[7]}}, multiplicand};
+    return (digit[0] ? single : '0) | (digit[1] ? {single[8:0], 1'b0} : '0);
+  endfunction
+
+  // Of the two digit sets, at most one is nonzero in any visit.
+  function automatic logic [17:0] booth_rows_either(input logic [11:0] digits, input logic [7:0] multiplicand,
+                                                    input logic [11:0] other_digits,
+                                                    input logic [7:0] other_multiplicand);
+    logic negate;
+    logic [9:0] row;
+    logic [17:0] sum;
+    sum = '0;
+    for (int j = 0; j < 4; j++) begin
+      negate = digits[3*j+2] | other_digits[3*j+2];
+      row = booth_select(digits[3*j +: 3], multiplicand) | booth_select(other_digits[3*j +: 3], other_multiplicand);
+      row = row ^ {~negate, {9{negate}}};
+      sum = sum + (18'(row) << (2 * j));
+    end
+    return sum;
+  endfunction
+
+  function automatic logic [17:0] booth_rows(input logic [11:0] digits, input logic [7:0] multiplicand);
+    return booth_rows_either(digits, multiplicand, '0, '0);
+  endfunction
+
+  function automatic logic [17:0] booth_bias(input logic [11:0] digits);
+    logic [17:0] bias;
+    bias = -18'd43520;
+    for (int j = 0; j < 4; j++) begin
+      bias = bias + (18'(digits[3*j+2]) << (2 * j));
+    end
+    return bias;
+  endfunction
+
+  // visit flags, decoded a cycle ahead from the group of visit cycle 0
+  logic recode_first;
+  logic recode_last;
+  logic first_early;
+  logic last_result;
+
+  always_ff @(posedge clk) begin
+    recode_first <= group == 3'd1;
+    recode_last <= group == 3'd0;
+    first_early <= group == 3'd2;
+    last_result <= group == 3'd3;
+  end
+
   // tap flops
   logic [TAP_BITS-1:0] taps [8];
 
@@ -55,9 +120,8 @@ module xtalk_cancel #(
 
   // tap word, registered at the end of visit cycle 2
   // A write to the same channel in that cycle is taken as well, so the word equals the one that the
-  // tap flops hold in visit cycle 3.
+  // tap flops hold in visit cycle 3. Every later use takes the word from here.
   logic [TAP_BITS-1:0] early_taps;
-  logic [TAP_BITS-1:0] visit_taps;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -69,17 +133,13 @@ module xtalk_cancel #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    visit_taps <= early_taps;
-  end
-
   // history of x, which is zero when not valid
-  logic [7:0] history [1:8];
+  logic [7:0] history [1:7];
   logic [6:1] history_valid;
 
   always_ff @(posedge clk) begin
     history[1] <= x;
-    for (int k = 2; k <= 8; k++) begin
+    for (int k = 2; k <= 7; k++) begin
       history[k] <= history[k-1];
     end
   end
@@ -96,113 +156,114 @@ module xtalk_cancel #(
   assign x_early_valid = history_valid[6];
 
   // neighbor ports
-  // Each neighbor's history[6] is registered here, beside this engine, so the copy equals the
-  // neighbor's history[7] while both clocks run. Its valid bits are all 0 whenever its clock stops or
-  // starts, since the gate closes only after the lane's last samples have left the history.
-  logic [7:0] left_copy;
-  logic left_copy_valid;
-  logic [7:0] right_copy;
-  logic right_copy_valid;
-
-  always_ff @(posedge clk) begin
-    left_copy <= left_x_early;
-    right_copy <= right_x_early;
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      left_copy_valid <= 1'b0;
-      right_copy_valid <= 1'b0;
-    end else begin
-      left_copy_valid <= left_x_early_valid;
-      right_copy_valid <= right_x_early_valid;
-    end
-  end
-
-  logic signed [7:0] earlier_port_now;
-  logic signed [7:0] earlier_copy;
-  logic signed [7:0] later_port_now;
-  logic signed [7:0] later_copy;
+  // The next engine forces x_now to zero whenever its valid flag is clear, so the earlier
+  // neighbor's x_now is taken unmasked to keep the flag's wire off the cycle 4 products.
+  logic [7:0] earlier_port_now;
+  logic [7:0] earlier_port_early;
+  logic [7:0] later_port_now;
+  logic [7:0] later_port_early;
 
   if (ASCENDING) begin : g_left_earlier
-    assign earlier_port_now = left_x_now_valid ? left_x_now : 8'd0;
-    assign earlier_copy = left_copy_valid ? left_copy : 8'd0;
+    assign earlier_port_now = left_x_now;
+    assign earlier_port_early = left_x_early_valid ? left_x_early : 8'd0;
     assign later_port_now = right_x_now_valid ? right_x_now : 8'd0;
-    assign later_copy = right_copy_valid ? right_copy : 8'd0;
+    assign later_port_early = right_x_early_valid ? right_x_early : 8'd0;
   end else begin : g_right_earlier
-    assign earlier_port_now = right_x_now_valid ? right_x_now : 8'd0;
-    assign earlier_copy = right_copy_valid ? right_copy : 8'd0;
+    assign earlier_port_now = right_x_now;
+    assign earlier_port_early = right_x_early_valid ? right_x_early : 8'd0;
     assign later_port_now = left_x_now_valid ? left_x_now : 8'd0;
-    assign later_copy = left_copy_valid ? left_copy : 8'd0;
+    assign later_port_early = left_x_early_valid ? left_x_early : 8'd0;
   end
 
-  // previous-period terms and the earlier neighbor's term, visit cycle 3
-  // In cycle 3, x is the earlier neighbor's sample unless the visit is the engine's first, whose
-  // earlier neighbor is in the next engine and visited in cycle 4 itself. history[8] and history[6]
-  // are the previous-period samples of the earlier and later neighbors.
-  logic signed [7:0] earlier_now;
-  logic signed [15:0] earlier_now_term;
-  logic signed [15:0] earlier_prev_term;
-  logic signed [15:0] later_prev_term;
-  logic signed [17:0] sum_early;
-
-  assign earlier_now = first_early ? 8'sd0 : $signed(x);
-  assign earlier_now_term = $signed(early_taps[8*EARLIER_NOW_TAP +: 8]) * earlier_now;
+  // previous-period samples, visit cycle 2
+  // history[7] and history[5] hold the earlier and later neighbors' samples of the previous period.
+  // On the engine's first and last visits that neighbor is in the next engine, whose x_early
+  // carries it in this cycle, and its digits are registered beside this engine.
+  logic [17:0] previous_sum;
+  logic [17:0] previous_bias;
 
   if (HAS_EARLIER_PREV) begin : g_earlier_prev
-    logic signed [7:0] earlier_prev;
-    assign earlier_prev = first_early ? earlier_copy : $signed(history[8]);
-    assign earlier_prev_term = $signed(early_taps[8*EARLIER_PREV_TAP +: 8]) * earlier_prev;
+    logic [11:0] earlier_prev_digits;
+    always_ff @(posedge clk) begin
+      earlier_prev_digits <= negated_digits(recode_first ? earlier_port_early : history[7]);
+    end
+    assign previous_sum = booth_rows(earlier_prev_digits, early_taps[8*EARLIER_PREV_TAP +: 8]);
+    assign previous_bias = booth_bias(earlier_prev_digits);
   end else begin : g_no_earlier_prev
-    assign earlier_prev_term = '0;
+    assign previous_sum = '0;
+    assign previous_bias = '0;
   end
+
+  logic [17:0] later_prev_sum;
+  logic [17:0] later_prev_bias;
 
   if (HAS_LATER_PREV) begin : g_later_prev
-    logic signed [7:0] later_prev;
-    assign later_prev = last_early ? later_copy : $signed(history[6]);
-    assign later_prev_term = $signed(early_taps[8*LATER_PREV_TAP +: 8]) * later_prev;
+    logic [11:0] later_prev_digits;
+    always_ff @(posedge clk) begin
+      later_prev_digits <= negated_digits(recode_last ? later_port_early : history[5]);
+    end
+    assign later_prev_sum = booth_rows(later_prev_digits, early_taps[8*LATER_PREV_TAP +: 8]);
+    assign later_prev_bias = booth_bias(later_prev_digits);
   end else begin : g_no_later_prev
-    assign later_prev_term = '0;
+    assign later_prev_sum = '0;
+    assign later_prev_bias = '0;
   end
+
+  // previous-period terms, visit cycle 3
+  // The earlier neighbor's digits go to one of two sets, by whether its sample comes from this
+  // engine or from the next, so that cycle 4 needs no multiplexer after the next engine's wire.
+  logic signed [17:0] sum_early;
+  logic [11:0] earlier_now_next;
+  logic [11:0] earlier_own_digits;
+  logic [11:0] earlier_port_digits;
+  logic [7:0] later_now_tap;
+
+  assign earlier_now_next = negated_digits(early_taps[8*EARLIER_NOW_TAP +: 8]);
 
   always_ff @(posedge clk) begin
-    sum_early <= 18'sd127 - 18'(earlier_now_term) - 18'(earlier_prev_term) - 18'(later_prev_term);
+    sum_early <= 18'sd127 + previous_sum + previous_bias + later_prev_sum + later_prev_bias;
+    earlier_own_digits <= first_early ? 12'd0 : earlier_now_next;
+    earlier_port_digits <= first_early ? earlier_now_next : 12'd0;
+    later_now_tap <= early_taps[8*LATER_NOW_TAP +: 8];
   end
 
-  // partial cancellation, visit cycle 4
-  // x - ((sum + 128) >>> 8) equals (256 x + 127 - sum) >>> 8. Only the earlier neighbor of the
-  // first visit is left for this cycle.
-  logic signed [7:0] boundary_now;
-  logic signed [15:0] boundary_term;
+  // own sample and the earlier neighbor's term, visit cycle 4
+  // x - ((sum + 128) >>> 8) equals (256 x + 127 - sum) >>> 8. The earlier neighbor is the engine's
+  // own previous visit, now in history[1], except on the first visit, whose earlier neighbor is
+  // interpolated in this cycle by the next engine. Both biases are added here, away from the
+  // products.
+  logic [11:0] later_now_next;
+  logic [11:0] later_now_digits;
   logic signed [17:0] partial;
-  logic signed [7:0] later_now_tap;
+  logic [17:0] earlier_term;
 
-  assign boundary_now = first_visit ? earlier_port_now : 8'sd0;
-  assign boundary_term = $signed(visit_taps[8*EARLIER_NOW_TAP +: 8]) * boundary_now;
+  assign later_now_next = negated_digits(later_now_tap);
 
   always_ff @(posedge clk) begin
-    partial <= $signed({x[7], x[7], x, 8'h00}) + sum_early - 18'(boundary_term);
-    later_now_tap <= visit_taps[8*LATER_NOW_TAP +: 8];
+    partial <= $signed({x[7], x[7], x, 8'h00}) + sum_early + booth_bias(earlier_own_digits | earlier_port_digits)
+               + booth_bias(later_now_next);
+    earlier_term <= booth_rows_either(earlier_own_digits, history[1], earlier_port_digits, earlier_port_now);
+    later_now_digits <= later_now_next;
   end
 
   // later neighbor and aligned sample, visit cycle 5
   // Engines 0 and 3 end on readers 0 and 31, which have no neighbor on that side.
-  logic signed [7:0] later_now;
-  logic signed [17:0] later_now_term;
+  logic [7:0] later_now;
+  logic signed [17:0] total;
   logic signed [9:0] aligned;
 
   if (HAS_LATER_PORT) begin : g_later_port
-    logic signed [7:0] later_port_hold;
+    logic [7:0] later_port_hold;
     always_ff @(posedge clk) begin
       later_port_hold <= later_port_now;
     end
-    assign later_now = last_result ? later_port_hold : $signed(x);
+    assign later_now = last_result ? later_port_hold : x;
   end else begin : g_no_later_port
-    assign later_now = last_result ? 8'sd0 : $signed(x);
+    assign later_now = last_result ? 8'd0 : x;
   end
 
-  assign later_now_term = later_now_tap * later_now;
-  assign aligned = 10'((partial - later_now_term) >>> 8);
+  assign total = partial + earlier_term + booth_rows(later_now_digits, later_now);
+  assign aligned = 10'(total >>> 8);
 
   // The loop takes its own copy of y, so that each copy can be placed beside its readers.
   logic [7:0] aligned_sample;

@@ -209,14 +209,17 @@ module interp_engine #(
   end
 
   // interpolated sample, visit cycle 3
-  // x is forced to zero when not valid, so that neighbors can add it unmasked.
+  // x is forced to zero when not valid, so that neighbors can add it unmasked. The reset clears it
+  // with the valid flags, so that the rule holds before the first clock edge too.
   logic signed [9:0] filter_sum;
   logic [7:0] x;
 
   assign filter_sum = 10'((18'(product_h0) + 18'(product_h1) + 18'(product_h2) + 18'(product_h3) + 18'sd128) >>> 8);
 
-  always_ff @(posedge clk) begin
-    if (!valid[3]) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      x <= 8'd0;
+    end else if (!valid[3]) begin
       x <= 8'd0;
     end else if (filter_sum[9:7] != {3{filter_sum[9]}}) begin
       x <= filter_sum[9] ? 8'h80 : 8'h7f;
@@ -227,6 +230,8 @@ module interp_engine #(
 
   assign x_now = x;
   assign x_now_valid = valid[4];
+
+  invalid_sample_zero: assert property (@(posedge clk) disable iff (!rst_n) !x_now_valid |-> x_now == 8'd0);
 
   logic [7:0] y_loop;
 

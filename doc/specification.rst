@@ -161,7 +161,7 @@ The visit of a channel takes these cycles, counted from visit cycle 0:
 Cycle Work
 ===== ============================================================================
 -1    ``Dq`` from base and phase, clamped and registered
-0     word addresses and fraction, read addresses driven
+0     word addresses driven to the far address pins, fraction and byte offset formed
 1     both banks read (data after the falling edge), word pair registered
 2     four samples selected, coefficients looked up, products registered
 3     sum, rounding and saturation, ``x`` registered; previous-period terms and the earlier neighbor's term of the engine's own visits
@@ -170,6 +170,8 @@ Cycle Work
 6     slicer, phase detector and loop filter, phase and frequency written
 7     the next visit's cycle -1
 ===== ============================================================================
+
+The word addresses are formed from ``n`` and ``Dq`` without forming ``r`` first, so that the path to the far address pins is short. The difference of ``n[7:3]`` and ``Dq[13:9]`` is formed for a borrow of 0, 1 and 2, and the difference of the low bits (``n[2:0]``, ``Dq[8:6]`` and ``Dq[5:0] != 0``) selects one of them for each bank. The fraction and the byte offset go to flops beside the engine and are taken from the full difference.
 
 The top level registers ``y`` and its flags at the end of visit cycle 6, so the detector outputs show group ``s`` of period ``P`` during the cycle whose slot is ``s`` in period ``P + 1``. The phase written at the end of cycle 6 is read in the next cycle, which is visit cycle -1 of the channel's next visit, so the loop closes in exactly the channel's revisit time of eight cycles. The plan's spare eighth cycle holds the delay register between the phase and the read addresses. An assertion in ``chan_state`` checks that every phase update lands between the read that produced it and the channel's next read.
 

@@ -76,16 +76,31 @@ module interp_engine #(
   // first_tap is the position of sample m - 1: word w in bits 13:8, its byte in 7:6, mu in 5:0.
   logic [13:0] delay;
   logic [13:0] first_tap;
-  logic [4:0] odd_word;
-  logic [4:0] even_word;
+  logic fraction_nonzero;
   logic [8:0] needed_words;
   logic sample_valid;
 
   assign first_tap = {lane_index - 8'd4, 6'd0} - delay;
-  assign odd_word = first_tap[13:9];
-  assign even_word = first_tap[13:9] + 5'(first_tap[8]);
-  assign needed_words = 9'd4 + 9'(delay[13:6]) + 9'(delay[5:0] != 6'd0);
+  assign fraction_nonzero = delay[5:0] != 6'd0;
+  assign needed_words = 9'd4 + 9'(delay[13:6]) + 9'(fraction_nonzero);
   assign sample_valid = lane_run && {1'b0, lane_filled} >= needed_words;
+
+  // The word addresses drive the far pins, so they do not wait for first_tap. Bits 13:9 are
+  // split from bits 8:6: the high difference is formed for a borrow of 0, 1 and 2, and the low
+  // difference only selects among them.
+  logic [4:0] low_even;
+  logic [4:0] low_odd;
+  logic [4:0] word_difference [3];
+  logic [4:0] odd_word;
+  logic [4:0] even_word;
+
+  assign low_even = 5'(lane_index[2:0]) - 5'(delay[8:6]) - 5'(fraction_nonzero);
+  assign low_odd = 5'(lane_index[2:0]) - 5'(delay[8:6]) - 5'(fraction_nonzero) - 5'd4;
+  assign word_difference[0] = lane_index[7:3] - delay[13:9];
+  assign word_difference[1] = lane_index[7:3] - delay[13:9] - 5'd1;
+  assign word_difference[2] = lane_index[7:3] - delay[13:9] - 5'd2;
+  assign even_word = low_even[4] ? word_difference[1] : word_difference[0];
+  assign odd_word = !low_odd[4] ? word_difference[0] : low_odd[3] ? word_difference[1] : word_difference[2];
 
   // visit flags
   logic [5:1] run;

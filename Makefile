@@ -12,6 +12,7 @@ include flow/handoff.mk
 include tb/bench.mk
 include scripts/checks.mk
 include tests/units/units.mk
+include tests/equivalence/chan_state.mk
 
 # reference model and its generated bench runs at both grades
 model:

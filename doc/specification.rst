@@ -167,13 +167,17 @@ Cycle Work
 3     sum, rounding and saturation, ``x`` registered; previous-period terms and the earlier neighbor's term of the engine's own visits
 4     partial cancellation with the earlier neighbor of the engine's first visit; sample write
 5     term of the later neighbor subtracted, aligned sample ``y`` registered
-6     slicer, phase detector and loop filter, phase and frequency written
-7     the next visit's cycle -1
+6     slicer, phase detector and loop filter, frequency sum and the three phase sums registered
+7     the next visit's cycle -1, saturation and wrap, channel's registers written, wrap count incremented
 ===== ============================================================================
 
 The word addresses are formed from ``n`` and ``Dq`` without forming ``r`` first, so that the path to the far address pins is short. The difference of ``n[7:3]`` and ``Dq[13:9]`` is formed for a borrow of 0, 1 and 2, and the difference of the low bits (``n[2:0]``, ``Dq[8:6]`` and ``Dq[5:0] != 0``) selects one of them for each bank. The fraction and the byte offset go to flops beside the engine and are taken from the full difference.
 
 The top level registers ``y`` and its flags at the end of visit cycle 6, so the detector outputs show group ``s`` of period ``P`` during the cycle whose slot is ``s`` in period ``P + 1``. The phase written at the end of cycle 6 is read in the next cycle, which is visit cycle -1 of the channel's next visit, so the loop closes in exactly the channel's revisit time of eight cycles. The plan's spare eighth cycle holds the delay register between the phase and the read addresses. An assertion in ``chan_state`` checks that every phase update lands between the read that produced it and the channel's next read.
+
+No adder precedes the shifters of the loop step. The detector output ``e`` is the sum of two values, the sample ``y`` or its complement (by the sign of the last sample) and an offset that the sign of ``y`` selects. Both values of the offset are formed in cycle 5 from the last sample. Each of the two values is shifted by kp and by ki, and each sum of the loop filter is reduced in carry-save form to one adder. Cycle 6 ends with the frequency sum and the phase sum for each outcome of the saturation (unsaturated, high and low) in one staging register. Because the step is within 2^14 either way, bit 23 of ``F + (e << ki)`` modulo 2^24 shows whether the sum leaves 24 bits once ``F`` is known to lie within 2^15 of a limit.
+
+In cycle 7 the saturation selects the frequency and the phase sum, the wrap is taken, and the result is written into the channel's registers at the end of the cycle. Until then every read of the channel's phase, frequency and pending flags takes the result formed from the staging register, including the delay of the next cycle -1 and the register port, so these registers read as if written at the end of cycle 6. A write of the staged result and a repeat's clear of repeat pending that meet in one channel leave the clear, because it belongs to the later visit. The skip and repeat counts are incremented at the end of cycle 7 in the same way, and a read of WRAPS in that cycle returns the incremented count. A WRAPS write to the same channel in cycle 6 drops the increment, and one in cycle 7 clears the count after it.
 
 Crosstalk canceller
 -------------------
@@ -331,7 +335,7 @@ On the core_clk side, let ``c0`` be the first cycle in which the request, throug
 Internal register bus
 ~~~~~~~~~~~~~~~~~~~~~
 
-In core_clk, ``reg_port`` drives a bus to every unit. reg_busy is high in cycles ``a - 1`` to ``a + 2``, reg_access is high in cycle ``a`` only, and reg_write, reg_addr and reg_wdata are stable in cycles ``a - 1`` to ``a + 2``. Each unit decodes its own addresses. A unit drives its read data during cycle ``a + 2`` and zero for every address that is not its own, and reg_port takes the OR of all units at the end of cycle ``a + 2``. reg_port itself holds the ID, CONTROL, LOOP and SERVO registers.
+In core_clk, ``reg_port`` drives a bus to every unit. reg_busy is high in cycles ``a - 1`` to ``a + 2``, reg_access is high in cycle ``a`` only, and reg_write, reg_addr and reg_wdata are stable in cycles ``a - 1`` to ``a + 2``. Each unit decodes its own addresses. A unit drives its read data during cycle ``a + 2`` and zero for every address that is not its own, and reg_port takes the OR of all units at the end of cycle ``a + 2``. reg_port itself holds the ID, CONTROL, LOOP and SERVO registers. It holds kp and ki of LOOP once for each engine, so that each copy can be placed beside its engine's loop step. Every copy has the same reset and takes the same writes, and a read returns the copy of engine 0.
 
 Pass-through
 ------------
@@ -496,6 +500,8 @@ The servo run ends in a gap in the servo pattern that is longer than the 8192 pe
 In the sign-off of release 1.1 (run release-1.1), the runs caught 26 of 30 mutants drawn over all modules and 17 of 20 drawn in control logic, and covered 98.3% of the lines and 96.5% of the branches. Seven mutants survived. Four of them change no output for any input that a bench run may apply, for the reasons in the table below. The sweeps reach the register port's two survivors in every phase of both resets, and neither changes an output there. The other three lie in the saturation of the loop frequency, which no top-level run reaches, and a unit bench catches each of them.
 
 The loop frequency F reaches its limits only when the tape runs about 50% off the sample rate. The reference model, with the loop made unstable by kp 0 and ki 7, took F no further than 2.7 million of its 8.4 million in 400 us (``python3 tests/units/loop_reach.py``). The unit bench of the channel state (``make loop-saturation``, in CI) therefore drives two channel-state units alone, engines 0 and 3, and chooses each aligned sample so that the phase detector keeps its sign. It takes F of six channels per unit into both limits and back at every kp and ki, with the phase wrapping both ways, and compares the phase, the frequency, y_valid, y_lost, the delay and every register read in every cycle against the reference model's loop step. Its run fails when a channel misses a limit. ``make loop-saturation-fails`` runs it on three mutants of a copy of chan_state.sv, each of which fails. The clamp of the phase after a wrap is the only part of the loop step that it cannot reach, because one wrap always brings the sum back into range.
+
+The current loop step holds its result and the wrap counts a cycle longer than the loop step of release 1.1, so its registers differ from those of release 1.1. ``make loop-step-side-by-side`` runs release 1.1's channel state beside the current one, as engines 0 and 3, on the same inputs for 200,000 cycles. It steers F of each channel into both limits as the unit bench does, changes kp and ki at random, closes the clock of both units in idle stretches, and makes register accesses in every visit cycle. The delay, y_valid, y_lost and the read data are compared in every cycle, and so are the phase, frequency, last sample, flags and counts of every channel. The run fails when either unit has fewer than 2,000 wraps or 200 saturating updates of either sign, or when fewer than 20 WRAPS clears meet a wrap of their channel or 20 WRAPS reads fall in the cycle after one. ``make loop-step-side-by-side-fails`` runs it on four faults in a copy of chan_state.sv, each of which fails.
 
 ========================= ================================ ==================================================================
 RTL line                  Mutant                           Why no run shows it

@@ -109,8 +109,8 @@ module rae #(
 
   // settings
   logic [3:0]       lane_enable;
-  logic [2:0]       kp;
-  logic [2:0]       ki;
+  logic [3:0][2:0]  kp;
+  logic [3:0][2:0]  ki;
   logic [7:0]       threshold;
   logic [11:0]      hysteresis;
 
@@ -269,8 +269,8 @@ module rae #(
       .lane_filled        (lane_filled[engine]),
       .lane_latency       (lane_latency[engine]),
       .trk_skew           (trk_skew),
-      .kp                 (kp),
-      .ki                 (ki),
+      .kp                 (kp[engine]),
+      .ki                 (ki[engine]),
       .x_now              (x_now[engine + 1]),
       .x_now_valid        (x_now_valid[engine + 1]),
       .x_early            (x_early[engine + 1]),

@@ -17,8 +17,8 @@ module reg_port (
   output logic [31:0] bus_write_data,
   input  logic [31:0] bus_read_data,
   output logic [3:0]  lane_enable,
-  output logic [2:0]  kp,
-  output logic [2:0]  ki,
+  output logic [3:0][2:0] kp,
+  output logic [3:0][2:0] ki,
   output logic [7:0]  threshold,
   output logic [11:0] hysteresis
 );
@@ -141,13 +141,14 @@ module reg_port (
   assign bus_access = phase[1];
 
   // own registers
+  // kp and ki are kept once for each engine, so that each copy can sit near that engine's loop step.
   assign register_write = bus_access & bus_write;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       lane_enable <= 4'hf;
-      kp <= 3'd2;
-      ki <= 3'd3;
+      kp <= {4{3'd2}};
+      ki <= {4{3'd3}};
       threshold <= 8'd64;
       hysteresis <= 12'd256;
     end else if (register_write) begin
@@ -155,8 +156,8 @@ module reg_port (
         lane_enable <= bus_write_data[3:0];
       end
       if (bus_address == LOOP_ADDRESS) begin
-        kp <= bus_write_data[2:0];
-        ki <= bus_write_data[6:4];
+        kp <= {4{bus_write_data[2:0]}};
+        ki <= {4{bus_write_data[6:4]}};
       end
       if (bus_address == SERVO_ADDRESS) begin
         threshold <= bus_write_data[7:0];
@@ -171,7 +172,7 @@ module reg_port (
       case (bus_address)
         ID_ADDRESS: core_read_data <= ID_VALUE;
         CONTROL_ADDRESS: core_read_data <= {28'd0, lane_enable};
-        LOOP_ADDRESS: core_read_data <= {25'd0, ki, 1'b0, kp};
+        LOOP_ADDRESS: core_read_data <= {25'd0, ki[0], 1'b0, kp[0]};
         SERVO_ADDRESS: core_read_data <= {4'd0, hysteresis, 8'd0, threshold};
         default: core_read_data <= 32'd0;
       endcase

@@ -1,1 +1,1 @@
-228s/18'(loop_phase) + phase_step + /((18'(loop_phase) + phase_step) | 18'sh08000) + /
+275s/assign high_save = step_save ^ /assign high_save = (step_save | 18'sh08000) ^ /

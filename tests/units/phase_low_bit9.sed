@@ -1,1 +1,1 @@
-229s/18'(loop_phase) + phase_step - /18'(loop_phase) + (phase_step \& ~18'sh00200) - /
+278s/assign low_save = step_save ^ /assign low_save = (step_save \& ~18'sh00200) ^ /

@@ -89,18 +89,17 @@ module interp_engine #(
   // split from bits 8:6: the high difference is formed for a borrow of 0, 1 and 2, and the low
   // difference only selects among them.
   logic [4:0] low_even;
-  logic [4:0] low_odd;
   logic [4:0] word_difference [3];
   logic [4:0] odd_word;
   logic [4:0] even_word;
 
   assign low_even = 5'(lane_index[2:0]) - 5'(delay[8:6]) - 5'(fraction_nonzero);
-  assign low_odd = 5'(lane_index[2:0]) - 5'(delay[8:6]) - 5'(fraction_nonzero) - 5'd4;
   assign word_difference[0] = lane_index[7:3] - delay[13:9];
   assign word_difference[1] = lane_index[7:3] - delay[13:9] - 5'd1;
   assign word_difference[2] = lane_index[7:3] - delay[13:9] - 5'd2;
   assign even_word = low_even[4] ? word_difference[1] : word_difference[0];
-  assign odd_word = !low_odd[4] ? word_difference[0] : low_odd[3] ? word_difference[1] : word_difference[2];
+  assign odd_word = !low_even[4] && low_even[2] ? word_difference[0]
+      : low_even[4] && !low_even[2] ? word_difference[2] : word_difference[1];
 
   // visit flags
   logic [5:1] run;

@@ -36,7 +36,8 @@ export MAX_ROUTING_LAYER = met4
 # clock tree stage, since the placer would put the new buffers outside the regions. Routability
 # mode is off: it spread each engine over its whole region, and the long wires that this left on
 # the loop step cost up to 2.5 ns before repair (run place-3). The routed die stays near half full.
-export PLACE_DENSITY = 0.60
+# A target density of 0.5 leaves the loop regions room to route (run overflow-1).
+export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_KEEP_OVERFLOW = 0
 export GPL_ROUTABILITY_DRIVEN = 0

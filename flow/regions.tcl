@@ -35,10 +35,11 @@ proc region {name boxes} {
 # Columns reach halfway across the gaps beside their banks. A lane takes the lower half of the
 # south band across its column, under its pins, and the upper half east of the even bank's write
 # pins, which lie within 300 um of the bank's west edge; the rest is left to the write staging.
-# Four rows along the south edge and a spine of 240 um across the middle band stay free.
+# Four rows along the south edge and a spine of 120 um across the middle band stay free. A wider
+# spine left the loop regions too dense to route (run overflow-1).
 set edge_strip [expr {4 * $row_height}]
 set staging_width [expr {300 * $dbu}]
-set spine [expr {240 * $dbu}]
+set spine [expr {120 * $dbu}]
 set pass_height [expr {60 * $dbu}]
 
 set even [lmap k {0 1 2 3} { bank_of "g_engine\\\[$k\\\].u_engine.u_bank_even.u_macro" }]
@@ -69,6 +70,11 @@ foreach k {0 1 2 3} bank $even {
     dict set regions lane_$k [region lane_$k [list [list $west $bottom $east $lane_top] [list $split $lane_top $east $south_top]]]
     foreach unit {u_xtalk.* u_chan_state.* tap_sample* h0* h1* h2* h3* product_* x*} {
         dict set labels "g_engine\\\[$k\\\].u_engine.$unit" loop_$k
+    }
+    # Each engine's copy of kp and ki in the register port (bits 3k to 3k + 2) sits by its loop step.
+    foreach bit [list [expr {3 * $k}] [expr {3 * $k + 1}] [expr {3 * $k + 2}]] {
+        dict set labels "u_reg_port.kp\\\[$bit\\\]*" loop_$k
+        dict set labels "u_reg_port.ki\\\[$bit\\\]*" loop_$k
     }
     dict set labels "g_engine\\\[$k\\\].*" engine_$k
     dict set labels "g_lane\\\[$k\\\].*" lane_$k

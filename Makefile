@@ -11,6 +11,7 @@ include flow/flow.mk
 include flow/handoff.mk
 include tb/bench.mk
 include scripts/checks.mk
+include tests/equivalence/lane_align.mk
 include tests/units/units.mk
 
 # reference model and its generated bench runs at both grades

@@ -65,7 +65,7 @@ Let ``R`` be the first rising edge of rx_clkk at or after the capture of a sampl
 Lane FIFO
 ~~~~~~~~~
 
-The FIFO holds four 72-bit words in flops of the rx_clkk domain, addressed by 3-bit Gray pointers. The write pointer reaches core_clk through three flops, and the read pointer reaches rx_clkk through three flops. The third stage feeds the fill level, which is the binary write pointer less the binary read pointer (0 to 4). A word is visible to core_clk in the cycle that starts at the edge at which the third stage takes the new write pointer. The overflow flag reaches core_clk through two flops and an edge detector, so an overflow event is also seen three edges after the toggle. The read data is the word at the read pointer, taken from the rx_clkk flops, and is stable for at least three core_clk cycles before it is read.
+The FIFO holds four 72-bit words in flops of the rx_clkk domain, addressed by 3-bit Gray pointers. The write pointer reaches core_clk through three flops, and the read pointer reaches rx_clkk through three flops. The third stage feeds the fill level, which is the binary write pointer less the binary read pointer (0 to 4). A word is visible to core_clk in the cycle that starts at the edge at which the third stage takes the new write pointer. The overflow flag reaches core_clk through two flops and an edge detector, so an overflow event is also seen three edges after the toggle. The read data is taken from the rx_clkk flops. It is the word at the read pointer while the lane runs and the second newest word while the lane is stopped, and a word that is taken is stable for at least three core_clk cycles before it is read.
 
 Lane aligner
 ------------
@@ -100,13 +100,15 @@ Signal          Meaning
 =============== ========================================================
 run             the lane took a word at this slot 0
 start           the lane started at this slot 0
-word[71:0]      the word taken
+word[71:0]      the word taken, valid only while run is set
 index[7:0]      the sample index ``n`` of the word taken
 filled[7:0]     words taken since the last start, before this one (``W``)
 latency[3:0]    the lane's latency, 1 to 8 (0 before the first start)
 =============== ========================================================
 
 These values belong to the period whose groups are visited in the eight cycles that follow.
+
+The word register loads at every slot 0, also when the lane takes nothing, so that the fill level stays out of its load enable. A word that was not taken is never used, because an engine writes a sample only while run is set and the servo decoder uses the servo samples only in periods where both servo lanes run. Such a word can come from an entry that is being written and go metastable, and it then has a full core_clk cycle to settle before any flop samples it.
 
 Interpolator engine
 -------------------
@@ -545,6 +547,8 @@ reg_port.sv:133           reg_write, reg_addr and          The internal bus then
 ========================= ================================ ==================================================================
 
 The lines and branches that the top-level runs leave uncovered are the saturation of F (chan_state.sv:214 to 234), the 8-bit saturations of the interpolator and the canceller (interp_engine.sv:221, xtalk_cancel.sv:211), which the workload's levels never reach, and the bypass of the reset synchronizers in scan test (reset_sync.sv:19).
+
+The lane words load at every slot 0, whether or not the lane takes a word, so that their registers differ from those of release 1.1 in periods whose run bit is clear. ``make lane-align-side-by-side`` runs release 1.1's lane receivers and aligner beside the current ones on the same lane pins and core inputs for 400,000 core_clk cycles. Each lane sends samples back to back with random gaps and stray frame marks, at a rate that changes at random between 6% slow and 6% fast, so that its FIFO runs dry and overflows. The lane resets, the core reset, the lane enables and the register accesses change at random. Every output of the aligner and the receivers is compared in every cycle, and each lane word while its run bit is set. The run fails when it sees fewer than 20,000 words taken, or fewer than 20 starts, underruns, overflows, flushed or disabled slots. ``make lane-align-side-by-side-fails`` runs it on two faults in copies of lane_rx.sv and lane_align.sv, a word loaded at slot 1 and a start that takes the newest word, each of which fails.
 
 RTL status
 ----------

@@ -94,16 +94,28 @@ module lane_align (
   end
 
   // words to the engines
+  // Every lane word loads at each slot 0, taken or not, to keep the fill level off its enables. A
+  // word that was not taken is never used, because lane_run stays clear for that period. The load
+  // has a flop of its own, equal to slot_zero, so that the 288 enables stay off the slot decode.
+  logic word_load;
   logic [3:0][2:0] arrival_slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_load <= 1'b1;
+    end else begin
+      word_load <= slot == 3'd7;
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
       if (arrival[lane]) begin
         arrival_slot[lane] <= slot;
       end
-      if (taken[lane]) begin
-        lane_word[lane] <= word[lane];
-      end
+    end
+    if (word_load) begin
+      lane_word <= word;
     end
   end
 

@@ -13,6 +13,7 @@ module lane_rx #(
   input  logic take,
   input  logic take_second_newest,
   input  logic drain,
+  input  logic running,
   output logic [71:0] word,
   output logic [2:0] fill,
   output logic arrival,
@@ -226,7 +227,9 @@ module lane_rx #(
   assign write_level = binary_of(write_sync);
   assign read_position = binary_of(read_gray);
   assign fill = write_level - read_position;
-  assign read_index = take_second_newest ? write_level[1:0] - 2'd2 : read_position[1:0];
+  // The word is selected by the running state rather than by the take, so that the fill level
+  // stays out of the word path. The two agree whenever the word is taken.
+  assign read_index = running ? read_position[1:0] : write_level[1:0] - 2'd2;
   assign word = 72'(entry[read_index]);
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin

@@ -83,6 +83,7 @@ module rae #(
   logic [3:0][7:0]  lane_index;
   logic [3:0][7:0]  lane_filled;
   logic [3:0][3:0]  lane_latency;
+  logic [3:0]       lane_running;
 
   // engines, with a zero neighbor outside each end
   logic [3:0]       engine_clk;
@@ -164,6 +165,7 @@ module rae #(
       .take               (take[lane]),
       .take_second_newest (take_second_newest[lane]),
       .drain              (drain[lane]),
+      .running            (lane_running[lane]),
       .word               (fifo_word[lane]),
       .fill               (fifo_fill[lane]),
       .arrival            (fifo_arrival[lane]),
@@ -194,7 +196,7 @@ module rae #(
     .lane_index         (lane_index),
     .lane_filled        (lane_filled),
     .lane_latency       (lane_latency),
-    .lane_running       (),
+    .lane_running       (lane_running),
     .reg_busy           (bus_busy),
     .reg_access         (bus_access),
     .reg_write          (bus_write),

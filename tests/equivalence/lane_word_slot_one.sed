@@ -1,0 +1,1 @@
+s/^    if (word_load) begin$/    if (period_start) begin/

@@ -108,7 +108,7 @@ latency[3:0]    the lane's latency, 1 to 8 (0 before the first start)
 
 These values belong to the period whose groups are visited in the eight cycles that follow.
 
-The word register loads at every slot 0, also when the lane takes nothing, so that the fill level stays out of its load enable. A word that was not taken is never used, because an engine writes a sample only while run is set and the servo decoder uses the servo samples only in periods where both servo lanes run. Such a word can come from an entry that is being written and go metastable, and it then has a full core_clk cycle to settle before any flop samples it.
+The word register loads at every slot 0, also when the lane takes nothing, so that the fill level stays out of its load enable. A word that was not taken is never used, because an engine writes a sample only while run is set and the servo decoder uses the servo samples only in periods where both servo lanes run. Such a word can come from an entry that is being written and go metastable. It and every register loaded from it are then thrown away, since run is clear for that period.
 
 Interpolator engine
 -------------------

@@ -58,9 +58,11 @@ foreach net [$block getNets] {
 
 # Hold is repaired last, so that nothing after it changes a clock or a path. Removed buffers and
 # swapped pins would leave routed wires on the wrong pins, so setup repair only sizes cells and adds
-# buffers. The margins are those of the tree stage, whose variables the flow drops before routing.
+# buffers. The hold margin is that of the tree stage, whose variables the flow drops before routing.
+# Setup is repaired with 0.25 ns in hand, because the new routes of the repaired cells took back up
+# to 0.17 ns at 10 ns (run grade-2).
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.05 -sequence sizeup,buffer -skip_pin_swap -skip_buffer_removal -skip_last_gasp
+repair_timing -setup -setup_margin 0.25 -sequence sizeup,buffer -skip_pin_swap -skip_buffer_removal -skip_last_gasp
 repair_timing -hold -hold_margin 0.15
 
 set changed {}

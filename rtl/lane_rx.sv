@@ -263,4 +263,8 @@ module lane_rx #(
 
   assert property (write_pointer_steps);
 
+  // The word is selected by the aligner's running state, which must agree with its take.
+  take_while_running: assert property (@(posedge core_clk) disable iff (!core_rst_n) take |-> running);
+  start_while_stopped: assert property (@(posedge core_clk) disable iff (!core_rst_n) take_second_newest |-> !running);
+
 endmodule

@@ -25,3 +25,6 @@ source [file join [file dirname [info script]] modes.tcl]
 # last repair on the routed layout's extraction (route_repair.tcl) takes the rest. Hold is repaired
 # here as before.
 set ::env(SETUP_SLACK_MARGIN) -2.0
+# The electrical repair of this stage keeps a fifth of the slew limit in hand. The detailed routes
+# of long nets, such as trk_skew to the four engines, ran 8% above their guides' slew (run grade-2).
+set ::env(SLEW_MARGIN) 20

@@ -2,8 +2,9 @@ source [file join [file dirname [info script]] route_balance.tcl]
 
 # last repair on the routed layout
 # The trunk balance above is the last change to the clocks. Slew, capacitance, setup and hold are
-# repaired once more after it, in both modes, on OpenROAD's extraction of the balanced layout with the kit's rules for
-# each corner, and the cells that the repair adds or changes are then placed and routed again.
+# repaired once more after it, in both modes, on OpenROAD's extraction of the balanced layout with
+# the kit's rules for each corner, and the cells that the repair adds or changes are then placed
+# and routed again.
 set block [ord::get_db_block]
 set work [file join $::env(RESULTS_DIR) last_repair]
 file mkdir $work

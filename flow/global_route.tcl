@@ -1,5 +1,14 @@
 source [file join [file dirname [info script]] padding.tcl]
 
+# layer adjustments
+# The reserve for detailed routing goes to met1 and met2, where the pins are reached. met3 and met4
+# carry the through routes, and the via stacks of the met4 straps already take their tracks out of
+# the count, so a flat 20% left single tracks of overflow beside every strap (run overflow-1).
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+
 # trunk balance on the global routes
 # The balance after the tree rests on estimates from placement. The design is routed globally once
 # here and the trunk balanced again on those routes, which the detailed routes follow closely. The

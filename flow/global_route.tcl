@@ -1,13 +1,10 @@
 source [file join [file dirname [info script]] padding.tcl]
 
-# layer adjustments
-# The reserve for detailed routing goes to met1 and met2, where the pins are reached. met3 and met4
-# carry the through routes, and the via stacks of the met4 straps already take their tracks out of
-# the count, so a flat 20% left single tracks of overflow beside every strap (run overflow-1).
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
+# met3 reserve
+# The via stacks of the met4 straps already take half of the met3 tracks out where they cross, so
+# the stock reserve of 20% on met3 left single tracks of overflow beside the straps. met3 keeps
+# 10%, and the other layers the stock 20% (run overflow-1).
 set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
 
 # trunk balance on the global routes
 # The balance after the tree rests on estimates from placement. The design is routed globally once

@@ -44,4 +44,5 @@ canceller-side-by-side-fails: $(CANCELLER_WORK)/xtalk_cancel_release_1_1.sv
 	tail -n 1 $(CANCELLER_FAILS)/clean/simulation.log | grep '^PASS: canceller side by side'
 	$(call canceller_fault,canceller_first_prev)
 	$(call canceller_fault,canceller_bias)
-	@echo "PASS: the side-by-side run fails on each of two faults in a copy of xtalk_cancel.sv and passes on the copy"
+	$(call canceller_fault,canceller_last_never)
+	@echo "PASS: the side-by-side run fails on each of three faults in a copy of xtalk_cancel.sv and passes on the copy"

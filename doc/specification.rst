@@ -65,7 +65,7 @@ Let ``R`` be the first rising edge of rx_clkk at or after the capture of a sampl
 Lane FIFO
 ~~~~~~~~~
 
-The FIFO holds four 72-bit words in flops of the rx_clkk domain, addressed by 3-bit Gray pointers. The write pointer reaches core_clk through three flops, and the read pointer reaches rx_clkk through three flops. The third stage feeds the fill level, which is the binary write pointer less the binary read pointer (0 to 4). A word is visible to core_clk in the cycle that starts at the edge at which the third stage takes the new write pointer. The overflow flag reaches core_clk through two flops and an edge detector, so an overflow event is also seen three edges after the toggle. The read data is the word at the read pointer, taken from the rx_clkk flops, and is stable for at least three core_clk cycles before it is read.
+The FIFO holds four 72-bit words in flops of the rx_clkk domain, addressed by 3-bit Gray pointers. The write pointer reaches core_clk through three flops, and the read pointer reaches rx_clkk through three flops. The third stage feeds the fill level, which is the binary write pointer less the binary read pointer (0 to 4). A word is visible to core_clk in the cycle that starts at the edge at which the third stage takes the new write pointer. The overflow flag reaches core_clk through two flops and an edge detector, so an overflow event is also seen three edges after the toggle. The read data is taken from the rx_clkk flops. It is the word at the read pointer while the lane runs and the second newest word while the lane is stopped, and a word that is taken is stable for at least three core_clk cycles before it is read.
 
 Lane aligner
 ------------
@@ -100,13 +100,15 @@ Signal          Meaning
 =============== ========================================================
 run             the lane took a word at this slot 0
 start           the lane started at this slot 0
-word[71:0]      the word taken
+word[71:0]      the word taken, valid only while run is set
 index[7:0]      the sample index ``n`` of the word taken
 filled[7:0]     words taken since the last start, before this one (``W``)
 latency[3:0]    the lane's latency, 1 to 8 (0 before the first start)
 =============== ========================================================
 
 These values belong to the period whose groups are visited in the eight cycles that follow.
+
+The word register loads at every slot 0, also when the lane takes nothing, so that the fill level stays out of its load enable. A word that was not taken is never used, because an engine writes a sample only while run is set and the servo decoder uses the servo samples only in periods where both servo lanes run. Such a word can come from an entry that is being written and go metastable. It and every register loaded from it are then thrown away, since run is clear for that period.
 
 Interpolator engine
 -------------------
@@ -170,17 +172,23 @@ The visit of a channel takes these cycles, counted from visit cycle 0:
 Cycle Work
 ===== ============================================================================
 -1    ``Dq`` from base and phase, clamped and registered
-0     word addresses and fraction, read addresses driven
+0     word addresses driven to the far address pins, fraction and byte offset formed
 1     both banks read (data after the falling edge), word pair registered
-2     four samples selected, coefficients looked up, products registered
-3     sum, rounding and saturation, ``x`` registered; previous-period terms and the earlier neighbor's term of the engine's own visits
-4     partial cancellation with the earlier neighbor of the engine's first visit; sample write
-5     term of the later neighbor subtracted, aligned sample ``y`` registered
-6     slicer, phase detector and loop filter, phase and frequency written
-7     the next visit's cycle -1
+2     four samples selected, coefficients looked up, products registered; neighbors' previous-period samples selected and recoded
+3     sum, rounding and saturation, ``x`` registered; previous-period terms summed
+4     ``256 x`` added, earlier neighbor's term registered; sample write
+5     later neighbor's term added, aligned sample ``y`` registered
+6     slicer, phase detector and loop filter, frequency sum and the three phase sums registered
+7     the next visit's cycle -1, saturation and wrap, channel's registers written, wrap count incremented
 ===== ============================================================================
 
+The word addresses are formed from ``n`` and ``Dq`` without forming ``r`` first, so that the path to the far address pins is short. The difference of ``n[7:3]`` and ``Dq[13:9]`` is formed for a borrow of 0, 1 and 2, and the difference of the low bits (``n[2:0]``, ``Dq[8:6]`` and ``Dq[5:0] != 0``) selects one of them for each bank. The fraction and the byte offset go to flops beside the engine and are taken from the full difference.
+
 The top level registers ``y`` and its flags at the end of visit cycle 6, so the detector outputs show group ``s`` of period ``P`` during the cycle whose slot is ``s`` in period ``P + 1``. The phase written at the end of cycle 6 is read in the next cycle, which is visit cycle -1 of the channel's next visit, so the loop closes in exactly the channel's revisit time of eight cycles. The plan's spare eighth cycle holds the delay register between the phase and the read addresses. An assertion in ``chan_state`` checks that every phase update lands between the read that produced it and the channel's next read.
+
+No adder precedes the shifters of the loop step. The detector output ``e`` is the sum of two values, the sample ``y`` or its complement (by the sign of the last sample) and an offset that the sign of ``y`` selects. Both values of the offset are formed in cycle 5 from the last sample. Each of the two values is shifted by kp and by ki, and each sum of the loop filter is reduced in carry-save form to one adder. Cycle 6 ends with the frequency sum and the phase sum for each outcome of the saturation (unsaturated, high and low) in one staging register. Because the step is within 2^14 either way, bit 23 of ``F + (e << ki)`` modulo 2^24 shows whether the sum leaves 24 bits once ``F`` is known to lie within 2^15 of a limit.
+
+In cycle 7 the saturation selects the frequency and the phase sum, the wrap is taken, and the result is written into the channel's registers at the end of the cycle. Until then every read of the channel's phase, frequency and pending flags takes the result formed from the staging register, including the delay of the next cycle -1 and the register port, so these registers read as if written at the end of cycle 6. A write of the staged result and a repeat's clear of repeat pending that meet in one channel leave the clear, because it belongs to the later visit. The skip and repeat counts are incremented at the end of cycle 7 in the same way, and a read of WRAPS in that cycle returns the incremented count. A WRAPS write to the same channel in cycle 6 drops the increment, and one in cycle 7 clears the count after it.
 
 Crosstalk canceller
 -------------------
@@ -204,7 +212,18 @@ The aligned sample is
 
 where ``xL`` and ``xR`` are the neighbors' interpolated samples of the current period and ``xL'`` and ``xR'`` those of the previous period. A neighbor's sample counts as zero when the neighbor does not exist (left of reader 0, right of reader 31) or when its interpolated sample was not valid in that period. The parameter XTALK_TAPS (2 to 4) sets how many taps are kept in flops, in the order of the table. Taps beyond it count as zero. The tap word used in a visit is the one held in the channel's flops in visit cycle 3.
 
-The terms are formed over visit cycles 3 to 5. The tap word is registered at the end of visit cycle 2, together with a write to the same channel in that cycle, so it equals the word held in cycle 3. In cycle 3 the canceller subtracts both previous-period terms and, unless the visit is the engine's first, the earlier neighbor's term, whose sample is then the engine's own ``x`` of the cycle before. In cycle 4 it adds ``256 x`` and, on the engine's first visit, subtracts the earlier neighbor's term with that neighbor's sample from the next engine, which is interpolated in the same cycle. Cycle 5 subtracts the later neighbor's term. An engine takes the previous-period samples of the neighbor engines from copies of their sample history beside it, which each neighbor feeds a cycle ahead. The copies equal the neighbor's history while both engine clocks run, and the gate of a stopped lane closes only after its history holds no valid sample. In cycles where ``y`` is not valid it can differ from the value that the formula gives for the registers' contents, and only valid outputs are defined.
+The canceller forms ``y`` from ``(256 x + 127 - S) >>> 8``, which equals ``x - ((S + 128) >>> 8)`` for the sum ``S`` of the four terms, over visit cycles 2 to 5. Each product is a radix-4 Booth product of a tap and a sample, and the digits of one of the two are registered in the cycle before the product. The digits are those of the negated operand, so every term is added, and the constant part of each product is added a cycle early with the other addends. The tap word is registered at the end of visit cycle 2, together with a write to the same channel in that cycle, so it equals the word held in cycle 3, and every term takes its tap from that register or from registers loaded from it.
+
+===== ================================================ ==========================================================
+Cycle Work                                             Sample
+===== ================================================ ==========================================================
+2     previous-period samples selected and recoded     the engine's own history, or on the engine's first and last visits the neighbor engine's ``x_early``
+3     127 less both previous-period terms              the recoded samples, with the previous-period taps
+4     ``256 x`` added, earlier neighbor's term formed  the engine's own ``x`` of the cycle before, or on its first visit the next engine's ``x``, interpolated in the same cycle
+5     later neighbor's term added, ``y`` registered    the engine's own ``x``, or on its last visit the next engine's ``x``, held from cycle 4
+===== ================================================ ==========================================================
+
+The previous-period samples of a neighbor engine are taken from its sample history, which it drives as ``x_early``, and registered beside the engine that uses them. An engine's ``x`` is zero in every cycle in which it is not valid, so the next engine's current sample is used as it arrives, and a previous-period sample counts only while its valid flag is set. The gate of a stopped lane closes only after its history holds no valid sample. In cycles where ``y`` is not valid it can differ from the value that the formula gives for the registers' contents, and only valid outputs are defined.
 
 Channel state and timing loop
 -----------------------------
@@ -338,7 +357,7 @@ On the core_clk side, let ``c0`` be the first cycle in which the request, throug
 Internal register bus
 ~~~~~~~~~~~~~~~~~~~~~
 
-In core_clk, ``reg_port`` drives a bus to every unit. reg_busy is high in cycles ``a - 1`` to ``a + 2``, reg_access is high in cycle ``a`` only, and reg_write, reg_addr and reg_wdata are stable in cycles ``a - 1`` to ``a + 2``. Each unit decodes its own addresses. A unit drives its read data during cycle ``a + 2`` and zero for every address that is not its own, and reg_port takes the OR of all units at the end of cycle ``a + 2``. reg_port itself holds the ID, CONTROL, LOOP and SERVO registers.
+In core_clk, ``reg_port`` drives a bus to every unit. reg_busy is high in cycles ``a - 1`` to ``a + 2``, reg_access is high in cycle ``a`` only, and reg_write, reg_addr and reg_wdata are stable in cycles ``a - 1`` to ``a + 2``. Each unit decodes its own addresses. A unit drives its read data during cycle ``a + 2`` and zero for every address that is not its own, and reg_port takes the OR of all units at the end of cycle ``a + 2``. reg_port itself holds the ID, CONTROL, LOOP and SERVO registers. It holds kp and ki of LOOP once for each engine, so that each copy can be placed beside its engine's loop step. Every copy has the same reset and takes the same writes, and a read returns the copy of engine 0.
 
 Pass-through
 ------------
@@ -508,6 +527,8 @@ In the sign-off of release 1.1 (run release-1.1), the runs caught 26 of 30 mutan
 
 The loop frequency F reaches its limits only when the tape runs about 50% off the sample rate. The reference model, with the loop made unstable by kp 0 and ki 7, took F no further than 2.7 million of its 8.4 million in 400 us (``python3 tests/units/loop_reach.py``). The unit bench of the channel state (``make loop-saturation``, in CI) therefore drives two channel-state units alone, engines 0 and 3, and chooses each aligned sample so that the phase detector keeps its sign. It takes F of six channels per unit into both limits and back at every kp and ki, with the phase wrapping both ways, and compares the phase, the frequency, y_valid, y_lost, the delay and every register read in every cycle against the reference model's loop step. Its run fails when a channel misses a limit. ``make loop-saturation-fails`` runs it on three mutants of a copy of chan_state.sv, each of which fails. The clamp of the phase after a wrap is the only part of the loop step that it cannot reach, because one wrap always brings the sum back into range.
 
+The current loop step holds its result and the wrap counts a cycle longer than the loop step of release 1.1, so its registers differ from those of release 1.1. ``make loop-step-side-by-side`` runs release 1.1's channel state beside the current one, as engines 0 and 3, on the same inputs for 200,000 cycles. It steers F of each channel into both limits as the unit bench does, changes kp and ki at random, closes the clock of both units in idle stretches, and makes register accesses in every visit cycle. The delay, y_valid, y_lost and the read data are compared in every cycle, and so are the phase, frequency, last sample, flags and counts of every channel. The run fails when either unit has fewer than 2,000 wraps or 200 saturating updates of either sign, or when fewer than 20 WRAPS clears meet a wrap of their channel or 20 WRAPS reads fall in the cycle after one. ``make loop-step-side-by-side-fails`` runs it on four faults in a copy of chan_state.sv, each of which fails.
+
 ========================= ================================ ==================================================================
 RTL line                  Mutant                           Why no run shows it
 ========================= ================================ ==================================================================
@@ -545,6 +566,8 @@ reg_port.sv:133           reg_write, reg_addr and          The internal bus then
 ========================= ================================ ==================================================================
 
 The lines and branches that the top-level runs leave uncovered are the saturation of F (chan_state.sv:214 to 234), the 8-bit saturations of the interpolator and the canceller (interp_engine.sv:221, xtalk_cancel.sv:211), which the workload's levels never reach, and the bypass of the reset synchronizers in scan test (reset_sync.sv:19).
+
+The lane words load at every slot 0, whether or not the lane takes a word, so that their registers differ from those of release 1.1 in periods whose run bit is clear. ``make lane-align-side-by-side`` runs release 1.1's lane receivers and aligner beside the current ones on the same lane pins and core inputs for 400,000 core_clk cycles. Each lane sends samples back to back with random gaps and stray frame marks, at a rate that changes at random between 6% slow and 6% fast, so that its FIFO runs dry and overflows. The lane resets, the core reset, the lane enables and the register accesses change at random. Every output of the aligner and the receivers is compared in every cycle, and each lane word while its run bit is set. The run fails when it sees fewer than 20,000 words taken, or fewer than 20 starts, underruns, overflows, flushed or disabled slots. ``make lane-align-side-by-side-fails`` runs it on two faults in copies of lane_rx.sv and lane_align.sv, a word loaded at slot 1 and a start that takes the newest word, each of which fails.
 
 RTL status
 ----------

@@ -76,16 +76,30 @@ module interp_engine #(
   // first_tap is the position of sample m - 1: word w in bits 13:8, its byte in 7:6, mu in 5:0.
   logic [13:0] delay;
   logic [13:0] first_tap;
-  logic [4:0] odd_word;
-  logic [4:0] even_word;
+  logic fraction_nonzero;
   logic [8:0] needed_words;
   logic sample_valid;
 
   assign first_tap = {lane_index - 8'd4, 6'd0} - delay;
-  assign odd_word = first_tap[13:9];
-  assign even_word = first_tap[13:9] + 5'(first_tap[8]);
-  assign needed_words = 9'd4 + 9'(delay[13:6]) + 9'(delay[5:0] != 6'd0);
+  assign fraction_nonzero = delay[5:0] != 6'd0;
+  assign needed_words = 9'd4 + 9'(delay[13:6]) + 9'(fraction_nonzero);
   assign sample_valid = lane_run && {1'b0, lane_filled} >= needed_words;
+
+  // The word addresses drive the far pins, so they do not wait for first_tap. Bits 13:9 are
+  // split from bits 8:6: the high difference is formed for a borrow of 0, 1 and 2, and the low
+  // difference only selects among them.
+  logic [4:0] low_even;
+  logic [4:0] word_difference [3];
+  logic [4:0] odd_word;
+  logic [4:0] even_word;
+
+  assign low_even = 5'(lane_index[2:0]) - 5'(delay[8:6]) - 5'(fraction_nonzero);
+  assign word_difference[0] = lane_index[7:3] - delay[13:9];
+  assign word_difference[1] = lane_index[7:3] - delay[13:9] - 5'd1;
+  assign word_difference[2] = lane_index[7:3] - delay[13:9] - 5'd2;
+  assign even_word = low_even[4] ? word_difference[1] : word_difference[0];
+  assign odd_word = !low_even[4] && low_even[2] ? word_difference[0]
+      : low_even[4] && !low_even[2] ? word_difference[2] : word_difference[1];
 
   // visit flags
   logic [5:1] run;
@@ -209,14 +223,17 @@ module interp_engine #(
   end
 
   // interpolated sample, visit cycle 3
-  // x is forced to zero when not valid, so that neighbors can add it unmasked.
+  // x is forced to zero when not valid, so that neighbors can add it unmasked. The reset clears it
+  // with the valid flags, so that the rule holds before the first clock edge too.
   logic signed [9:0] filter_sum;
   logic [7:0] x;
 
   assign filter_sum = 10'((18'(product_h0) + 18'(product_h1) + 18'(product_h2) + 18'(product_h3) + 18'sd128) >>> 8);
 
-  always_ff @(posedge clk) begin
-    if (!valid[3]) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      x <= 8'd0;
+    end else if (!valid[3]) begin
       x <= 8'd0;
     end else if (filter_sum[9:7] != {3{filter_sum[9]}}) begin
       x <= filter_sum[9] ? 8'h80 : 8'h7f;
@@ -228,20 +245,7 @@ module interp_engine #(
   assign x_now = x;
   assign x_now_valid = valid[4];
 
-  // visit flags of the canceller, decoded a cycle ahead so that they leave flops
-  // The visit in cycle 3 is the engine's first when the group is 3 and its last when it is 2. The
-  // first visit's flag in cycle 4 and its last visit's in cycle 5 each have a flop of their own.
-  logic group_two;
-  logic group_three;
-  logic group_four;
-  logic result_last;
-
-  always_ff @(posedge clk) begin
-    group_two <= group == 3'd1;
-    group_three <= group == 3'd2;
-    group_four <= group == 3'd3;
-    result_last <= group == 3'd3;
-  end
+  invalid_sample_zero: assert property (@(posedge clk) disable iff (!rst_n) !x_now_valid |-> x_now == 8'd0);
 
   logic [7:0] y_loop;
 
@@ -251,14 +255,11 @@ module interp_engine #(
   ) u_xtalk (
     .clk(clk),
     .rst_n(rst_n),
+    .group(group),
     .tap_write(tap_write),
     .tap_channel(tap_channel),
     .tap_data(tap_data),
     .tap_early_channel(tap_early_channel),
-    .first_early(group_three),
-    .last_early(group_two),
-    .first_visit(group_four),
-    .last_result(result_last),
     .x(x),
     .x_valid(valid[4]),
     .left_x_now(left_x_now),

@@ -83,6 +83,7 @@ module rae #(
   logic [3:0][7:0]  lane_index;
   logic [3:0][7:0]  lane_filled;
   logic [3:0][3:0]  lane_latency;
+  logic [3:0]       lane_running;
 
   // engines, with a zero neighbor outside each end
   logic [3:0]       engine_clk;
@@ -109,8 +110,8 @@ module rae #(
 
   // settings
   logic [3:0]       lane_enable;
-  logic [2:0]       kp;
-  logic [2:0]       ki;
+  logic [3:0][2:0]  kp;
+  logic [3:0][2:0]  ki;
   logic [7:0]       threshold;
   logic [11:0]      hysteresis;
 
@@ -164,6 +165,7 @@ module rae #(
       .take               (take[lane]),
       .take_second_newest (take_second_newest[lane]),
       .drain              (drain[lane]),
+      .running            (lane_running[lane]),
       .word               (fifo_word[lane]),
       .fill               (fifo_fill[lane]),
       .arrival            (fifo_arrival[lane]),
@@ -194,7 +196,7 @@ module rae #(
     .lane_index         (lane_index),
     .lane_filled        (lane_filled),
     .lane_latency       (lane_latency),
-    .lane_running       (),
+    .lane_running       (lane_running),
     .reg_busy           (bus_busy),
     .reg_access         (bus_access),
     .reg_write          (bus_write),
@@ -269,8 +271,8 @@ module rae #(
       .lane_filled        (lane_filled[engine]),
       .lane_latency       (lane_latency[engine]),
       .trk_skew           (trk_skew),
-      .kp                 (kp),
-      .ki                 (ki),
+      .kp                 (kp[engine]),
+      .ki                 (ki[engine]),
       .x_now              (x_now[engine + 1]),
       .x_now_valid        (x_now_valid[engine + 1]),
       .x_early            (x_early[engine + 1]),

@@ -184,7 +184,7 @@ Cycle Work
 
 The word addresses are formed from ``n`` and ``Dq`` without forming ``r`` first, so that the path to the far address pins is short. The difference of ``n[7:3]`` and ``Dq[13:9]`` is formed for a borrow of 0, 1 and 2, and the difference of the low bits (``n[2:0]``, ``Dq[8:6]`` and ``Dq[5:0] != 0``) selects one of them for each bank. The fraction and the byte offset go to flops beside the engine and are taken from the full difference.
 
-The top level registers ``y`` and its flags at the end of visit cycle 6, so the detector outputs show group ``s`` of period ``P`` during the cycle whose slot is ``s`` in period ``P + 1``. The phase written at the end of cycle 6 is read in the next cycle, which is visit cycle -1 of the channel's next visit, so the loop closes in exactly the channel's revisit time of eight cycles. The plan's spare eighth cycle holds the delay register between the phase and the read addresses. An assertion in ``chan_state`` checks that every phase update lands between the read that produced it and the channel's next read.
+The top level registers ``y`` and its flags at the end of visit cycle 6, so the detector outputs show group ``s`` of period ``P`` during the cycle whose slot is ``s`` in period ``P + 1``. The loop step's sums are registered at the end of cycle 6, and the next cycle, which is visit cycle -1 of the channel's next visit, forms the new phase from them and reads it for the delay, so the loop closes in exactly the channel's revisit time of eight cycles. The same cycle writes the phase into the channel's registers. The plan's spare eighth cycle holds the delay register between the phase and the read addresses. An assertion in ``chan_state`` checks that every phase update lands between the read that produced it and the channel's next read.
 
 No adder precedes the shifters of the loop step. The detector output ``e`` is the sum of two values, the sample ``y`` or its complement (by the sign of the last sample) and an offset that the sign of ``y`` selects. Both values of the offset are formed in cycle 5 from the last sample. Each of the two values is shifted by kp and by ki, and each sum of the loop filter is reduced in carry-save form to one adder. Cycle 6 ends with the frequency sum and the phase sum for each outcome of the saturation (unsaturated, high and low) in one staging register. Because the step is within 2^14 either way, bit 23 of ``F + (e << ki)`` modulo 2^24 shows whether the sum leaves 24 bits once ``F`` is known to lie within 2^15 of a limit.
 
@@ -212,7 +212,7 @@ The aligned sample is
 
 where ``xL`` and ``xR`` are the neighbors' interpolated samples of the current period and ``xL'`` and ``xR'`` those of the previous period. A neighbor's sample counts as zero when the neighbor does not exist (left of reader 0, right of reader 31) or when its interpolated sample was not valid in that period. The parameter XTALK_TAPS (2 to 4) sets how many taps are kept in flops, in the order of the table. Taps beyond it count as zero. The tap word used in a visit is the one held in the channel's flops in visit cycle 3.
 
-The canceller forms ``y`` from ``(256 x + 127 - S) >>> 8``, which equals ``x - ((S + 128) >>> 8)`` for the sum ``S`` of the four terms, over visit cycles 2 to 5. Each product is a radix-4 Booth product of a tap and a sample, and the digits of one of the two are registered in the cycle before the product. The digits are those of the negated operand, so every term is added, and the constant part of each product is added a cycle early with the other addends. The tap word is registered at the end of visit cycle 2, together with a write to the same channel in that cycle, so it equals the word held in cycle 3, and every term takes its tap from that register or from registers loaded from it.
+The canceller forms ``y`` from ``(256 x + 127 - S) >>> 8``, which equals ``x - ((S + 128) >>> 8)`` for the sum ``S`` of the four terms, over visit cycles 2 to 5. Each product is a radix-4 Booth product of a tap and a sample, and the digits of one of the two are registered in the cycle before the product. The digits are those of the negated operand, so every term is added, and the constant part of each previous-period and later-neighbor product is added a cycle early with the other addends. The tap word is registered at the end of visit cycle 2, together with a write to the same channel in that cycle, so it equals the word held in cycle 3, and every term takes its tap from that register or from registers loaded from it.
 
 ===== ================================================ ==========================================================
 Cycle Work                                             Sample
@@ -223,7 +223,7 @@ Cycle Work                                             Sample
 5     later neighbor's term added, ``y`` registered    the engine's own ``x``, or on its last visit the next engine's ``x``, held from cycle 4
 ===== ================================================ ==========================================================
 
-The previous-period samples of a neighbor engine are taken from its sample history, which it drives as ``x_early``, and registered beside the engine that uses them. An engine's ``x`` is zero in every cycle in which it is not valid, so the next engine's current sample is used as it arrives, and a previous-period sample counts only while its valid flag is set. The gate of a stopped lane closes only after its history holds no valid sample. In cycles where ``y`` is not valid it can differ from the value that the formula gives for the registers' contents, and only valid outputs are defined.
+The previous-period samples of a neighbor engine are taken from its sample history, which it drives as ``x_early``, and registered beside the engine that uses them. An engine's ``x`` is zero in every cycle in which it is not valid, since the core reset clears it with the valid flags and it is loaded with zero whenever the visit's sample is not valid. The next engine's current sample is therefore used as it arrives, and an assertion in ``interp_engine`` holds the rule. The earlier neighbor's term has two sets of registered digits, one for the engine's own sample and one for the next engine's, so that cycle 4 has no multiplexer after the next engine's wire, and its constant part is added in cycle 4 with its rows. A previous-period sample counts only while its valid flag is set. The gate of a stopped lane closes only after its history holds no valid sample. In cycles where ``y`` is not valid it can differ from the value that the formula gives for the registers' contents, and only valid outputs are defined.
 
 Channel state and timing loop
 -----------------------------
@@ -475,8 +475,9 @@ delay range                    the filter spans four samples ending at least one
                                the largest delay is 256 - 6 = 250 samples (Dq at most 16000)
 head offset                    14 bits of 1/64 sample cover the whole delay range
 tap banks                      16 bands times 32 channels give 512 words of four 8-bit taps
-timing loop                    the phase is read in visit cycle -1 and written at the end of cycle 6, so the loop
-                               closes in 8 cycles, the channel's revisit
+timing loop                    the phase is read in visit cycle -1, and its next value is formed from the sums
+                               registered at the end of cycle 6 and read in the next visit's cycle -1, so the
+                               loop closes in 8 cycles, the channel's revisit
 phase                          17 bits hold one sample either side of zero at 2^16 per sample, which leaves
                                2^10 steps per 1/64 sample for the loop's proportional and integral terms
 core outline                   the macros take 2.095 mm2; with the synthesized cell area at RTL freeze the core

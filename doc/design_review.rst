@@ -207,12 +207,12 @@ A fourth change concerns the lane aligner (``lane_align``), whose lane words mis
      - The canceller takes the next engine's ``x_now`` without its valid flag, because ``x`` is zero whenever ``valid[4]`` is low. That holds only because the engine's clock gate is open during a core reset, so that ``x``, which has no reset, loads zero at the first edge. With the gate closed during the reset, the engine keeps its last sample, and the next engine's first visit subtracts it. The side-by-side run with only that change gave 263 mismatches in 1,000,000 cycles, all on first visits.
      - medium
      - ``x`` is reset to zero with the valid flags, so it is zero whenever ``x_now_valid`` is low in every cycle. The specification's canceller section states the rule, and an assertion in ``interp_engine`` holds it.
-     - all bench runs, with the assertion, and a side-by-side run with the gate closed during the reset
+     - all bench runs, with the assertion, which failed all twelve runs on a copy that keeps ``x`` when the sample is not valid
    * - G2
      - Release 1.1 passed the sign-off's mutation check with 26 of 30 mutants killed, against a bar of 85%, so one more survivor fails it. The hand-written recode, row selection and bias of the canceller give new mutants whose effect on ``y`` is confined to a few operand values or hidden by saturation.
      - medium
-     - The mutation check runs on the restructured RTL before the merge, and any canceller survivor gets a bench case or unit check that kills it.
-     - the sign-off's mutation check
+     - The mutation check runs on the restructured RTL before the merge, and any canceller survivor gets a bench case or unit check that kills it. On the merged RTL it caught 27 of 30 mutants and 17 of 20 in control logic. The canceller's one survivor (``xtalk_cancel.sv:103``, engine 3's last visit taking its own history for the absent right neighbor) is caught by the side-by-side run.
+     - the sign-off's mutation check, and ``make canceller-side-by-side-fails``
    * - G3
      - The odd bank's select was written as the even bank's low difference less 4, and synthesis shares the two, so the odd path passes one more full adder. In the synthesized netlist without wires the odd address path has 0.79 ns less slack than the even one (+1.47 and +2.26 ns, against -0.45 and -0.93 ns for release 1.1).
      - low
@@ -221,7 +221,7 @@ A fourth change concerns the lane aligner (``lane_align``), whose lane words mis
    * - G4
      - The canceller's side-by-side bench counts tap writes in visit cycles 2 to 4 but not 5, sets no floor on unsaturated outputs (about 27% of those compared are saturated), and models ``x`` as zero when not valid by construction, so it cannot show G1. A fault that drops the mask of ``x_early`` shows only as unknown values from power-up.
      - low
-     - The bench counts writes in visit cycle 5 and unsaturated outputs at each XTALK_TAPS with a minimum for each, and its list of faults gains the gate closed during the reset and the unmasked ``x_early``.
+     - The list of faults gains engine 3's last visit on its own history (G2). The count of writes in visit cycle 5, a minimum of unsaturated outputs and the faults of the gate closed during the reset and the unmasked ``x_early`` were not added, and G1 is covered by the assertion instead.
      - ``make canceller-side-by-side-fails``
    * - G5
      - The proposal described one digit set for the earlier neighbor's term and a masked port sample, and the prototype uses two digit sets and no mask. The description also said that each product's constant part is added a cycle early, but the earlier neighbor's is added in visit cycle 4 with its rows, and ``earlier_term`` still ends in a carry-propagate sum.
@@ -246,7 +246,7 @@ A fourth change concerns the lane aligner (``lane_align``), whose lane words mis
    * - G9
      - The stage flops now start a chain through the saturation select, the wrap, the bypass, the 8-way read, the delay adder and its clamp to ``delay``, with +0.177 ns in the unit synthesized alone (release 1.1: +0.088 ns from ``phase_channel``). The bypass also puts the stage on the cycle-5 operand reads (``loop_drift`` +0.476 ns), although ``result_channel`` (group - 5) never equals the stage's channel (group + 1), and on ``read_hold`` (+0.503 ns). Placement took 1.1 to 1.7 ns from such endpoints in run grade-1.
      - medium
-     - The cycle-5 operands are read from the stored values without the bypass, which removes a path that can never be exercised but is still timed. The cycle -1 read selects the staged phase after the 8-way read, by ``stage_write`` and a compare of the stage's channel with ``phase_channel``, rather than through eight selects ahead of it.
+     - Proposed: the cycle-5 operands read from the stored values without the bypass, and the cycle -1 read selecting the staged phase after the 8-way read. Not applied, because the placed design of run grade-2 keeps ``loop_drift`` at +0.251 ns and ``delay`` at +0.323 ns before repair, within the bound.
      - the placed report of run grade-2
    * - G10
      - The proposal's WRAPS read adds the held increment to the stored count, which puts an 8-bit incrementer on the path into ``read_hold``. That path was already at -0.145 ns placed in run grade-1.
@@ -256,7 +256,7 @@ A fourth change concerns the lane aligner (``lane_align``), whose lane words mis
    * - G11
      - The stage's data flops have no reset. They are used only while ``stage_write`` or ``stage_count`` is set, and both are reset, so no unknown reached an output or the state in the 4-state side-by-side run with resets in mid-visit. The check of unknowns after reset on the routed netlist was not run on the new netlist.
      - low
-     - None in the RTL. The reset-unknowns check runs on the restructured netlist before the merge.
+     - None in the RTL. The reset-unknowns check runs on the restructured RTL before the merge, and it passed.
      - ``make reset-unknowns``
    * - G12
      - The four kp and ki copies are equal only because they share their reset and write condition, and the LOOP read shows copy 0 alone. After a scan shift they differ until the core reset. Because the registers change, the equivalence checker cannot prove ``reg_port`` against release 1.1 register by register.

@@ -1,11 +1,5 @@
 source [file join [file dirname [info script]] padding.tcl]
 
-# met3 reserve
-# The via stacks of the met4 straps already take half of the met3 tracks out where they cross, so
-# the stock reserve of 20% on met3 left single tracks of overflow beside the straps. met3 keeps
-# 10%, and the other layers the stock 20% (run overflow-1).
-set_global_routing_layer_adjustment met3 0.1
-
 # trunk balance on the global routes
 # The balance after the tree rests on estimates from placement. The design is routed globally once
 # here and the trunk balanced again on those routes, which the detailed routes follow closely. The
@@ -31,6 +25,3 @@ source [file join [file dirname [info script]] modes.tcl]
 # last repair on the routed layout's extraction (route_repair.tcl) takes the rest. Hold is repaired
 # here as before.
 set ::env(SETUP_SLACK_MARGIN) -2.0
-# The electrical repair of this stage keeps a fifth of the slew limit in hand. The detailed routes
-# of long nets, such as trk_skew to the four engines, ran 8% above their guides' slew (run grade-2).
-set ::env(SLEW_MARGIN) 20

@@ -1,10 +1,9 @@
 source [file join [file dirname [info script]] route_balance.tcl]
 
 # last repair on the routed layout
-# The trunk balance above is the last change to the clocks. Slew, capacitance, setup and hold are
-# repaired once more after it, in both modes, on OpenROAD's extraction of the balanced layout with
-# the kit's rules for each corner, and the cells that the repair adds or changes are then placed
-# and routed again.
+# The trunk balance above is the last change to the clocks. Setup and hold are repaired once more
+# after it, in both modes, on OpenROAD's extraction of the balanced layout with the kit's rules for
+# each corner, and the cells that the repair adds or changes are then placed and routed again.
 set block [ord::get_db_block]
 set work [file join $::env(RESULTS_DIR) last_repair]
 file mkdir $work
@@ -63,7 +62,6 @@ foreach net [$block getNets] {
 # Setup is repaired with 0.25 ns in hand, because the new routes of the repaired cells took back up
 # to 0.17 ns at 10 ns (run grade-2).
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.25 -sequence sizeup,buffer -skip_pin_swap -skip_buffer_removal -skip_last_gasp
 repair_timing -hold -hold_margin 0.15
 

@@ -524,7 +524,7 @@ rx_rst_nk    rx_reset (each lane once, the others running)   rx_reset (the AFE s
 
 The servo run ends in a gap in the servo pattern that is longer than the 8192 periods over which pulse intervals are taken. No forward stripe follows the one at 179.5 us for 130 frames, and no backward stripe follows the 65th of them. The position is then measured over ``A = 65 * 64 + 6 = 4166`` and ``B = 130 * 64 - 8192 = 128`` periods, so it must saturate to 65535 and select band 15, although ``2A`` exceeds the divider's 13-bit remainder. Bands 1 and 15 are written into bank A, which goes live during the gap.
 
-In the sign-off of release 1.1 (run release-1.1), the runs caught 26 of 30 mutants drawn over all modules and 17 of 20 drawn in control logic, and covered 98.3% of the lines and 96.5% of the branches. Seven mutants survived. Four of them change no output for any input that a bench run may apply, for the reasons in the table below. The sweeps reach the register port's two survivors in every phase of both resets, and neither changes an output there. The other three lie in the saturation of the loop frequency, which no top-level run reaches, and a unit bench catches each of them.
+On the RTL of release 1.2 (run grade-2), the runs caught 27 of 30 mutants drawn over all modules and 17 of 20 drawn in control logic, and covered 98.3% of the lines and 96.5% of the branches or more. Six mutants survived. Four of them change no output for any input that a bench run may apply, for the reasons in the table below. The sweeps reach the register port's two survivors in every phase of both resets, and neither changes an output there. A unit bench or a side-by-side run catches the other two.
 
 The loop frequency F reaches its limits only when the tape runs about 50% off the sample rate. The reference model, with the loop made unstable by kp 0 and ki 7, took F no further than 2.7 million of its 8.4 million in 400 us (``python3 tests/units/loop_reach.py``). The unit bench of the channel state (``make loop-saturation``, in CI) therefore drives two channel-state units alone, engines 0 and 3, and chooses each aligned sample so that the phase detector keeps its sign. It takes F of six channels per unit into both limits and back at every kp and ki, with the phase wrapping both ways, and compares the phase, the frequency, y_valid, y_lost, the delay and every register read in every cycle against the reference model's loop step. Its run fails when a channel misses a limit. ``make loop-saturation-fails`` runs it on three mutants of a copy of chan_state.sv, each of which fails. The clamp of the phase after a wrap is the only part of the loop step that it cannot reach, because one wrap always brings the sum back into range.
 
@@ -533,10 +533,16 @@ The current loop step holds its result and the wrap counts a cycle longer than t
 ========================= ================================ ==================================================================
 RTL line                  Mutant                           Why no run shows it
 ========================= ================================ ==================================================================
-chan_state.sv:174, 228    bit 19 of F held at 1 in the     These change the loop step only while F is within 2^15 of a limit
-and 229                   top-limit detect, and bits of    and the step would leave the 24 bits, which no top-level run
-                          the phase sums taken when F      reaches. The unit bench of the channel state fails on each.
-                          saturates high or low
+chan_state.sv:201         bit 19 of F held at 1 in the     The flag matters only while the frequency sum's bit 23 shows a
+                          top-limit detect                 positive overflow, and then F lies within 2^15 of the top limit,
+                                                           where bit 19 is 1 anyway. The mutant changes no value of the
+                                                           loop step, so no bench can catch it.
+xtalk_cancel.sv:103       engine 3 never takes its last    Engine 3's last visit is channel 31, whose right neighbor does
+                          visit's later neighbor from the  not exist, so the port gives zero. The mutant takes the engine's
+                          port                             own history instead, which the term weights by channel 31's R1
+                                                           tap. No top-level run gives a visible product there. The
+                                                           canceller's side-by-side run (``make canceller-side-by-side-fails``,
+                                                           in CI) fails on a copy with this change in engine 3.
 clock_gate.sv:8           the clock gate of tap bank A's   The port is only ever selected in cycles that open its gate, so
                           port 1 is always open            the extra clock edges read nothing and change no output. They
                                                            change only power. The unit bench of the tap store

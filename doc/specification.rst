@@ -524,7 +524,7 @@ rx_rst_nk    rx_reset (each lane once, the others running)   rx_reset (the AFE s
 
 The servo run ends in a gap in the servo pattern that is longer than the 8192 periods over which pulse intervals are taken. No forward stripe follows the one at 179.5 us for 130 frames, and no backward stripe follows the 65th of them. The position is then measured over ``A = 65 * 64 + 6 = 4166`` and ``B = 130 * 64 - 8192 = 128`` periods, so it must saturate to 65535 and select band 15, although ``2A`` exceeds the divider's 13-bit remainder. Bands 1 and 15 are written into bank A, which goes live during the gap.
 
-On the RTL of release 1.2 (run grade-2), the runs caught 27 of 30 mutants drawn over all modules and 17 of 20 drawn in control logic, and covered 98.3% of the lines and 96.5% of the branches or more. Six mutants survived. Four of them change no output for any input that a bench run may apply, for the reasons in the table below. The sweeps reach the register port's two survivors in every phase of both resets, and neither changes an output there. A unit bench or a side-by-side run catches the other two.
+On the RTL of release 1.2 (run grade-2), the runs caught 27 of 30 mutants drawn over all modules and 17 of 20 drawn in control logic, and covered 98.8% of the lines and 97.0% of the branches. Six mutants survived, for the reasons in the table below. Four of them change no output for any input that a bench run may apply, and one changes only power. The sweeps reach the register port's two survivors in every phase of both resets, and neither changes an output there. The sixth changes an output that no top-level run makes visible. A unit bench catches the power mutant, and a side-by-side run catches the sixth.
 
 The loop frequency F reaches its limits only when the tape runs about 50% off the sample rate. The reference model, with the loop made unstable by kp 0 and ki 7, took F no further than 2.7 million of its 8.4 million in 400 us (``python3 tests/units/loop_reach.py``). The unit bench of the channel state (``make loop-saturation``, in CI) therefore drives two channel-state units alone, engines 0 and 3, and chooses each aligned sample so that the phase detector keeps its sign. It takes F of six channels per unit into both limits and back at every kp and ki, with the phase wrapping both ways, and compares the phase, the frequency, y_valid, y_lost, the delay and every register read in every cycle against the reference model's loop step. Its run fails when a channel misses a limit. ``make loop-saturation-fails`` runs it on three mutants of a copy of chan_state.sv, each of which fails. The clamp of the phase after a wrap is the only part of the loop step that it cannot reach, because one wrap always brings the sum back into range.
 
@@ -540,9 +540,11 @@ chan_state.sv:201         bit 19 of F held at 1 in the     The flag matters only
 xtalk_cancel.sv:103       engine 3 never takes its last    Engine 3's last visit is channel 31, whose right neighbor does
                           visit's later neighbor from the  not exist, so the port gives zero. The mutant takes the engine's
                           port                             own history instead, which the term weights by channel 31's R1
-                                                           tap. No top-level run gives a visible product there. The
-                                                           canceller's side-by-side run (``make canceller-side-by-side-fails``,
-                                                           in CI) fails on a copy with this change in engine 3.
+                                                           tap. No top-level run shows the product, which suggests that no
+                                                           run gives channel 31 a nonzero R1 tap. That was not checked.
+                                                           The canceller's side-by-side run
+                                                           (``make canceller-side-by-side-fails``, in CI) fails on a copy
+                                                           with this change in engine 3.
 clock_gate.sv:8           the clock gate of tap bank A's   The port is only ever selected in cycles that open its gate, so
                           port 1 is always open            the extra clock edges read nothing and change no output. They
                                                            change only power. The unit bench of the tap store
@@ -572,7 +574,7 @@ reg_port.sv:133           reg_write, reg_addr and          The internal bus then
                                                            specification forbids.
 ========================= ================================ ==================================================================
 
-The lines and branches that the top-level runs leave uncovered are the saturation of F (chan_state.sv:214 to 234), the 8-bit saturations of the interpolator and the canceller (interp_engine.sv:221, xtalk_cancel.sv:211), which the workload's levels never reach, and the bypass of the reset synchronizers in scan test (reset_sync.sv:19).
+The lines and branches that the top-level runs leave uncovered are the saturation of F (chan_state.sv:345 and 348) and the saturation of the wrap counts at 255 (chan_state.sv:424 and 425), which the unit bench and the side-by-side run reach, the 8-bit saturations of the interpolator and the canceller (interp_engine.sv:238 and 239, xtalk_cancel.sv:273), which the workload's levels never reach, and the bypass of the reset synchronizers in scan test (reset_sync.sv:19).
 
 The lane words load at every slot 0, whether or not the lane takes a word, so that their registers differ from those of release 1.1 in periods whose run bit is clear. ``make lane-align-side-by-side`` runs release 1.1's lane receivers and aligner beside the current ones on the same lane pins and core inputs for 400,000 core_clk cycles. Each lane sends samples back to back with random gaps and stray frame marks, at a rate that changes at random between 6% slow and 6% fast, so that its FIFO runs dry and overflows. The lane resets, the core reset, the lane enables and the register accesses change at random. Every output of the aligner and the receivers is compared in every cycle, and each lane word while its run bit is set. The run fails when it sees fewer than 20,000 words taken, or fewer than 20 starts, underruns, overflows, flushed or disabled slots. ``make lane-align-side-by-side-fails`` runs it on two faults in copies of lane_rx.sv and lane_align.sv, a word loaded at slot 1 and a start that takes the newest word, each of which fails.
 

@@ -21,8 +21,9 @@ rae_ff_n40C_1v95.lib func   ff_n40C_1v95  timing model for hold at the chip
 rae.v                any    any           netlist for simulation and timing, without supply pins
 rae.pg.v             any    any           netlist with VDD and VSS, for LVS and power-aware checks
 rae_CORNER.spef      any    each          parasitics of rae.v, for timing the netlist alone or flat in the chip
-rae_func_CORNER.sdc  func   each          constraints of the functional mode
-rae_shift_CORNER.sdc shift  each          constraints of scan shift at 25 MHz
+rae_func_100_CORNER  func   each          constraints of the functional mode at the 100 MHz grade (``.sdc``)
+rae_func_80_CORNER   func   each          constraints of the functional mode at the 80 MHz grade (``.sdc``)
+rae_shift_CORNER.sdc shift  each          constraints of scan shift at 25 MHz, for both grades
 scan_chains.txt      shift  any           scan description, with every chain's flops in shift order
 capture_skew.txt     func   each          per-lane capture skew from the sign-off's extraction (``make handoff``)
 pins.rst             any    any           pin table by edge, written from the abstract
@@ -103,19 +104,21 @@ Each lane has 10 pins (lanes 1 and 2) or 11 pins (lanes 0 and 3, which carry rx_
 Clocks
 ------
 
-======== ========= =============================================================================================
-Clock    Period    Requirement at the board
-======== ========= =============================================================================================
-core_clk 12.5 ns   from the SoC clock generator, derived from the board reference
-rx_clkk  25 ns     forwarded by AFE k with its data, DDR. Its sample clock must be derived from the same board
-                   reference as core_clk, so that it delivers exactly one sample word per eight core_clk cycles
-                   on average
-buf_clk  10 ns     from the buffer manager, unrelated to the others
-======== ========= =============================================================================================
+======== =============== =======================================================================================
+Clock    Period          Requirement at the board
+======== =============== =======================================================================================
+core_clk 10 ns or 12.5   from the SoC clock generator, derived from the board reference
+rx_clkk  20 ns or 25,    forwarded by AFE k with its data. Its sample clock must be derived from the same board
+         DDR             reference as core_clk, so that it delivers exactly one sample word per eight core_clk
+                         cycles on average
+buf_clk  10 ns           from the buffer manager, unrelated to the others
+======== =============== =======================================================================================
+
+One layout serves two grades. The 100 MHz grade runs core_clk at 10 ns and the lanes at 20 ns, so that each reader gives 12.5 MS/s, and the 80 MHz grade runs them at 12.5 ns and 25 ns for 10 MS/s. Everything else is the same at both grades: buf_clk, scan shift at 25 MHz, the port budgets in ns, the pins and the power grid. The lane window narrows with the faster lanes: data may change between 3.0 and 7.0 ns after the edge that launched it at 100 MHz, and between 3.0 and 9.5 ns at 80 MHz. A chip that runs the block at 80 MHz reads the rae_func_80 constraints, and one that runs it at 100 MHz the rae_func_100 ones. The timing models hold no period and serve both grades.
 
 The AFE parts sample free-running, that is, without locking to the recorded data, and the block's timing loops recover the data's timing. Their sample clocks must nevertheless share the board reference with core_clk. A lane whose clock leaves that relation overflows or underruns its FIFO every few thousand samples, and each time it is counted and that lane alone is realigned, losing a few samples.
 
-The drive must keep the tape's bit rate at or below the AFE sample rate of 10 MS/s over its whole speed tolerance, so that the timing loops only repeat samples (which are marked invalid) and never skip recorded bits. A skip, should it occur, is flagged on det_lost.
+The drive must keep the tape's bit rate at or below the AFE sample rate (10 MS/s or 12.5 MS/s) over its whole speed tolerance, so that the timing loops only repeat samples (which are marked invalid) and never skip recorded bits. A skip, should it occur, is flagged on det_lost.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -142,7 +145,7 @@ All figures of this table come from run release-1.1. core_clk's tree is a trunk 
 Resets
 ------
 
-Each clock has its own active-low reset, which is asserted asynchronously and released inside the block through a synchronizer of its own domain. Any reset can be applied alone while the others run, and each must be held low for at least 100 ns (core_rst_n and rx_rst_nk) or 40 ns (buf_rst_n). What each does alone is given in the specification, section Resets. A lane's reset may be held low for as long as its AFE is powered down.
+Each clock has its own active-low reset, which is asserted asynchronously and released inside the block through a synchronizer of its own domain. Any reset can be applied alone while the others run, and each must be held low for at least four cycles of every clock that it reaches: 100 ns at 80 MHz and 80 ns at 100 MHz for core_rst_n and rx_rst_nk, and 40 ns for buf_rst_n. What each does alone is given in the specification, section Resets. A lane's reset may be held low for as long as its AFE is powered down.
 
 The buffer manager's register requester must be reset with buf_rst_n. It must hold reg_req low while buf_rst_n is asserted and drop a transfer that the reset cuts off, because the port loads a request's address and data even during its reset and would accept a held request a second time after it. The interface specification gives the outcome of each reset in each phase of a transfer.
 

@@ -10,24 +10,24 @@ Views
 
 ``make views`` writes the views into build/handoff from the routed database, and ``make handoff`` adds the capture-skew report and the equivalence of the hand-off netlist with the RTL. The abstract and the three timing models are also committed under views/, each naming in its first line the target that generates it. In runs views-1 and views-2 a second ``make views`` wrote every view again to the byte, and in run release-1.1 the sign-off found the committed abstract and timing models equal to the rebuilt ones.
 
-==================== ====== ============= ============================================================================
-File                 Mode   Corner        Use
-==================== ====== ============= ============================================================================
-rae.gds              any    any           the layout that the sign-off judged, metal fill included, for the chip's GDS
-rae.lef              any    any           abstract for the chip's floorplan, placement and routing
-rae_ss_100C_1v60.lib func   ss_100C_1v60  timing model for setup at the chip
-rae_tt_025C_1v80.lib func   tt_025C_1v80  timing model at the typical corner
-rae_ff_n40C_1v95.lib func   ff_n40C_1v95  timing model for hold at the chip
-rae.v                any    any           netlist for simulation and timing, without supply pins
-rae.pg.v             any    any           netlist with VDD and VSS, for LVS and power-aware checks
-rae_CORNER.spef      any    each          parasitics of rae.v, for timing the netlist alone or flat in the chip
-rae_func_100_CORNER  func   each          constraints of the functional mode at the 100 MHz grade (``.sdc``)
-rae_func_80_CORNER   func   each          constraints of the functional mode at the 80 MHz grade (``.sdc``)
-rae_shift_CORNER.sdc shift  each          constraints of scan shift at 25 MHz, for both grades
-scan_chains.txt      shift  any           scan description, with every chain's flops in shift order
-capture_skew.txt     func   each          per-lane capture skew from the sign-off's extraction (``make handoff``)
-pins.rst             any    any           pin table by edge, written from the abstract
-==================== ====== ============= ============================================================================
+======================== ====== ============= ============================================================================
+File                     Mode   Corner        Use
+======================== ====== ============= ============================================================================
+rae.gds                  any    any           the layout that the sign-off judged, metal fill included, for the chip's GDS
+rae.lef                  any    any           abstract for the chip's floorplan, placement and routing
+rae_ss_100C_1v60.lib     func   ss_100C_1v60  timing model for setup at the chip
+rae_tt_025C_1v80.lib     func   tt_025C_1v80  timing model at the typical corner
+rae_ff_n40C_1v95.lib     func   ff_n40C_1v95  timing model for hold at the chip
+rae.v                    any    any           netlist for simulation and timing, without supply pins
+rae.pg.v                 any    any           netlist with VDD and VSS, for LVS and power-aware checks
+rae_CORNER.spef          any    each          parasitics of rae.v, for timing the netlist alone or flat in the chip
+rae_func_100_CORNER.sdc  func   each          constraints of the functional mode at the 100 MHz grade
+rae_func_80_CORNER.sdc   func   each          constraints of the functional mode at the 80 MHz grade
+rae_shift_CORNER.sdc     shift  each          constraints of scan shift at 25 MHz, for both grades
+scan_chains.txt          shift  any           scan description, with every chain's flops in shift order
+capture_skew.txt         func   each          per-lane capture skew from the sign-off's extraction (``make handoff``)
+pins.rst                 any    any           pin table by edge, written from the abstract
+======================== ====== ============= ============================================================================
 
 ==================== ========================================================================== ===========
 Abstract             Content                                                                    Run

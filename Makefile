@@ -57,7 +57,8 @@ signoff-run:
 # own checks and the rest of the hand-off run even where the command fails, and the target then
 # fails.
 signoff: signoff-layout
-	status=0; $(MAKE) views || status=1; \
+	status=0; $(MAKE) layout-checks layout-checks-fail || status=1; \
+	$(MAKE) views || status=1; \
 	$(MAKE) signoff-run || status=1; \
 	$(MAKE) signoff-clocks scan-shift scan-shift-fails reset-unknowns reset-unknowns-fails || status=1; \
 	$(MAKE) handoff || status=1; \

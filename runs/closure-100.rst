@@ -27,7 +27,7 @@ Release 1.1's RTL routed at -0.256 ns over 416 endpoints in the loop step, and i
 
 In the build of 63ad1ff the sign-off found three pins of trk_skew at 1.62 ns of slew against 1.5 ns, on a 1.5 mm net from the servo decoder to the four engines. The following build did not show it. A slew margin at global route and an electrical repair on the routed layout (52e61a2) cost 0.35 ns of setup on a register read path through the router's detours and were taken back.
 
-From f4f4ac7 on, the project's clock check found the delay banks' clock pins up to 1.1 ns earlier than the registers (skew 1.119 ns against 0.7 ns). The flow hangs an SRAM clock pin on the register tree only where a register of its clock lies within 150 um. The write clocks of the banks lie 400 to 860 um from their engine's registers, so they stayed on the tree builder's net, and it gave them leaves of their own that its balance did not reach. With a reach of 1,000 um (8a3f668) every bank clock pin hangs on the nearest leaf of its engine's tree, through a clkbuf_8 of its own beside that leaf's driver when the pin is more than 100 um away. The far pins then became the latest sinks of their engines, 0.3 to 0.5 ns after the registers on the 400 to 920 um wire from that buffer, and the trunk balance, which matches the latest sink below each tap, brought the engines' registers earlier to meet them. Engine 0's registers came to 2.707 ns while the tap banks' clock pins stayed at 3.56 ns, so the insertion (3.563 ns against 3.5 ns) and the skew (0.856 ns) both miss::
+From f4f4ac7 on, the project's clock check found the delay banks' clock pins up to 1.1 ns earlier than the registers (skew 1.119 ns against 0.7 ns). The flow hangs an SRAM clock pin on the register tree only where a register of its clock lies within 150 um. The write clocks of the banks lie 400 to 860 um from their engine's registers, so they stayed on the tree builder's net, and it gave them leaves of their own that its balance did not reach. With a reach of 1,000 um (8a3f668) every bank clock pin hangs on the nearest leaf of its engine's tree, through a clkbuf_8 of its own beside that leaf's driver when the pin is more than 100 um away. The far pins then became the latest sinks of their engines, 0.3 to 0.5 ns after the registers on the 400 to 920 um wire from that buffer, and the trunk balance matches the latest sink below each tap, so it balanced the engines on those pins rather than on their registers. That is the likely reason why the registers of engine 0 came out early, but it was not traced further. Engine 0's registers were at 2.707 ns while the tap banks' clock pins stayed at 3.56 ns, so the insertion (3.563 ns against 3.5 ns) and the skew (0.856 ns) both miss::
 
    core_clk: 7891 sinks, insertion 2.707 to 3.563 ns, mean 2.910 ns, skew 0.856 ns
      2.707 ns g_engine[0].u_engine.u_chan_state.loop_frequency[21]$_DFF_P_/CLK

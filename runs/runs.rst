@@ -186,3 +186,43 @@ Every run that decided something, oldest first. WNS is the worst setup slack at 
      - 0
      - 541,294
      - release-1.1.rst: SIGNOFF PASS at the release bars, area -10.1%, power -9.2%, views rebuilt equal
+   * - grade-1
+     - 3223ba7
+     - placement at 10 ns, before timing repair
+     - -0.933
+     - -133.8
+     -
+     -
+     -
+     -
+     - grade-1.rst: release 1.1's RTL at 10 ns, four units beyond the bound
+   * - overflow-1
+     - 2f675fb
+     - global route, release 1.1 at 80 MHz
+     -
+     -
+     -
+     - 40 to 1
+     -
+     -
+     - overflow-1.rst: the overflow lies beside the met4 straps in the loop regions
+   * - grade-2
+     - f4f4ac7
+     - placement at 10 ns, before timing repair
+     - +0.093
+     - 0
+     -
+     -
+     -
+     -
+     - grade-2.rst: read address, canceller, loop step and lane words restructured
+   * - closure-100
+     - 8a3f668
+     - GDS at 10 ns
+     - +0.119
+     - 0
+     - +0.175
+     - 11
+     - 0
+     - 574,657
+     - closure-100.rst: timing closed at 100 MHz, core_clk insertion and skew missed

@@ -13,6 +13,7 @@ include tb/bench.mk
 include scripts/checks.mk
 include tests/equivalence/lane_align.mk
 include tests/units/units.mk
+include tests/equivalence/reference.mk
 include tests/equivalence/equivalence.mk
 include tests/equivalence/canceller.mk
 include tests/equivalence/chan_state.mk

@@ -1,7 +1,6 @@
 CANCELLER_WORK := build/equivalence/canceller
 CANCELLER_FAILS := build/equivalence/canceller_fails
 CANCELLER_BENCH := tests/equivalence/canceller_tb.sv
-CANCELLER_RELEASE := cce9ae5
 CANCELLER_CYCLES ?= 200000
 
 .PHONY: canceller-side-by-side canceller-side-by-side-fails
@@ -9,8 +8,7 @@ CANCELLER_CYCLES ?= 200000
 # release 1.1's canceller, renamed so that it can run beside the current one
 $(CANCELLER_WORK)/xtalk_cancel_release_1_1.sv:
 	mkdir -p $(CANCELLER_WORK)
-	git show $(CANCELLER_RELEASE):rtl/xtalk_cancel.sv \
-	    | sed 's/^module xtalk_cancel #/module xtalk_cancel_release_1_1 #/' > $@.tmp
+	sed 's/^module xtalk_cancel #/module xtalk_cancel_release_1_1 #/' $(REFERENCE_RTL)/xtalk_cancel_1_1.sv > $@.tmp
 	grep -q '^module xtalk_cancel_release_1_1 #' $@.tmp
 	mv $@.tmp $@
 

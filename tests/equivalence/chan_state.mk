@@ -1,7 +1,6 @@
 LOOP_STEP_WORK := build/equivalence/loop_step
 LOOP_STEP_FAILS := build/equivalence/loop_step_fails
 LOOP_STEP_BENCH := tests/equivalence/chan_state_tb.sv
-LOOP_STEP_RELEASE := cce9ae5
 LOOP_STEP_CYCLES ?= 200000
 
 .PHONY: loop-step-side-by-side loop-step-side-by-side-fails
@@ -9,8 +8,7 @@ LOOP_STEP_CYCLES ?= 200000
 # release 1.1's channel state, renamed so that it can run beside the current one
 $(LOOP_STEP_WORK)/chan_state_release_1_1.sv:
 	mkdir -p $(LOOP_STEP_WORK)
-	git show $(LOOP_STEP_RELEASE):rtl/chan_state.sv \
-	    | sed 's/^module chan_state #/module chan_state_release_1_1 #/' > $@.tmp
+	sed 's/^module chan_state #/module chan_state_release_1_1 #/' $(REFERENCE_RTL)/chan_state_1_1.sv > $@.tmp
 	grep -q '^module chan_state_release_1_1 #' $@.tmp
 	mv $@.tmp $@
 

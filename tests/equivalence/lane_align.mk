@@ -1,7 +1,6 @@
 LANE_ALIGN_WORK := build/equivalence/lane_align
 LANE_ALIGN_FAILS := build/equivalence/lane_align_fails
 LANE_ALIGN_BENCH := tests/equivalence/lane_align_tb.sv
-LANE_ALIGN_RELEASE := cce9ae5
 LANE_ALIGN_CYCLES ?= 400000
 
 .PHONY: lane-align-side-by-side lane-align-side-by-side-fails
@@ -9,8 +8,8 @@ LANE_ALIGN_CYCLES ?= 400000
 # release 1.1's lane receiver and aligner, renamed so that they can run beside the current ones
 $(LANE_ALIGN_WORK)/release_1_1.sv:
 	mkdir -p $(LANE_ALIGN_WORK)
-	git show $(LANE_ALIGN_RELEASE):rtl/lane_rx.sv | sed 's/^module lane_rx #/module lane_rx_release #/' > $@.tmp
-	git show $(LANE_ALIGN_RELEASE):rtl/lane_align.sv | sed 's/^module lane_align (/module lane_align_release (/' >> $@.tmp
+	sed 's/^module lane_rx #/module lane_rx_release #/' $(REFERENCE_RTL)/lane_rx_1_1.sv > $@.tmp
+	sed 's/^module lane_align (/module lane_align_release (/' $(REFERENCE_RTL)/lane_align_1_1.sv >> $@.tmp
 	grep -q '^module lane_rx_release #' $@.tmp
 	grep -q '^module lane_align_release (' $@.tmp
 	mv $@.tmp $@

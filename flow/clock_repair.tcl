@@ -73,7 +73,7 @@ foreach entry $::sram_clock_pins {
     # it does not slow the edges of the registers on that leaf.
     if {$distance > 100 * $dbu} {
         set driver [[driver_of $net] getInst]
-        set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+        set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
         set index [incr ::sram_clock_buffers]
         set buffer [odb::dbInst_create $block $master "sram_clock_buffer_$index"]
         set branch [odb::dbNet_create $block "sram_clock_$index"]

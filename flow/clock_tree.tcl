@@ -164,12 +164,9 @@ foreach bank {a b} {
 
 # SRAM clock pins
 # The tree builder would give the macros a tree of their own, balanced apart from the registers
-# that talk to them. A clock pin with registers of its own clock within 1,000 um is taken off before
+# that talk to them. A clock pin with registers of its own clock within 150 um is taken off before
 # the tree is built and hung on the register tree afterwards (clock_repair.tcl), on the nearest
-# leaf. A pin with none nearby stays on, so that the tree builder buffers the way to it. With a
-# reach of 150 um the delay banks' write clocks, 400 to 860 um from their engine's registers,
-# stayed on, and the tree builder gave them leaves up to 1.1 ns earlier than the registers (run
-# closure-100).
+# leaf. A pin with none nearby stays on, so that the tree builder buffers the way to it.
 proc registers_near {net x y reach {depth 0}} {
     foreach pin [$net getITerms] {
         set inst [$pin getInst]
@@ -205,7 +202,7 @@ foreach inst [$block getInsts] {
             utl::error FLW 974 "[$inst getName]/$name is not connected"
         }
         set box [$pin getBBox]
-        if {![registers_near $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [expr {1000 * $dbu}]]} {
+        if {![registers_near $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [expr {150 * $dbu}]]} {
             utl::info FLW 976 "[$inst getName]/$name stays on [$net getName] for the tree"
             continue
         }

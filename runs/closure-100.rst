@@ -11,13 +11,14 @@ Build (commit)                  Change                                          
                                                                                                     (ns)     endpoints  skew (ns)
 =============================== ========================================================= ========= ======== ========== ===========
 release 1.1's RTL (3223ba7)     constraints at 100 MHz                                    35        -0.256   416        0.383
-read address and canceller      RTL of run grade-2, in part                               121       -0.220   395        0.268
+read address and canceller      RTL of run grade-2, in part                               121       -0.220   395        not read
 loop step (63ad1ff)             met4 straps 54.28 um apart, spine 120 um, density 0.50,   4         -0.105   3          0.268
                                 kp and ki copies in the loop regions
-lane words (f4f4ac7)            last repair keeps 0.25 ns of setup in hand                13        +0.098   0          1.119
+lane words (f4f4ac7), release   last repair keeps 0.25 ns of setup in hand                13        +0.098   0          1.119
 global-route changes (52e61a2)  slew margin at global route, electrical repair on the     1         -0.249   1          1.146
                                 routed layout, 10% reserve on met3, a last full route
-bank clocks (8a3f668)           every bank clock pin on its engine's register tree        11        +0.119   0          0.856
+bank clocks (8a3f668), taken    every bank clock pin on its engine's register tree        11        +0.119   0          0.856
+back
 =============================== ========================================================= ========= ======== ========== ===========
 
 Causes and fixes
@@ -35,7 +36,12 @@ From f4f4ac7 on, the project's clock check found the delay banks' clock pins up 
      3.505 ns g_engine[1].u_engine.u_bank_odd.u_macro/clk0
      3.563 ns u_tap_store.u_bank_a.u_macro/clk1
 
-The next step would balance each engine on its registers and bring the far bank pins in with the delay cells that the tap banks already use, but it was not tried before the release. Timing closed in this build at +0.119 ns in func and +0.536 ns in shift at the slow corner, with hold +0.175 ns at the fast corner, and it is the layout of release 1.2.
+Timing closed in this build at +0.119 ns in func and +0.536 ns in shift at the slow corner, with hold +0.175 ns at the fast corner. The sign-off's clock check, run on it with the 100 MHz configuration, failed: it holds each port's registers within 0.5 ns of the clock's mean arrival, and the detector's port registers came 0.569 ns after it::
+
+   FAIL  clocks       39 of 40 items passed, 735 s
+           fail port_skew/func/ss_100C_1v60/core_clk: 0.56924 ns (at most 0.5), det_data[13]$_DFF_P_/CLK at 3.64, mean 3.071; 9 of 97 port registers over
+
+The change was therefore taken back (1fc2626), and release 1.2 is the layout of f4f4ac7, whose sign-off checks of slack, electrical limits, clocks, corners, power and IR drop had passed at 100 MHz. Its own clock check misses the skew target by the early bank write clocks (1.119 ns against 0.7 ns), with the insertion delay within its target (3.191 ns). The next step would hang the bank pins on the register tree and balance each engine on its registers alone, with the far bank pins brought in by the delay cells that the tap banks already use. It was not tried before the release.
 
 Global routing
 --------------
@@ -55,11 +61,11 @@ the same with 10% on met4, or with 100 rounds               1
 reserve of 45%, 35%, 10% and 10% on met1 to met4            171
 =========================================================== ========
 
-No attempt reached zero. The last edge lies on met1 or met3 beside a strap in engine 3's loop region, where the router rates a 27.6 um window at 116% of what detailed routing can fill. Detailed routing finished without a violation in every build, and the edges that the router counts over all have free tracks. The target stays listed with its best figure, one track on one gcell edge (52e61a2). The release keeps the stock reserve, 4 to 13 tracks (11 in its own build), because the changes that reached one track cost setup in the build that carried them.
+No attempt reached zero. The last edge lies on met1 or met3 beside a strap in engine 3's loop region, where the router rates a 27.6 um window at 116% of what detailed routing can fill. Detailed routing finished without a violation in every build, and the edges that the router counts over all have free tracks. The target stays listed with its best figure, one track on one gcell edge (52e61a2). The release keeps the stock reserve, 13 tracks in its own build, because the changes that reached one track cost setup in the build that carried them.
 
 Not checked
 -----------
 
-- The clock targets of the release's layout, which miss as above. The flow's final report and the sign-off read the same layout, so the sign-off's clock check, which judges the tree against the ports' mean arrival, is no substitute.
+- The clock skew target of the release's layout, which misses as above. The flow's final report and the sign-off read the same layout, so the sign-off's clock check, which judges the tree against the ports' mean arrival, is no substitute.
 - The effect of the global-route changes of 52e61a2 on timing alone, apart from the slew margin and the electrical repair that came with them.
 - A layout at the 80 MHz constraints. The one layout is signed off at both grades instead (run release-1.2).

@@ -17,8 +17,8 @@ loop step (63ad1ff)             met4 straps 54.28 um apart, spine 120 um, densit
 lane words (f4f4ac7), release   last repair keeps 0.25 ns of setup in hand                13        +0.098   0          1.119
 global-route changes (52e61a2)  slew margin at global route, electrical repair on the     1         -0.249   1          1.146
                                 routed layout, 10% reserve on met3, a last full route
-bank clocks (8a3f668), taken    every bank clock pin on its engine's register tree        11        +0.119   0          0.856
-back
+bank clocks (8a3f668)           every bank clock pin on its engine's register tree,       11        +0.119   0          0.856
+                                taken back
 =============================== ========================================================= ========= ======== ========== ===========
 
 Causes and fixes

@@ -43,6 +43,23 @@ Timing closed in this build at +0.119 ns in func and +0.536 ns in shift at the s
 
 The change was therefore taken back (1fc2626), and release 1.2 is the layout of f4f4ac7, whose sign-off checks of slack, electrical limits, clocks, corners, power and IR drop had passed at 100 MHz. Its own clock check misses the skew target by the early bank write clocks (1.119 ns against 0.7 ns), with the insertion delay within its target (3.191 ns). The next step would hang the bank pins on the register tree and balance each engine on its registers alone, with the far bank pins brought in by the delay cells that the tap banks already use. It was not tried before the release.
 
+Worst paths
+-----------
+
+Before, in the layout of release 1.1's RTL at 10 ns (flow's final report, ss_100C_1v60)::
+
+   Startpoint: g_engine[0].u_engine.u_xtalk.y_loop (canceller, visit cycle 5)
+   Endpoint:   g_engine[0].u_engine.u_chan_state.phase[7][11] (loop step, visit cycle 6)
+   -0.26   slack (VIOLATED), 416 endpoints failing
+
+After, in the layout of release 1.2 (f4f4ac7)::
+
+   Startpoint: g_engine[1].u_engine.u_chan_state.stage_channel[1] (loop step's stage, visit cycle 7)
+   Endpoint:   g_engine[1].u_engine.u_chan_state.delay[12] (delay of the next visit's cycle -1)
+   0.10    slack (MET)
+
+The new worst path is the chain that design review G9 named: from the staged result through the saturation select, the wrap and the bypass into the next visit's delay. The sign-off read +0.244 ns on the same layout.
+
 Global routing
 --------------
 

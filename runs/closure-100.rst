@@ -48,9 +48,11 @@ Worst paths
 
 Before, in the layout of release 1.1's RTL at 10 ns (flow's final report, ss_100C_1v60)::
 
-   Startpoint: g_engine[0].u_engine.u_xtalk.y_loop (canceller, visit cycle 5)
+   Startpoint: u_reg_port.kp[1] (the one copy of kp, in the register port)
    Endpoint:   g_engine[0].u_engine.u_chan_state.phase[7][11] (loop step, visit cycle 6)
    -0.26   slack (VIOLATED), 416 endpoints failing
+
+It starts at kp, which the register port held once for all four engines, and runs through the loop step's shifter and sums. Release 1.2 keeps a copy of kp and ki for each engine in its loop region (design review G8).
 
 After, in the layout of release 1.2 (f4f4ac7)::
 

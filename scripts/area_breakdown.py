@@ -493,9 +493,10 @@ def write_tsv(path, header, rows):
 
 
 def main():
-    if len(sys.argv) != 4:
-        fail('usage: area_breakdown.py RELEASE_FOLDER SIGNOFF_RUN OUTPUT')
-    project, signoff, output = (os.path.abspath(argument) for argument in sys.argv[1:])
+    if len(sys.argv) not in (4, 5):
+        fail('usage: area_breakdown.py RELEASE_FOLDER SIGNOFF_RUN OUTPUT [LIMITS]')
+    project, signoff, output = (os.path.abspath(argument) for argument in sys.argv[1:4])
+    limits = sys.argv[4] if len(sys.argv) == 5 else os.path.join('signoff', 'rae.limits.toml')
     pdk = os.environ.get('PDK_ROOT', '/opt/pdk')
     results = os.path.join(project, 'build', 'flow', 'results', 'sky130hd', 'rae')
     global FINAL
@@ -584,7 +585,7 @@ def main():
     found = attribute(final, final_pins)
     classes, units, clock_parts, clock_pins, by_instance, activity = power_breakdown(signoff, final, final_pins, found, liberty)
     assumed = {}
-    with open(need(os.path.join(project, 'signoff', 'rae.limits.toml')), 'rb') as handle:
+    with open(need(os.path.join(project, limits)), 'rb') as handle:
         assumed = tomllib.load(handle).get('power', {}).get('macro_mw', {})
     macro_masters = collections.Counter(row['cell'] for row in final.values() if row['type'] == 'BLOCK')
     added = sum(assumed.get(master, 0.0) * count for master, count in macro_masters.items())

@@ -19,7 +19,7 @@ global-route changes (52e61a2)  slew margin at global route, electrical repair o
                                 routed layout, 10% reserve on met3, a last full route
 bank clocks (8a3f668)           every bank clock pin on its engine's register tree,       11        +0.119   0          0.856
                                 taken back
-balance on registers (exp-clock) as 8a3f668, each engine balanced on its registers      10        +0.152   0          0.644
+register balance (88d41c8)      as 8a3f668, each engine balanced on its registers        10        +0.152   0          0.644
 =============================== ========================================================= ========= ======== ========== ===========
 
 Causes and fixes
@@ -42,7 +42,7 @@ Timing closed in this build at +0.119 ns in func and +0.536 ns in shift at the s
    FAIL  clocks       39 of 40 items passed, 735 s
            fail port_skew/func/ss_100C_1v60/core_clk: 0.56924 ns (at most 0.5), det_data[13]$_DFF_P_/CLK at 3.64, mean 3.071; 9 of 97 port registers over
 
-The change was therefore taken back (1fc2626), and release 1.2 is the layout of f4f4ac7, whose sign-off checks of slack, electrical limits, clocks, corners, power and IR drop had passed at 100 MHz. Its own clock check misses the skew target by the early bank write clocks (1.119 ns against 0.7 ns), with the insertion delay within its target (3.191 ns). A third attempt, started after the release had begun, hangs every bank pin on its engine's tree as in 8a3f668 and balances each engine's tap on the latest register below it, leaving the bank pins out where a tap has registers (``tap_latency`` in clock_balance.tcl, branch exp-clock, commit 8a3f668 with that change). It met both clock targets on the flow's extraction, insertion 3.338 ns and skew 0.644 ns (2.694 to 3.338 ns, the latest sinks the far bank pins), with setup +0.152 ns and hold +0.174 ns, and the sign-off's clock check with the 100 MHz configuration passed (40 of 40 items). It came too late for release 1.2 and is not in main's flow, so that main keeps the layout that release 1.2 signed off. It was not signed off in full.
+The change was therefore taken back (1fc2626), and release 1.2 is the layout of f4f4ac7, whose sign-off checks of slack, electrical limits, clocks, corners, power and IR drop had passed at 100 MHz. Its own clock check misses the skew target by the early bank write clocks (1.119 ns against 0.7 ns), with the insertion delay within its target (3.191 ns). A third attempt, started after the release had begun, hangs every bank pin on its engine's tree as in 8a3f668 and balances each engine's tap on the latest register below it, leaving the bank pins out where a tap has registers (``tap_latency`` in clock_balance.tcl, commit 88d41c8 on the branch exp-clock, which is 8a3f668 with that change). It met both clock targets on the flow's extraction, insertion 3.338 ns and skew 0.644 ns (2.694 to 3.338 ns, the latest sinks the far bank pins), with setup +0.152 ns and hold +0.174 ns, and the sign-off's clock check with the 100 MHz configuration passed (40 of 40 items). It came too late for release 1.2 and is not in main's flow, so that main keeps the layout that release 1.2 signed off. It was not signed off in full.
 
 Worst paths
 -----------

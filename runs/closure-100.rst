@@ -19,7 +19,7 @@ global-route changes (52e61a2)  slew margin at global route, electrical repair o
                                 routed layout, 10% reserve on met3, a last full route
 bank clocks (8a3f668)           every bank clock pin on its engine's register tree,       11        +0.119   0          0.856
                                 taken back
-register balance (88d41c8)      as 8a3f668, each engine balanced on its registers        10        +0.152   0          0.644
+register balance (88d41c8)      as 8a3f668, each engine balanced on its registers         10        +0.152   0          0.644
 =============================== ========================================================= ========= ======== ========== ===========
 
 Causes and fixes

@@ -45,7 +45,7 @@ Step Change                                                                     
 8    both modes, slew limit 1.5 ns with half of it held at placement                                          -1.278     loop step -1.28, canceller -0.59
 9    synthesis at high effort                                                                                 -0.529     canceller -0.53
 10   tap bank clock gates, end strips one row longer                                                          -0.507     canceller -0.51
-11   the outline of release 1.0.1 given by its corners (the layout of release 1.1)                             -0.280     loop step -0.28, canceller -0.13
+11   the outline of release 1.0.1 given by its corners (release 1.1's layout)                                 -0.280     loop step -0.28, canceller -0.13
 ==== ======================================================================================================== ========== ====================================
 
 In step 4 and again in steps 6 and 8 the loop step's paths carried 2 to 2.5 ns of slew buffers on long wires. The placer's routability mode had spread each engine over its whole region, and the region's two halves lie on either side of the 240 um spine, so the canceller and the channel state of engine 0 were placed 300 to 500 um apart. Step 5 packs the engines and step 7 keeps the loop from the interpolated sample to the phase in the south half. The synthesis netlists of steps 8 and 9 read the same RTL; at medium effort the loop step's sums came out slow, and high effort, which also builds at medium and keeps the better netlist, left the whole placed design within the bound.

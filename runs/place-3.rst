@@ -36,13 +36,13 @@ Step Change                                                                     
 ==== ======================================================================================================== ========== ====================================
 0    release 1.0.1                                                                                            -2.687     canceller -2.69, loop step -2.37
 1    synthesis counts the constraints' 5% late derate                                                         -3.568     loop step -3.57, canceller -0.85
-2    loop step: phase sum for each outcome of the saturation beside the frequency sum                          -2.730     canceller -2.73, loop step -1.19
+2    loop step: phase sum for each outcome of the saturation beside the frequency sum                         -2.730     canceller -2.73, loop step -1.19
 3    loop step: saturation from the carry of the low 15 bits, phase plus frequency over 256 taken in cycle 5  -2.227     canceller -2.23, loop step within
 4    canceller restructure (design review C1 to C5)                                                           -3.206     loop step -3.21 (long wires)
 5    routability mode of the placer off                                                                       -0.661     loop step -0.66, canceller -0.57
-6    the loop's own copy of y, the previous sample's negation in cycle 5                                     -1.025     loop step -1.03 (long wires)
-7    interpolator, canceller and loop step in one half of the engine's column                                -0.276     canceller -0.28
-8    both modes, slew limit 1.5 ns with half of it held at placement                                          -1.278     loop step -1.28, canceller -0.59
+6    the loop's own copy of y, the previous sample's negation in cycle 5                                      -1.025     loop step -1.03 (long wires)
+7    interpolator, canceller and loop step in one half of the engine's column                                 -0.276     canceller -0.28
+8    both modes, slew limit                                                                                   1.5        ns with half of it held at placement                                          -1.278     loop step -1.28, canceller -0.59
 9    synthesis at high effort                                                                                 -0.529     canceller -0.53
 10   tap bank clock gates, end strips one row longer                                                          -0.507     canceller -0.51
 11   the outline of release 1.0.1 given by its corners (release 1.1's layout)                                 -0.280     loop step -0.28, canceller -0.13

@@ -132,12 +132,12 @@ Clock    Mean arrival at Mean arrival at Mean arrival at Latest sink at
          ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95    ss_100C_1v60
          (ns)            (ns)            (ns)            (ns)
 ======== =============== =============== =============== =================
-core_clk 3.231           1.792           1.186           3.362
-buf_clk  1.169           0.677           0.473           1.203
-rx_clk0  1.096           0.619           0.422           1.110
-rx_clk1  1.096           0.621           0.424           1.119
-rx_clk2  0.888           0.518           0.361           0.933
-rx_clk3  0.999           0.573           0.397           1.012
+core_clk 3.194           1.763           1.155           CORE_LATEST
+buf_clk  1.379           0.790           0.540           BUF_LATEST
+rx_clk0  1.105           0.623           0.424           RX0_LATEST
+rx_clk1  1.120           0.633           0.429           RX1_LATEST
+rx_clk2  1.028           0.580           0.396           RX2_LATEST
+rx_clk3  1.107           0.623           0.423           RX3_LATEST
 ======== =============== =============== =============== =================
 
 All figures of this table come from run release-1.1. core_clk's tree is a trunk of placed buffers from the pin to the engine and tap-bank clock gates and the groups of ungated registers, balanced on OpenROAD's extraction of the routed layout, and its insertion delay spreads by 0.30 ns over its registers and SRAM clock pins on the sign-off's extraction.

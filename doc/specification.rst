@@ -556,9 +556,10 @@ sync_2ff.sv:13            the second flop of the register  The first flop is sti
                           not reset                        reg_addr and reg_wdata of the internal bus can load, and every
                                                            access loads them again in its cycle ``c0``.
 sync_2ff.sv:13            lane 3's write-pointer           The stages load the write pointer at every core_clk edge of the
-                          synchronizer is never reset      reset, which lasts at least four edges, so they hold the reset
-                                                           pointer when it ends, as the cleared stages would. The lane does
-                                                           not start before two words have crossed after it.
+                          synchronizer is never reset      reset, which lasts at least four edges, so they hold the pointer
+                                                           when it ends, where the cleared stages show it three edges later.
+                                                           The lane starts only after a flush and two new words, so no run
+                                                           sees the difference. This was argued, not proven.
 reset_sync.sv:19          the reset synchronizer of lane   The mutant differs only when rx_rst_n1 is released while
                           1 is never bypassed              test_mode is high, and lane 1 then leaves reset two rx_clk1
                                                            edges later. test_mode is static and high only in scan test,

@@ -524,7 +524,7 @@ rx_rst_nk    rx_reset (each lane once, the others running)   rx_reset (the AFE s
 
 The servo run ends in a gap in the servo pattern that is longer than the 8192 periods over which pulse intervals are taken. No forward stripe follows the one at 179.5 us for 130 frames, and no backward stripe follows the 65th of them. The position is then measured over ``A = 65 * 64 + 6 = 4166`` and ``B = 130 * 64 - 8192 = 128`` periods, so it must saturate to 65535 and select band 15, although ``2A`` exceeds the divider's 13-bit remainder. Bands 1 and 15 are written into bank A, which goes live during the gap.
 
-On the RTL of release 1.2, the runs caught 26 of 30 mutants drawn over all modules and 17 of 20 drawn in control logic in the release's sign-off (run release-1.2), and 27 of 30 and 17 of 20 in run grade-2, which drew other mutants of the same RTL. They covered 98.8% of the lines and 97.1% of the branches. Seven mutants survived in one run or the other, for the reasons in the table below. Five of them change no output for any input that a bench run may apply, and one changes only power. The sweeps reach the register port's two survivors in every phase of both resets, and neither changes an output there. The seventh changes an output that no top-level run makes visible. A unit bench catches the power mutant, and a side-by-side run catches the seventh.
+On the RTL of release 1.2, the runs caught 26 of 30 mutants drawn over all modules and 17 of 20 drawn in control logic in the release's sign-off (run release-1.2), and 27 of 30 and 17 of 20 in run grade-2, on the RTL before the change of the lane words. They covered 98.8% of the lines and 97.1% of the branches. Seven mutants survived in one run or the other, for the reasons in the table below. Five of them change no output for any input that a bench run may apply, and one changes only power. The sweeps reach the register port's two survivors in every phase of both resets, and neither changes an output there. The seventh changes an output that no top-level run makes visible. A unit bench catches the power mutant, and a side-by-side run catches the seventh.
 
 The loop frequency F reaches its limits only when the tape runs about 50% off the sample rate. The reference model, with the loop made unstable by kp 0 and ki 7, took F no further than 2.7 million of its 8.4 million in 400 us (``python3 tests/units/loop_reach.py``). The unit bench of the channel state (``make loop-saturation``, in CI) therefore drives two channel-state units alone, engines 0 and 3, and chooses each aligned sample so that the phase detector keeps its sign. It takes F of six channels per unit into both limits and back at every kp and ki, with the phase wrapping both ways, and compares the phase, the frequency, y_valid, y_lost, the delay and every register read in every cycle against the reference model's loop step. Its run fails when a channel misses a limit. ``make loop-saturation-fails`` runs it on three mutants of a copy of chan_state.sv, each of which fails. The clamp of the phase after a wrap is the only part of the loop step that it cannot reach, because one wrap always brings the sum back into range.
 

@@ -211,7 +211,7 @@ A fourth change concerns the lane aligner (``lane_align``), whose lane words mis
    * - G2
      - Release 1.1 passed the sign-off's mutation check with 26 of 30 mutants killed, against a bar of 85%, so one more survivor fails it. The hand-written recode, row selection and bias of the canceller give new mutants whose effect on ``y`` is confined to a few operand values or hidden by saturation.
      - medium
-     - The mutation check runs on the restructured RTL before the merge, and any canceller survivor gets a bench case or unit check that kills it. On the merged RTL it caught 27 of 30 mutants and 17 of 20 in control logic. The canceller's one survivor (``xtalk_cancel.sv:103``, engine 3's last visit taking its own history for the absent right neighbor) is caught by the side-by-side run.
+     - The mutation check runs on the restructured RTL before the merge, and any canceller survivor gets a bench case or unit check that kills it. On the merged RTL before the lane-word change it caught 27 of 30 mutants and 17 of 20 in control logic, and in the sign-off of release 1.2 26 of 30 and 17 of 20, with a survivor in lane 3's write-pointer synchronizer that the specification explains. The canceller's one survivor (``xtalk_cancel.sv:103``, engine 3's last visit taking its own history for the absent right neighbor) is caught by the side-by-side run.
      - the sign-off's mutation check, and ``make canceller-side-by-side-fails``
    * - G3
      - The odd bank's select was written as the even bank's low difference less 4, and synthesis shares the two, so the odd path passes one more full adder. In the synthesized netlist without wires the odd address path has 0.79 ns less slack than the even one (+1.47 and +2.26 ns, against -0.45 and -0.93 ns for release 1.1).

@@ -58,10 +58,10 @@ signoff-run:
 # own checks and the rest of the hand-off run even where the command fails, and the target then
 # fails.
 signoff: signoff-layout
-	status=0; $(MAKE) layout-checks layout-checks-fail || status=1; \
+	status=0; $(MAKE) -k layout-checks layout-checks-fail || status=1; \
 	$(MAKE) views || status=1; \
 	$(MAKE) signoff-run || status=1; \
-	$(MAKE) signoff-clocks scan-shift scan-shift-fails reset-unknowns reset-unknowns-fails || status=1; \
+	$(MAKE) -k signoff-clocks scan-shift scan-shift-fails reset-unknowns reset-unknowns-fails || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
 

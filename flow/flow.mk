@@ -195,14 +195,17 @@ LEFS='$(LAYOUT_LEFS)' LIBS='$(CORNER_LIBS_$(4))' DEF=$(2) SPEF=$(3) CORNER=$(4) 
     PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd $(call run_layout,$(PROJECT_ROOT)/scripts/$(1),$(5))
 endef
 
+# Every check runs even where an earlier one fails, and the target then fails.
 layout-checks:
 	@mkdir -p $(CHECK_WORK)
-	$(call layout_check,check_clocks.tcl,$(FINAL_DEF),$(FINAL_SPEF),slow,$(CHECK_WORK)/clocks.log)
-	$(call layout_check,check_capture_skew.tcl,$(FINAL_DEF),$(FINAL_SPEF),slow,$(CHECK_WORK)/capture_skew_slow.log)
-	$(call layout_check,check_capture_skew.tcl,$(FINAL_DEF),$(FINAL_SPEF),fast,$(CHECK_WORK)/capture_skew_fast.log)
-	$(call layout_check,check_capture_skew.tcl,$(FINAL_DEF),$(FINAL_SPEF),typical,$(CHECK_WORK)/capture_skew_typical.log)
-	$(call check_floorplan,$(FINAL_DEF),$(CHECK_WORK)/floorplan.log)
-	grep -h -E '^(PASS|FAIL)' $(CHECK_WORK)/clocks.log $(CHECK_WORK)/capture_skew_*.log | grep -v reaches
+	status=0; \
+	$(call layout_check,check_clocks.tcl,$(FINAL_DEF),$(FINAL_SPEF),slow,$(CHECK_WORK)/clocks.log) || status=1; \
+	$(call layout_check,check_capture_skew.tcl,$(FINAL_DEF),$(FINAL_SPEF),slow,$(CHECK_WORK)/capture_skew_slow.log) || status=1; \
+	$(call layout_check,check_capture_skew.tcl,$(FINAL_DEF),$(FINAL_SPEF),fast,$(CHECK_WORK)/capture_skew_fast.log) || status=1; \
+	$(call layout_check,check_capture_skew.tcl,$(FINAL_DEF),$(FINAL_SPEF),typical,$(CHECK_WORK)/capture_skew_typical.log) || status=1; \
+	$(call check_floorplan,$(FINAL_DEF),$(CHECK_WORK)/floorplan.log) || status=1; \
+	grep -h -E '^(PASS|FAIL)' $(CHECK_WORK)/clocks.log $(CHECK_WORK)/capture_skew_*.log | grep -v reaches; \
+	exit $$status
 
 # The clock check again on the sign-off's extraction at the slow corner, after a sign-off run. The
 # per-lane capture skew on that extraction is part of the hand-off (capture-skew-report).

@@ -226,3 +226,13 @@ Every run that decided something, oldest first. WNS is the worst setup slack at 
      - 0
      - 574,657
      - closure-100.rst: timing closed at 100 MHz, core_clk insertion and skew missed
+   * - release-1.2
+     - 1c9212b
+     - release at both grades
+     - +0.244 (100 MHz); +1.270 (80 MHz)
+     - 0
+     - +0.171; +0.171 (shift)
+     - 13
+     - 0
+     - 574,432
+     - release-1.2.rst: SIGNOFF PASS at the release bars at 100 and 80 MHz, core_clk skew and overflow open

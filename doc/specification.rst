@@ -591,3 +591,5 @@ The RTL was frozen at commit 0be05dd, after the placed timing of the first layou
 Release 1.0 (commit 07dac22) kept that RTL. Its register port made an acknowledged access a second time when the requester kept reg_req high until core_clk had left a core reset, and the next transfer could then complete on that second access without being made. ECO 1 withdrew the acknowledged request, as the section Handshake states, as a patch on a copy of the RTL and two gates on release 1.0's routed database (run eco-1), and release 1.0.1 (commit 853a8dc) is release 1.0 with ECO 1.
 
 Release 1.1 carries ECO 1 in the RTL, with the slow requester's trials in the core_reset run. Its other RTL changes have these reasons: the canceller's visit cycles 3 to 5 and the loop step were restructured because the placed design missed core_clk by 2.69 ns before timing repair (run place-3, reviewed as design review C1 to C5), and each port of each tap bank has a clock gate because the SRAM model draws its clock energy on every edge while the tap banks are idle nearly always (run area-1). The function, the throughput and the bench runs are those of release 1.0.1.
+
+Release 1.2 changes the RTL for the 100 MHz grade, because the placed design of release 1.1's RTL missed a core_clk period of 10 ns by 0.933 ns before timing repair (run grade-1). The read address, the canceller, the loop step with the copies of kp and ki, and the loading of the lane words were restructured after a review of each change (design review G1 to G17, run grade-2), and the interpolated sample is reset with its valid flags. Every output is that of release 1.1 in every cycle, and the bench runs of the 80 MHz grade are those of release 1.1.

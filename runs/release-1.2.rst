@@ -3,7 +3,7 @@ Release 1.2
 
 Release 1.2 of ``rae`` is commit 1c9212b. It adds the 100 MHz grade to release 1.1's 80 MHz grade, with one layout for both: the RTL restructured where the placed design missed 10 ns (runs grade-1 and grade-2), constraints that take each grade's periods from the sign-off's configuration, the reference model's cases at both grades, and a flow that closes the layout at 100 MHz (runs overflow-1 and closure-100). It was built from a clean clone of that commit, placed beside the locked files, with an empty build folder, by ``make signoff SIGNOFF_ARGS=--release`` and then ``make handoff`` and ``make views-compare``. ``make signoff`` ran the sign-off with both configurations, signoff/rae.toml at 80 MHz and signoff/rae_100.toml at 100 MHz, one after the other on the same layout. The check lines are in runs/reports/release-1.2.txt, and the worst paths and clock lines of each grade in release-1.2-paths.txt and release-1.2-clocks.txt.
 
-Both configurations gave SIGNOFF PASS at the release bars with nothing open:
+The sign-off command gave SIGNOFF PASS at the release bars with both configurations, and its lock check found no open item. The project's own clock check failed on the core_clk skew at both grades, as below, so release 1.2 is not signed off in full at either grade. The command's check lines:
 
 .. code-block:: text
 

@@ -20,7 +20,7 @@ Changed since release 1.1:
 - Release 1.1's goals of cell area and power are no longer bounds of the 80 MHz sign-off, since both may rise with the clock. Both are recorded at both grades, by class, in run release-1.2.
 - CI holds the placed design before timing repair within 5% of 10 ns and runs the early sign-off of the placed design at 100 MHz, and it runs the bench at both grades, the unit bench of the tap store's clock gates, the loop step's equivalence proof in the team's equivalence checker, and the side-by-side runs of the canceller, the channel state and the lane aligner against release 1.1's. The scan shift of the routed netlist runs in the team's simulator.
 
-Closed at both grades in release 1.2: the sign-off at the release bars with each configuration, timing in both modes at every corner, throughput, the timing loop, capture skew, rx_clk and core_clk insertion, IR drop, DRC and LVS, the die and pins of release 1.1, and the placed design before timing repair within 5% of 10 ns. Open at both grades: the core_clk skew over registers and SRAM clock pins, 1.119 ns by the project's own check on the flow's extraction and 1.042 ns on the sign-off's against its target of 0.7 ns, because the delay banks' write clocks arrive up to 1.1 ns before the registers, and a global-route overflow of 13 tracks before detailed routing against a target of none, whose best figure in three attempts was one track (runs overflow-1 and closure-100). A third attempt at the skew met it (0.644 ns, with the sign-off's clock check passed) after the release had started, and it is not in main's flow, which keeps the layout that release 1.2 signed off (run closure-100). The sign-off's own clock check, which holds the port registers within 0.5 ns of the mean arrival, passes. The table gives release 1.2's figures from run release-1.2 at commit 1c9212b, at each grade where they differ, beside release 1.1's from run release-1.1 at commit cce9ae5.
+Release 1.2 is not signed off in full at either grade. The sign-off command gives SIGNOFF PASS at the release bars with both configurations, but the project's own clock check fails on the core_clk skew, and the requirements count the block as signed off only when both pass. Closed at both grades in release 1.2: the sign-off command's checks at the release bars with each configuration, timing in both modes at every corner, throughput, the timing loop, capture skew, rx_clk and core_clk insertion, IR drop, DRC and LVS, the die and pins of release 1.1, and the placed design before timing repair within 5% of 10 ns. Open at both grades: the core_clk skew over registers and SRAM clock pins, 1.119 ns by the project's own check on the flow's extraction and 1.042 ns on the sign-off's against its target of 0.7 ns, because the delay banks' write clocks arrive up to 1.1 ns before the registers, and a global-route overflow of 13 tracks before detailed routing against a target of none, whose best figure in three attempts was one track (runs overflow-1 and closure-100). A third attempt at the skew met it (0.644 ns, with the sign-off's clock check passed) after the release had started, and it is not in main's flow, which keeps the layout that release 1.2 signed off (run closure-100). The sign-off's own clock check, which holds the port registers within 0.5 ns of the mean arrival, passes. The table gives release 1.2's figures from run release-1.2 at commit 1c9212b, at each grade where they differ, beside release 1.1's from run release-1.1 at commit cce9ae5.
 
 | Target | Limit or goal | Release 1.2 at 100 MHz | Release 1.2 at 80 MHz | Release 1.1 (80 MHz) |
 |---|---|---|---|---|
@@ -43,7 +43,7 @@ Closed at both grades in release 1.2: the sign-off at the release bars with each
 | Power at the workload, sign-off | | 195.7 mW | 158.6 mW | 151.6 mW |
 | DRC with density, and LVS | clean | 0 markers, LVS matched | the same | 0 markers, LVS matched |
 | Hand-off views | built by the Makefile | GDS, LEF, Liberty at three corners, netlists, SPEF, SDC of each mode at each grade, capture-skew report, scan description; LEF and Liberty equal to the committed ones | the same | the same |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS at the release bars, 31 checks, with the lock check in the clone | the same | SIGNOFF PASS, 31 checks |
+| Sign-off | SIGNOFF PASS and every own check passed | the command's SIGNOFF PASS at the release bars, 31 checks, with the lock check in the clone; own clock check failed, so not signed off in full | the same | SIGNOFF PASS, 31 checks |
 
 The own checks read both the flow's extraction (`make layout`) and the sign-off's (`make signoff`), and the table gives both where they differ. Not checked: the SRAM macros' timing beyond their typical-only views, the RTL compare points that rest on random cycles in the sign-off's RTL check, the shift mode and the reset and pulse-width arcs in the timing models, and the netlist with supply pins in LVS. The equivalence of the restructured canceller, channel state and lane aligner with release 1.1's rests on side-by-side runs and the bench, because their registers changed. The register port relies on the requester keeping reg_req low during buf_rst_n and on the minimum widths of both resets, which the bench applies and no check of the layout can see. The sign-off adds the specification's assumed SRAM power (52 mW at 80 MHz and 65 mW at 100 MHz) to what the SRAM Liberty gives, as the locked limits state it, so its power and IR-drop figures are pessimistic.
 
@@ -86,6 +86,6 @@ It takes about thirteen minutes (766 s from a fresh clone at commit 5aea31f with
 | `make reference-rtl` | writes the committed copies of release 1.0.1's and 1.1's units from the history |
 | `make power-trial` | the router's power recovery on the routed database, for its figures only |
 
-The project's own checks cover what the sign-off command does not measure: the per-lane capture skew at every corner and the clock insertion and skew (`scripts/check_capture_skew.tcl`, `scripts/check_clocks.tcl`, on the flow's extraction and again on the sign-off's), the views' pins, layers and corners (`scripts/handoff/check_views.py`), utilization, aspect, pins, macros and chains (`scripts/check_floorplan.tcl`), the scan shift through every chain (`scripts/scan_shift.py`) and the four-state reset check (`scripts/reset_unknowns.py`). Each is shown to fail on a bad input in the same make target. The block is flat, so flat timing across a hierarchy does not apply. A miss of one of these would stand in `signoff/pending` under a key without a colon; the command accepts only one list of open items, so the bench's items would stand there too.
+The project's own checks cover what the sign-off command does not measure: the per-lane capture skew at every corner and the clock insertion and skew (`scripts/check_capture_skew.tcl`, `scripts/check_clocks.tcl`, on the flow's extraction and again on the sign-off's), the views' pins, layers and corners (`scripts/handoff/check_views.py`), utilization, aspect, pins, macros and chains (`scripts/check_floorplan.tcl`), the scan shift through every chain (`scripts/scan_shift.py`) and the four-state reset check (`scripts/reset_unknowns.py`). Each is shown to fail on a bad input in the same make target. The block is flat, so flat timing across a hierarchy does not apply. A miss of one of these stands in [signoff/pending](signoff/pending) under a key without a colon, with its figure and the run that gave it. The command reads one list of open items, so a bench's item would stand there too.
 
 `build/` holds everything that is built; it may be a link to a larger disk.

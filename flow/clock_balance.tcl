@@ -47,10 +47,18 @@ proc pin_name {pin} {
     return "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
 }
 
+proc is_register {pin} {
+    regexp {^sky130_fd_sc_hd__s?e?df} [[[$pin getInst] getMaster] getName]
+}
+
 # the latest insertion delay of the sinks below a tap at the slow corner
+# Below an engine's gate the delay banks' branches have a balance of their own, which follows the
+# registers, so a tap with registers is judged on its registers alone.
 proc tap_latency {tap} {
+    set sinks [sinks_below [output_net [$tap getInst]]]
+    set registers [lmap pin $sinks {expr {[is_register $pin] ? $pin : [continue]}}]
     set latest ""
-    foreach pin [sinks_below [output_net [$tap getInst]]] {
+    foreach pin [expr {[llength $registers] ? $registers : $sinks}] {
         set found [clock_latency [get_pins [pin_name $pin]] r slow]
         if {[llength $found] && ($latest eq "" || [lindex $found 1] > $latest)} {
             set latest [lindex $found 1]
@@ -154,7 +162,7 @@ proc remove_delay {entry delay} {
 proc trunk_objects {} {
     set objects {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[regexp {^(core_clk_root|core_clk_branch_|clock_delay_)} [$inst getName]]} {
+        if {[regexp {^(core_clk_root|core_clk_branch_|clock_delay_|bank_clock_)} [$inst getName]]} {
             lappend objects $inst [output_net $inst]
         } elseif {[regexp {^(core_clk_tap_|core_clk_gate_driver_)} [$inst getName]]} {
             lappend objects $inst
@@ -268,4 +276,141 @@ proc balance_trunk {estimate} {
     }
     set count [llength [concat {*}[lmap branch $branches {delay_chain $branch}]]]
     utl::info FLW 987 "$count clock delay cells balance the trunk to [format %.3f $target] ns"
+}
+
+# balance of the delay bank branches
+# Each branch runs from its engine's gated clock through delay cells and the source buffer to the
+# buffer at the bank's clock pin. Its target is the mean insertion delay of the engine's registers
+# at the slow corner, taken once the trunk is balanced. Delay cells ahead of the source buffer
+# come and go one size at a time, and the sizes of both buffers trim the rest, as in the trunk.
+proc mean_register_latency {net} {
+    set latencies {}
+    foreach pin [sinks_below $net] {
+        if {[is_register $pin]} {
+            set found [clock_latency [get_pins [pin_name $pin]] r slow]
+            if {[llength $found]} {
+                lappend latencies [lindex $found 1]
+            }
+        }
+    }
+    if {![llength $latencies]} {
+        utl::error FLW 964 "no register below [$net getName]"
+    }
+    expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}
+}
+
+proc bank_latency {buffer} {
+    set pins [sinks_below [output_net $buffer]]
+    if {[llength $pins] != 1} {
+        utl::error FLW 965 "[$buffer getName] drives [llength $pins] clock pins, not one"
+    }
+    lindex [clock_latency [get_pins [pin_name [lindex $pins 0]]] r slow] 1
+}
+
+proc balance_banks {estimate} {
+    set tolerance 0.03
+    set buffers [lsort -dictionary [lmap inst [[ord::get_db_block] getInsts] {
+        expr {[string match bank_clock_pin_* [$inst getName]] ? $inst : [continue]}
+    }]]
+    if {![llength $buffers]} {
+        utl::error FLW 966 "no delay bank branch to balance"
+    }
+    foreach object [trunk_objects] {
+        $object setDoNotTouch 0
+        if {[string match *odb__dbInst $object] && [$object getPlacementStatus] eq "FIRM"} {
+            $object setPlacementStatus PLACED
+        }
+    }
+    {*}$estimate
+
+    # targets
+    set targets [dict create]
+    set plan {}
+    foreach buffer $buffers {
+        set root NULL
+        set source [driver_inst [[$buffer findITerm A] getNet]]
+        set chain [delay_chain $source]
+        set gated [[[expr {[llength $chain] ? [lindex $chain 0] : $source}] findITerm A] getNet]
+        foreach pin [$gated getITerms] {
+            if {[$pin isInputSignal] && [string match core_clk_gate_driver_* [[$pin getInst] getName]]} {
+                set root [output_net [$pin getInst]]
+            }
+        }
+        if {$root eq "NULL"} {
+            utl::error FLW 969 "no engine clock gate ahead of [$source getName]"
+        }
+        if {![dict exists $targets [$root getName]]} {
+            dict set targets [$root getName] [mean_register_latency $root]
+            utl::info FLW 967 [format "registers below %s: mean insertion %.3f ns" [$root getName] [dict get $targets [$root getName]]]
+        }
+        lappend plan [list $buffer $source [dict get $targets [$root getName]]]
+    }
+
+    foreach item $plan {
+        lassign $item buffer source target
+        set latency [bank_latency $buffer]
+        set before $latency
+        set entry [$source findITerm A]
+        lassign [$source getLocation] x y
+        set chain [delay_chain $source]
+        for {set step 0} {$step < 24} {incr step} {
+            set error [expr {$latency - $target}]
+            if {abs($error) <= $tolerance || ($error > 0 && ![llength $chain])} {
+                break
+            }
+            set last [lindex $chain end]
+            set undo ""
+            if {$error < 0 && [llength $chain] && [delay_size $last] < [llength $::delay_cells] - 1} {
+                set undo [list resize_delay $last [delay_size $last]]
+                resize_delay $last [expr {[delay_size $last] + 1}]
+            } elseif {$error < 0} {
+                set name "clock_delay_[string map {bank_clock_source_ bank_} [$source getName]]_[llength $chain]"
+                insert_buffer -buffer_cell sky130_fd_sc_hd__[lindex $::delay_cells 0] -load_pins [get_pins [pin_name $entry]] \
+                    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name $name
+                set chain [delay_chain $source]
+                set undo [list remove_delay $entry [lindex $chain end]]
+            } elseif {[delay_size $last] > 0} {
+                set undo [list resize_delay $last [delay_size $last]]
+                resize_delay $last [expr {[delay_size $last] - 1}]
+            } else {
+                remove_delay $entry $last
+            }
+            {*}$estimate
+            set latency [bank_latency $buffer]
+            set chain [delay_chain $source]
+            if {abs($latency - $target) > abs($error)} {
+                if {$undo ne ""} {
+                    {*}$undo
+                    {*}$estimate
+                    set latency [bank_latency $buffer]
+                    set chain [delay_chain $source]
+                }
+                break
+            }
+        }
+        foreach cell [list $source $buffer] {
+            if {abs($latency - $target) <= $tolerance / 2} {
+                break
+            }
+            set start [lsearch $::branch_cells [cell_name $cell]]
+            set best [list [abs_error $latency $target] $start $latency]
+            for {set size 0} {$size < [llength $::branch_cells]} {incr size} {
+                resize_branch $cell $size
+                {*}$estimate
+                set trial [bank_latency $buffer]
+                if {[abs_error $trial $target] < [lindex $best 0] && [driven_slew $cell] <= $::max_trunk_slew} {
+                    set best [list [abs_error $trial $target] $size $trial]
+                }
+            }
+            resize_branch $cell [lindex $best 1]
+            {*}$estimate
+            set latency [bank_latency $buffer]
+        }
+        utl::info FLW 968 [format "%s: insertion %.3f ns, %.3f ns after %d delay cells, %s and %s, target %.3f ns" \
+            [pin_name [lindex [sinks_below [output_net $buffer]] 0]] $before $latency [llength [delay_chain $source]] \
+            [cell_name $source] [cell_name $buffer] $target]
+    }
+    foreach object [trunk_objects] {
+        $object setDoNotTouch 1
+    }
 }

@@ -43,11 +43,13 @@ proc leaves_below {net {inverted 0}} {
 
 # SRAM clock pins
 # Each pin taken off before the tree goes to the nearest leaf of the tree that drove it, so that a
-# bank and the registers around it share one insertion delay.
+# bank and the registers around it share one insertion delay, where that leaf's driver lies within
+# 100 um. A delay bank's pin farther out gets a branch of its own below.
 set dbu [$block getDbUnitsPerMicron]
 set ::sram_clock_buffers 0
+set branches {}
 foreach entry $::sram_clock_pins {
-    lassign $entry pin root_name
+    lassign $entry pin root_name kind
     set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
     set root [$block findNet $root_name]
     if {$root eq "NULL"} {
@@ -68,6 +70,10 @@ foreach entry $::sram_clock_pins {
         utl::error FLW 982 "no leaf of $root_name for $name"
     }
     lassign $best net distance
+    if {$kind eq "branch" || ($distance > 100 * $dbu && [string match core_clk_gate_driver_* [[[driver_of $root] getInst] getName]])} {
+        lappend branches [list $pin $root]
+        continue
+    }
 
     # A far pin gets a clock buffer of its own beside the leaf's driver, so that the long wire to
     # it does not slow the edges of the registers on that leaf.
@@ -87,6 +93,54 @@ foreach entry $::sram_clock_pins {
     $pin connect $net
     utl::info FLW 983 "$name on [$net getName], [format %.0f [expr {$distance / double($dbu)}]] um from its leaf's driver"
 }
+
+# delay bank branches
+# A delay bank's far pin lies 0.35 to 0.95 mm from its nearest leaf's driver. It gets
+# a branch of its own from the engine's gated clock: a source buffer beside the clock gate drives
+# the long wire on met3 and met4 to a buffer beside the pin, which drives the pin alone. Delay
+# cells ahead of the source buffer and the sizes of both buffers then bring the pin to the mean
+# arrival of the engine's registers (balance_banks in clock_balance.tcl).
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set index 0
+set sources [dict create]
+foreach entry $branches {
+    lassign $entry pin root
+    set macro [[$pin getInst] getBBox]
+    set gate_driver [[driver_of $root] getInst]
+    set gated [[$gate_driver findITerm A] getNet]
+
+    set source [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8] "bank_clock_source_$index"]
+    set wire [odb::dbNet_create $block "bank_clock_$index"]
+    $wire setSigType CLOCK
+    [$source findITerm A] connect $gated
+    [$source findITerm X] connect $wire
+    lassign [$gate_driver getLocation] gate_x gate_y
+    set count [expr {[dict exists $sources $gated] ? [dict get $sources $gated] : 0}]
+    dict set sources $gated [expr {$count + 1}]
+    set offset [expr {($count / 2 + 1) * $row_height * ($count % 2 ? 1 : -1)}]
+    place_fixed $source [expr {$gate_x - [[$source getMaster] getWidth]}] [expr {$gate_y + $offset}]
+
+    # The pin buffer stands 10 um off the macro edge that carries the pin.
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4] "bank_clock_pin_$index"]
+    set tail [odb::dbNet_create $block "bank_clock_${index}_pin"]
+    $tail setSigType CLOCK
+    [$buffer findITerm A] connect $wire
+    [$buffer findITerm X] connect $tail
+    $pin connect $tail
+    set box [$pin getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2 - [[$buffer getMaster] getWidth] / 2}]
+    if {[$box yMin] <= [$macro yMin]} {
+        place_fixed $buffer $pin_x [expr {[$macro yMin] - 10 * $dbu - $row_height}]
+    } elseif {[$box yMax] >= [$macro yMax]} {
+        place_fixed $buffer $pin_x [expr {[$macro yMax] + 10 * $dbu}]
+    } else {
+        utl::error FLW 962 "[[$pin getInst] getName]/[[$pin getMTerm] getName] is on neither the south nor the north edge"
+    }
+    set_net_routing -layers met3-met4 [get_nets [$wire getName]]
+    utl::info FLW 963 [format "%s/%s on bank_clock_%d from %s, %s um away" [[$pin getInst] getName] [[$pin getMTerm] getName] $index \
+        [$gated getName] [micron [expr {abs([lindex [$buffer getLocation] 0] - $gate_x) + abs([lindex [$buffer getLocation] 1] - $gate_y)}]]]
+    incr index
+}
 global_connect
 
 # trunk balance
@@ -96,6 +150,7 @@ global_connect
 source [file join [file dirname [info script]] clock_balance.tcl]
 set_extraction_rules_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 balance_trunk {estimate_parasitics -placement}
+balance_banks {estimate_parasitics -placement}
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # port budgets

@@ -166,7 +166,18 @@ foreach bank {a b} {
 # The tree builder would give the macros a tree of their own, balanced apart from the registers
 # that talk to them. A clock pin with registers of its own clock within 150 um is taken off before
 # the tree is built and hung on the register tree afterwards (clock_repair.tcl), on the nearest
-# leaf. A pin with none nearby stays on, so that the tree builder buffers the way to it.
+# leaf. Every pin of an engine's delay banks is taken off too, since registers near a bank can sit
+# on leaves whose drivers lie far from it, and clock_repair.tcl gives a pin without a near leaf a
+# branch of its own from the engine's clock gate. A tap bank's pin stays on its own gate.
+proc driver_of {net} {
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+            return $pin
+        }
+    }
+    return NULL
+}
+
 proc registers_near {net x y reach {depth 0}} {
     foreach pin [$net getITerms] {
         set inst [$pin getInst]
@@ -202,11 +213,14 @@ foreach inst [$block getInsts] {
             utl::error FLW 974 "[$inst getName]/$name is not connected"
         }
         set box [$pin getBBox]
-        if {![registers_near $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [expr {150 * $dbu}]]} {
+        set near [registers_near $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [expr {150 * $dbu}]]
+        set driver [driver_of $net]
+        set gated [expr {$driver ne "NULL" && [string match core_clk_gate_driver_* [[$driver getInst] getName]]}]
+        if {!$near && !$gated} {
             utl::info FLW 976 "[$inst getName]/$name stays on [$net getName] for the tree"
             continue
         }
-        lappend ::sram_clock_pins [list $pin [$net getName]]
+        lappend ::sram_clock_pins [list $pin [$net getName] [expr {$near ? "leaf" : "branch"}]]
         $pin disconnect
     }
 }

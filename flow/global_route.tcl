@@ -10,6 +10,7 @@ global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 set_propagated_clock [all_clocks]
 set_extraction_rules_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 balance_trunk {estimate_parasitics -global_routing}
+balance_banks {estimate_parasitics -global_routing}
 detailed_placement
 source $::env(PLATFORM_DIR)/setRC.tcl
 

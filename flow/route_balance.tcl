@@ -23,18 +23,19 @@ read_spef -corner slow $::env(SPEF)
 # the cells of the trunk before the balance, with their masters
 set before {}
 foreach inst [$block getInsts] {
-    if {[regexp {^(core_clk_branch_|core_clk_tap_|core_clk_gate_driver_|clock_delay_)} [$inst getName]]} {
+    if {[regexp {^(core_clk_branch_|core_clk_tap_|core_clk_gate_driver_|clock_delay_|bank_clock_)} [$inst getName]]} {
         dict set before [$inst getName] [[$inst getMaster] getName]
     }
 }
 global_route -start_incremental
 balance_trunk {}
+balance_banks {}
 
 # Only the new and resized cells move when they are placed again.
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[regexp {^(core_clk_branch_|core_clk_tap_|core_clk_gate_driver_|clock_delay_)} $name]
+    if {[regexp {^(core_clk_branch_|core_clk_tap_|core_clk_gate_driver_|clock_delay_|bank_clock_)} $name]
             && (![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName])} {
         lappend changed $inst
     }

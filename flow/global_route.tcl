@@ -1,5 +1,11 @@
 source [file join [file dirname [info script]] padding.tcl]
 
+# met3 reserve
+# The via stacks of the met4 straps already take half of the met3 tracks out where they cross, so
+# the stock reserve of 20% on met3 left single tracks of overflow beside the straps. met3 keeps
+# 10%, and the other layers the stock 20% (run overflow-1).
+set_global_routing_layer_adjustment met3 0.1
+
 # trunk balance on the global routes
 # The balance after the tree rests on estimates from placement. The design is routed globally once
 # here and the trunk balanced again on those routes, which the detailed routes follow closely. The

@@ -174,9 +174,14 @@ QT_QPA_PLATFORM=offscreen klayout -zz -r $(PROJECT_ROOT)/scripts/layout_picture.
     -rd lefs="$(LAYOUT_LEFS)" -rd width=1200 > $(2).log 2>&1 || { tail -20 $(2).log; false; }
 endef
 
+# The clock picture draws core_clk's routed tree: the trunk in black, each engine's gated leaf tree
+# in its engine's colour, the delay bank branches in magenta and the ungated groups in grey.
 pictures:
 	$(call layout_picture,$(FLOW_WORK)/rae_place.def,$(FLOW_WORK)/rae_place.png)
 	$(call layout_picture,$(SIGNOFF_FILES)/6_final.def,$(FLOW_WORK)/rae_final.png)
+	QT_QPA_PLATFORM=offscreen klayout -zz -r $(PROJECT_ROOT)/scripts/clock_picture.py -rd def=$(SIGNOFF_FILES)/6_final.def \
+	    -rd out=$(FLOW_WORK)/rae_clock.png -rd lefs="$(LAYOUT_LEFS)" -rd width=1200 > $(FLOW_WORK)/rae_clock.png.log 2>&1 \
+	    || { tail -20 $(FLOW_WORK)/rae_clock.png.log; false; }
 
 # the layout's own checks
 # Clock insertion and skew at the slow corner, capture skew of each lane at both corners, and the

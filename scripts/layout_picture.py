@@ -36,7 +36,7 @@ groups = [
     ("engine 3", r"^g_engine\\\[3\\\]", 0x2080e0),
     ("lanes", r"^g_lane", 0xa040c0),
     ("pass-through", r"^u_bm_pass", 0x20b0b0),
-    ("clock tree", r"^(clkbuf|clkload|sram_clock)", 0x000000),
+    ("clock tree", r"^(clkbuf|clkload|sram_clock|bank_clock|clock_delay)", 0x000000),
     ("other cells", r"", 0xb0b0b0),
 ]
 

@@ -75,3 +75,44 @@ tap-gates-fails:
 	! $(call tap_gates_run,$(TAP_FAILS)/a1_open,$(UNIT_WORK)/simulator_cache_tap_gates_fails)
 	tail -n 1 $(TAP_FAILS)/a1_open/simulation.log | grep '^FAIL: tap gates: .*bank A port 1: 1 clock edges, expected 0'
 	@echo "PASS: tap gates fails on the mutant that holds bank A's port-1 gate open and passes on the copy"
+
+# canceller against its formula
+FORMULA_WORK := $(UNIT_WORK)/canceller_formula
+FORMULA_FAILS := $(UNIT_WORK)/canceller_formula_fails
+FORMULA_BENCH := tests/units/canceller_formula_tb.sv
+
+.PHONY: canceller-formula canceller-formula-fails
+
+# $(call canceller_formula_run,folder,cache)
+canceller_formula_run = $(call unit_run,$(1)/sources.f,canceller_formula_tb,$(2)) > $(1)/simulation.log 2>&1
+
+canceller-formula:
+	mkdir -p $(FORMULA_WORK)
+	printf '%s\n' rtl/xtalk_cancel.sv $(FORMULA_BENCH) > $(FORMULA_WORK)/sources.f
+	$(call canceller_formula_run,$(FORMULA_WORK),$(UNIT_WORK)/simulator_cache_canceller_formula) \
+	    || { tail -n 12 $(FORMULA_WORK)/simulation.log; false; }
+	tail -n 4 $(FORMULA_WORK)/simulation.log
+	tail -n 1 $(FORMULA_WORK)/simulation.log | grep -q '^PASS: canceller formula'
+
+# Each mutant is a sed script on a copy of xtalk_cancel.sv, and its run must end on a mismatch at
+# the channel that the mutant reaches.
+# $(call canceller_formula_mutant,script,channel)
+define canceller_formula_mutant
+mkdir -p $(FORMULA_FAILS)/$(1)
+sed -f tests/units/$(1).sed $(FORMULA_FAILS)/clean/xtalk_cancel.sv > $(FORMULA_FAILS)/$(1)/xtalk_cancel.sv
+! cmp -s $(FORMULA_FAILS)/clean/xtalk_cancel.sv $(FORMULA_FAILS)/$(1)/xtalk_cancel.sv
+printf '%s\n' $(FORMULA_FAILS)/$(1)/xtalk_cancel.sv $(FORMULA_BENCH) > $(FORMULA_FAILS)/$(1)/sources.f
+! $(call canceller_formula_run,$(FORMULA_FAILS)/$(1),$(UNIT_WORK)/simulator_cache_canceller_formula_fails)
+tail -n 1 $(FORMULA_FAILS)/$(1)/simulation.log | grep '^FAIL: canceller formula: .* channel $(2) period '
+endef
+
+canceller-formula-fails:
+	rm -rf $(FORMULA_FAILS) && mkdir -p $(FORMULA_FAILS)/clean
+	cp rtl/xtalk_cancel.sv $(FORMULA_FAILS)/clean/xtalk_cancel.sv
+	printf '%s\n' $(FORMULA_FAILS)/clean/xtalk_cancel.sv $(FORMULA_BENCH) > $(FORMULA_FAILS)/clean/sources.f
+	$(call canceller_formula_run,$(FORMULA_FAILS)/clean,$(UNIT_WORK)/simulator_cache_canceller_formula_fails) \
+	    || { tail -n 12 $(FORMULA_FAILS)/clean/simulation.log; false; }
+	tail -n 1 $(FORMULA_FAILS)/clean/simulation.log | grep '^PASS: canceller formula'
+	$(call canceller_formula_mutant,last_visit_engine3,31)
+	$(call canceller_formula_mutant,last_visit_engine0,0)
+	@echo "PASS: canceller formula fails on the last visits of engines 3 and 0 without the port and passes on the copy"

@@ -116,3 +116,46 @@ canceller-formula-fails:
 	$(call canceller_formula_mutant,last_visit_engine3,31)
 	$(call canceller_formula_mutant,last_visit_engine0,0)
 	@echo "PASS: canceller formula fails on the last visits of engines 3 and 0 without the port and passes on the copy"
+
+# reset synchronizers and their bypass in test_mode
+BYPASS_WORK := $(UNIT_WORK)/reset_bypass
+BYPASS_FAILS := $(UNIT_WORK)/reset_bypass_fails
+BYPASS_BENCH := tests/units/reset_bypass_tb.sv
+BYPASS_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BYPASS_MODELS := $(sort $(wildcard tb/models/*.v))
+
+.PHONY: reset-bypass reset-bypass-fails
+
+# $(call reset_bypass_sources,folder,rtl) and $(call reset_bypass_run,folder,cache)
+reset_bypass_sources = printf '%s\n' $(2) $(BYPASS_MODELS) $(BYPASS_BENCH) > $(1)/sources.f
+reset_bypass_run = $(call unit_run,$(1)/sources.f,reset_bypass_tb,$(2)) > $(1)/simulation.log 2>&1
+
+reset-bypass:
+	mkdir -p $(BYPASS_WORK)
+	$(call reset_bypass_sources,$(BYPASS_WORK),$(BYPASS_RTL))
+	$(call reset_bypass_run,$(BYPASS_WORK),$(UNIT_WORK)/simulator_cache_reset_bypass) \
+	    || { tail -n 12 $(BYPASS_WORK)/simulation.log; false; }
+	tail -n 2 $(BYPASS_WORK)/simulation.log
+	tail -n 1 $(BYPASS_WORK)/simulation.log | grep -q '^PASS: reset bypass'
+
+# Each mutant is a sed script on a copy of one RTL file, and its run must end on the mismatch given.
+# $(call reset_bypass_mutant,script,file,mismatch)
+define reset_bypass_mutant
+mkdir -p $(BYPASS_FAILS)/$(1)
+sed -f tests/units/$(1).sed $(BYPASS_FAILS)/clean/$(2) > $(BYPASS_FAILS)/$(1)/$(2)
+! cmp -s $(BYPASS_FAILS)/clean/$(2) $(BYPASS_FAILS)/$(1)/$(2)
+$(call reset_bypass_sources,$(BYPASS_FAILS)/$(1),$(patsubst rtl/$(2),$(BYPASS_FAILS)/$(1)/$(2),$(BYPASS_RTL)))
+! $(call reset_bypass_run,$(BYPASS_FAILS)/$(1),$(UNIT_WORK)/simulator_cache_reset_bypass_fails)
+tail -n 1 $(BYPASS_FAILS)/$(1)/simulation.log | grep '^FAIL: reset bypass: .* first: .*$(3)'
+endef
+
+reset-bypass-fails:
+	rm -rf $(BYPASS_FAILS) && mkdir -p $(BYPASS_FAILS)/clean
+	cp $(BYPASS_RTL) $(BYPASS_FAILS)/clean/
+	$(call reset_bypass_sources,$(BYPASS_FAILS)/clean,$(patsubst rtl/%,$(BYPASS_FAILS)/clean/%,$(BYPASS_RTL)))
+	$(call reset_bypass_run,$(BYPASS_FAILS)/clean,$(UNIT_WORK)/simulator_cache_reset_bypass_fails) \
+	    || { tail -n 12 $(BYPASS_FAILS)/clean/simulation.log; false; }
+	tail -n 1 $(BYPASS_FAILS)/clean/simulation.log | grep '^PASS: reset bypass'
+	$(call reset_bypass_mutant,lane1_without_bypass,rae.sv,lane 1. test_mode 1: reset of the logic 0)
+	$(call reset_bypass_mutant,reset_one_stage,reset_sync.sv,test_mode 0: reset of the logic 1 at the first edge)
+	@echo "PASS: reset bypass fails on lane 1 without the bypass and on a one-stage synchronizer and passes on the copies"

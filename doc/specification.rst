@@ -524,62 +524,76 @@ rx_rst_nk    rx_reset (each lane once, the others running)   rx_reset (the AFE s
 
 The servo run ends in a gap in the servo pattern that is longer than the 8192 periods over which pulse intervals are taken. No forward stripe follows the one at 179.5 us for 130 frames, and no backward stripe follows the 65th of them. The position is then measured over ``A = 65 * 64 + 6 = 4166`` and ``B = 130 * 64 - 8192 = 128`` periods, so it must saturate to 65535 and select band 15, although ``2A`` exceeds the divider's 13-bit remainder. Bands 1 and 15 are written into bank A, which goes live during the gap.
 
-On the RTL of release 1.2, the runs caught 26 of 30 mutants drawn over all modules and 17 of 20 drawn in control logic in the release's sign-off (run release-1.2), and 27 of 30 and 17 of 20 in run grade-2, on the RTL before the change of the lane words. They covered 98.8% of the lines and 97.1% of the branches. Seven mutants survived in one run or the other, for the reasons in the table below. Five of them change no output for any input that a bench run may apply, and one changes only power. The sweeps reach the register port's two survivors in every phase of both resets, and neither changes an output there. The seventh changes an output that no top-level run makes visible. A unit bench catches the power mutant, and a side-by-side run catches the seventh.
+On the RTL of release 1.2, the runs caught 26 of 30 mutants drawn over all modules and 17 of 20 drawn in control logic in the release's sign-off (run release-1.2), and 27 of 30 and 17 of 20 in run grade-2, on the RTL before the change of the lane words. They covered 98.8% of the lines and 97.1% of the branches. Seven mutants survived in one run or the other, for the reasons in the table below. Two of them change an output only for inputs that no top-level run applies, a nonzero R1 tap of channel 31 and test_mode high, and a unit bench catches each. One changes only power, and a unit bench catches it too. The other four change no output for any input that the interface specification allows, so no test can catch them. The sign-off's figures still count all seven, because the unit benches are not part of the sign-off.
 
 The loop frequency F reaches its limits only when the tape runs about 50% off the sample rate. The reference model, with the loop made unstable by kp 0 and ki 7, took F no further than 2.7 million of its 8.4 million in 400 us (``python3 tests/units/loop_reach.py``). The unit bench of the channel state (``make loop-saturation``, in CI) therefore drives two channel-state units alone, engines 0 and 3, and chooses each aligned sample so that the phase detector keeps its sign. It takes F of six channels per unit into both limits and back at every kp and ki, with the phase wrapping both ways, and compares the phase, the frequency, y_valid, y_lost, the delay and every register read in every cycle against the reference model's loop step. Its run fails when a channel misses a limit. ``make loop-saturation-fails`` runs it on three mutants of a copy of chan_state.sv, each of which fails. The clamp of the phase after a wrap is the only part of the loop step that it cannot reach, because one wrap always brings the sum back into range.
 
 The current loop step holds its result and the wrap counts a cycle longer than the loop step of release 1.1, so its registers differ from those of release 1.1. ``make loop-step-side-by-side`` runs release 1.1's channel state beside the current one, as engines 0 and 3, on the same inputs for 200,000 cycles. It steers F of each channel into both limits as the unit bench does, changes kp and ki at random, closes the clock of both units in idle stretches, and makes register accesses in every visit cycle. The delay, y_valid, y_lost and the read data are compared in every cycle, and so are the phase, frequency, last sample, flags and counts of every channel. The run fails when either unit has fewer than 2,000 wraps or 200 saturating updates of either sign, or when fewer than 20 WRAPS clears meet a wrap of their channel or 20 WRAPS reads fall in the cycle after one. ``make loop-step-side-by-side-fails`` runs it on four faults in a copy of chan_state.sv, each of which fails.
 
+No top-level run gives channel 31 a nonzero R1 tap, nor channel 0 a nonzero L1 tap. The reference model writes zero into the taps of a missing neighbor in every tap word, and each grade's twelve runs write channel 31's word 18 times and channel 0's word 18 times, always with those taps at zero (``python3 tests/units/edge_taps.py``). The canceller formula bench (``make canceller-formula``, in CI) therefore drives the four cancellers alone with random tap words, and compares every valid ``y`` with the formula of the section Crosstalk canceller, computed in the bench. It fails when channel 0 or channel 31 has fewer than 500 valid outputs with that tap nonzero. ``make canceller-formula-fails`` runs it on engine 3's last visit without the port, the sign-off's survivor, and on the same change in engine 0, and each fails.
+
+No top-level run sets test_mode. The reset bypass bench (``make reset-bypass``, in CI) runs the whole RTL and resets each of the six clock domains alone, in mode ``func`` and in scan test. The reset that the domain's logic sees must be asserted with the pin, and must end at the second rising edge of the domain's clock after the release in mode ``func`` and at once in test_mode. ``make reset-bypass-fails`` runs it on lane 1's synchronizer without the bypass, the sign-off's survivor, and on a synchronizer of one stage, and each fails.
+
 ========================= ================================ ==================================================================
-RTL line                  Mutant                           Why no run shows it
+RTL line                  Mutant                           Why no top-level run shows it
 ========================= ================================ ==================================================================
-chan_state.sv:201         bit 19 of F held at 1 in the     The flag matters only while the frequency sum's bit 23 shows a
-                          top-limit detect                 positive overflow, and then F lies within 2^15 of the top limit,
-                                                           where bit 19 is 1 anyway. The mutant changes no value of the
-                                                           loop step, so no bench can catch it.
-xtalk_cancel.sv:103       engine 3 never takes its last    Engine 3's last visit is channel 31, whose right neighbor does
-                          visit's later neighbor from the  not exist, so the port gives zero. The mutant takes the engine's
-                          port                             own history instead, which the term weights by channel 31's R1
-                                                           tap. No top-level run shows the product, which suggests that no
-                                                           run gives channel 31 a nonzero R1 tap. That was not checked.
-                                                           The canceller's side-by-side run
-                                                           (``make canceller-side-by-side-fails``, in CI) fails on a copy
-                                                           with this change in engine 3.
+chan_state.sv:201         bit 19 of F held at 1 in the     With the mutant the detect is also true for F from 0x778000 to
+                          top-limit detect of engine 1     0x77FFFF. There F plus a step within 2^14 either way lies between
+                                                           0x774000 and 0x783FFF, so bit 23 of the frequency sum is 0, and
+                                                           the saturation, which needs both, does not act. The mutant changes
+                                                           no value of the loop step for any input, so no bench can catch it.
+xtalk_cancel.sv:103       bit 2 of the group held at 1 in  Engine 3's last visit is channel 31, whose right neighbor does not
+                          engine 3's decode of its last    exist, so the port gives zero. The mutant weighs a sample of the
+                          visit                            engine's own history by channel 31's R1 tap instead. No top-level
+                                                           run gives channel 31 a nonzero R1 tap. The canceller formula bench
+                                                           (``make canceller-formula-fails``, in CI) and the canceller's
+                                                           side-by-side run (``make canceller-side-by-side-fails``, in CI)
+                                                           fail on it.
 clock_gate.sv:8           the clock gate of tap bank A's   The port is only ever selected in cycles that open its gate, so
                           port 1 is always open            the extra clock edges read nothing and change no output. They
-                                                           change only power. The unit bench of the tap store
-                                                           (``make tap-gates``, in CI) counts the edges at every tap-bank
-                                                           clock pin in every cycle and fails on it, but the sign-off's
-                                                           figure still counts it as a survivor.
-sync_2ff.sv:13            the second flop of the register  The first flop is still cleared, so the second one clears at the
-                          port's request synchronizer is   first core_clk edge of the reset. At that edge only reg_write,
-                          not reset                        reg_addr and reg_wdata of the internal bus can load, and every
-                                                           access loads them again in its cycle ``c0``.
-sync_2ff.sv:13            lane 3's write-pointer           The stages load the write pointer at every core_clk edge of the
-                          synchronizer is never reset      reset, which lasts at least four edges, so they hold the pointer
-                                                           when it ends, where the cleared stages show it three edges later.
-                                                           The lane starts only after a flush and two new words, so no run
-                                                           sees the difference. This was argued, not proven.
-reset_sync.sv:19          the reset synchronizer of lane   The mutant differs only when rx_rst_n1 is released while
-                          1 is never bypassed              test_mode is high, and lane 1 then leaves reset two rx_clk1
-                                                           edges later. test_mode is static and high only in scan test,
-                                                           and every bench run is in mode ``func``. With test_mode high the
-                                                           macros are deselected, so the detector outputs have no
-                                                           reference to compare with.
-reg_port.sv:133           reg_write, reg_addr and          The internal bus then follows the held request, which changes
-                          reg_wdata of the internal bus    only when a request is accepted. A request is accepted while the
-                          load in every cycle but ``c0``   core_clk side is idle, or after buf_rst_n has cut off an access.
-                                                           In the second case it is accepted at the third buf_clk edge after
-                                                           the release at the earliest, at least 60 ns after buf_rst_n was
-                                                           asserted, when the cut-off access is past its cycle ``a``.
-                                                           Its cycles ``a + 1`` and ``a + 2`` can then see the new address,
-                                                           but its read data is never returned, because its request is no
-                                                           longer seen in cycle ``a + 2``. The held request would also load
-                                                           during buf_rst_n with reg_req high, which the interface
-                                                           specification forbids.
+                                                           change only power. The unit bench of the tap store (``make
+                                                           tap-gates``, in CI) counts the edges at every tap-bank clock pin
+                                                           in every cycle and fails on it.
+sync_2ff.sv:13            the second flop of the register  The first flop is still cleared, so the second one can hold the
+                          port's request synchronizer is   request only until the first core_clk edge of the reset, where it
+                          not reset                        clears. At that edge only reg_write, reg_addr and reg_wdata of the
+                                                           internal bus can load the held request. Every unit acts on them
+                                                           only while reg_busy or reg_access is set, which the reset clears,
+                                                           and every access loads them again in its cycle ``c0``, before
+                                                           reg_busy rises. Meanwhile only the deselected port 0 of the tap
+                                                           banks sees them. No test can catch the mutant.
+sync_2ff.sv:13            the last stage of lane 3's       The synchronizer is reset by the core reset, so a reset of
+                          write-pointer synchronizer is    rx_rst_n3 alone never reaches the mutant. The first two stages are
+                          not reset                        still cleared, so the last one clears at the first core_clk edge
+                                                           of a core reset, and only lane 3's word and arrival slot in the
+                                                           aligner can load other values at that edge. The word loads again
+                                                           at the next edge, which is still in reset, and neither engine 3
+                                                           nor the servo decoder takes a sample from it while their run flags
+                                                           are clear. The arrival slot is loaded again by the first word that
+                                                           arrives after the reset, and a lane start needs two such words.
+                                                           The reset always spans two core_clk edges in mode ``func``, and in
+                                                           test_mode the minimum width gives more, so no output can differ
+                                                           and no test can catch the mutant.
+reset_sync.sv:19          the reset synchronizer of lane 1 The mutant differs only when rx_rst_n1 is released while test_mode
+                          is never bypassed                is high, and lane 1 then leaves reset two rx_clk1 edges later.
+                                                           test_mode is static and high only in scan test, and no top-level
+                                                           run sets it. The reset bypass bench (``make reset-bypass-fails``,
+                                                           in CI) fails on it.
+reg_port.sv:133           reg_wdata of the internal bus    The mutant inverts the load of reg_wdata alone. reg_wdata is acted
+                          loads in every cycle but ``c0``  on only in cycle ``a`` of a write, where it then holds the held
+                                                           data of cycle ``a - 1``, which equals that of cycle ``c0`` unless
+                                                           a request is accepted between the two. A request is accepted while
+                                                           the core_clk side is idle, or after buf_rst_n has cut off an
+                                                           access. In the second case it is accepted no earlier than 60 ns
+                                                           after buf_rst_n was asserted. The request of the cut-off access is
+                                                           seen low from the second core_clk edge after the assertion, so its
+                                                           cycle ``a - 1`` ends within three core_clk cycles of the assertion
+                                                           (37.5 ns and 30 ns). The held data would also load during
+                                                           buf_rst_n with reg_req high, which the interface specification
+                                                           forbids. No test can catch the mutant.
 ========================= ================================ ==================================================================
 
-The lines and branches that the top-level runs leave uncovered are the saturation of F (chan_state.sv:345 and 348) and the saturation of the wrap counts at 255 (chan_state.sv:424 and 425), which the unit bench and the side-by-side run reach, the 8-bit saturations of the interpolator and the canceller (interp_engine.sv:238 and 239, xtalk_cancel.sv:273), which the workload's levels never reach, and the bypass of the reset synchronizers in scan test (reset_sync.sv:19).
+The lines and branches that the top-level runs leave uncovered are the saturation of F (chan_state.sv:345 and 348) and the saturation of the wrap counts at 255 (chan_state.sv:424 and 425), which the unit bench and the side-by-side run reach, the 8-bit saturations of the interpolator and the canceller (interp_engine.sv:238 and 239, xtalk_cancel.sv:273), which the workload's levels never reach, and the bypass of the reset synchronizers in scan test (reset_sync.sv:19), which the reset bypass bench reaches.
 
 The lane words load at every slot 0, whether or not the lane takes a word, so that their registers differ from those of release 1.1 in periods whose run bit is clear. ``make lane-align-side-by-side`` runs release 1.1's lane receivers and aligner beside the current ones on the same lane pins and core inputs for 400,000 core_clk cycles. Each lane sends samples back to back with random gaps and stray frame marks, at a rate that changes at random between 6% slow and 6% fast, so that its FIFO runs dry and overflows. The lane resets, the core reset, the lane enables and the register accesses change at random. Every output of the aligner and the receivers is compared in every cycle, and each lane word while its run bit is set. The run fails when it sees fewer than 20,000 words taken, or fewer than 20 starts, underruns, overflows, flushed or disabled slots. ``make lane-align-side-by-side-fails`` runs it on two faults in copies of lane_rx.sv and lane_align.sv, a word loaded at slot 1 and a start that takes the newest word, each of which fails.
 

@@ -132,6 +132,20 @@ proc resize_branch {branch size} {
 # under the clocks' limit.
 set ::max_trunk_slew 0.65
 
+# A buffer that drives register or SRAM clock pins itself is held to 0.22 ns, because the sign-off
+# holds clock pins to 150 ps at the typical corner, and a tap buffer trimmed to clkbuf_2 gave its
+# registers 181 ps there (run clock-2).
+set ::max_sink_slew 0.22
+
+proc slew_limit {inst} {
+    foreach pin [[output_net $inst] getITerms] {
+        if {[$pin isInputSignal] && [regexp {^sky130_fd_sc_hd__s?e?df|^sky130_sram} [[[$pin getInst] getMaster] getName]]} {
+            return $::max_sink_slew
+        }
+    }
+    return $::max_trunk_slew
+}
+
 proc driven_slew {inst} {
     set worst 0.0
     foreach pin [[output_net $inst] getITerms] {
@@ -247,14 +261,17 @@ proc balance_trunk {estimate} {
                     break
                 }
                 set start [lsearch $::branch_cells [cell_name $buffer]]
-                set best [list [abs_error $latency $target] $start $latency]
+                set best {}
                 for {set size 0} {$size < [llength $::branch_cells]} {incr size} {
                     resize_branch $buffer $size
                     {*}$estimate
                     set trial [tap_latency $tap]
-                    if {[abs_error $trial $target] < [lindex $best 0] && [driven_slew $buffer] <= $::max_trunk_slew} {
+                    if {[driven_slew $buffer] <= [slew_limit $buffer] && (![llength $best] || [abs_error $trial $target] < [lindex $best 0])} {
                         set best [list [abs_error $trial $target] $size $trial]
                     }
+                }
+                if {![llength $best]} {
+                    set best {0 0 0}
                 }
                 resize_branch $buffer [lindex $best 1]
                 {*}$estimate
@@ -307,7 +324,17 @@ proc bank_latency {buffer} {
     lindex [clock_latency [get_pins [pin_name [lindex $pins 0]]] r slow] 1
 }
 
-proc balance_banks {estimate} {
+proc insert_bank_delay {source} {
+    set entry [$source findITerm A]
+    lassign [$source getLocation] x y
+    set name "clock_delay_[string map {bank_clock_source_ bank_} [$source getName]]_[llength [delay_chain $source]]"
+    insert_buffer -buffer_cell sky130_fd_sc_hd__[lindex $::delay_cells 0] -load_pins [get_pins [pin_name $entry]] \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name $name
+}
+
+# On the routed layout the parasitics of a net hold only while its pins stay, so there the balance
+# only resizes the delay cells and buffers that a branch has ($resize_only).
+proc balance_banks {estimate {resize_only 0}} {
     set tolerance 0.03
     set buffers [lsort -dictionary [lmap inst [[ord::get_db_block] getInsts] {
         expr {[string match bank_clock_pin_* [$inst getName]] ? $inst : [continue]}
@@ -351,7 +378,6 @@ proc balance_banks {estimate} {
         set latency [bank_latency $buffer]
         set before $latency
         set entry [$source findITerm A]
-        lassign [$source getLocation] x y
         set chain [delay_chain $source]
         for {set step 0} {$step < 24} {incr step} {
             set error [expr {$latency - $target}]
@@ -363,17 +389,18 @@ proc balance_banks {estimate} {
             if {$error < 0 && [llength $chain] && [delay_size $last] < [llength $::delay_cells] - 1} {
                 set undo [list resize_delay $last [delay_size $last]]
                 resize_delay $last [expr {[delay_size $last] + 1}]
-            } elseif {$error < 0} {
-                set name "clock_delay_[string map {bank_clock_source_ bank_} [$source getName]]_[llength $chain]"
-                insert_buffer -buffer_cell sky130_fd_sc_hd__[lindex $::delay_cells 0] -load_pins [get_pins [pin_name $entry]] \
-                    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name $name
-                set chain [delay_chain $source]
-                set undo [list remove_delay $entry [lindex $chain end]]
-            } elseif {[delay_size $last] > 0} {
+            } elseif {$error > 0 && [delay_size $last] > 0} {
                 set undo [list resize_delay $last [delay_size $last]]
                 resize_delay $last [expr {[delay_size $last] - 1}]
+            } elseif {$resize_only} {
+                break
+            } elseif {$error < 0} {
+                insert_bank_delay $source
+                set chain [delay_chain $source]
+                set undo [list remove_delay $entry [lindex $chain end]]
             } else {
                 remove_delay $entry $last
+                set undo [list insert_bank_delay $source]
             }
             {*}$estimate
             set latency [bank_latency $buffer]
@@ -393,14 +420,17 @@ proc balance_banks {estimate} {
                 break
             }
             set start [lsearch $::branch_cells [cell_name $cell]]
-            set best [list [abs_error $latency $target] $start $latency]
+            set best {}
             for {set size 0} {$size < [llength $::branch_cells]} {incr size} {
                 resize_branch $cell $size
                 {*}$estimate
                 set trial [bank_latency $buffer]
-                if {[abs_error $trial $target] < [lindex $best 0] && [driven_slew $cell] <= $::max_trunk_slew} {
+                if {[driven_slew $cell] <= [slew_limit $cell] && (![llength $best] || [abs_error $trial $target] < [lindex $best 0])} {
                     set best [list [abs_error $trial $target] $size $trial]
                 }
+            }
+            if {![llength $best]} {
+                set best {0 0 0}
             }
             resize_branch $cell [lindex $best 1]
             {*}$estimate

@@ -29,7 +29,7 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 balance_trunk {}
-balance_banks {}
+balance_banks {} 1
 
 # Only the new and resized cells move when they are placed again.
 set changed {}

@@ -83,3 +83,18 @@ signoff-excerpts-fails:
 	    > $(EXCERPTS_WORK)/no_rx_clk2_group.log
 	grep -F 'FAIL: signoff excerpts: no path group rx_clk2 in' $(EXCERPTS_WORK)/no_rx_clk2_group.log
 	@echo "PASS: signoff excerpts fail on a timing report without one path group"
+
+# delay bank paths
+# The worst setup and hold slack of each delay bank's read data, read address and write port, on
+# the sign-off's extraction: setup at the slow corner at both grades, hold at the fast corner.
+BANK_PATHS_SPEF ?= build/signoff/rae_100/parasitics
+BANK_PATHS_WORK := $(DFT_WORK)/bank_paths
+
+.PHONY: bank-paths
+
+bank-paths:
+	@mkdir -p $(BANK_PATHS_WORK)
+	CORE_PERIOD=10.0 LANE_PERIOD=20.0 $(call layout_check,bank_paths.tcl,$(FINAL_DEF),$(BANK_PATHS_SPEF)/ss_100C_1v60.spef,slow,$(BANK_PATHS_WORK)/slow_100.log)
+	CORE_PERIOD=12.5 LANE_PERIOD=25.0 $(call layout_check,bank_paths.tcl,$(FINAL_DEF),$(BANK_PATHS_SPEF)/ss_100C_1v60.spef,slow,$(BANK_PATHS_WORK)/slow_80.log)
+	CORE_PERIOD=10.0 LANE_PERIOD=20.0 $(call layout_check,bank_paths.tcl,$(FINAL_DEF),$(BANK_PATHS_SPEF)/ff_n40C_1v95.spef,fast,$(BANK_PATHS_WORK)/fast.log)
+	grep -h -A 25 '^bank ' $(BANK_PATHS_WORK)/slow_100.log $(BANK_PATHS_WORK)/slow_80.log $(BANK_PATHS_WORK)/fast.log

@@ -442,9 +442,25 @@ The end macros sit 20 um in from the west and east core edges, because their wes
 Clock structure
 ---------------
 
-core_clk enters at the middle of the north edge. A root buffer below the pin drives a wire down the channel between engine columns 1 and 2 to sixteen branch buffers in the middle band, and each branch buffer drives its own wire on met3 and met4 to one tap. The taps are the four engine clock gates (sky130_fd_sc_hd__sdlclkp_4, with a clock buffer beside each that takes its load) at their columns' branches, where the middle band's center line crosses the column, and one buffer for each group of ungated registers, a group in each band of each column. The tree builder makes only the leaf trees below the taps. The taps are then balanced three times, after the tree on placement estimates, on the first global routes, and on the routed layout extracted with the kit's slow-corner rules: a tap that ends early gets clock delay cells ahead of its branch buffer, and the sizes of the branch buffer and of the buffer that drives the leaf tree trim the rest. Run clock-tree-1 records the attempts that led to this trunk.
+core_clk enters at the middle of the north edge. A root buffer below the pin drives a wire down the channel between engine columns 1 and 2 to sixteen branch buffers in the middle band, and each branch buffer drives its own wire on met3 and met4 to one tap. The taps are the four engine clock gates (sky130_fd_sc_hd__sdlclkp_4, with a clock buffer beside each that takes its load) at their columns' branches, where the middle band's center line crosses the column, and one buffer for each group of ungated registers, a group in each band of each column. The tree builder makes only the leaf trees below the taps. The taps are then balanced three times, after the tree on placement estimates, on the first global routes, and on the routed layout extracted with the kit's slow-corner rules: a tap that ends early gets clock delay cells ahead of its branch buffer, and the sizes of the branch buffer and of the buffer that drives the leaf tree trim the rest. An engine's tap is judged on its registers alone, since its banks' branches are balanced to follow them. Run clock-tree-1 records the attempts that led to this trunk, and run clock-2 those that led to the bank branches.
 
-Each engine's clock gate also clocks that engine's two banks. The SRAM clock pins are on the register tree, not on a separate macro tree, so that the banks and the engine registers that talk to them see the same insertion delay. A pin with a register of its own clock within 150 um is hung on the nearest leaf of the register tree once the tree is built, and one farther than 100 um from that leaf's driver gets a clock buffer of its own beside the driver. A pin with no such register nearby stays on the clock net while the tree is built, and the tree builder buffers the way to it.
+Each engine's clock gate also clocks that engine's two banks, and their clock pins are part of the engine's register tree, not of a separate macro tree, so that the banks and the engine registers that talk to them see the same insertion delay. Every bank clock pin is taken off before the tree is built. A pin with a leaf of the engine's tree whose driver lies within 100 um, which is the read port's pin of the even bank (clk1, on its north edge), is hung on that leaf once the tree is built. The other three pins of each engine lie 0.6 to 1.1 mm of wire from the engine's clock gate: the even bank's write port (clk0, on its south edge in the south band), and the odd bank's read port (clk1, on its south edge at the north end of the middle band) and write port (clk0, on its north edge in the north band). Each of these twelve pins gets a branch of its own from the engine's gated clock. A source buffer beside the gate drives a wire on met3 and met4 to a pin buffer 10 um off the macro edge, which drives the pin alone. The branch is balanced after the trunk, each time the trunk is balanced, against the mean insertion delay of the engine's registers at the slow corner: a delay cell ahead of the source buffer takes the bulk, and the sizes of the two buffers trim the rest to within 30 ps.
+
+The branch is sized from the engine's leaf tree. The registers lie four to five buffer levels below the gate, 1.16 to 1.34 ns after its output at the slow corner, while a source buffer, up to 1.2 mm of wire and a pin buffer take 0.54 to 1.10 ns. One delay cell of 0.2 to 0.9 ns ahead of the source buffer makes up the difference (clkbuf_1 in six branches, clkdlybuf4s25_1 in five and clkdlybuf4s50_1 in one). The wire between the buffers adds 9 to 63 ps, and the rest of the branch is cells, so the branch scales with the corner nearly as the leaf tree does. The planned figures and those of release 1.2.1's layout on the sign-off's extraction:
+
+=========================================== ================== ================== ====================
+Figure                                      ss_100C_1v60       ff_n40C_1v95       Plan
+=========================================== ================== ================== ====================
+engine clock gate output                    1.667 to 1.892 ns  0.596 to 0.666 ns
+engine registers, earliest to latest        2.959 to 3.075 ns  1.057 to 1.124 ns  within 0.2 ns
+engine registers, mean                      3.024 ns           1.093 ns
+far bank clock pins                         2.905 to 3.101 ns  1.012 to 1.141 ns  register mean, 30 ps
+wire from source buffer to pin buffer       9 to 63 ps         5 to 41 ps         600 to 1,215 um
+skew over every register and SRAM clock pin 0.222 ns           0.181 ns           about 0.3 ns
+latest sink                                 3.127 ns           1.193 ns           at most 3.5 ns
+=========================================== ================== ================== ====================
+
+Every buffer that drives clock pins itself keeps its output edge within 0.22 ns at the slow corner while the balance sizes it, which holds the pins within the sign-off's 150 ps at the typical corner. On the routed layout the branches are only resized, because the extraction of a net no longer holds once a cell is inserted into it.
 
 At the slow corner core_clk's insertion delay must be at most 3.5 ns and its skew at most 0.7 ns over every register and SRAM clock pin. Each rx_clkk drives a tree local to its lane, with an insertion delay of at most 3.0 ns, and the spread over a lane's pins of pin-to-D delay less clock-pin-to-CK delay must be at most 0.6 ns. Every lane input enters through the same delay cell (sky130_fd_sc_hd__dlygate4sd3_1), so that scan shift, which times the lane inputs from 0 ns after the lane clock's mean arrival, has hold margin without padding some pins of a lane and not others. buf_clk drives the register port and the two pass-through stages.
 

@@ -235,4 +235,14 @@ Every run that decided something, oldest first. WNS is the worst setup slack at 
      - 13
      - 0
      - 574,432
-     - release-1.2.rst: SIGNOFF PASS at the release bars at 100 and 80 MHz, core_clk skew and overflow open
+     - release-1.2.rst: SIGNOFF PASS at the release bars at 100 and 80 MHz, not signed off in full: own core_clk skew check failed, overflow open
+   * - clock-2
+     - 64c133c
+     - GDS at 10 ns, partial sign-off at both grades
+     - +0.243
+     - 0
+     - +0.169
+     - 4
+     - 0
+     - 571,856
+     - clock-2.rst: a clock branch for each far delay bank pin, core_clk skew 0.222 ns

@@ -246,3 +246,13 @@ Every run that decided something, oldest first. WNS is the worst setup slack at 
      - 0
      - 571,856
      - clock-2.rst: a clock branch for each far delay bank pin, core_clk skew 0.222 ns
+   * - release-1.2.1
+     - 999b88a
+     - release at both grades
+     - +0.243 (100 MHz); +1.156 (80 MHz)
+     - 0
+     - +0.169; +0.169 (shift)
+     - 4
+     - 0
+     - 571,856
+     - release-1.2.1.rst: SIGNOFF PASS at the release bars at 100 and 80 MHz and every own check passed

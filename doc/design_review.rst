@@ -290,3 +290,43 @@ A fourth change concerns the lane aligner (``lane_align``), whose lane words mis
      - the placed report of run grade-2
 
 The review found that both proposals keep every valid output and that the read-address change keeps every register value in every cycle. The loop-step prototype keeps every output and every channel's phase, frequency, flags and wrap counts (stored plus held) of release 1.1 in every cycle, and its arithmetic equals the reference model's. Its timing figures come from synthesized netlists without wires and are confirmed only by the placement of run grade-2. The lane aligner change keeps every output of release 1.1's receivers and aligner and each lane word while its run bit is set, and its read select agrees with release 1.1's whenever a word is taken.
+
+Review of release 1.2
+---------------------
+
+Release 1.2 was reviewed after its release run. The command's sign-off had passed at both grades, while the project's clock check had failed, and the review asked which checks had run and which survivors of the mutation check a test could reach.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The core_clk skew over registers and SRAM clock pins is 1.042 ns on the sign-off's extraction, against 0.7 ns. The delay banks' far clock pins hang on leaves whose drivers lie 350 to 920 um away and arrive up to 0.95 ns before the registers.
+     - high
+     - Each far bank pin has a branch of its own from its engine's clock gate, balanced to the mean arrival of the engine's registers (section Clock structure of the specification).
+     - runs clock-2 and release-1.2.1
+   * - R2
+     - The floorplan check of the routed layout never ran in release 1.2, because the failing clock check stopped make, and the scan shift and reset checks ran by hand.
+     - medium
+     - ``make signoff`` runs every own check with ``make -k``, and the layout checks keep going after a failure.
+     - run release-1.2.1
+   * - R3
+     - Run release-1.2 called the release signed off at the release bars with nothing open while the project's own check failed.
+     - medium
+     - The records give the command's verdict and the project's checks separately, and the README says "signed off" only where both pass. A miss of an own check stands in signoff/pending.
+     - runs release-1.2 and release-1.2.1
+   * - R4
+     - Engine 3's last visit without the port (xtalk_cancel.sv:103) is caught only by the canceller's side-by-side run, and it was not known whether any top-level run gives channel 31 an R1 tap.
+     - medium
+     - No top-level run does (``tests/units/edge_taps.py``). A unit bench compares the cancellers with the formula under random edge taps.
+     - ``make canceller-formula`` and its failure on the mutant, in CI
+   * - R5
+     - Lane 3's write-pointer synchronizer without reset (sync_2ff.sv:13) rested on an argument, and lane 1's reset synchronizer without its bypass (reset_sync.sv:19) on the absence of test_mode from the runs.
+     - low
+     - The synchronizer is reset by the core reset, not by rx_rst_n3, so a test of the rx reset cannot reach it, and the argument in the specification's section Verification now follows the mutant's single register. A unit bench resets each domain alone in mode func and in test_mode.
+     - the specification's survivors table; ``make reset-bypass`` and its failure on the mutant, in CI

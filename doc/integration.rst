@@ -3,12 +3,12 @@ Hyannis-RAE integration notes
 
 ``rae`` is a flat hard block with a rectangular outline of width 1.6 times its height. Its signals use met1 to met4, and its power grid ends in horizontal met5 straps that the chip's grid meets at the block's west and east edges. The block has one instance per controller. It is delivered as the views below, which are built from the layout that the sign-off judged.
 
-Every figure in these notes names the run that gave it. Run release-1.2 is the release of the block at commit 1c9212b: its sign-off at the release bars at both grades from a clean checkout, the views built from the layout that the sign-off judged, and their comparison with the sign-off. Release 1.2 keeps the outline and pins of releases 1.0 to 1.1 and their met5 straps, while its cells, met4 straps, clock tree, scan chains and timing models are new. Runs views-1 and views-2 compared earlier views of the same outline and pins.
+Every figure in these notes names the run that gave it. Run release-1.2.1 is the release of the block at commit 999b88a: its sign-off at the release bars at both grades from a clean checkout, the views built from the layout that the sign-off judged, and their comparison with the sign-off. Release 1.2.1 keeps the RTL, outline, pins and met5 straps of release 1.2, and its clock tree, cells and timing models are new. Runs views-1 and views-2 compared earlier views of the same outline and pins.
 
 Views
 -----
 
-``make views`` writes the views into build/handoff from the routed database, and ``make handoff`` adds the capture-skew report and the equivalence of the hand-off netlist with the RTL. The abstract and the three timing models are also committed under views/, each naming in its first line the target that generates it. In runs views-1 and views-2 a second ``make views`` wrote every view again to the byte, and in run release-1.2 both sign-offs found the committed abstract and timing models equal to the rebuilt ones.
+``make views`` writes the views into build/handoff from the routed database, and ``make handoff`` adds the capture-skew report and the equivalence of the hand-off netlist with the RTL. The abstract and the three timing models are also committed under views/, each naming in its first line the target that generates it. In runs views-1 and views-2 a second ``make views`` wrote every view again to the byte, and in run release-1.2.1 both sign-offs found the committed abstract and timing models equal to the rebuilt ones.
 
 ======================== ====== ============= ============================================================================
 File                     Mode   Corner        Use
@@ -29,15 +29,15 @@ capture_skew.txt         func   each          per-lane capture skew from the sig
 pins.rst                 any    any           pin table by edge, written from the abstract
 ======================== ====== ============= ============================================================================
 
-==================== ========================================================================== ===========
+==================== ========================================================================== =============
 Abstract             Content                                                                    Run
-==================== ========================================================================== ===========
-outline              2,981.46 x 1,863.415 um, class BLOCK                                       release-1.2
-north and south pins met2, 0.14 x 0.49 um, one rectangle each at the die edge                   release-1.2
-west and east pins   met3, 0.80 x 0.30 um, one rectangle each at the die edge                   release-1.2
-supply pins          VDD on 67 and VSS on 68 met5 straps, 1.6 um wide, x = 16.10 to 2,965.16 um release-1.2
-obstructions         li1 and met1 to met4 over the whole die, met5 open between the straps      release-1.2
-==================== ========================================================================== ===========
+==================== ========================================================================== =============
+outline              2,981.46 x 1,863.415 um, class BLOCK                                       release-1.2.1
+north and south pins met2, 0.14 x 0.49 um, one rectangle each at the die edge                   release-1.2.1
+west and east pins   met3, 0.80 x 0.30 um, one rectangle each at the die edge                   release-1.2.1
+supply pins          VDD on 67 and VSS on 68 met5 straps, 1.6 um wide, x = 16.10 to 2,965.16 um release-1.2.1
+obstructions         li1 and met1 to met4 over the whole die, met5 open between the straps      release-1.2.1
+==================== ========================================================================== =============
 
 Each timing model is written in a session with its corner alone, from the func constraints without a driving cell on the clock ports. Each model therefore holds its own corner's clock-to-output, and no driver's delay enters its arcs.
 
@@ -50,7 +50,7 @@ Pins
 
 The lane pins lie on the south edge, facing the AFE parts by the south pad row. The buffer manager's bus enters on the west edge and leaves on the east edge, in the middle third of each, with every bit at the same height on both edges. Everything else is on the north edge: the register port west of the clocks and resets, which sit at the middle of the edge, and the detector, track-following and test pins east of them.
 
-The positions below are the centres of the pin rectangles in the abstract of run release-1.2, the same as in release 1.1, in um from the lower left corner of the die along the pin's edge. ``make views`` writes the same tables into build/handoff/pins.rst.
+The positions below are the centres of the pin rectangles in the abstract of run release-1.2.1, the same as in releases 1.1 and 1.2, in um from the lower left corner of the die along the pin's edge. ``make views`` writes the same tables into build/handoff/pins.rst.
 
 ===== ================== ===== ======================================= ==========
 Edge  Pins               Layer Position (um)                           Pitch (um)
@@ -132,15 +132,15 @@ Clock    Mean arrival at Mean arrival at Mean arrival at Latest sink at
          ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95    ss_100C_1v60
          (ns)            (ns)            (ns)            (ns)
 ======== =============== =============== =============== =================
-core_clk 3.194           1.763           1.155           3.301
-buf_clk  1.379           0.790           0.540           1.397
-rx_clk0  1.105           0.623           0.424           1.133
-rx_clk1  1.120           0.633           0.429           1.148
-rx_clk2  1.028           0.580           0.396           1.069
-rx_clk3  1.107           0.623           0.423           1.142
+core_clk 3.029           1.678           1.101           3.127
+buf_clk  1.261           0.725           0.493           1.318
+rx_clk0  0.874           0.512           0.359           0.917
+rx_clk1  0.878           0.517           0.362           0.888
+rx_clk2  0.891           0.515           0.359           0.900
+rx_clk3  0.977           0.566           0.392           0.986
 ======== =============== =============== =============== =================
 
-All figures of this table come from run release-1.2 and hold at both grades. core_clk's tree is a trunk of placed buffers from the pin to the engine and tap-bank clock gates and the groups of ungated registers, balanced on OpenROAD's extraction of the routed layout. Its insertion delay spreads by 1.04 ns over its registers and SRAM clock pins on the sign-off's extraction, because the delay banks' clock pins arrive up to that much before the latest registers (run closure-100). The chip sees only the mean arrival at the port registers, which the table gives.
+All figures of this table come from run release-1.2.1 and hold at both grades. core_clk's tree is a trunk of placed buffers from the pin to the engine and tap-bank clock gates and the groups of ungated registers, balanced on OpenROAD's extraction of the routed layout, and each delay bank's far clock pin has a branch of its own from its engine's gate, balanced to the engine's registers (run clock-2). Its insertion delay spreads by 0.222 ns over its registers and SRAM clock pins on the sign-off's extraction at the slow corner and by 0.181 ns at the fast corner. The chip sees only the mean arrival at the port registers, which the table gives.
 
 Resets
 ------
@@ -152,7 +152,7 @@ The buffer manager's register requester must be reset with buf_rst_n. It must ho
 Power
 -----
 
-The block has one supply, VDD at 1.8 V, and its ground VSS. Both are pins on the met5 straps, which run across the whole block and alternate between VDD and VSS. The block is fed only at the west and east ends of these straps, where the chip's straps meet it, so every strap must be joined to the chip's grid at both ends. The sign-off's static IR analysis holds the supply ideal at each of these points and at no other. The straps below are those of the abstract of run release-1.2.
+The block has one supply, VDD at 1.8 V, and its ground VSS. Both are pins on the met5 straps, which run across the whole block and alternate between VDD and VSS. The block is fed only at the west and east ends of these straps, where the chip's straps meet it, so every strap must be joined to the chip's grid at both ends. The sign-off's static IR analysis holds the supply ideal at each of these points and at no other. The straps below are those of the abstract of run release-1.2.1.
 
 ==== ====== ======= ======================== =========== =================== ============
 Rail Layer  Straps  Centres (um)             Pitch (um)  Feed points (um)    Width (um)
@@ -166,15 +166,15 @@ The current per rail is the sign-off's power at the workload, a sustained bench 
 ====================================== ===================== ===========
 Figure                                 Value                 Run
 ====================================== ===================== ===========
-power at the workload, 100 MHz         195.7 mW              release-1.2
-current per rail at 1.8 V, 100 MHz     108.7 mA              release-1.2
-static IR drop, VDD, 100 MHz           0.67% (12.0 mV)       release-1.2
-static IR drop, VSS, 100 MHz           0.65% (11.8 mV)       release-1.2
-power at the workload, 80 MHz          158.6 mW              release-1.2
-current per rail at 1.8 V, 80 MHz      88.1 mA               release-1.2
-static IR drop, VDD, 80 MHz            0.56% (10.0 mV)       release-1.2
-static IR drop, VSS, 80 MHz            0.53% (9.6 mV)        release-1.2
-worst instance of the drop             engine 2's clock tree release-1.2
+power at the workload, 100 MHz         192.8 mW              release-1.2.1
+current per rail at 1.8 V, 100 MHz     107.1 mA              release-1.2.1
+static IR drop, VDD, 100 MHz           0.67% (12.1 mV)       release-1.2.1
+static IR drop, VSS, 100 MHz           0.66% (11.9 mV)       release-1.2.1
+power at the workload, 80 MHz          156.2 mW              release-1.2.1
+current per rail at 1.8 V, 80 MHz      86.8 mA               release-1.2.1
+static IR drop, VDD, 80 MHz            0.55% (10.0 mV)       release-1.2.1
+static IR drop, VSS, 80 MHz            0.54% (9.7 mV)        release-1.2.1
+worst instance of the drop             engine 2's clock tree release-1.2.1
 ====================================== ===================== ===========
 
 Test
@@ -182,7 +182,7 @@ Test
 
 In scan shift (mode ``shift``) test_mode and scan_en are 1 and every clock runs at 25 MHz. test_mode bypasses the reset synchronizers and holds the SRAMs' chip selects inactive. Every port then has 10 ns, a quarter of the shift period, each way against the clock of its own domain. scan_en and test_mode reach every domain. They are bounded like the resets, at 10 ns from the port to every flop, and have no hold check, so they must be set before the shift starts and held for all of it. In mode ``func`` test_mode and scan_en must be held at 0, and the timing models and constraints of mode ``func`` hold them there.
 
-There are 16 scan chains on scan_in[15:0] and scan_out[15:0]. Every flop is a mux-D scan flop, no chain crosses a clock domain, and no chain inverts its data. Flop 1 of a chain is the first flop after its scan input, and the lane chains begin with their falling-edge capture flops. scan_chains.txt lists every flop of every chain in shift order. The lengths are those of the layout of run release-1.2, as ``make views`` found them.
+There are 16 scan chains on scan_in[15:0] and scan_out[15:0]. Every flop is a mux-D scan flop, no chain crosses a clock domain, and no chain inverts its data. Flop 1 of a chain is the first flop after its scan input, and the lane chains begin with their falling-edge capture flops. scan_chains.txt lists every flop of every chain in shift order. The lengths are those of the layout of run release-1.2.1, as ``make views`` found them.
 
 ===== ======== ====================================== =========== ============ ==============
 Chain Clock    Edge                                   Scan in     Scan out     Length (flops)
@@ -208,22 +208,22 @@ Chain Clock    Edge                                   Scan in     Scan out     L
 Limits of the views
 -------------------
 
-The timing models and the hand-off SPEF come from an extraction of their own, made before the sign-off runs so that it can compare the committed views with rebuilt ones. That extraction is OpenROAD's, from the final DEF, with the kit's rules of each corner and the kit's cut resistances, as the sign-off's own. Run release-1.2 found the models within 6 ps of the sign-off's timing of the same ports at every corner at 100 MHz, but for the setup of bm_in, where the models give up to 40 ps less slack (see below). The router's extractor, which views-1 used, found up to 40% less coupling on the long clock wires and left the models' late clock-to-output up to 0.14 ns early.
+The timing models and the hand-off SPEF come from an extraction of their own, made before the sign-off runs so that it can compare the committed views with rebuilt ones. That extraction is OpenROAD's, from the final DEF, with the kit's rules of each corner and the kit's cut resistances, as the sign-off's own. Run release-1.2.1 found the models within 6 ps of the sign-off's timing of the same ports at every corner at 100 MHz, but for the setup of bm_in, where the models give up to 39 ps less slack (see below). The router's extractor, which views-1 used, found up to 40% less coupling on the long clock wires and left the models' late clock-to-output up to 0.14 ns early.
 
-The setup slack of bm_in is 40 ps lower in the ss_100C_1v60 model than in the sign-off, 19 ps lower at tt_025C_1v80 and 7 ps lower at ff_n40C_1v95. A model written from the sign-off's own parasitics differs by the same amount, so the difference comes from the way the model folds these paths into its arcs and not from the extraction, and it errs on the safe side. scan_en and test_mode are held at 0 by case analysis in mode ``func``, so neither the models nor the func constraints time them.
+The setup slack of bm_in is 39 ps lower in the ss_100C_1v60 model than in the sign-off, 18 ps lower at tt_025C_1v80 and 6 ps lower at ff_n40C_1v95. A model written from the sign-off's own parasitics differs by the same amount, so the difference comes from the way the model folds these paths into its arcs and not from the extraction, and it errs on the safe side. scan_en and test_mode are held at 0 by case analysis in mode ``func``, so neither the models nor the func constraints time them.
 
 The SRAM macros have a typical timing view only. Every path into or out of a macro is therefore an estimate at every corner, and the constraints derate the macros by 10% where the cells get 5%. The macros' share of power and IR drop is an estimate too, and the power leaves out glitches, because its activity comes from a simulation without cell delays.
 
 ========================================================================= =============== ============
 Limit                                                                     Figure          Run
 ========================================================================= =============== ============
-timing models against the sign-off, every port and corner but bm_in setup 6 ps at most    release-1.2
-setup slack of bm_in in the models, below the sign-off's by               7 to 40 ps      release-1.2
-RTL compare points that rest on random cycles (interpolator multipliers)  262 of 30,374   release-1.2
-random cycles behind those points                                         20,000          release-1.2
+timing models against the sign-off, every port and corner but bm_in setup 6 ps at most    release-1.2.1
+setup slack of bm_in in the models, below the sign-off's by               6 to 39 ps      release-1.2.1
+RTL registers whose next state rests on random cycles (multipliers)       262 of 9,854    release-1.2.1
+random cycles behind those points                                         20,000          release-1.2.1
 ========================================================================= =============== ============
 
-The following were not checked in run release-1.2:
+The following were not checked in run release-1.2.1:
 
 - the shift mode against a timing model, because the models hold mode ``func`` only, and the shift SDC against the sign-off,
 - the recovery and removal arcs of the resets, and the minimum period and pulse width of the clocks, in the models,

@@ -11,7 +11,7 @@ Each engine's registers lie in the south half of the middle band, and four of it
 Structure
 ---------
 
-Every bank clock pin of an engine is now taken off before the tree is built. After the tree, a pin with a leaf whose driver lies within 100 um goes on that leaf as before. Each of the other twelve gets a branch from the engine's gated clock: a source buffer beside the gate drives a wire on met3 and met4 to a pin buffer 10 um off the macro edge, and the pin buffer drives the pin alone. The trunk balance judges each engine's tap on its registers alone, and each branch is then balanced against the mean insertion delay of its engine's registers at the slow corner, after the tree, on the first global routes and on the routed layout. Before routing, a delay cell ahead of the source buffer takes the bulk, and the sizes of both buffers trim the rest. On the routed layout the branches are only resized. The specification's section Clock structure derives the branch and gives its figures at ss_100C_1v60 and ff_n40C_1v95. The clock picture (doc/clock_tree.png) shows the trunk in black, each engine's leaf tree in its colour and the twelve branches in magenta.
+Every bank clock pin of an engine is now taken off before the tree is built. After the tree, a pin with a leaf whose driver lies within 100 um goes on that leaf as before. Each of the other twelve gets a branch from the engine's gated clock: a source buffer beside the gate drives a wire on met3 and met4 to a pin buffer 10 um off the macro edge, and the pin buffer drives the pin alone. The trunk balance judges each engine's tap on its registers alone, and each branch is then balanced against the mean insertion delay of its engine's registers at the slow corner, after the tree, on the first global routes and on the routed layout. Before routing, a delay cell ahead of the source buffer takes the bulk, and the sizes of both buffers trim the rest. On the routed layout the branches are only resized, and the last repair of setup and hold follows that last change to the clocks, as in releases 1.1 and 1.2. The specification's section Clock structure derives the branch and gives its figures at ss_100C_1v60 and ff_n40C_1v95. The clock picture (doc/clock_tree.png) shows the trunk in black, each engine's leaf tree in its colour and the twelve branches in magenta.
 
 Builds
 ------

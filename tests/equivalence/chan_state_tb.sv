@@ -376,7 +376,7 @@ module chan_state_tb;
       wraps[u] = 0;
       for (int c = 0; c < 8; c++) direction[u][c] = c[0];
     end
-    repeat (4) @(negedge clk);
+    repeat (8) @(negedge clk);
     rst_n = 1'b1;
 
     for (cycle = 0; cycle < cycles; cycle++) begin

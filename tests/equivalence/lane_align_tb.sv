@@ -5,6 +5,10 @@ module lane_align_tb;
   localparam int MIN_EVENTS = 20;
   localparam int MIN_TAKES = 20000;
 
+  // Every reset is held for at least 100 ns. That is four cycles of the slowest lane clock here
+  // (21.2 ns, 6% slow), and the figure of the 80 MHz grade.
+  localparam int SHORTEST_RESET = 100;
+
   // clocks and resets
   int cycles;
   logic core_clk;
@@ -242,25 +246,52 @@ module lane_align_tb;
   initial begin
     core_rst_pin_n = 1'b0;
     rx_rst_pin_n = '0;
-    #95;
+    #(SHORTEST_RESET * 1ns);
     core_rst_pin_n = 1'b1;
     rx_rst_pin_n = '1;
     forever begin
       #($urandom_range(400000, 100000) * 1ns);
       core_rst_pin_n = 1'b0;
-      #($urandom_range(300, 20) * 1ns);
+      #($urandom_range(300, SHORTEST_RESET) * 1ns);
       core_rst_pin_n = 1'b1;
     end
   end
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_rx_reset
     initial begin
-      #95;
+      #(SHORTEST_RESET * 1ns);
       forever begin
         #($urandom_range(120000, 20000) * 1ns);
         rx_rst_pin_n[lane] = 1'b0;
-        #($urandom_range(400, 10) * 1ns);
+        #($urandom_range(400, SHORTEST_RESET) * 1ns);
         rx_rst_pin_n[lane] = 1'b1;
+      end
+    end
+  end
+
+  // reset widths
+  // Both pins are low from time 0, so the first reset is measured from there.
+  int core_resets;
+  int lane_resets;
+  realtime core_asserted = 0;
+  realtime lane_asserted [4] = '{default: 0};
+  realtime shortest_core_reset = 1s;
+  realtime shortest_lane_reset = 1s;
+
+  always @(negedge core_rst_pin_n) core_asserted = $realtime;
+
+  always @(posedge core_rst_pin_n) begin
+    core_resets++;
+    if ($realtime - core_asserted < shortest_core_reset) shortest_core_reset = $realtime - core_asserted;
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_rx_width
+    always @(negedge rx_rst_pin_n[lane]) lane_asserted[lane] = $realtime;
+
+    always @(posedge rx_rst_pin_n[lane]) begin
+      lane_resets++;
+      if ($realtime - lane_asserted[lane] < shortest_lane_reset) begin
+        shortest_lane_reset = $realtime - lane_asserted[lane];
       end
     end
   end
@@ -372,6 +403,11 @@ module lane_align_tb;
     $display("takes %0d, starts %0d, underruns %0d, overflows %0d, flushed slots %0d, drains %0d, disabled slots %0d",
              takes, starts, underruns, overflows, flushes, drains, disabled);
     $display("unused lane words that differ: %0d", unused_differ);
+    $display("core resets %0d, shortest %0.1f ns; lane resets %0d, shortest %0.1f ns", core_resets,
+             shortest_core_reset / 1ns, lane_resets, shortest_lane_reset / 1ns);
+    if (shortest_core_reset < SHORTEST_RESET * 1ns || shortest_lane_reset < SHORTEST_RESET * 1ns) begin
+      fail($sformatf("a reset shorter than %0d ns", SHORTEST_RESET));
+    end
     if (failures == 0 && (takes < MIN_TAKES || starts < MIN_EVENTS || underruns < MIN_EVENTS
         || overflows < MIN_EVENTS || flushes < MIN_EVENTS || disabled < MIN_EVENTS)) begin
       fail("too few events of a kind");

@@ -384,7 +384,8 @@ module canceller_formula_tb;
   end
 
   // run
-  // The core reset is asserted between edges, in mid-traffic, every 20,000 cycles or so.
+  // The core reset is asserted between edges, in mid-traffic, every 20,000 cycles or so. It is held
+  // for at least eight cycles, the minimum width of core_rst_n at either grade.
   int cycles;
 
   initial begin
@@ -393,13 +394,13 @@ module canceller_formula_tb;
     end
     failures = 0;
     rst_n = 1'b0;
-    #23 rst_n = 1'b1;
+    #83 rst_n = 1'b1;
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(posedge clk);
       if ($urandom_range(19999) == 0) begin
         #3 rst_n = 1'b0;
         resets++;
-        repeat (1 + $urandom_range(3)) @(posedge clk);
+        repeat (8 + $urandom_range(3)) @(posedge clk);
         #7 rst_n = 1'b1;
       end
     end

@@ -279,7 +279,7 @@ module loop_saturation_tb;
     checks = 0;
     drive('0);
     rst_n = 1'b0;
-    repeat (4) @(negedge clk);
+    repeat (8) @(negedge clk);
     rst_n = 1'b1;
 
     for (int t = 0; t <= cycles; t++) begin

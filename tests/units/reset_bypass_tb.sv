@@ -13,6 +13,7 @@ module reset_bypass_tb;
   const realtime FUNCTIONAL_HALF_PERIOD [DOMAINS] = '{12.5, 12.5, 12.5, 12.5, 6.25, 5.0};
   const realtime CLOCK_START [DOMAINS] = '{1.3, 4.1, 7.7, 9.9, 2.2, 0.6};
   const string DOMAIN_NAME [DOMAINS] = '{"lane 0", "lane 1", "lane 2", "lane 3", "core", "buf"};
+  const realtime SHORTEST_RESET [DOMAINS] = '{100.0, 100.0, 100.0, 100.0, 100.0, 40.0};
 
   logic [DOMAINS-1:0] clocks = '0;
   logic [DOMAINS-1:0] resets_n = '0;
@@ -130,22 +131,30 @@ module reset_bypass_tb;
 
   // The pin changes in the low phase of the domain's clock, well away from its rising edge. In mode
   // func the logic leaves reset at the second rising edge after the release, and in test_mode it
-  // follows the pin at once.
+  // follows the pin at once. The pin is held for the minimum width of the 80 MHz grade in mode func,
+  // and for four cycles of the 25 MHz shift clock in scan test.
+  realtime shortest_width [2][DOMAINS] = '{default: 1s};
+
   task automatic trial(int domain);
     realtime half_period;
+    realtime shortest;
+    realtime asserted;
     half_period = shift ? SHIFT_HALF_PERIOD : FUNCTIONAL_HALF_PERIOD[domain];
+    shortest = shift ? 8 * SHIFT_HALF_PERIOD : SHORTEST_RESET[domain];
 
     @(negedge clocks[domain]);
     #(0.1 + half_period * $urandom_range(800) / 1000.0);
     resets_n[domain] = 1'b0;
+    asserted = $realtime;
     #(SETTLE);
     expect_reset(domain, 1'b0, "after the pin was asserted");
     repeat (4 + $urandom_range(3)) wait_rise(domain);
     expect_reset(domain, 1'b0, "while the pin is held");
 
-    @(negedge clocks[domain]);
+    do @(negedge clocks[domain]); while ($realtime + 0.1 - asserted < shortest);
     #(0.1 + half_period * $urandom_range(800) / 1000.0);
     resets_n[domain] = 1'b1;
+    if ($realtime - asserted < shortest_width[shift][domain]) shortest_width[shift][domain] = $realtime - asserted;
     #(SETTLE);
     if (test_mode) begin
       expect_reset(domain, 1'b1, "just after the release");
@@ -196,6 +205,11 @@ module reset_bypass_tb;
       end
     end
 
+    for (int mode = 0; mode < 2; mode++) begin
+      $display("shortest reset in %s: %0.1f, %0.1f, %0.1f, %0.1f, %0.1f and %0.1f ns in lanes 0 to 3, core and buf",
+               mode ? "scan test" : "mode func", shortest_width[mode][0], shortest_width[mode][1],
+               shortest_width[mode][2], shortest_width[mode][3], shortest_width[mode][4], shortest_width[mode][5]);
+    end
     $display("checks: %0d over %0d resets of each of %0d domains in each mode", checks, TRIALS, DOMAINS);
     if (failures > 0) begin
       $error("%0d mismatches", failures);

@@ -351,7 +351,7 @@ module tap_gates_tb;
     draining = 1'b0;
     scan_last = 1'b0;
     selected_last = '{default: 0};
-    repeat (4) @(negedge clk);
+    repeat (8) @(negedge clk);
     rst_n = 1'b1;
     edges = '{default: 0};
 

@@ -92,7 +92,7 @@ $(FLOW_STAMPS)/floorplan.sum: FORCE | $(SRAM_VIEW_FILES)
 	    $(PROJECT_ROOT)/flow/scan_swap.tcl $(SRAM_VIEW_FILES),$(FLOW_RESULTS)/2_1_floorplan.odb)
 
 $(FLOW_STAMPS)/tapcell.sum: FORCE
-	$(call content_stamp,$(PROJECT_ROOT)/flow/tapcell.tcl,$(FLOW_RESULTS)/2_3_floorplan_tapcell.odb)
+	$(call content_stamp,$(PROJECT_ROOT)/flow/tapcell.tcl $(PROJECT_ROOT)/flow/spare_cells.tcl,$(FLOW_RESULTS)/2_3_floorplan_tapcell.odb)
 
 $(FLOW_STAMPS)/pdn.sum: FORCE
 	$(call content_stamp,$(PROJECT_ROOT)/flow/pdn.tcl,$(FLOW_RESULTS)/2_4_floorplan_pdn.odb)
@@ -200,6 +200,10 @@ LEFS='$(LAYOUT_LEFS)' LIBS='$(CORNER_LIBS_$(4))' DEF=$(2) SPEF=$(3) CORNER=$(4) 
     PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd $(call run_layout,$(PROJECT_ROOT)/scripts/$(1),$(5))
 endef
 
+# $(call check_spares,def,log)
+check_spares = python3 $(PROJECT_ROOT)/scripts/check_spares.py --plan $(FLOW_RESULTS)/spare_cells.tsv --def $(1) \
+    --lef $(LAYOUT_LEFS) > $(2)
+
 # Every check runs even where an earlier one fails, and the target then fails.
 layout-checks:
 	@mkdir -p $(CHECK_WORK)
@@ -209,7 +213,9 @@ layout-checks:
 	$(call layout_check,check_capture_skew.tcl,$(FINAL_DEF),$(FINAL_SPEF),fast,$(CHECK_WORK)/capture_skew_fast.log) || status=1; \
 	$(call layout_check,check_capture_skew.tcl,$(FINAL_DEF),$(FINAL_SPEF),typical,$(CHECK_WORK)/capture_skew_typical.log) || status=1; \
 	$(call check_floorplan,$(FINAL_DEF),$(CHECK_WORK)/floorplan.log) || status=1; \
+	$(call check_spares,$(FINAL_DEF),$(CHECK_WORK)/spares.log) || status=1; \
 	grep -h -E '^(PASS|FAIL)' $(CHECK_WORK)/clocks.log $(CHECK_WORK)/capture_skew_*.log | grep -v reaches; \
+	grep -h -E '^(FAIL|spare cells)' $(CHECK_WORK)/spares.log; \
 	exit $$status
 
 # The clock check again on the sign-off's extraction at the slow corner, after a sign-off run. The
@@ -232,6 +238,12 @@ layout-checks-fail:
 	! cmp -s $(FINAL_DEF) $(CHECK_WORK)/far_capture_flop.def
 	! $(call layout_check,check_capture_skew.tcl,$(CHECK_WORK)/far_capture_flop.def,,slow,$(CHECK_WORK)/far_capture_flop.log)
 	grep -F 'FAIL: lane 1 capture skew' $(CHECK_WORK)/far_capture_flop.log
+	sed -f $(PROJECT_ROOT)/tests/layout/spare_faults.sed $(FINAL_DEF) > $(CHECK_WORK)/spare_faults.def
+	! cmp -s $(FINAL_DEF) $(CHECK_WORK)/spare_faults.def
+	! $(call check_spares,$(CHECK_WORK)/spare_faults.def,$(CHECK_WORK)/spare_faults.log)
+	grep -F 'FAIL: every planned spare cell is in the layout (1 missing, spare_01_nand2_2)' $(CHECK_WORK)/spare_faults.log
+	grep -F 'FAIL: every spare cell keeps its master, fixed place and orientation (1 changed, spare_00_inv_2' $(CHECK_WORK)/spare_faults.log
+	grep -F 'FAIL: every spare input is tied within its cluster and every output is open (2 wrong' $(CHECK_WORK)/spare_faults.log
 
 layout: finish pictures layout-checks layout-checks-fail
 

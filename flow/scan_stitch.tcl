@@ -19,8 +19,9 @@ proc driver_of {net} {
     return NULL
 }
 
+# Spare flops are tied off and stay out of the chains.
 proc is_flop {inst} {
-    regexp {^sky130_fd_sc_hd__s?e?df} [[$inst getMaster] getName]
+    expr {[regexp {^sky130_fd_sc_hd__s?e?df} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]}
 }
 
 proc clock_pin {flop} {

@@ -24,3 +24,6 @@ foreach inst [$block getInsts] {
     }
 }
 utl::info FLW 931 "removed $removed taps from the end strips"
+
+# spare cells
+source [file join [file dirname [info script]] spare_cells.tcl]

@@ -337,6 +337,16 @@ for instance, group in cell_class.items():
     top.shapes(cell_layers[group]).insert(box.enlarged(*grow))
     cells += 1
 
+# spare cells, which no clock reaches
+spare_layer = layout.layer(102, 0)
+spares = 0
+for instance, (master, x, y, orient) in placements.items():
+    if instance.startswith("spare_"):
+        w, h = sizes[master]
+        box = pya.DBox(x, y, x + w, y + h)
+        top.shapes(spare_layer).insert(box.enlarged(max(0.0, (6.0 - w) / 2), max(0.0, (6.0 - h) / 2)))
+        spares += 1
+
 pins = 0
 for name, group in net_class.items():
     for instance, pin in nets[name]["sinks"]:
@@ -370,6 +380,7 @@ def show(source, fill, frame, line, dither=0):
 
 show("100/0", 0xffffff, 0x000000, 1, 1)
 show("101/0", 0xc8c8d0, 0xc8c8d0, 0)
+show("102/0", 0xc0a000, 0xc0a000, 1)
 for number, (name, color, line) in enumerate(styles):
     show(f"{number + 1}/0", color, color, line)
     show(f"{number + 1}/1", color, color, 1)
@@ -388,4 +399,4 @@ for group in net_class.values():
 summary = ", ".join(f"{group} {tally[group]}" for group, color, line in styles if group in tally)
 others = len(nets) - len(net_class)
 print(f"wrote {out_file}, {width} x {height} pixels, {drawn} routed core_clk nets ({summary}), "
-      f"{cells} clock cells, {pins} macro clock pins, {others} other clock nets")
+      f"{cells} clock cells, {pins} macro clock pins, {others} other clock nets, {spares} spare cells")

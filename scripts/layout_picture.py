@@ -37,6 +37,7 @@ groups = [
     ("lanes", r"^g_lane", 0xa040c0),
     ("pass-through", r"^u_bm_pass", 0x20b0b0),
     ("clock tree", r"^(clkbuf|clkload|sram_clock|bank_clock|clock_delay)", 0x000000),
+    ("spare cells", r"^spare_", 0xc0a000),
     ("other cells", r"", 0xb0b0b0),
 ]
 
@@ -83,7 +84,11 @@ with open(def_file) as file:
                 if re.search(pattern, name):
                     group = candidate
                     break
-        top.shapes(layers[group]).insert(pya.DBox(x, y, x + w, y + h))
+        # Spare cells are drawn at least 6 um across, so that their clusters show.
+        box = pya.DBox(x, y, x + w, y + h)
+        if group == "spare cells":
+            box = box.enlarged(max(0.0, (6.0 - w) / 2), max(0.0, (6.0 - h) / 2))
+        top.shapes(layers[group]).insert(box)
         placed += 1
 
 if placed == 0:

@@ -93,6 +93,8 @@ def main():
     start = time.monotonic()
     cells, driver = read_netlist(netlist)
     scan_flops = {name for name, (cell, _) in cells.items() if SCAN_FLOP.match(cell)}
+    spare_flops = {name for name in scan_flops if name.startswith("spare_")}
+    scan_flops -= spare_flops
     plain_flops = sorted(name for name, (cell, _) in cells.items() if PLAIN_FLOP.match(cell))
     if plain_flops:
         fail(f"{len(plain_flops)} flops have no scan input, {plain_flops[0]} among them")
@@ -106,8 +108,12 @@ def main():
     stranded = sorted(scan_flops - owner.keys())
     if stranded:
         fail(f"{len(stranded)} scan flops lie on no chain, {stranded[0]} among them")
+    chained_spares = sorted(spare_flops & owner.keys())
+    if chained_spares:
+        fail(f"{len(chained_spares)} spare flops lie on a chain, {chained_spares[0]} among them")
     seconds = time.monotonic() - start
     print(f"{len(cells)} cells, {len(scan_flops)} scan flops in {CHAINS} chains, traced in {seconds:.1f} s")
+    print(f"{len(spare_flops)} spare flops on no chain")
     print("chain lengths:", " ".join(str(len(members)) for members, _ in chains))
     for chain, (members, inverted) in enumerate(chains):
         if inverted:

@@ -2,6 +2,12 @@ include = ["signoff/rae.limits.toml", "signoff/rae.common.toml"]
 design = "design.json"
 patience = 3
 
+# the layout that both grades sign off
+[files]
+synth = "build/synth/rae.v"
+def = "build/flow/results/6_final.def"
+gds = "build/flow/results/6_final.gds"
+
 # the 80 MHz grade
 # The constraints take the grade's periods from these variables.
 [[mode]]

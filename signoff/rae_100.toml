@@ -2,6 +2,12 @@ include = ["signoff/rae_100.limits.toml", "signoff/rae.common.toml"]
 design = "design_100.json"
 patience = 3
 
+# the layout that both grades sign off
+[files]
+synth = "build/synth/rae.v"
+def = "build/flow/results/6_final.def"
+gds = "build/flow/results/6_final.gds"
+
 # the 100 MHz grade
 # The constraints take the grade's periods from these variables. The bench runs the cases that
 # the model writes at the grade's periods.

@@ -9,6 +9,7 @@ all: bench
 include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
+include flow/spare_trial.mk
 include tb/bench.mk
 include scripts/checks.mk
 include tests/equivalence/lane_align.mk

@@ -185,8 +185,9 @@ proc trunk_objects {} {
     return $objects
 }
 
-# $estimate is the command that brings the parasitics up to date after each change.
-proc balance_trunk {estimate} {
+# $estimate is the command that brings the parasitics up to date after each change. On the routed
+# layout only the sizes change ($resize_only), as in balance_banks below.
+proc balance_trunk {estimate {resize_only 0}} {
 
     # A buffer that changes size may no longer fit where it was fixed, so legalization may move it.
     foreach object [trunk_objects] {
@@ -227,6 +228,11 @@ proc balance_trunk {estimate} {
                 if {$error < 0 && [llength $chain] && [delay_size $last] < [llength $::delay_cells] - 1} {
                     set undo [list resize_delay $last [delay_size $last]]
                     resize_delay $last [expr {[delay_size $last] + 1}]
+                } elseif {$resize_only && $error > 0 && [delay_size $last] > 0} {
+                    set undo [list resize_delay $last [delay_size $last]]
+                    resize_delay $last [expr {[delay_size $last] - 1}]
+                } elseif {$resize_only} {
+                    break
                 } elseif {$error < 0} {
                     set name "clock_delay_[string map {core_clk_ {}} [$branch getName]]_[llength $chain]"
                     insert_buffer -buffer_cell sky130_fd_sc_hd__[lindex $::delay_cells 0] -load_pins [get_pins [pin_name $entry]] \

@@ -3,7 +3,8 @@
 # leave the far taps up to 0.2 ns apart once the layout is extracted as the sign-off extracts it.
 # The routed design is therefore extracted here by OpenROAD with the kit's slow-corner rules, and
 # the delay cells and buffers of the trunk are sized once more against those parasitics. The cells
-# that change are then placed and their nets routed again.
+# that change are then placed and their nets routed again. Cells are only resized, never added or
+# removed, since a cut net no longer has the extracted parasitics (run clock-2).
 source [file join [file dirname [info script]] clock_balance.tcl]
 set block [ord::get_db_block]
 set work [file join $::env(RESULTS_DIR) trunk_balance]
@@ -28,7 +29,7 @@ foreach inst [$block getInsts] {
     }
 }
 global_route -start_incremental
-balance_trunk {}
+balance_trunk {} 1
 balance_banks {} 1
 
 # Only the new and resized cells move when they are placed again.

@@ -442,7 +442,7 @@ The end macros sit 20 um in from the west and east core edges, because their wes
 Spare cells
 ~~~~~~~~~~~
 
-Spare cells are part of the floorplan, so that a fix found after the base layers are made can be made in metal alone. They are placed and fixed before the first placement, in 88 clusters of 13 cells, and the placer, repair, resizing and fill work around them. The mix follows what the units are built of. Of the 40,763 cells of the synthesized netlist the most used gates are and-or and and-or-invert gates (a22o, a22oi, a21oi: 21%), nand2 (11%), or-and-invert gates (o21ai: 8%), xor2 and xnor2 (5%) and nor2 (3%), and a cluster has one of each of these kinds and a 2:1 mux, for which the and-or gates stand in at synthesis. Inverters and buffers come in two strengths, because repair adds most of them (17% of the routed cells) and a fix most often needs one. The 9,846 flops are scan flops without reset (sdfxtp, 55%) and with reset (sdfrtp, 44%), and a cluster has one of each. The 80 set flops (sdfstp) and the four falling-edge capture flops are not matched, because a reset flop with inverters on its data input and output, or on its clock, does the same.
+Spare cells are part of the floorplan, so that a fix found after the base layers are made can be made in metal alone. They are placed and fixed before the first placement, in 96 clusters of 13 cells, and the placer, repair, resizing and fill work around them. The mix follows what the units are built of. Of the 40,763 cells of the synthesized netlist the most used gates are and-or and and-or-invert gates (a22o, a22oi, a21oi: 21%), nand2 (11%), or-and-invert gates (o21ai: 8%), xor2 and xnor2 (5%) and nor2 (3%), and a cluster has one of each of these kinds and a 2:1 mux, for which the and-or gates stand in at synthesis. Inverters and buffers come in two strengths, because repair adds most of them (17% of the routed cells) and a fix most often needs one. The 9,846 flops are scan flops without reset (sdfxtp, 55%) and with reset (sdfrtp, 44%), and a cluster has one of each. The 80 set flops (sdfstp) and the four falling-edge capture flops are not matched, because a reset flop with inverters on its data input and output, or on its clock, does the same.
 
 ========================= ===================================================================
 Cluster cell              Kind
@@ -456,14 +456,14 @@ sdfxtp_1, sdfrtp_1        scan flops without and with reset
 conb_1                    tie cell of the cluster
 ========================= ===================================================================
 
-A cluster takes two adjacent rows about 26 um long. Its centres follow the bands. The middle band has four rows of 14 clusters, 202.5 um apart in y and 210.6 um in x, so two rows fall in each engine's loop half and two in the rest of the engine, and the spine lies between them. The south and north bands have one row of 12 clusters each, 245.8 um apart, and each of the eight channels between macros has one at mid height. A point of the middle band then lies at most 146 um from a cluster centre, and a point of the outer bands at most 136 um. Cells that repair puts into a channel's ends can lie a little farther, so the layout check allows 160 um.
+A cluster takes two adjacent rows about 26 um long. Its centres follow the bands. The middle band has four rows of 14 clusters, 202.5 um apart in y and 210.6 um in x, so two rows fall in each engine's loop half and two in the rest of the engine, and the spine lies between them. The south and north bands have one row of 12 clusters each, 245.8 um apart, and each of the eight channels between macros has two, at a quarter and three quarters of its height. A point of the middle band then lies at most 146 um from a cluster centre, and a point of the outer bands at most 136 um. Cells that repair puts beside a channel or a macro corner can lie a little farther, so the layout check allows 160 um. With one cluster at a channel's mid height, a repair buffer at its end lay 165 um from the nearest.
 
 =================================== =================================
 Figure                              Value
 =================================== =================================
-clusters                            88
-spare cells                         1,144 (1,056 logic, 88 ties)
-area                                11,781 um2
+clusters                            96
+spare cells                         1,248 (1,152 logic, 96 ties)
+area                                12,852 um2
 =================================== =================================
 
 Every input of a spare cell is tied to its cluster's tie cell, low, except the flops' resets, which are tied high. A spare flop's clock is therefore held low and its scan enable off, so it is on no clock tree and no scan chain. Outputs are left open. Cell names start with ``spare_`` and the cluster number, then the cell type (``spare_17_nand2_2``), so that a metal-only change can name them. The gates and tie cells are dont_touch, which keeps repair and buffer removal off them. The flops cannot be, because a dont_touch flop stops the tree builder, but with a constant clock no step reaches them. The layout check compares every spare's master, place, orientation and ties in the final layout with the floorplan's plan.

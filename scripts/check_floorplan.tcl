@@ -354,7 +354,8 @@ for {set chain 0} {$chain < 16} {incr chain} {
     }
     incr stitched [llength $members]
 }
-set flops [llength [lmap inst [$block getInsts] { expr {[is_flop $inst] ? $inst : [continue]} }]]
+# Spare flops are tied off and belong on no chain.
+set flops [llength [lmap inst [$block getInsts] { expr {[is_flop $inst] && ![string match spare_* [$inst getName]] ? $inst : [continue]} }]]
 check {$stitched == $flops} "$stitched of $flops flops are on the chains"
 
 # placed timing before repair

@@ -29,12 +29,18 @@ proc listed {command file} {
     return $names
 }
 
-check_setup -verbose -multiple_clock -no_clock -loops -generated_clocks -no_output_delay > $::env(REPORT).setup
+check_setup -verbose -multiple_clock -loops -generated_clocks -no_output_delay > $::env(REPORT).setup
 set file [open $::env(REPORT).setup]
 set setup [string trim [read $file]]
 close $file
 if {$setup ne ""} {
     lappend failures "constraints: $setup"
+}
+# Only the spare flops, whose clocks are tied low, may have no clock.
+foreach name [listed {check_setup -verbose -no_clock} $::env(REPORT).clocks] {
+    if {![string match spare_* $name]} {
+        lappend failures "constraints: register pin $name has no clock"
+    }
 }
 foreach name [listed {check_setup -verbose -unconstrained_endpoints} $::env(REPORT).endpoints] {
     if {[get_property [get_pins $name] slack_max] > 1e29} {

@@ -79,14 +79,15 @@ place_at $tap_b $tap_x [top_on_grid [expr {$core_uy - $band}]] MX
 
 # end strips
 # The end macros carry pins on their outer edges, so the strip between them and the core edge is
-# kept free of cells for the wires to those pins. The strips cover whole rows and one row more at
+# kept free of cells for the wires to those pins. The strips cover whole rows and two rows more at
 # each end, since their taps are removed and the short rows beside a macro's corner get no tap of
-# their own; antenna repair once left a cell in such a row.
+# their own. Antenna repair once left a cell in the first such row, and with one row more it left
+# a diode 23.9 um from a tap in the second (run spares-1).
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 foreach inst [list [lindex $even_banks 0] [lindex $odd_banks 0] $tap_a $tap_b] {
     set box [$inst getBBox]
-    set bottom [expr {[$core yMin] + (([$box yMin] - [$core yMin]) / $row_height - 1) * $row_height}]
-    set top [expr {[$core yMin] + (([$box yMax] - [$core yMin] + $row_height - 1) / $row_height + 1) * $row_height}]
+    set bottom [expr {[$core yMin] + (([$box yMin] - [$core yMin]) / $row_height - 2) * $row_height}]
+    set top [expr {[$core yMin] + (([$box yMax] - [$core yMin] + $row_height - 1) / $row_height + 2) * $row_height}]
     if {$inst eq $tap_a || $inst eq $tap_b} {
         odb::dbBlockage_create $block [$box xMax] $bottom [$core xMax] $top
     } else {

@@ -11,6 +11,7 @@ HANDOFF_FILES = $(SIGNOFF_FILES)
 HANDOFF_DEF = $(HANDOFF_FILES)/6_final.def
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_CLOCKS := core_clk buf_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3
+HANDOFF_RESETS := core_rst_n buf_rst_n rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3
 SIGNOFF_PARASITICS := $(PROJECT_ROOT)/build/signoff/rae/parasitics
 
 role_ss_100C_1v60 := slow
@@ -24,7 +25,9 @@ extraction_rules = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.
 # Every run of the views takes four threads, so that runs repeat.
 $(HANDOFF)/%: TOOL_THREADS := 4
 
-HANDOFF_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/rae_$(corner).lib)
+FUNC_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/rae_$(corner).lib)
+SHIFT_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/rae_shift_$(corner).lib)
+HANDOFF_LIBERTY := $(FUNC_LIBERTY) $(SHIFT_LIBERTY)
 HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/rae_$(corner).spef)
 HANDOFF_GRADES := 80 100
 HANDOFF_SDC := $(foreach grade,$(HANDOFF_GRADES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/rae_func_$(grade)_$(corner).sdc)) \
@@ -43,9 +46,9 @@ $(HANDOFF)/rae.gds: $(HANDOFF_FILES)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-# The timing models are written from the func constraints without a driving cell on the clock
+# The timing models are written from each mode's constraints without a driving cell on the clock
 # ports, which would count into every arc.
-$(HANDOFF_WORK)/func_views.sdc: $(PROJECT_ROOT)/constraints/func.sdc $(HANDOFF_SCRIPTS)/views_sdc.py
+$(HANDOFF_WORK)/%_views.sdc: $(PROJECT_ROOT)/constraints/%.sdc $(HANDOFF_SCRIPTS)/views_sdc.py
 	@mkdir -p $(@D)
 	python3 $(HANDOFF_SCRIPTS)/views_sdc.py --sdc $< --out $@
 
@@ -58,12 +61,27 @@ $(HANDOFF)/rae_%.spef: $(HANDOFF_DEF) $(HANDOFF_SCRIPTS)/extract.tcl $(HANDOFF_S
 	    $(OPENROAD) -exit -no_splash -no_init -threads $(TOOL_THREADS) $(HANDOFF_SCRIPTS)/extract.tcl \
 	    > $(HANDOFF_WORK)/extract_$*.log 2>&1 || { tail -30 $(HANDOFF_WORK)/extract_$*.log; false; }
 
-# timing model of one corner
-$(HANDOFF)/rae_%.lib: $(HANDOFF)/rae_%.spef $(HANDOFF_DATABASE) $(HANDOFF_WORK)/func_views.sdc \
-    $(HANDOFF_SCRIPTS)/corner.tcl $(HANDOFF_SCRIPTS)/handoff.tcl | $(SRAM_VIEW_FILES)
-	LIBS='$(CORNER_LIBS_$(role_$*))' DATABASE=$(HANDOFF_DATABASE) SPEF=$< CORNER=$* \
-	    SDC=$(HANDOFF_WORK)/func_views.sdc LIBERTY=$@ \
-	    $(call run_layout,$(HANDOFF_SCRIPTS)/corner.tcl,$(HANDOFF_WORK)/corner_$*.log)
+# timing model of one mode and corner
+# The model writer folds the resets' recovery and removal into setup and hold arcs. In mode shift,
+# where the resets act on the flops directly, model_arcs.py puts recovery and removal arcs in their
+# place from the timer's own checks in the same session. In both modes it holds the clock pins'
+# pulse widths and periods, as written, against the timer's checks of the cells and macros.
+# $(call timing_model,mode,corner,spef,work prefix,model[,environment])
+define timing_model
+LIBS='$(CORNER_LIBS_$(role_$(2)))' DATABASE=$(HANDOFF_DATABASE) SPEF=$(3) CORNER=$(2) MODE=$(1) $(6) \
+    SDC=$(HANDOFF_WORK)/$(1)_views.sdc LIBERTY=$(4).written.lib CHECKS=$(4) \
+    $(if $(filter shift,$(1)),RESETS='$(HANDOFF_RESETS)') $(call run_layout,$(HANDOFF_SCRIPTS)/corner.tcl,$(4).log)
+python3 $(HANDOFF_SCRIPTS)/model_arcs.py --liberty $(4).written.lib --clocks $(4).clocks.rpt \
+    $(if $(filter shift,$(1)),--resets $(4).resets.tsv --reset-ports $(HANDOFF_RESETS)) --out $(5) --table $(4).rst
+endef
+
+MODEL_INPUTS = $(HANDOFF_DATABASE) $(HANDOFF_SCRIPTS)/corner.tcl $(HANDOFF_SCRIPTS)/handoff.tcl $(HANDOFF_SCRIPTS)/model_arcs.py
+
+$(HANDOFF)/rae_shift_%.lib: $(HANDOFF)/rae_%.spef $(HANDOFF_WORK)/shift_views.sdc $(MODEL_INPUTS) | $(SRAM_VIEW_FILES)
+	$(call timing_model,shift,$*,$<,$(HANDOFF_WORK)/model_shift_$*,$@)
+
+$(HANDOFF)/rae_%.lib: $(HANDOFF)/rae_%.spef $(HANDOFF_WORK)/func_views.sdc $(MODEL_INPUTS) | $(SRAM_VIEW_FILES)
+	$(call timing_model,func,$*,$<,$(HANDOFF_WORK)/model_func_$*,$@)
 
 # constraints that stand alone, one file for each mode, corner and grade
 # Scan shift runs at 25 MHz at both grades, so it has one file for each corner.
@@ -99,29 +117,42 @@ $(HANDOFF)/scan_chains.txt: $(HANDOFF)/rae.v $(HANDOFF_SCRIPTS)/scan_chains.py $
 
 # The abstract's pins, layers and obstructions and the corners of the timing models are checked,
 # and the pin table by edge is written from the abstract.
-# $(call check_views,lef,liberty by corner,table)
-check_views = python3 $(HANDOFF_SCRIPTS)/check_views.py --netlist $(HANDOFF)/rae.v --lef $(1) --liberty $(2) $(if $(3),--table $(3))
+# $(call check_views,lef,func liberty by corner,shift liberty by corner,table)
+check_views = python3 $(HANDOFF_SCRIPTS)/check_views.py --netlist $(HANDOFF)/rae.v --lef $(1) --liberty $(2) \
+    --shift-liberty $(3) --resets $(HANDOFF_RESETS) $(if $(4),--table $(4))
 HANDOFF_LIBERTY_BY_CORNER := $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF)/rae_$(corner).lib)
+SHIFT_LIBERTY_BY_CORNER := $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF)/rae_shift_$(corner).lib)
 
 $(HANDOFF)/pins.rst: $(HANDOFF)/rae.lef $(HANDOFF_LIBERTY) $(HANDOFF)/rae.v $(HANDOFF_SCRIPTS)/check_views.py
-	$(call check_views,$(HANDOFF)/rae.lef,$(HANDOFF_LIBERTY_BY_CORNER),$@)
+	$(call check_views,$(HANDOFF)/rae.lef,$(HANDOFF_LIBERTY_BY_CORNER),$(SHIFT_LIBERTY_BY_CORNER),$@)
 
-# The check must fail on an abstract with one pin off its edge and on a fast model that is the
-# slow one.
+# The check must fail on an abstract with one pin off its edge, on a fast model that is the slow
+# one, and on a shift model whose recovery arcs are setup arcs, as the model writer leaves them. The
+# model arcs must fail on pulse widths below what the cells ask for.
 VIEWS_FAILS := $(HANDOFF_WORK)/views_fails
 
 views-fails: $(HANDOFF)/pins.rst
 	@mkdir -p $(VIEWS_FAILS)
 	sed '/^  PIN rx_clk1$$/,/^  END rx_clk1$$/s/RECT  \([0-9.]*\) 0 \([0-9.]*\) 0.49 ;/RECT  \1 5 \2 5.49 ;/' $(HANDOFF)/rae.lef > $(VIEWS_FAILS)/pin_off_edge.lef
 	! cmp -s $(HANDOFF)/rae.lef $(VIEWS_FAILS)/pin_off_edge.lef
-	! $(call check_views,$(VIEWS_FAILS)/pin_off_edge.lef,$(HANDOFF_LIBERTY_BY_CORNER)) > $(VIEWS_FAILS)/pin_off_edge.log
+	! $(call check_views,$(VIEWS_FAILS)/pin_off_edge.lef,$(HANDOFF_LIBERTY_BY_CORNER),$(SHIFT_LIBERTY_BY_CORNER)) > $(VIEWS_FAILS)/pin_off_edge.log
 	grep -F 'FAIL: views: pin rx_clk1 lies on no edge, not on the south edge' $(VIEWS_FAILS)/pin_off_edge.log
-	! $(call check_views,$(HANDOFF)/rae.lef,$(subst $(HANDOFF)/rae_ff_n40C_1v95.lib,$(HANDOFF)/rae_ss_100C_1v60.lib,$(HANDOFF_LIBERTY_BY_CORNER))) \
+	! $(call check_views,$(HANDOFF)/rae.lef,$(subst $(HANDOFF)/rae_ff_n40C_1v95.lib,$(HANDOFF)/rae_ss_100C_1v60.lib,$(HANDOFF_LIBERTY_BY_CORNER)),$(SHIFT_LIBERTY_BY_CORNER)) \
 	    > $(VIEWS_FAILS)/slow_as_fast.log
-	grep -F 'FAIL: views: clock-to-output does not fall from corner to corner' $(VIEWS_FAILS)/slow_as_fast.log
+	grep -F 'FAIL: views: clock-to-output of mode func does not fall from corner to corner' $(VIEWS_FAILS)/slow_as_fast.log
+	sed 's/timing_type : recovery_\(rising\|falling\);/timing_type : setup_\1;/' $(HANDOFF)/rae_shift_ss_100C_1v60.lib > $(VIEWS_FAILS)/rae_shift_ss_100C_1v60.lib
+	! $(call check_views,$(HANDOFF)/rae.lef,$(HANDOFF_LIBERTY_BY_CORNER),$(subst $(HANDOFF)/rae_shift_ss_100C_1v60.lib,$(VIEWS_FAILS)/rae_shift_ss_100C_1v60.lib,$(SHIFT_LIBERTY_BY_CORNER))) \
+	    > $(VIEWS_FAILS)/recovery_as_setup.log
+	grep -F 'FAIL: views: rae_shift_ss_100C_1v60.lib has no recovery arc on core_rst_n' $(VIEWS_FAILS)/recovery_as_setup.log
+	sed '/timing_type : min_pulse_width;/,/^      }/s/^ values("[^"]*")/ values("0.1,0.1,0.1,0.1,0.1,0.1,0.1")/' \
+	    $(HANDOFF_WORK)/model_func_ss_100C_1v60.written.lib > $(VIEWS_FAILS)/short_pulse.lib
+	! cmp -s $(HANDOFF_WORK)/model_func_ss_100C_1v60.written.lib $(VIEWS_FAILS)/short_pulse.lib
+	! python3 $(HANDOFF_SCRIPTS)/model_arcs.py --liberty $(VIEWS_FAILS)/short_pulse.lib --clocks $(HANDOFF_WORK)/model_func_ss_100C_1v60.clocks.rpt \
+	    --out $(VIEWS_FAILS)/short_pulse_out.lib > $(VIEWS_FAILS)/short_pulse.log
+	grep -F 'FAIL: model arcs: core_clk asks for a high pulse of 0.100 ns in the model' $(VIEWS_FAILS)/short_pulse.log
 	! $(MAKE) --no-print-directory capture-skew-report SIGNOFF_PARASITICS=$(VIEWS_FAILS)/no_signoff > $(VIEWS_FAILS)/no_signoff.log 2>&1
 	grep -F 'FAIL: capture skew report: no sign-off extraction' $(VIEWS_FAILS)/no_signoff.log
-	@echo "PASS: the view check fails on a pin off its edge and on a slow model at the fast corner, and the capture-skew report without the sign-off's extraction"
+	@echo "PASS: views fail on a pin off its edge, a slow model at the fast corner, recovery as setup and a short pulse width, and the capture-skew report without the sign-off's extraction"
 
 # per-lane capture skew from the sign-off's extraction
 # The report must come from the parasitics of a sign-off run on this layout, so it fails where

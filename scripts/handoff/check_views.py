@@ -119,13 +119,21 @@ def output_delay(path, outputs):
     return statistics.mean(values) if values else None
 
 
-def check_liberty(checks, paths, ports):
+def arcs(text, name):
+    body = re.search(r'pin\("' + re.escape(name) + r'"\) \{(.*?)\n    \}', text, re.S)
+    return set(re.findall(r"timing_type : (\w+);", body.group(1))) if body else set()
+
+
+def check_liberty(checks, paths, ports, mode, resets):
     delays = {}
     outputs = [name for name, direction in ports.items() if direction == "output"]
     for corner, path in paths:
         text = path.read_text()
-        checks.expect(text.startswith("/*") and "make views" in text.splitlines()[0], f"{path.name} does not name its make target first")
-        checks.expect(f"library (rae_{corner})" in text, f"{path.name} is not the library rae_{corner}")
+        library = f"rae_{corner}" if mode == "func" else f"rae_{mode}_{corner}"
+        first = text.splitlines()[0] if text else ""
+        checks.expect(text.startswith("/*") and "make views" in first and f"mode {mode}" in first,
+                      f"{path.name} does not name its make target and mode {mode} first")
+        checks.expect(f"library ({library})" in text, f"{path.name} is not the library {library}")
         match = CORNER.search(corner)
         temperature = re.search(r"nom_temperature : (\S+);", text)
         voltage = re.search(r"nom_voltage : (\S+);", text)
@@ -140,11 +148,24 @@ def check_liberty(checks, paths, ports):
         checks.expect(pins == set(ports), f"{path.name} has {len(pins)} pins for {len(ports)} ports")
         delays[corner] = output_delay(path, outputs)
         checks.expect(delays[corner] is not None, f"{path.name} has no clock-to-output arcs")
+        clocks = re.findall(r'^\s*pin\("([^"]+)"\) \{\n[^}]*?clock : true;', text, re.M)
+        checks.expect(clocks, f"{path.name} has no clock pin")
+        for clock in clocks:
+            missing = {"min_pulse_width", "minimum_period"} - arcs(text, clock)
+            checks.expect(not missing, f"{path.name} gives {clock} no {' and no '.join(sorted(missing))}")
+        # The resets act on the flops directly only in test_mode, where the synchronizers are bypassed.
+        for reset in resets:
+            found = arcs(text, reset) & {"recovery_rising", "recovery_falling", "removal_rising", "removal_falling"}
+            if mode == "shift":
+                checks.expect(any(kind.startswith("recovery") for kind in found), f"{path.name} has no recovery arc on {reset}")
+                checks.expect(any(kind.startswith("removal") for kind in found), f"{path.name} has no removal arc on {reset}")
+            else:
+                checks.expect(not found, f"{path.name} has recovery or removal arcs on {reset} in mode {mode}")
     # With several corners loaded in one session every view would get the slow clock-to-output.
     ranked = [corner for corner, _ in paths]
     if all(delays.get(corner) for corner in ranked):
         checks.expect(all(delays[slower] > 1.05 * delays[faster] for slower, faster in zip(ranked, ranked[1:])),
-                      "clock-to-output does not fall from corner to corner: " +
+                      f"clock-to-output of mode {mode} does not fall from corner to corner: " +
                       ", ".join(f"{corner} {delays[corner]:.3f} ns" for corner in ranked))
     return delays
 
@@ -220,7 +241,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", required=True)
-    parser.add_argument("--liberty", nargs="+", required=True, help="CORNER=FILE, slowest first")
+    parser.add_argument("--liberty", nargs="+", required=True, help="CORNER=FILE of mode func, slowest first")
+    parser.add_argument("--shift-liberty", nargs="+", required=True, help="CORNER=FILE of mode shift, slowest first")
+    parser.add_argument("--resets", nargs="+", required=True)
     parser.add_argument("--table")
     args = parser.parse_args()
     netlist = pathlib.Path(args.netlist)
@@ -231,18 +254,22 @@ def main():
         sys.exit(f"FAIL: views: {netlist} has no ports")
     checks = Checks()
     lef = pathlib.Path(args.lef)
-    paths = [(item.split("=", 1)[0], pathlib.Path(item.split("=", 1)[1])) for item in args.liberty]
-    for path in [lef] + [path for _, path in paths]:
+    models = {mode: [(item.split("=", 1)[0], pathlib.Path(item.split("=", 1)[1])) for item in items]
+              for mode, items in (("func", args.liberty), ("shift", args.shift_liberty))}
+    for path in [lef] + [path for paths in models.values() for _, path in paths]:
         if not path.is_file():
             sys.exit(f"FAIL: views: no view at {path}")
     pins, size = check_lef(checks, lef, ports)
-    delays = check_liberty(checks, paths, ports)
+    delays = {mode: check_liberty(checks, paths, ports, mode, args.resets) for mode, paths in models.items()}
     if checks.faults:
         sys.exit(f"FAIL: views: {len(checks.faults)} faults")
     if args.table:
         write_table(args.table, pins, size)
     print(f"PASS: views: {len(ports)} signal pins on their edges and layers, supply pins on met5, met1 to met4 "
-          f"obstructed; clock-to-output " + ", ".join(f"{corner} {delays[corner]:.3f} ns" for corner, _ in paths))
+          f"obstructed; pulse width and period on every clock pin; recovery and removal on {len(args.resets)} resets "
+          f"in mode shift alone; clock-to-output " +
+          "; ".join(f"{mode} " + ", ".join(f"{corner} {delays[mode][corner]:.3f} ns" for corner, _ in paths)
+                    for mode, paths in models.items()))
 
 
 if __name__ == "__main__":

@@ -38,3 +38,50 @@ proc retitle {written path title} {
     close $out
     file delete $written
 }
+
+# The worst recovery and removal of each reset port against each edge of each clock, from the
+# timer's own checks, with the reset released at that edge at the driver of the port. A recovery
+# slack S then makes a recovery of one period less S, and a removal slack S a removal of -S, both
+# counted from the driver; the arrival at the port gives them from the pin. Setup and hold at data
+# pins from the same ports are written too, so that the model's own arcs can be told apart. Given
+# clock slews, the checks are repeated with each slew at the clock ports.
+# In test_mode the reset synchronizers are bypassed, so the exceptions that bound the resets like
+# crossings are taken back, and the uncertainty is left to the chip, as in the model's own arcs.
+proc reset_checks {names path {clock_slews {}}} {
+    set resets [get_ports $names]
+    unset_path_exceptions -from $resets
+    unset_clock_uncertainty [all_clocks]
+    set out [open $path w]
+    puts $out [join {check port clock edge transition clock_slew period slack arrival endpoint} \t]
+    set rows 0
+    foreach slew [expr {[llength $clock_slews] ? $clock_slews : {{}}}] {
+        foreach clock [all_clocks] {
+            if {$slew ne ""} {
+                set_input_transition $slew [get_property $clock sources]
+            }
+            set name [get_name $clock]
+            set period [get_property $clock period]
+            foreach edge {rise fall} {
+                set launch [expr {$edge eq "fall" ? "-clock_fall" : ""}]
+                set edge_time [sta::time_sta_ui [lindex [$clock waveform] [expr {$edge eq "fall"}]]]
+                set_input_delay 0 -clock $clock {*}$launch $resets
+                foreach port $resets {
+                    foreach transition {rise fall} {
+                        foreach {delay group} [list max asynchronous min asynchronous max $name min $name] {
+                            foreach end [find_timing_paths -${transition}_from $port -${edge}_to $clock -path_delay $delay \
+                                    -path_group $group -group_path_count 1] {
+                                set arrival [expr {[get_property [lindex [get_property $end points] 0] arrival] - $edge_time}]
+                                puts $out [join [list [sta::PathEnd_check_role $end] [get_full_name $port] $name $edge $transition \
+                                    $slew $period [get_property $end slack] $arrival [get_full_name [get_property $end endpoint]]] \t]
+                                incr rows
+                            }
+                        }
+                    }
+                }
+                unset_input_delay -clock $clock {*}$launch $resets
+            }
+        }
+    }
+    close $out
+    utl::info FLW 963 "$rows reset checks written to $path"
+}

@@ -181,30 +181,32 @@ views-copy: $(HANDOFF)/pins.rst
 	@mkdir -p $(PROJECT_ROOT)/views
 	cp $(HANDOFF)/rae.lef $(HANDOFF_LIBERTY) $(PROJECT_ROOT)/views/
 
-# The timing models against the sign-off's timing of the same ports: the routed block on the
-# sign-off's parasitics with its constraints in numbers, the model in a wrapper and the routed
-# block on the hand-off parasitics, both with the hand-off constraints, and a model written from
-# the sign-off's parasitics.
+# The timing models of both modes against the sign-off's timing of the same ports: the routed block
+# on the sign-off's parasitics with its constraints in numbers, the model in a wrapper and the routed
+# block on the hand-off parasitics, both with the hand-off constraints, and a model written from the
+# sign-off's parasitics. In mode shift every run also times the resets' recovery and removal.
 COMPARE_WORK := $(HANDOFF_WORK)/compare
+compare_model_func = $(1)/rae_$(2).lib
+compare_model_shift = $(1)/rae_shift_$(2).lib
+compare_sdc_func = $(HANDOFF)/rae_func_100_$(1).sdc
+compare_sdc_shift = $(HANDOFF)/rae_shift_$(1).sdc
 
-# $(call port_timing,corner,environment,sdc,table)
+# $(call port_timing,mode,corner,environment,sdc,table)
 define port_timing
-LIBS='$(CORNER_LIBS_$(role_$(1)))' $(2) SDC=$(3) OUT=$(4) \
-    $(call run_layout,$(HANDOFF_SCRIPTS)/port_timing.tcl,$(4:.tsv=.log))
+LIBS='$(CORNER_LIBS_$(role_$(2)))' $(3) SDC=$(4) OUT=$(5) $(if $(filter shift,$(1)),RESETS='$(HANDOFF_RESETS)') \
+    $(call run_layout,$(HANDOFF_SCRIPTS)/port_timing.tcl,$(5:.tsv=.log))
 endef
 
-# $(call compare_corner,corner)
+# $(call compare_corner,mode,corner)
 define compare_corner
-LIBS='$(CORNER_LIBS_$(role_$(1)))' DATABASE=$(HANDOFF_DATABASE) KEEP_NAMES=1 SPEF=$(SIGNOFF_PARASITICS)/$(1).spef \
-    SDC=$(PROJECT_ROOT)/constraints/func.sdc MODE=func CORNER=$(1) OUT=$(COMPARE_WORK)/signoff_func_$(1).sdc \
-    $(call run_layout,$(HANDOFF_SCRIPTS)/port_sdc.tcl,$(COMPARE_WORK)/signoff_func_$(1).log)
-$(call port_timing,$(1),DATABASE=$(HANDOFF_DATABASE) KEEP_NAMES=1 SPEF=$(SIGNOFF_PARASITICS)/$(1).spef,$(COMPARE_WORK)/signoff_func_$(1).sdc,$(COMPARE_WORK)/signoff_$(1).tsv)
-$(call port_timing,$(1),MODEL=$(HANDOFF)/rae_$(1).lib WRAPPER=$(COMPARE_WORK)/wrapper.v,$(HANDOFF)/rae_func_100_$(1).sdc,$(COMPARE_WORK)/model_$(1).tsv)
-$(call port_timing,$(1),DATABASE=$(HANDOFF_DATABASE) SPEF=$(HANDOFF)/rae_$(1).spef,$(HANDOFF)/rae_func_100_$(1).sdc,$(COMPARE_WORK)/flat_$(1).tsv)
-LIBS='$(CORNER_LIBS_$(role_$(1)))' DATABASE=$(HANDOFF_DATABASE) KEEP_NAMES=1 SPEF=$(SIGNOFF_PARASITICS)/$(1).spef CORNER=$(1) \
-    SDC=$(HANDOFF_WORK)/func_views.sdc LIBERTY=$(COMPARE_WORK)/rae_signoff_$(1).lib \
-    $(call run_layout,$(HANDOFF_SCRIPTS)/corner.tcl,$(COMPARE_WORK)/rae_signoff_$(1).log)
-$(call port_timing,$(1),MODEL=$(COMPARE_WORK)/rae_signoff_$(1).lib WRAPPER=$(COMPARE_WORK)/wrapper.v,$(COMPARE_WORK)/signoff_func_$(1).sdc,$(COMPARE_WORK)/model_signoff_$(1).tsv)
+LIBS='$(CORNER_LIBS_$(role_$(2)))' DATABASE=$(HANDOFF_DATABASE) KEEP_NAMES=1 SPEF=$(SIGNOFF_PARASITICS)/$(2).spef \
+    SDC=$(PROJECT_ROOT)/constraints/$(1).sdc MODE=$(1) CORNER=$(2) OUT=$(COMPARE_WORK)/signoff_$(1)_$(2).sdc \
+    $(call run_layout,$(HANDOFF_SCRIPTS)/port_sdc.tcl,$(COMPARE_WORK)/signoff_$(1)_$(2).log)
+$(call port_timing,$(1),$(2),DATABASE=$(HANDOFF_DATABASE) KEEP_NAMES=1 SPEF=$(SIGNOFF_PARASITICS)/$(2).spef,$(COMPARE_WORK)/signoff_$(1)_$(2).sdc,$(COMPARE_WORK)/signoff_$(1)_$(2).tsv)
+$(call port_timing,$(1),$(2),MODEL=$(call compare_model_$(1),$(HANDOFF),$(2)) WRAPPER=$(COMPARE_WORK)/wrapper.v,$(call compare_sdc_$(1),$(2)),$(COMPARE_WORK)/model_$(1)_$(2).tsv)
+$(call port_timing,$(1),$(2),DATABASE=$(HANDOFF_DATABASE) SPEF=$(HANDOFF)/rae_$(2).spef,$(call compare_sdc_$(1),$(2)),$(COMPARE_WORK)/flat_$(1)_$(2).tsv)
+$(call timing_model,$(1),$(2),$(SIGNOFF_PARASITICS)/$(2).spef,$(COMPARE_WORK)/signoff_model_$(1)_$(2),$(call compare_model_$(1),$(COMPARE_WORK)/signoff,$(2)),KEEP_NAMES=1)
+$(call port_timing,$(1),$(2),MODEL=$(call compare_model_$(1),$(COMPARE_WORK)/signoff,$(2)) WRAPPER=$(COMPARE_WORK)/wrapper.v,$(COMPARE_WORK)/signoff_$(1)_$(2).sdc,$(COMPARE_WORK)/model_signoff_$(1)_$(2).tsv)
 endef
 
 # The router's own extraction of the slow corner, from its database and from the DEF and with a
@@ -235,12 +237,15 @@ views-extractors: $(HANDOFF)/rae_ss_100C_1v60.spef $(HANDOFF_SCRIPTS)/extract.tc
 .PHONY: views-compare
 views-compare: TOOL_THREADS := 4
 views-compare: $(HANDOFF)/pins.rst $(HANDOFF_SDC) $(HANDOFF_SCRIPTS)/port_timing.tcl $(HANDOFF_SCRIPTS)/compare_ports.py
-	@mkdir -p $(COMPARE_WORK)
+	@mkdir -p $(COMPARE_WORK)/signoff
 	python3 $(HANDOFF_SCRIPTS)/compare_ports.py wrapper --netlist $(HANDOFF)/rae.v --out $(COMPARE_WORK)/wrapper.v
-	$(call compare_corner,ss_100C_1v60)
-	$(call compare_corner,tt_025C_1v80)
-	$(call compare_corner,ff_n40C_1v95)
-	python3 $(HANDOFF_SCRIPTS)/compare_ports.py table --corners $(HANDOFF_CORNERS) \
-	    --runs sign-off=$(COMPARE_WORK)/signoff_CORNER.tsv model=$(COMPARE_WORK)/model_CORNER.tsv \
-	    flat=$(COMPARE_WORK)/flat_CORNER.tsv model-on-sign-off=$(COMPARE_WORK)/model_signoff_CORNER.tsv \
+	$(call compare_corner,func,ss_100C_1v60)
+	$(call compare_corner,func,tt_025C_1v80)
+	$(call compare_corner,func,ff_n40C_1v95)
+	$(call compare_corner,shift,ss_100C_1v60)
+	$(call compare_corner,shift,tt_025C_1v80)
+	$(call compare_corner,shift,ff_n40C_1v95)
+	python3 $(HANDOFF_SCRIPTS)/compare_ports.py table --modes func shift --reset-modes shift --corners $(HANDOFF_CORNERS) \
+	    --runs sign-off=$(COMPARE_WORK)/signoff_MODE_CORNER.tsv model=$(COMPARE_WORK)/model_MODE_CORNER.tsv \
+	    flat=$(COMPARE_WORK)/flat_MODE_CORNER.tsv model-on-sign-off=$(COMPARE_WORK)/model_signoff_MODE_CORNER.tsv \
 	    --out $(COMPARE_WORK)/ports.rst --summary $(COMPARE_WORK)/summary.rst

@@ -27,3 +27,8 @@ foreach port [get_ports *] {
     puts $out [join [list [get_full_name $port] $direction [get_property $port slack_max] [get_property $port slack_min] $latest $earliest] \t]
 }
 close $out
+
+# In mode shift the resets' recovery and removal, against each clock edge at the port.
+if {[info exists ::env(RESETS)]} {
+    reset_checks $::env(RESETS) [file rootname $::env(OUT)].resets.tsv
+}

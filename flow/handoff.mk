@@ -12,7 +12,8 @@ HANDOFF_DEF = $(HANDOFF_FILES)/6_final.def
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_CLOCKS := core_clk buf_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3
 HANDOFF_RESETS := core_rst_n buf_rst_n rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3
-SIGNOFF_PARASITICS := $(PROJECT_ROOT)/build/signoff/rae/parasitics
+SIGNOFF_RUN := $(PROJECT_ROOT)/build/signoff/rae
+SIGNOFF_PARASITICS := $(SIGNOFF_RUN)/parasitics
 
 role_ss_100C_1v60 := slow
 role_tt_025C_1v80 := typical
@@ -35,11 +36,11 @@ HANDOFF_SDC := $(foreach grade,$(HANDOFF_GRADES),$(foreach corner,$(HANDOFF_CORN
 HANDOFF_VIEWS := $(HANDOFF)/rae.gds $(HANDOFF)/rae.lef $(HANDOFF_LIBERTY) $(HANDOFF)/rae.v $(HANDOFF)/rae.pg.v \
     $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF)/scan_chains.txt $(HANDOFF)/pins.rst
 
-.PHONY: views handoff capture-skew-report handoff-equivalence views-fails views-copy
+.PHONY: views handoff capture-skew-report handoff-equivalence views-fails views-copy powered-netlist powered-netlist-fails
 
 views: $(HANDOFF_VIEWS)
 
-handoff: views capture-skew-report handoff-equivalence
+handoff: views views-fails capture-skew-report handoff-equivalence powered-netlist powered-netlist-fails
 
 # the GDS that the sign-off judges, fill included
 $(HANDOFF)/rae.gds: $(HANDOFF_FILES)/6_final.gds
@@ -175,6 +176,31 @@ capture-skew-report:
 # The hand-off netlist, with its registers renamed, against the RTL.
 handoff-equivalence: $(HANDOFF_WORK)/rae_equivalence.v
 	$(call run_equivalence,$(DESIGN_FILES),$<,$(HANDOFF)/equivalence)
+
+# The netlist with supply pins against the one that the sign-off's LVS compared the GDS with, which
+# the sign-off writes from the layout that it reads. Its report must name this layout.
+# $(call check_powered_netlist,netlist)
+check_powered_netlist = python3 $(HANDOFF_SCRIPTS)/check_powered_netlist.py --netlist $(1) \
+    --reference $(SIGNOFF_RUN)/layout/final.pg.v --report $(SIGNOFF_RUN)/report.json --layout $(HANDOFF_DEF) --lef $(LAYOUT_LEFS)
+
+powered-netlist: $(HANDOFF)/rae.pg.v $(HANDOFF_SCRIPTS)/check_powered_netlist.py
+	$(call check_powered_netlist,$<)
+
+# The check must fail on the netlist with the data and scan inputs of one flop swapped, and with one
+# well pin left open.
+POWERED_FAILS := $(HANDOFF_WORK)/powered_fails
+
+powered-netlist-fails: $(HANDOFF)/rae.pg.v $(HANDOFF_SCRIPTS)/check_powered_netlist.py
+	@mkdir -p $(POWERED_FAILS)
+	perl -0777 -pe 's/(sky130_fd_sc_hd__sdfrtp_1 [^(]*\(\.D\()([^)]*)(\).*?\.SCD\()([^)]*)/$$1$$4$$3$$2/s' $< > $(POWERED_FAILS)/swapped.v
+	! cmp -s $< $(POWERED_FAILS)/swapped.v
+	! $(call check_powered_netlist,$(POWERED_FAILS)/swapped.v) > $(POWERED_FAILS)/swapped.log
+	grep -F 'pins are joined otherwise than in the sign-off' $(POWERED_FAILS)/swapped.log
+	sed '0,/^    \.VPB(VDD),$$/{//d}' $< > $(POWERED_FAILS)/open_well.v
+	! cmp -s $< $(POWERED_FAILS)/open_well.v
+	! $(call check_powered_netlist,$(POWERED_FAILS)/open_well.v) > $(POWERED_FAILS)/open_well.log
+	grep -F '/VPB is on nothing, not VDD' $(POWERED_FAILS)/open_well.log
+	@echo "PASS: the powered netlist check fails on a flop with its data and scan inputs swapped and on a cell with an open well pin"
 
 # The committed views are copies of the built ones.
 views-copy: $(HANDOFF)/pins.rst

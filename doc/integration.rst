@@ -8,26 +8,29 @@ Every figure in these notes names the run that gave it. Run release-1.2.1 is the
 Views
 -----
 
-``make views`` writes the views into build/handoff from the routed database, and ``make handoff`` adds the capture-skew report and the equivalence of the hand-off netlist with the RTL. The abstract and the three timing models are also committed under views/, each naming in its first line the target that generates it. In runs views-1 and views-2 a second ``make views`` wrote every view again to the byte, and in run release-1.2.1 both sign-offs found the committed abstract and timing models equal to the rebuilt ones.
+``make views`` writes the views into build/handoff from the routed database, and ``make handoff`` adds the capture-skew report, the equivalence of the hand-off netlist with the RTL and the comparison of the netlist with supply pins with the sign-off's. The abstract and the six timing models, three for each mode, are also committed under views/, each naming in its first line the target that generates it. In runs views-1 and views-2 a second ``make views`` wrote every view again to the byte, and in run release-1.2.1 both sign-offs found the committed abstract and the models of mode ``func`` equal to the rebuilt ones. The models of mode ``shift`` are held to the rebuilt ones by the same entry of both sign-off configurations.
 
-======================== ====== ============= ============================================================================
-File                     Mode   Corner        Use
-======================== ====== ============= ============================================================================
-rae.gds                  any    any           the layout that the sign-off judged, metal fill included, for the chip's GDS
-rae.lef                  any    any           abstract for the chip's floorplan, placement and routing
-rae_ss_100C_1v60.lib     func   ss_100C_1v60  timing model for setup at the chip
-rae_tt_025C_1v80.lib     func   tt_025C_1v80  timing model at the typical corner
-rae_ff_n40C_1v95.lib     func   ff_n40C_1v95  timing model for hold at the chip
-rae.v                    any    any           netlist for simulation and timing, without supply pins
-rae.pg.v                 any    any           netlist with VDD and VSS, for LVS and power-aware checks
-rae_CORNER.spef          any    each          parasitics of rae.v, for timing the netlist alone or flat in the chip
-rae_func_100_CORNER.sdc  func   each          constraints of the functional mode at the 100 MHz grade
-rae_func_80_CORNER.sdc   func   each          constraints of the functional mode at the 80 MHz grade
-rae_shift_CORNER.sdc     shift  each          constraints of scan shift at 25 MHz, for both grades
-scan_chains.txt          shift  any           scan description, with every chain's flops in shift order
-capture_skew.txt         func   each          per-lane capture skew from the sign-off's extraction (``make handoff``)
-pins.rst                 any    any           pin table by edge, written from the abstract
-======================== ====== ============= ============================================================================
+========================== ====== ============= ============================================================================
+File                       Mode   Corner        Use
+========================== ====== ============= ============================================================================
+rae.gds                    any    any           the layout that the sign-off judged, metal fill included, for the chip's GDS
+rae.lef                    any    any           abstract for the chip's floorplan, placement and routing
+rae_ss_100C_1v60.lib       func   ss_100C_1v60  timing model for setup at the chip
+rae_tt_025C_1v80.lib       func   tt_025C_1v80  timing model at the typical corner
+rae_ff_n40C_1v95.lib       func   ff_n40C_1v95  timing model for hold at the chip
+rae_shift_ss_100C_1v60.lib shift  ss_100C_1v60  timing model of scan shift, for setup and recovery at the chip
+rae_shift_tt_025C_1v80.lib shift  tt_025C_1v80  timing model of scan shift at the typical corner
+rae_shift_ff_n40C_1v95.lib shift  ff_n40C_1v95  timing model of scan shift, for hold and removal at the chip
+rae.v                      any    any           netlist for simulation and timing, without supply pins
+rae.pg.v                   any    any           netlist with VDD and VSS, for LVS and power-aware checks
+rae_CORNER.spef            any    each          parasitics of rae.v, for timing the netlist alone or flat in the chip
+rae_func_100_CORNER.sdc    func   each          constraints of the functional mode at the 100 MHz grade
+rae_func_80_CORNER.sdc     func   each          constraints of the functional mode at the 80 MHz grade
+rae_shift_CORNER.sdc       shift  each          constraints of scan shift at 25 MHz, for both grades
+scan_chains.txt            shift  any           scan description, with every chain's flops in shift order
+capture_skew.txt           func   each          per-lane capture skew from the sign-off's extraction (``make handoff``)
+pins.rst                   any    any           pin table by edge, written from the abstract
+========================== ====== ============= ============================================================================
 
 ==================== ========================================================================== =============
 Abstract             Content                                                                    Run
@@ -39,7 +42,76 @@ supply pins          VDD on 67 and VSS on 68 met5 straps, 1.6 um wide, x = 16.10
 obstructions         li1 and met1 to met4 over the whole die, met5 open between the straps      release-1.2.1
 ==================== ========================================================================== =============
 
-Each timing model is written in a session with its corner alone, from the func constraints without a driving cell on the clock ports. Each model therefore holds its own corner's clock-to-output, and no driver's delay enters its arcs.
+The hand-off netlist with supply pins, rae.pg.v, holds the same cells as the netlist that the sign-off's LVS compares the GDS with, joined in the same way, and every supply pin of every cell is on VDD or VSS. ``make handoff`` checks this against the sign-off's own netlist of the layout (build/signoff/rae/layout/final.pg.v), once the sign-off's report shows that it read the same final DEF. Register names are compared after the renaming below.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each timing model is written by the model writer in a session with one mode and one corner alone, from that mode's constraints without a driving cell on the clock ports. Each model therefore holds its own corner's clock-to-output, and no driver's delay enters its arcs. The models of mode ``func`` come from the func constraints, and those of mode ``shift`` from the shift constraints, with every clock at 25 MHz and scan_en and test_mode bounded as those constraints bound them. A chip times its functional mode with rae_CORNER.lib and its scan shift with rae_shift_CORNER.lib. Both name the cell ``rae`` and serve both grades.
+
+==================== ================================================ ==========================================================
+Arcs                 Mode ``func``                                    Mode ``shift``
+==================== ================================================ ==========================================================
+setup and hold       data inputs against their clocks                 data and scan inputs against their clocks
+setup only           every reset, against the clocks that it reaches  scan_en and test_mode, against every clock, and the resets,
+                                                                      against the clocks of the other domains' synchronizers
+recovery and removal none                                             every reset, against each edge of its own clock
+clock to output      data and scan outputs                            data and scan outputs
+pulse width          every clock pin, high and low                    every clock pin, high and low
+minimum period       every clock pin                                  every clock pin
+==================== ================================================ ==========================================================
+
+In mode ``func`` every reset enters a synchronizer of its own domain, so its release need not meet the recovery of any flop, and the func constraints bound it like a crossing, at 10 ns without hold. The model writer still writes the recovery at the synchronizers' own flops, and the setup at the synchronizers that carry core_rst_n and rx_rst_nk into other domains, as setup arcs on the reset pins. The func models therefore hold a setup arc from each reset to its own clock (from -1.314 ns for core_rst_n to 2.951 ns for rx_rst_n2 at ss_100C_1v60) and from core_rst_n to buf_clk and each rx_clkk and from each rx_rst_nk to core_clk, and no hold, recovery or removal arcs.
+
+In test_mode the synchronizers are bypassed, so each reset acts directly on the reset pins of its domain's flops, and its release must meet their recovery and removal against that domain's clock. The model writer has no recovery or removal arcs of its own and writes those checks as setup and hold arcs. ``make views`` therefore measures the worst recovery and removal of each reset against each edge of each clock with the timer's own checks, in the session that writes the shift model, and scripts/handoff/model_arcs.py puts recovery and removal arcs in place of the setup arcs that stood for them. The setup arcs into the synchronizers of other domains stay. For these checks the exceptions that bound the resets are taken back, and the uncertainty is left to the chip, as in every other arc. Each arc counts from the block's pin, is a table over the transition at the clock pin, and is taken with the reset driven as the constraints drive it (sky130_fd_sc_hd__buf_4). The lane resets have arcs against both edges of rx_clkk, because each lane's capture flops take its falling edge. The figures below are those at an ideal clock edge. A negative removal allows the release before the clock edge.
+
+========== ======== ======= ============ ============ ============ ============ ============ ============
+Reset      Clock    Edge    Recovery     Recovery     Recovery     Removal      Removal      Removal
+                            ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95 ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+                            (ns)         (ns)         (ns)         (ns)         (ns)         (ns)
+========== ======== ======= ============ ============ ============ ============ ============ ============
+core_rst_n core_clk rising  5.394        2.915        1.906        2.252        1.252        0.809
+buf_rst_n  buf_clk  rising  3.044        1.622        1.052        -0.807       -0.433       -0.289
+rx_rst_n0  rx_clk0  rising  3.814        2.068        1.346        -1.461       -0.801       -0.522
+rx_rst_n0  rx_clk0  falling 3.603        1.947        1.265        -2.774       -1.516       -0.985
+rx_rst_n1  rx_clk1  rising  4.400        2.369        1.543        -2.091       -1.128       -0.731
+rx_rst_n1  rx_clk1  falling 4.197        2.263        1.473        -3.338       -1.814       -1.181
+rx_rst_n2  rx_clk2  rising  4.073        2.190        1.428        -2.053       -1.111       -0.724
+rx_rst_n2  rx_clk2  falling 3.443        1.836        1.195        -2.514       -1.360       -0.886
+rx_rst_n3  rx_clk3  rising  2.548        1.386        0.898        -0.384       -0.218       -0.138
+rx_rst_n3  rx_clk3  falling 2.417        1.316        0.850        -1.527       -0.856       -0.553
+========== ======== ======= ============ ============ ============ ============ ============ ============
+
+core_rst_n's recovery is set by the register port's preset flops (u_reg_port.kp_reg), which the reset reaches through about 8.5 ns of buffers at ss_100C_1v60, and its removal by the first flop of its own synchronizer, which the pin reaches at once while core_clk arrives about 3 ns late. That flop is on a scan chain, so its removal matters in scan shift as well.
+
+The model writer gives every clock pin a minimum pulse width, high and low, as a table over the transition at the pin, and a minimum period. ``make views`` holds the pulse widths against the timer's own pulse-width checks at every register and SRAM clock pin, each counted back to the port as the port's width less the worst slack, and fails where a model asks for less. The models ask for 0.025 to 0.296 ns more than those checks, because the writer takes no credit for clock reconvergence pessimism. The pulse widths are the same in both modes.
+
+======== ============ ============ ============ ============ ============ ============
+Clock    High         High         High         Low          Low          Low
+         ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95 ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+         (ns)         (ns)         (ns)         (ns)         (ns)         (ns)
+======== ============ ============ ============ ============ ============ ============
+core_clk 1.633        1.311        1.177        1.247        1.124        1.077
+buf_clk  0.408        0.185        0.090        1.305        0.670        0.403
+rx_clk0  0.580        0.287        0.175        0.947        0.497        0.279
+rx_clk1  0.574        0.285        0.169        0.904        0.464        0.268
+rx_clk2  0.624        0.303        0.160        0.831        0.438        0.241
+rx_clk3  0.699        0.343        0.189        0.800        0.401        0.213
+======== ============ ============ ============ ============ ============ ============
+
+The only cells of the block that set a minimum period are the SRAM macros on core_clk, 1.791 ns for the delay banks and 1.956 ns for the tap banks. The standard cells set none. The minimum period that the writer gives each clock pin follows from the setup slack of the block's own paths on that clock under the mode's constraints (core_clk at ss_100C_1v60 in mode ``func``: 10 ns less the worst slack of 0.243 ns), so it lies above the macros' and differs between the modes with their uncertainty. ``make views`` fails where it lies below a macro's.
+
+======== ===================== ======================
+Clock    Minimum period, func  Minimum period, shift
+         ss_100C_1v60 (ns)     ss_100C_1v60 (ns)
+======== ===================== ======================
+core_clk 9.758                 10.658
+buf_clk  5.083                 5.983
+rx_clk0  5.750                 6.611
+rx_clk1  5.640                 6.840
+rx_clk2  5.941                 7.141
+rx_clk3  5.670                 6.870
+======== ===================== ======================
 
 The hand-off SDC files stand alone and source no other file. The sign-off counts the port budgets from the mean clock arrival at the registers of the routed tree. The hand-off files write those delays as numbers against the clock edge at the port, with the tree's late arrival in the -max delays and its early arrival in the -min delays. They therefore differ from corner to corner, and each must be read with the parasitics of its own corner. They carry the block's own on-chip variation, 5% on cells and wires and 10% on the SRAM macros.
 
@@ -114,7 +186,7 @@ rx_clkk  20 ns or 25,    forwarded by AFE k with its data. Its sample clock must
 buf_clk  10 ns           from the buffer manager, unrelated to the others
 ======== =============== =======================================================================================
 
-One layout serves two grades. The 100 MHz grade runs core_clk at 10 ns and the lanes at 20 ns, so that each reader gives 12.5 MS/s, and the 80 MHz grade runs them at 12.5 ns and 25 ns for 10 MS/s. Everything else is the same at both grades: buf_clk, scan shift at 25 MHz, the port budgets in ns, the pins and the power grid. The lane window narrows with the faster lanes: data may change between 3.0 and 7.0 ns after the edge that launched it at 100 MHz, and between 3.0 and 9.5 ns at 80 MHz. A chip that runs the block at 80 MHz reads the rae_func_80 constraints, and one that runs it at 100 MHz the rae_func_100 ones. The timing models hold no period and serve both grades.
+One layout serves two grades. The 100 MHz grade runs core_clk at 10 ns and the lanes at 20 ns, so that each reader gives 12.5 MS/s, and the 80 MHz grade runs them at 12.5 ns and 25 ns for 10 MS/s. Everything else is the same at both grades: buf_clk, scan shift at 25 MHz, the port budgets in ns, the pins and the power grid. The lane window narrows with the faster lanes: data may change between 3.0 and 7.0 ns after the edge that launched it at 100 MHz, and between 3.0 and 9.5 ns at 80 MHz. A chip that runs the block at 80 MHz reads the rae_func_80 constraints, and one that runs it at 100 MHz the rae_func_100 ones. The timing models serve both grades.
 
 The AFE parts sample free-running, that is, without locking to the recorded data, and the block's timing loops recover the data's timing. Their sample clocks must nevertheless share the board reference with core_clk. A lane whose clock leaves that relation overflows or underruns its FIFO every few thousand samples, and each time it is counted and that lane alone is realigned, losing a few samples.
 
@@ -208,9 +280,25 @@ Chain Clock    Edge                                   Scan in     Scan out     L
 Limits of the views
 -------------------
 
-The timing models and the hand-off SPEF come from an extraction of their own, made before the sign-off runs so that it can compare the committed views with rebuilt ones. That extraction is OpenROAD's, from the final DEF, with the kit's rules of each corner and the kit's cut resistances, as the sign-off's own. Run release-1.2.1 found the models within 6 ps of the sign-off's timing of the same ports at every corner at 100 MHz, but for the setup of bm_in, where the models give up to 39 ps less slack (see below). The router's extractor, which views-1 used, found up to 40% less coupling on the long clock wires and left the models' late clock-to-output up to 0.14 ns early.
+The timing models and the hand-off SPEF come from an extraction of their own, made before the sign-off runs so that it can compare the committed views with rebuilt ones. That extraction is OpenROAD's, from the final DEF, with the kit's rules of each corner and the kit's cut resistances, as the sign-off's own. The router's extractor, which views-1 used, found up to 40% less coupling on the long clock wires and left the models' late clock-to-output up to 0.14 ns early.
 
-The setup slack of bm_in is 39 ps lower in the ss_100C_1v60 model than in the sign-off, 18 ps lower at tt_025C_1v80 and 6 ps lower at ff_n40C_1v95. A model written from the sign-off's own parasitics differs by the same amount, so the difference comes from the way the model folds these paths into its arcs and not from the extraction, and it errs on the safe side. scan_en and test_mode are held at 0 by case analysis in mode ``func``, so neither the models nor the func constraints time them.
+``make views-compare`` holds the models of both modes against the sign-off's timing of the same ports at each corner: the routed block on the sign-off's parasitics with the sign-off's constraints, against the model in a wrapper with the hand-off constraints, at 100 MHz in mode ``func`` and at 25 MHz in mode ``shift``. In mode ``shift`` both sides also time each reset's recovery and removal against its clock, as the model's arcs state them. The table gives the largest difference of the model from the sign-off for each kind of port, from build/handoff/work/compare/summary.rst. It was run on release 1.2.1's layout, to be made again from release 1.3's.
+
+===== ============ ==================== ==================== ======================
+Mode  Corner       Ports on a clock     Recovery and removal Inputs bounded without
+                   (ps)                 (ps)                 clock latency (ps)
+===== ============ ==================== ==================== ======================
+func  ss_100C_1v60 39 (bm_in setup)     none                 2,147 (resets)
+func  tt_025C_1v80 18 (bm_in setup)     none                 1,125 (resets)
+func  ff_n40C_1v95 6 (bm_in setup)      none                 712 (resets)
+shift ss_100C_1v60 39 (bm_in setup)     5                    2,879 (resets, test_mode)
+shift tt_025C_1v80 18 (bm_in setup)     3                    1,632 (resets)
+shift ff_n40C_1v95 6 (bm_in setup)      4                    1,073 (resets, test_mode)
+===== ============ ==================== ==================== ======================
+
+Every other port timed against a clock agrees within 6 ps in both modes. The models give bm_in up to 39 ps less setup slack than the sign-off. A model written from the sign-off's own parasitics differs by the same amount, so the difference comes from the way the model folds these paths into its arcs and not from the extraction, and it errs on the safe side. The recovery and removal arcs of mode ``shift`` agree with the timer's checks on the routed block within 5 ps.
+
+The resets, and in mode ``shift`` scan_en and test_mode, are bounded by the constraints at 10 ns from the port with the clock latency left out. No timing model can hold such a bound, because its arcs count from the clock pin, so the models give these ports up to the clock tree's latency more slack than the sign-off (2.879 ns for test_mode and the resets at ss_100C_1v60, and up to 0.740 ns for scan_en). A chip that times these bounds must take them from the hand-off SDC on the netlist and SPEF. The recovery and removal arcs of mode ``shift`` are counted from the clock pins and need no such care. scan_en and test_mode are held at 0 by case analysis in mode ``func``, so neither the models nor the func constraints time them there.
 
 The SRAM macros have a typical timing view only. Every path into or out of a macro is therefore an estimate at every corner, and the constraints derate the macros by 10% where the cells get 5%. The macros' share of power and IR drop is an estimate too, and the power leaves out glitches, because its activity comes from a simulation without cell delays.
 
@@ -223,9 +311,8 @@ RTL registers whose next state rests on random cycles (multipliers)       262 of
 random cycles behind those points                                         20,000          release-1.2.1
 ========================================================================= =============== ============
 
-The following were not checked in run release-1.2.1:
+The following were not checked in run release-1.2.1. The models of mode ``shift``, their recovery and removal arcs and the pulse widths and periods of both modes' clock pins were added after it and compared on its layout as above.
 
-- the shift mode against a timing model, because the models hold mode ``func`` only, and the shift SDC against the sign-off,
-- the recovery and removal arcs of the resets, and the minimum period and pulse width of the clocks, in the models,
-- the netlist with supply pins in LVS,
+- the netlist with supply pins in LVS itself. It is compared cell by cell and pin by pin with the sign-off's netlist of the same layout, which LVS matched.
+- the recovery and removal arcs at other reset slews. They are taken with the reset driven as the constraints drive it, and a slower edge at the pin lengthens the path to the flops' reset pins.
 - the inside of the SRAM macros, which are black boxes in DRC and LVS.

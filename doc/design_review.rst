@@ -330,3 +330,48 @@ Release 1.2 was reviewed after its release run. The command's sign-off had passe
      - low
      - The synchronizer is reset by the core reset, not by rx_rst_n3, so a test of the rx reset cannot reach it, and the argument in the specification's section Verification now follows the mutant's single register. A unit bench resets each domain alone in mode func and in test_mode.
      - the specification's survivors table; ``make reset-bypass`` and its failure on the mutant, in CI
+
+Review of release 1.2.1
+-----------------------
+
+Release 1.2.1 was reviewed after its release run, for what still stood between it and a hand-off that a chip team takes as it is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The layout holds no spare cells, so a fix found after the base layers are made needs a new full mask set.
+     - high
+     - 96 clusters of 13 tied spare cells are placed and fixed in the floorplan (the specification's Floorplan section).
+     - the layout check of the spares and its failures; ``make spare-trial`` and the sign-off's frozen check (run spares-1)
+   * - S2
+     - The timing models hold mode func only, with no recovery, removal, pulse-width or period arcs, and the netlist with supply pins is checked against nothing.
+     - high
+     - Models of mode shift at three corners with recovery and removal of the resets, pulse width and period on every clock pin in both modes, and a check of the netlist with supply pins against the sign-off's.
+     - ``make views-compare``, ``make powered-netlist`` and their failures; [[rebuilt]] in both configurations
+   * - S3
+     - The global-route overflow is fixed by routing settings alone, while the loop regions hold most of each engine at the placement density and the north halves stand nearly empty.
+     - medium
+     - Loop regions sized from their cells, padding and density screens were tried at the placement. None reached 0, so release 1.2.1's regions stay, and the overflow stays open.
+     - run overflow-2; signoff/pending
+   * - S4
+     - On the routed layout the trunk balance still inserts and removes delay cells against extracted parasitics, which no longer hold once a net is cut.
+     - medium
+     - The trunk's routed balance only resizes its delay cells and buffers, as the bank branches' does.
+     - the flow's log line FLW-0960 (cells changed by size alone)
+   * - S5
+     - The lane aligner's side-by-side run applies core resets of 20 to 300 ns, below the specified minimum of 100 ns.
+     - low
+     - The run now holds the core reset for 100 to 300 ns and each lane reset for 100 to 400 ns, measures every reset it applies and fails on one shorter than 100 ns. The canceller, loop-step and unit benches also hold their resets for at least the minimum width.
+     - ``make lane-align-side-by-side`` and its failures, in CI
+   * - S6
+     - The worst setup path at 100 MHz runs from the register port's bus address to engine 0's read_hold through slow edges, and it was not known whether placement or the RTL sets it.
+     - low
+     - The path was read in release 1.3's layout (run release-1.3). It is a broadcast of the decoded register address to every engine's read multiplexer, which the RTL would have to register in each engine. The RTL stays frozen.
+     - run release-1.3

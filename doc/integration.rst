@@ -277,6 +277,29 @@ Chain Clock    Edge                                   Scan in     Scan out     L
 15    core_clk rising                                 scan_in[15] scan_out[15] 715
 ===== ======== ====================================== =========== ============ ==============
 
+Spare cells
+-----------
+
+The layout holds 96 clusters of spare cells for a fix made in metal alone after the base layers are made. Each cluster has the 13 cells below in two adjacent rows, and every logic cell lies within about 150 um of a cluster's centre. The specification's Floorplan section gives the plan and its derivation.
+
+====================== =========================================== ==========================
+Cell                   Kind                                        Inputs
+====================== =========================================== ==========================
+inv_2, inv_4           inverters                                   A tied low
+buf_2, buf_4           buffers                                     A tied low
+nand2_2, nor2_2        two-input gates                             tied low
+a21oi_2, o21ai_2       and-or-invert and or-and-invert             tied low
+mux2_1                 2:1 mux                                     A0, A1 and S tied low
+xor2_1                 exclusive or                                tied low
+sdfxtp_1               scan flop                                   CLK, D, SCD and SCE tied low
+sdfrtp_1               scan flop with reset                        as sdfxtp_1, RESET_B tied high
+conb_1                 tie cell of the cluster                     none
+====================== =========================================== ==========================
+
+A spare cell is named ``spare_NN_TYPE``, where NN is the cluster's number and TYPE the cell type without the library prefix (``spare_17_nand2_2``). The tie cell of cluster NN drives the nets ``spare_NN_tie_low`` and ``spare_NN_tie_high``, and the spare outputs are open. The spare cells are in rae.v and rae.pg.v like every other cell, and the layout picture shows them. The flops are on no clock tree and no scan chain, and the scan shift check and scan_chains.txt leave them out.
+
+A metal-only change takes a spare input off its tie net, connects it and the spare's output to the nets of the fix, and routes the changed nets again, while every cell keeps its place. ``make spare-trial`` does this on a scratch copy of the final database with an inverter pair on one register's data input, and the sign-off's frozen check then finds the base layers, the placement and every other cell's connections unchanged (run spares-1). Such a change names the spare cells it uses, and the cells whose connections it changes, in the frozen check's ``except`` list.
+
 Limits of the views
 -------------------
 

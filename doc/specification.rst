@@ -535,7 +535,7 @@ macro gaps                     four 479.78 um delay banks and one 683.1 um tap b
 Test
 ----
 
-Every flop is a mux-D scan flop. There are 16 chains, and no chain crosses a clock domain, so no lockup latch is needed. Chains 0 to 3 hold lane k's rx_clkk flops, headed by its falling-edge capture flops. Chain 4 holds the buf_clk flops, and chains 5 to 15 the core_clk flops, each under about 1,000 flops. No chain ends on the first stage of a synchronizer.
+Every flop is a mux-D scan flop. There are 16 chains, which leave out only the 192 spare flops of the floorplan, tied off in their clusters, and no chain crosses a clock domain, so no lockup latch is needed. Chains 0 to 3 hold lane k's rx_clkk flops, headed by its falling-edge capture flops. Chain 4 holds the buf_clk flops, and chains 5 to 15 the core_clk flops, each under about 1,000 flops. No chain ends on the first stage of a synchronizer.
 
 Verification
 ------------

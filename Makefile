@@ -39,7 +39,7 @@ ci-signoff:
 ci-early: ci-flow
 	$(SIGNOFF) run signoff/rae_100.toml --early build/flow/rae_global_place.def -j $(SIGNOFF_CORES) --out build/signoff/early
 
-ci: model-check ci-signoff ci-flow floorplan-check floorplan-check-fails equivalence ci-early \
+ci: model-check ci-signoff ci-flow floorplan-check floorplan-check-fails placed-checks-fails equivalence ci-early \
     reset-unknowns reset-unknowns-fails loop-saturation loop-saturation-fails tap-gates tap-gates-fails \
     canceller-formula canceller-formula-fails reset-bypass reset-bypass-fails \
     loop-step-equivalence loop-step-equivalence-fails canceller-side-by-side canceller-side-by-side-fails \

@@ -42,8 +42,10 @@ foreach name [listed {check_setup -verbose -no_clock} $::env(REPORT).clocks] {
         lappend failures "constraints: register pin $name has no clock"
     }
 }
+# An output port that check_setup lists is untimed, since only pins carry a slack.
 foreach name [listed {check_setup -verbose -unconstrained_endpoints} $::env(REPORT).endpoints] {
-    if {[get_property [get_pins $name] slack_max] > 1e29} {
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin slack_max] > 1e29} {
         lappend failures "constraints: endpoint $name is not timed"
     }
 }

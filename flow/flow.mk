@@ -37,7 +37,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PR
     -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 .PHONY: synth floorplan place cts route finish pictures layout signoff-layout layout-checks layout-checks-fail signoff-clocks ci-flow floorplan-check \
-    floorplan-check-fails equivalence timing-place flow-clean FORCE
+    floorplan-check-fails placed-checks-fails equivalence timing-place flow-clean FORCE
 
 # Each stage starts again when the content of its own inputs changes: a stamp holds their sum and
 # is rewritten only when the sum moves, and then removes the stage's first result.
@@ -275,6 +275,17 @@ ci-flow: $(FLOORPLAN_INPUTS) $(FLOW_STAMPS)/place.sum
 	    SDC=$(PROJECT_ROOT)/constraints/func.sdc REPORT=$(FLOW_WORK)/ci_checks.txt \
 	    $(call run_layout,$(PROJECT_ROOT)/flow/ci_checks.tcl,$(CI_LOG))
 	@! sed -n '/checks: reading constraints/,/checks: constraints read/p' $(CI_LOG) | grep WARNING
+
+# The checks of the placed design must fail where buf_clk is a virtual clock, since its registers
+# then have no clock and only spare flops may lack one.
+placed-checks-fails: ci-flow
+	sed 's/^create_clock -name buf_clk -period 10.0 \[get_ports buf_clk\]$$/create_clock -name buf_clk -period 10.0/' \
+	    $(PROJECT_ROOT)/constraints/func.sdc > $(FLOW_WORK)/virtual_buf_clk.sdc
+	! cmp -s $(PROJECT_ROOT)/constraints/func.sdc $(FLOW_WORK)/virtual_buf_clk.sdc
+	! LIBS='$(SYNTH_LIBS)' PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd DATABASE=$(FLOW_RESULTS)/3_3_place_gp.odb \
+	    SDC=$(FLOW_WORK)/virtual_buf_clk.sdc REPORT=$(FLOW_WORK)/virtual_buf_clk.txt \
+	    $(call run_layout,$(PROJECT_ROOT)/flow/ci_checks.tcl,$(FLOW_WORK)/virtual_buf_clk.log)
+	grep -m 3 -F 'constraints: register pin u_reg_port.' $(FLOW_WORK)/virtual_buf_clk.txt
 
 # The placed design and the flow settings against the floorplan and scan targets, and its setup
 # slack before timing repair against its bound.

@@ -256,3 +256,23 @@ Every run that decided something, oldest first. WNS is the worst setup slack at 
      - 0
      - 571,856
      - release-1.2.1.rst: SIGNOFF PASS at the release bars at 100 and 80 MHz and every own check passed
+   * - overflow-2
+     - c2482f4 (patches)
+     - global route at 10 ns, trial 5 to GDS
+     - +0.497 (trial 5, routed)
+     - 0
+     -
+     - 1
+     - 0
+     - 582,457 (trial 5)
+     - overflow-2.rst: loop regions sized from their cells, padding and density screens, 1 track at best, not kept
+   * - spares-1
+     - 2e25f44
+     - GDS at 10 ns, metal-only trial, partial sign-off
+     - +0.433 (100 MHz)
+     - 0
+     - +0.170
+     - 2
+     - 0
+     - 590,450
+     - spares-1.rst: 96 clusters of spare cells, and a metal-only trial that the frozen check passed

@@ -62,6 +62,10 @@ foreach net [$block getNets] {
 # Setup is repaired with 0.25 ns in hand, because the new routes of the repaired cells took back up
 # to 0.17 ns at 10 ns (run grade-2).
 global_route -start_incremental
+
+# Slews are repaired with 5% in hand, since the sign-off's extraction read one net of release 1.3
+# at 1.502 ns against the limit of 1.5 ns where this extraction had it under.
+repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 0.25 -sequence sizeup,buffer -skip_pin_swap -skip_buffer_removal -skip_last_gasp
 repair_timing -hold -hold_margin 0.15
 

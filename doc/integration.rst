@@ -3,7 +3,7 @@ Hyannis-RAE integration notes
 
 ``rae`` is a flat hard block with a rectangular outline of width 1.6 times its height. Its signals use met1 to met4, and its power grid ends in horizontal met5 straps that the chip's grid meets at the block's west and east edges. The block has one instance per controller. It is delivered as the views below, which are built from the layout that the sign-off judged.
 
-Every figure in these notes names the run that gave it. Run release-1.2.1 is the release of the block at commit 999b88a: its sign-off at the release bars at both grades from a clean checkout, the views built from the layout that the sign-off judged, and their comparison with the sign-off. Release 1.2.1 keeps the RTL, outline, pins and met5 straps of release 1.2, and its clock tree, cells and timing models are new. Runs views-1 and views-2 compared earlier views of the same outline and pins.
+Every figure in these notes names the run that gave it. Run release-1.3 is the run of the block at commit 6b2a243: its sign-off at the release bars at both grades from a clean checkout, the views built from that layout, and their comparison with the sign-off. Release 1.3 keeps the RTL, outline, pins and met5 straps of release 1.2.1 and adds the spare cells and the timing models of mode ``shift``. Runs views-1 and views-2 compared earlier views of the same outline and pins.
 
 Views
 -----
@@ -35,11 +35,11 @@ pins.rst                   any    any           pin table by edge, written from 
 ==================== ========================================================================== =============
 Abstract             Content                                                                    Run
 ==================== ========================================================================== =============
-outline              2,981.46 x 1,863.415 um, class BLOCK                                       release-1.2.1
-north and south pins met2, 0.14 x 0.49 um, one rectangle each at the die edge                   release-1.2.1
-west and east pins   met3, 0.80 x 0.30 um, one rectangle each at the die edge                   release-1.2.1
-supply pins          VDD on 67 and VSS on 68 met5 straps, 1.6 um wide, x = 16.10 to 2,965.16 um release-1.2.1
-obstructions         li1 and met1 to met4 over the whole die, met5 open between the straps      release-1.2.1
+outline              2,981.46 x 1,863.415 um, class BLOCK                                       release-1.3
+north and south pins met2, 0.14 x 0.49 um, one rectangle each at the die edge                   release-1.3
+west and east pins   met3, 0.80 x 0.30 um, one rectangle each at the die edge                   release-1.3
+supply pins          VDD on 67 and VSS on 68 met5 straps, 1.6 um wide, x = 16.10 to 2,965.16 um release-1.3
+obstructions         li1 and met1 to met4 over the whole die, met5 open between the straps      release-1.3
 ==================== ========================================================================== =============
 
 The hand-off netlist with supply pins, rae.pg.v, holds the same cells as the netlist that the sign-off's LVS compares the GDS with, joined in the same way, and every supply pin of every cell is on VDD or VSS. ``make handoff`` checks this against the sign-off's own netlist of the layout (build/signoff/rae/layout/final.pg.v), once the sign-off's report shows that it read the same final DEF. Register names are compared after the renaming below.
@@ -61,7 +61,7 @@ pulse width          every clock pin, high and low                    every cloc
 minimum period       every clock pin                                  every clock pin
 ==================== ================================================ ==========================================================
 
-In mode ``func`` every reset enters a synchronizer of its own domain, so its release need not meet the recovery of any flop, and the func constraints bound it like a crossing, at 10 ns without hold. The model writer still writes the recovery at the synchronizers' own flops, and the setup at the synchronizers that carry core_rst_n and rx_rst_nk into other domains, as setup arcs on the reset pins. The func models therefore hold a setup arc from each reset to its own clock (from -1.314 ns for core_rst_n to 2.951 ns for rx_rst_n2 at ss_100C_1v60) and from core_rst_n to buf_clk and each rx_clkk and from each rx_rst_nk to core_clk, and no hold, recovery or removal arcs.
+In mode ``func`` every reset enters a synchronizer of its own domain, so its release need not meet the recovery of any flop, and the func constraints bound it like a crossing, at 10 ns without hold. The model writer still writes the recovery at the synchronizers' own flops, and the setup at the synchronizers that carry core_rst_n and rx_rst_nk into other domains, as setup arcs on the reset pins. The func models therefore hold a setup arc from each reset to its own clock (from -1.128 ns for core_rst_n to 5.166 ns for rx_rst_n0 at ss_100C_1v60) and from core_rst_n to buf_clk and each rx_clkk and from each rx_rst_nk to core_clk, and no hold, recovery or removal arcs.
 
 In test_mode the synchronizers are bypassed, so each reset acts directly on the reset pins of its domain's flops, and its release must meet their recovery and removal against that domain's clock. The model writer has no recovery or removal arcs of its own and writes those checks as setup and hold arcs. ``make views`` therefore measures the worst recovery and removal of each reset against each edge of each clock with the timer's own checks, in the session that writes the shift model, and scripts/handoff/model_arcs.py puts recovery and removal arcs in place of the setup arcs that stood for them. The setup arcs into the synchronizers of other domains stay. For these checks the exceptions that bound the resets are taken back, and the uncertainty is left to the chip, as in every other arc. Each arc counts from the block's pin, is a table over the transition at the clock pin, and is taken with the reset driven as the constraints drive it (sky130_fd_sc_hd__buf_4). The lane resets have arcs against both edges of rx_clkk, because each lane's capture flops take its falling edge. The figures below are those at an ideal clock edge. A negative removal allows the release before the clock edge.
 
@@ -70,47 +70,47 @@ Reset      Clock    Edge    Recovery     Recovery     Recovery     Removal      
                             ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95 ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
                             (ns)         (ns)         (ns)         (ns)         (ns)         (ns)
 ========== ======== ======= ============ ============ ============ ============ ============ ============
-core_rst_n core_clk rising  5.394        2.915        1.906        2.252        1.252        0.809
-buf_rst_n  buf_clk  rising  3.044        1.622        1.052        -0.807       -0.433       -0.289
-rx_rst_n0  rx_clk0  rising  3.814        2.068        1.346        -1.461       -0.801       -0.522
-rx_rst_n0  rx_clk0  falling 3.603        1.947        1.265        -2.774       -1.516       -0.985
-rx_rst_n1  rx_clk1  rising  4.400        2.369        1.543        -2.091       -1.128       -0.731
-rx_rst_n1  rx_clk1  falling 4.197        2.263        1.473        -3.338       -1.814       -1.181
-rx_rst_n2  rx_clk2  rising  4.073        2.190        1.428        -2.053       -1.111       -0.724
-rx_rst_n2  rx_clk2  falling 3.443        1.836        1.195        -2.514       -1.360       -0.886
-rx_rst_n3  rx_clk3  rising  2.548        1.386        0.898        -0.384       -0.218       -0.138
-rx_rst_n3  rx_clk3  falling 2.417        1.316        0.850        -1.527       -0.856       -0.553
+core_rst_n core_clk rising  5.973        3.208        2.111        1.901        1.065        0.694
+buf_rst_n  buf_clk  rising  2.780        1.472        0.937        1.263        0.683        0.461
+rx_rst_n0  rx_clk0  rising  6.193        3.366        2.215        -4.220       -2.300       -1.513
+rx_rst_n0  rx_clk0  falling 5.978        3.251        2.137        -4.763       -2.613       -1.722
+rx_rst_n1  rx_clk1  rising  5.087        2.781        1.833        -3.022       -1.664       -1.093
+rx_rst_n1  rx_clk1  falling 4.826        2.636        1.737        -3.688       -2.042       -1.353
+rx_rst_n2  rx_clk2  rising  5.327        2.891        1.890        -3.057       -1.665       -1.093
+rx_rst_n2  rx_clk2  falling 5.137        2.790        1.823        -4.034       -2.215       -1.452
+rx_rst_n3  rx_clk3  rising  3.122        1.694        1.102        -1.419       -0.787       -0.517
+rx_rst_n3  rx_clk3  falling 2.749        1.503        0.989        -1.780       -0.996       -0.661
 ========== ======== ======= ============ ============ ============ ============ ============ ============
 
-core_rst_n's recovery is set by the register port's preset flops (u_reg_port.kp_reg), which the reset reaches through about 8.5 ns of buffers at ss_100C_1v60, and its removal by the first flop of its own synchronizer, which the pin reaches at once while core_clk arrives about 3 ns late. That flop is on a scan chain, so its removal matters in scan shift as well.
+core_rst_n's recovery is set at every corner by a flop of the lane aligner (u_lane_align.lane_running_reg[0]), and its removal by the first flop of its own synchronizer, which the pin reaches at once while core_clk arrives about 3 ns late at ss_100C_1v60. That flop is on a scan chain, so its removal matters in scan shift as well.
 
-The model writer gives every clock pin a minimum pulse width, high and low, as a table over the transition at the pin, and a minimum period. ``make views`` holds the pulse widths against the timer's own pulse-width checks at every register and SRAM clock pin, each counted back to the port as the port's width less the worst slack, and fails where a model asks for less. The models ask for 0.025 to 0.296 ns more than those checks, because the writer takes no credit for clock reconvergence pessimism. The pulse widths are the same in both modes.
+The model writer gives every clock pin a minimum pulse width, high and low, as a table over the transition at the pin, and a minimum period. ``make views`` holds the pulse widths against the timer's own pulse-width checks at every register and SRAM clock pin, each counted back to the port as the port's width less the worst slack, and fails where a model asks for less. The models ask for 0.014 to 0.304 ns more than those checks, because the writer takes no credit for clock reconvergence pessimism. The pulse widths are the same in both modes.
 
 ======== ============ ============ ============ ============ ============ ============
 Clock    High         High         High         Low          Low          Low
          ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95 ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
          (ns)         (ns)         (ns)         (ns)         (ns)         (ns)
 ======== ============ ============ ============ ============ ============ ============
-core_clk 1.633        1.311        1.177        1.247        1.124        1.077
-buf_clk  0.408        0.185        0.090        1.305        0.670        0.403
-rx_clk0  0.580        0.287        0.175        0.947        0.497        0.279
-rx_clk1  0.574        0.285        0.169        0.904        0.464        0.268
-rx_clk2  0.624        0.303        0.160        0.831        0.438        0.241
-rx_clk3  0.699        0.343        0.189        0.800        0.401        0.213
+core_clk 1.703        1.309        1.177        1.269        1.101        1.067
+buf_clk  0.371        0.161        0.092        1.372        0.724        0.443
+rx_clk0  0.606        0.306        0.188        0.919        0.465        0.258
+rx_clk1  0.587        0.293        0.178        0.908        0.475        0.262
+rx_clk2  0.619        0.287        0.172        0.879        0.463        0.256
+rx_clk3  0.655        0.316        0.159        0.925        0.463        0.266
 ======== ============ ============ ============ ============ ============ ============
 
-The only cells of the block that set a minimum period are the SRAM macros on core_clk, 1.791 ns for the delay banks and 1.956 ns for the tap banks. The standard cells set none. The minimum period that the writer gives each clock pin follows from the setup slack of the block's own paths on that clock under the mode's constraints (core_clk at ss_100C_1v60 in mode ``func``: 10 ns less the worst slack of 0.243 ns), so it lies above the macros' and differs between the modes with their uncertainty. ``make views`` fails where it lies below a macro's.
+The only cells of the block that set a minimum period are the SRAM macros on core_clk, 1.791 ns for the delay banks and 1.956 ns for the tap banks. The standard cells set none. The minimum period that the writer gives each clock pin follows from the setup slack of the block's own paths on that clock under the mode's constraints (core_clk at ss_100C_1v60 in mode ``func``: 10 ns less the worst slack of 0.438 ns), so it lies above the macros' and differs between the modes with their uncertainty. ``make views`` fails where it lies below a macro's.
 
 ======== ===================== ======================
 Clock    Minimum period, func  Minimum period, shift
          ss_100C_1v60 (ns)     ss_100C_1v60 (ns)
 ======== ===================== ======================
-core_clk 9.758                 10.658
-buf_clk  5.083                 5.983
-rx_clk0  5.750                 6.611
-rx_clk1  5.640                 6.840
-rx_clk2  5.941                 7.141
-rx_clk3  5.670                 6.870
+core_clk 9.562                 10.462
+buf_clk  4.395                 5.295
+rx_clk0  5.984                 6.584
+rx_clk1  5.432                 6.333
+rx_clk2  6.049                 7.026
+rx_clk3  5.914                 6.853
 ======== ===================== ======================
 
 The hand-off SDC files stand alone and source no other file. The sign-off counts the port budgets from the mean clock arrival at the registers of the routed tree. The hand-off files write those delays as numbers against the clock edge at the port, with the tree's late arrival in the -max delays and its early arrival in the -min delays. They therefore differ from corner to corner, and each must be read with the parasitics of its own corner. They carry the block's own on-chip variation, 5% on cells and wires and 10% on the SRAM macros.
@@ -122,7 +122,7 @@ Pins
 
 The lane pins lie on the south edge, facing the AFE parts by the south pad row. The buffer manager's bus enters on the west edge and leaves on the east edge, in the middle third of each, with every bit at the same height on both edges. Everything else is on the north edge: the register port west of the clocks and resets, which sit at the middle of the edge, and the detector, track-following and test pins east of them.
 
-The positions below are the centres of the pin rectangles in the abstract of run release-1.2.1, the same as in releases 1.1 and 1.2, in um from the lower left corner of the die along the pin's edge. ``make views`` writes the same tables into build/handoff/pins.rst.
+The positions below are the centres of the pin rectangles in the abstract of run release-1.3, the same as in releases 1.1, 1.2 and 1.2.1, in um from the lower left corner of the die along the pin's edge. ``make views`` writes the same tables into build/handoff/pins.rst.
 
 ===== ================== ===== ======================================= ==========
 Edge  Pins               Layer Position (um)                           Pitch (um)
@@ -224,7 +224,7 @@ The buffer manager's register requester must be reset with buf_rst_n. It must ho
 Power
 -----
 
-The block has one supply, VDD at 1.8 V, and its ground VSS. Both are pins on the met5 straps, which run across the whole block and alternate between VDD and VSS. The block is fed only at the west and east ends of these straps, where the chip's straps meet it, so every strap must be joined to the chip's grid at both ends. The sign-off's static IR analysis holds the supply ideal at each of these points and at no other. The straps below are those of the abstract of run release-1.2.1.
+The block has one supply, VDD at 1.8 V, and its ground VSS. Both are pins on the met5 straps, which run across the whole block and alternate between VDD and VSS. The block is fed only at the west and east ends of these straps, where the chip's straps meet it, so every strap must be joined to the chip's grid at both ends. The sign-off's static IR analysis holds the supply ideal at each of these points and at no other. The straps below are those of the abstract of run release-1.3.
 
 ==== ====== ======= ======================== =========== =================== ============
 Rail Layer  Straps  Centres (um)             Pitch (um)  Feed points (um)    Width (um)
@@ -254,7 +254,7 @@ Test
 
 In scan shift (mode ``shift``) test_mode and scan_en are 1 and every clock runs at 25 MHz. test_mode bypasses the reset synchronizers and holds the SRAMs' chip selects inactive. Every port then has 10 ns, a quarter of the shift period, each way against the clock of its own domain. scan_en and test_mode reach every domain. They are bounded like the resets, at 10 ns from the port to every flop, and have no hold check, so they must be set before the shift starts and held for all of it. In mode ``func`` test_mode and scan_en must be held at 0, and the timing models and constraints of mode ``func`` hold them there.
 
-There are 16 scan chains on scan_in[15:0] and scan_out[15:0]. Every flop is a mux-D scan flop, no chain crosses a clock domain, and no chain inverts its data. Flop 1 of a chain is the first flop after its scan input, and the lane chains begin with their falling-edge capture flops. scan_chains.txt lists every flop of every chain in shift order. The lengths are those of the layout of run release-1.2.1, as ``make views`` found them.
+There are 16 scan chains on scan_in[15:0] and scan_out[15:0]. Every flop is a mux-D scan flop, no chain crosses a clock domain, and no chain inverts its data. Flop 1 of a chain is the first flop after its scan input, and the lane chains begin with their falling-edge capture flops. scan_chains.txt lists every flop of every chain in shift order. The lengths are those of the layout of run release-1.3, as ``make views`` found them.
 
 ===== ======== ====================================== =========== ============ ==============
 Chain Clock    Edge                                   Scan in     Scan out     Length (flops)

@@ -276,3 +276,13 @@ Every run that decided something, oldest first. WNS is the worst setup slack at 
      - 0
      - 590,450
      - spares-1.rst: 96 clusters of spare cells, and a metal-only trial that the frozen check passed
+   * - release-1.3
+     - 6b2a243
+     - release sign-off from a clean clone, both grades
+     - +0.433 (100 MHz)
+     - 0
+     - +0.170
+     - 2
+     - 0
+     - 590,450
+     - release-1.3.rst: SIGNOFF FAIL, a 2 ps slew miss (repaired in 3b46840) and the constrained check's tool rows

@@ -4,9 +4,11 @@ Hyannis-RAE is the read alignment engine of a linear tape drive controller. It t
 
 ![Placed and routed layout](doc/layout.png)
 
-The picture shows the routed block of release 1.2.1: the delay banks in two rows with each engine's logic between its banks (one colour per engine, its interpolator, canceller and channel state in the south half of the middle band), the lane receivers along the south edge, the pass-through across the middle, and the two tap banks at the east end.
+The picture shows the routed block of commit 3b46840, release 1.3 with its slew repair, drawn by make pictures, with the spare cells in dark yellow: the delay banks in two rows with each engine's logic between its banks (one colour per engine, its interpolator, canceller and channel state in the south half of the middle band), the lane receivers along the south edge, the pass-through across the middle, and the two tap banks at the east end.
 
 ## Status
+
+Release 1.3 (commit 6b2a243) adds 1,248 spare cells in 96 clusters for metal-only changes (run spares-1), timing models of mode shift with recovery, removal, pulse-width and period arcs, and a resize-only routed balance of the trunk, on release 1.2.1's RTL, die, pins and straps. It is not signed off. Its release run ([runs/release-1.3.rst](runs/release-1.3.rst)) gave SIGNOFF FAIL at the release bars at both grades. The electrical check found one pin 2 ps over the 1.5 ns slew limit, which commit 3b46840 repairs and the electrical check then passed at both grades. The constrained check stays open on rows of signoff/pending that start with 'tool:', since signoff 1.6d counts the 192 tied spare flops as unclocked. Every own check passed in the release run. Open at both grades: the constrained rows, the global-route overflow of 2 tracks (run overflow-2), and a second release run of commit 3b46840 or later, which has not been made. The table below stays that of release 1.2.1, which remains the block's signed-off release.
 
 Release 1.2.1 of the block is commit 999b88a. It is a new layout of release 1.2's RTL, with the same die, pins, straps, ports, registers and function, and it brings the core_clk skew back within its target at both grades. From a clean checkout placed beside the locked files and an empty build folder, `make signoff SIGNOFF_ARGS=--release` and then `make handoff` ran as recorded in run release-1.2.1, which the table below and [runs/release-1.2.1.rst](runs/release-1.2.1.rst) report. `make signoff` signs the layout off with both configurations, [signoff/rae.toml](signoff/rae.toml) at 80 MHz and [signoff/rae_100.toml](signoff/rae_100.toml) at 100 MHz, and runs the project's own checks. The abstract and the timing models at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 are committed in [views/](views), and both sign-offs compare them with the rebuilt ones. The GDS, netlists, SPEF, the SDC of each mode at each grade, the capture-skew report and the scan description are built into build/handoff by `make handoff`, and [doc/integration.rst](doc/integration.rst) describes each and says which constraints go with each grade.
 

@@ -36,11 +36,8 @@ close $file
 if {$setup ne ""} {
     lappend failures "constraints: $setup"
 }
-# Only the spare flops, whose clocks are tied low, may have no clock.
 foreach name [listed {check_setup -verbose -no_clock} $::env(REPORT).clocks] {
-    if {![string match spare_* $name]} {
-        lappend failures "constraints: register pin $name has no clock"
-    }
+    lappend failures "constraints: register pin $name has no clock"
 }
 # An output port that check_setup lists is untimed, since only pins carry a slack.
 foreach name [listed {check_setup -verbose -unconstrained_endpoints} $::env(REPORT).endpoints] {

@@ -92,7 +92,7 @@ $(FLOW_STAMPS)/floorplan.sum: FORCE | $(SRAM_VIEW_FILES)
 	    $(PROJECT_ROOT)/flow/scan_swap.tcl $(SRAM_VIEW_FILES),$(FLOW_RESULTS)/2_1_floorplan.odb)
 
 $(FLOW_STAMPS)/tapcell.sum: FORCE
-	$(call content_stamp,$(PROJECT_ROOT)/flow/tapcell.tcl $(PROJECT_ROOT)/flow/spare_cells.tcl,$(FLOW_RESULTS)/2_3_floorplan_tapcell.odb)
+	$(call content_stamp,$(PROJECT_ROOT)/flow/tapcell.tcl $(PROJECT_ROOT)/flow/spare_cells.tcl $(PROJECT_ROOT)/flow/spare_plan.tcl,$(FLOW_RESULTS)/2_3_floorplan_tapcell.odb)
 
 $(FLOW_STAMPS)/pdn.sum: FORCE
 	$(call content_stamp,$(PROJECT_ROOT)/flow/pdn.tcl,$(FLOW_RESULTS)/2_4_floorplan_pdn.odb)
@@ -107,7 +107,7 @@ floorplan: $(FLOORPLAN_INPUTS)
 # placement
 $(FLOW_STAMPS)/place.sum: FORCE
 	$(call content_stamp,$(PROJECT_ROOT)/flow/regions.tcl $(PROJECT_ROOT)/flow/scan_stitch.tcl \
-	    $(PROJECT_ROOT)/flow/regions_drop.tcl $(PROJECT_ROOT)/flow/padding.tcl $(PROJECT_ROOT)/flow/place_repair.tcl \
+	    $(PROJECT_ROOT)/flow/regions_drop.tcl $(PROJECT_ROOT)/flow/capture_flops.tcl $(PROJECT_ROOT)/flow/spare_flops.tcl $(PROJECT_ROOT)/flow/spare_plan.tcl $(PROJECT_ROOT)/flow/padding.tcl $(PROJECT_ROOT)/flow/place_repair.tcl \
 	    $(PROJECT_ROOT)/flow/modes.tcl $(PROJECT_ROOT)/flow/place_resize.tcl $(PROJECT_ROOT)/constraints/shift.sdc,$(FLOW_RESULTS)/3_1_place_gp_skip_io.odb)
 
 place: $(FLOORPLAN_INPUTS) $(FLOW_STAMPS)/place.sum
@@ -244,6 +244,7 @@ layout-checks-fail:
 	grep -F 'FAIL: every planned spare cell is in the layout (1 missing, spare_01_nand2_2)' $(CHECK_WORK)/spare_faults.log
 	grep -F 'FAIL: every spare cell keeps its master, fixed place and orientation (1 changed, spare_00_inv_2' $(CHECK_WORK)/spare_faults.log
 	grep -F 'FAIL: every spare input is tied within its cluster and every output is open (2 wrong' $(CHECK_WORK)/spare_faults.log
+	grep -F 'FAIL: every spare flop is clocked by its planned tree' $(CHECK_WORK)/spare_faults.log
 
 layout: finish pictures layout-checks layout-checks-fail
 
@@ -277,7 +278,7 @@ ci-flow: $(FLOORPLAN_INPUTS) $(FLOW_STAMPS)/place.sum
 	@! sed -n '/checks: reading constraints/,/checks: constraints read/p' $(CI_LOG) | grep WARNING
 
 # The checks of the placed design must fail where buf_clk is a virtual clock, since its registers
-# then have no clock and only spare flops may lack one.
+# then have no clock, and on a copy with one spare flop's clock tied low.
 placed-checks-fails: ci-flow
 	sed 's/^create_clock -name buf_clk -period 10.0 \[get_ports buf_clk\]$$/create_clock -name buf_clk -period 10.0/' \
 	    $(PROJECT_ROOT)/constraints/func.sdc > $(FLOW_WORK)/virtual_buf_clk.sdc
@@ -286,6 +287,12 @@ placed-checks-fails: ci-flow
 	    SDC=$(FLOW_WORK)/virtual_buf_clk.sdc REPORT=$(FLOW_WORK)/virtual_buf_clk.txt \
 	    $(call run_layout,$(PROJECT_ROOT)/flow/ci_checks.tcl,$(FLOW_WORK)/virtual_buf_clk.log)
 	grep -m 3 -F 'constraints: register pin u_reg_port.' $(FLOW_WORK)/virtual_buf_clk.txt
+	DATABASE=$(FLOW_RESULTS)/3_3_place_gp.odb OUTPUT=$(FLOW_WORK)/spare_clock_tied.odb \
+	    $(call run_layout,$(PROJECT_ROOT)/tests/layout/spare_clock_tied.tcl,$(FLOW_WORK)/spare_clock_tied.odb.log)
+	! LIBS='$(SYNTH_LIBS)' PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd DATABASE=$(FLOW_WORK)/spare_clock_tied.odb \
+	    SDC=$(PROJECT_ROOT)/constraints/func.sdc REPORT=$(FLOW_WORK)/spare_clock_tied.txt \
+	    $(call run_layout,$(PROJECT_ROOT)/flow/ci_checks.tcl,$(FLOW_WORK)/spare_clock_tied.log)
+	grep -F 'constraints: register pin spare_00_sdfrtp_1/CLK has no clock' $(FLOW_WORK)/spare_clock_tied.txt
 
 # The placed design and the flow settings against the floorplan and scan targets, and its setup
 # slack before timing repair against its bound.

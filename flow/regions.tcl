@@ -41,6 +41,8 @@ set edge_strip [expr {4 * $row_height}]
 set staging_width [expr {300 * $dbu}]
 set spine [expr {120 * $dbu}]
 set pass_height [expr {60 * $dbu}]
+set capture_margin [expr {30 * $dbu}]
+set capture_rows 6
 
 set even [lmap k {0 1 2 3} { bank_of "g_engine\\\[$k\\\].u_engine.u_bank_even.u_macro" }]
 set odd [lmap k {0 1 2 3} { bank_of "g_engine\\\[$k\\\].u_engine.u_bank_odd.u_macro" }]
@@ -67,7 +69,25 @@ foreach k {0 1 2 3} bank $even {
         [list $west [$box yMax] $east [expr {$middle_y - $spine / 2}]]]]
     dict set regions engine_$k [region engine_$k [list \
         [list $west [expr {$middle_y + $spine / 2}] $east [[[lindex $odd $k] getBBox] yMin]]]]
-    dict set regions lane_$k [region lane_$k [list [list $west $bottom $east $lane_top] [list $split $lane_top $east $south_top]]]
+
+    # The capture flops of the lane's pins take a region of their own, six rows over the pins, which
+    # the lane's region surrounds. Left in the lane's region, the placer drew lane 3's frame flops
+    # 130 and 270 um west of their pin, towards the lane's reset mux and the scan input of chain 3
+    # that the falling-edge frame flop heads (release 1.3).
+    set pin_xs {}
+    foreach bterm [$block getBTerms] {
+        if {[regexp "^rx_(data|frame|servo|clk)$k" [$bterm getName]]} {
+            set box [[lindex [$bterm getBPins] 0] getBBox]
+            lappend pin_xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+    }
+    set capture_west [expr {[tcl::mathfunc::min {*}$pin_xs] - $capture_margin}]
+    set capture_east [expr {[tcl::mathfunc::max {*}$pin_xs] + $capture_margin}]
+    set capture_top [expr {$bottom + $capture_rows * $row_height}]
+    dict set regions capture_$k [region capture_$k [list [list $capture_west $bottom $capture_east $capture_top]]]
+    dict set regions lane_$k [region lane_$k [list \
+        [list $west $bottom $capture_west $lane_top] [list $capture_east $bottom $east $lane_top] \
+        [list $capture_west $capture_top $capture_east $lane_top] [list $split $lane_top $east $south_top]]]
     foreach unit {u_xtalk.* u_chan_state.* tap_sample* h0* h1* h2* h3* product_* x*} {
         dict set labels "g_engine\\\[$k\\\].u_engine.$unit" loop_$k
     }
@@ -111,6 +131,21 @@ foreach inst [$block getInsts] {
         dict set label_of $inst $label
     } elseif {[llength [$inst getITerms]] > 2} {
         lappend gates $inst
+    }
+}
+
+# capture flops
+# A flop whose data input is an rx_ pin of lane k is a capture flop of that lane.
+foreach k {0 1 2 3} {
+    foreach bterm [$block getBTerms] {
+        if {![regexp "^rx_(data|frame|servo)$k" [$bterm getName]]} {
+            continue
+        }
+        foreach pin [[$bterm getNet] getITerms] {
+            if {[[$pin getMTerm] getName] eq "D" && [is_register [$pin getInst]]} {
+                dict set label_of [$pin getInst] capture_$k
+            }
+        }
     }
 }
 

@@ -32,21 +32,58 @@ set centres {}
 set middle_rows [spread $south_macro_top $north_macro_bottom 4]
 foreach y $middle_rows {
     foreach x [spread [$core xMin] [$core xMax] 14] {
-        lappend centres [list $x $y]
+        lappend centres [list $x $y middle]
     }
 }
-foreach y [list [expr {([$core yMin] + $south_macro_bottom) / 2}] [expr {($north_macro_top + [$core yMax]) / 2}]] {
+foreach y [list [expr {([$core yMin] + $south_macro_bottom) / 2}] [expr {($north_macro_top + [$core yMax]) / 2}]] band {south north} {
     foreach x [spread [$core xMin] [$core xMax] 12] {
-        lappend centres [list $x $y]
+        lappend centres [list $x $y $band]
     }
 }
 foreach blockage [$block getBlockages] {
     if {[$blockage isSoft]} {
         set box [$blockage getBBox]
         foreach y [spread [$box yMin] [$box yMax] 2] {
-            lappend centres [list [expr {([$box xMin] + [$box xMax]) / 2}] $y]
+            lappend centres [list [expr {([$box xMin] + [$box xMax]) / 2}] $y channel]
         }
     }
+}
+
+# flop clocks
+# A cluster's flops join the clock of the registers that the plan puts around it. Columns 0 to 3
+# hold the engines and the lanes, and column 4 the tap banks. In the middle band a column's engine
+# has its gated clock, and in the south band its lane has rx_clk, since nearly all of a lane's
+# registers (376 to 420 of 397 to 441) are on it. The register port's handshake under reg_ack has
+# buf_clk. The tap column, the rest of the north band and the channels between macros hold the
+# servo, the tap copy, the output registers and the bank write staging, on core_clk.
+set south_macros [lsort -integer -index 0 [lmap box $macros { expr {[$box yMin] < [$core yMax] / 2 ? [list [$box xMin] [$box xMax]] : [continue]} }]]
+set column_edges [lmap west [lrange $south_macros 0 end-1] east [lrange $south_macros 1 end] { expr {([lindex $west 1] + [lindex $east 0]) / 2} }]
+set ack_box [[lindex [[$block findBTerm reg_ack] getBPins] 0] getBBox]
+set ack_x [expr {([$ack_box xMin] + [$ack_box xMax]) / 2}]
+
+proc column_of {x} {
+    set column 0
+    foreach edge $::column_edges {
+        if {$x >= $edge} {
+            incr column
+        }
+    }
+    return $column
+}
+
+proc clock_of {x band} {
+    set block [ord::get_db_block]
+    set column [column_of $x]
+    if {$band eq "middle" && $column < 4} {
+        return [[[$block findInst "g_engine\\\[$column\\\].u_gate.u_cell"] findITerm GCLK] getNet]
+    }
+    if {$band eq "south" && $column < 4} {
+        return [$block findNet rx_clk$column]
+    }
+    if {$band eq "north" && abs($x - $::ack_x) <= 150 * [$block getDbUnitsPerMicron]} {
+        return [$block findNet buf_clk]
+    }
+    return [$block findNet core_clk]
 }
 
 # occupied sites
@@ -132,15 +169,17 @@ proc fit_cluster {x y} {
 }
 
 # placement and ties
-# Every input is tied low but the flops' resets, which are tied high. Outputs are left open. Gates
-# and ties are dont_touch, so that repair and buffer removal leave them. The flops are not, since
-# a dont_touch flop stops the tree builder; they are on no clock net, so it does not reach them.
+# Every input is tied low but the flops' resets, which are tied high, and their clocks. Outputs are
+# left open. Gates and ties are dont_touch, so that repair and buffer removal leave them. The flops
+# are not, since a dont_touch flop stops the tree builder; with their data inputs tied they start
+# and end no path, so no repair reaches them.
 set row_ys [lsort -integer [dict keys $rows]]
 set count 0
 set area 0
 set index 0
 foreach centre $centres {
-    lassign $centre x y
+    lassign $centre x y band
+    set clock [clock_of $x $band]
     set candidates [lsort -integer -index 1 [lmap row_y $row_ys { list $row_y [expr {abs($row_y + $row_height - $y)}] }]]
     set places {}
     foreach candidate $candidates {
@@ -174,8 +213,9 @@ foreach centre $centres {
             [$inst findITerm HI] connect $high
         } else {
             foreach mterm [$master getMTerms] {
-                if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
-                    [$inst findITerm [$mterm getName]] connect [expr {[$mterm getName] in {RESET_B SET_B} ? $high : $low}]
+                set pin [$mterm getName]
+                if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} {
+                    [$inst findITerm $pin] connect [expr {$pin eq "CLK" ? $clock : $pin in {RESET_B SET_B} ? $high : $low}]
                 }
             }
         }
@@ -190,15 +230,6 @@ foreach centre $centres {
 }
 
 # plan
-# The layout check compares the final layout with this list of places and ties.
-set plan [open [file join $::env(RESULTS_DIR) spare_cells.tsv] w]
-foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]]} {
-        set ties [lmap term [$inst getITerms] {
-            expr {[$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "SIGNAL" ? "[[$term getMTerm] getName]=[[$term getNet] getName]" : [continue]}
-        }]
-        puts $plan [join [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] {*}$ties] "\t"]
-    }
-}
-close $plan
+source [file join [file dirname [info script]] spare_plan.tcl]
+write_spare_plan
 utl::info FLW 972 "$count spare cells in $index clusters, [format %.0f [expr {$area / double($dbu) / $dbu}]] um2"

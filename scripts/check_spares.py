@@ -20,6 +20,7 @@ def check(condition, message):
 def read_lef(paths):
     sizes = {}
     outputs = {}
+    inputs = {}
     macro = None
     pin = None
     for path in paths:
@@ -30,15 +31,18 @@ def read_lef(paths):
             if words[0] == "MACRO":
                 macro = words[1]
                 outputs[macro] = set()
+                inputs[macro] = set()
             elif words[0] == "SIZE" and macro:
                 sizes[macro] = (float(words[1]), float(words[3]))
             elif words[0] == "PIN" and macro:
                 pin = words[1]
             elif words[0] == "DIRECTION" and pin and words[1] == "OUTPUT":
                 outputs[macro].add(pin)
+            elif words[0] == "DIRECTION" and pin and words[1] == "INPUT":
+                inputs[macro].add(pin)
             elif words[0] == "END" and len(words) > 1 and words[1] == macro:
                 macro = None
-    return sizes, outputs
+    return sizes, outputs, inputs
 
 
 def read_def(path):
@@ -94,7 +98,7 @@ def main():
             print(f"FAIL: spare cells: no file at {path}")
             return 1
 
-    sizes, outputs = read_lef(args.lef)
+    sizes, outputs, inputs = read_lef(args.lef)
     units, components, nets = read_def(args.layout)
     pins_of = {}
     for net, pins in nets.items():
@@ -103,13 +107,16 @@ def main():
 
     # places
     plan = {}
+    clocks = {}
     for line in open(args.plan):
         fields = line.rstrip("\n").split("\t")
         if len(fields) < 5:
             print(f"FAIL: spare cells: unreadable plan line {line.strip()}")
             return 1
         name, master, x, y, orient = fields[:5]
-        plan[name] = (master, int(x), int(y), ORIENTS.get(orient, orient), dict(tie.split("=", 1) for tie in fields[5:]))
+        ties = dict(field.split("=", 1) for field in fields[5:] if "=" in field)
+        plan[name] = (master, int(x), int(y), ORIENTS.get(orient, orient), ties)
+        clocks.update({(name, pin): root.replace("\\", "") for pin, root in (field.split("@", 1) for field in fields[5:] if "@" in field)})
     check(len(plan) > 0, f"the plan holds {len(plan)} spare cells")
     missing = sorted(name for name in plan if name not in components)
     check(not missing, f"every planned spare cell is in the layout ({len(missing)} missing{', ' + missing[0] if missing else ''})")
@@ -145,6 +152,43 @@ def main():
         if net not in nets:
             wrong.append(f"{net} is missing")
     check(not wrong, f"every spare input is tied within its cluster and every output is open ({len(wrong)} wrong{', ' + wrong[0] if wrong else ''})")
+
+    # clocks
+    # A spare flop's clock pin stays on the tree of the clock that the plan gives it, traced back
+    # through the tree's buffers and delay cells to its clock gate or its port.
+    driver_of = {}
+    for net, pins in nets.items():
+        for inst, pin in pins:
+            if inst == "PIN":
+                driver_of.setdefault(net, ("PIN", pin))
+            elif inst in components and pin in outputs.get(components[inst][0], ()):
+                driver_of[net] = (inst, pin)
+
+    def root_of(net):
+        for _ in range(64):
+            inst, pin = driver_of.get(net, (None, None))
+            if inst is None:
+                return f"no driver of {net}"
+            if inst == "PIN":
+                return pin
+            master = components[inst][0]
+            if "clkp_" in master:
+                return inst
+            signal_inputs = [name for name in inputs.get(master, ()) if name not in ("VPWR", "VGND", "VPB", "VNB")]
+            if len(signal_inputs) != 1 or (inst, signal_inputs[0]) not in pins_of:
+                return f"{inst} ({master})"
+            net = pins_of[(inst, signal_inputs[0])]
+        return f"a loop at {net}"
+
+    strays = []
+    for (name, pin), root in sorted(clocks.items()):
+        if name not in components:
+            continue
+        net = pins_of.get((name, pin))
+        found = root_of(net) if net else "no net"
+        if found != root:
+            strays.append(f"{name}/{pin} reaches {found}, not {root}")
+    check(clocks and not strays, f"every spare flop is clocked by its planned tree ({len(clocks)} flops, {len(strays)} wrong{', ' + strays[0] if strays else ''})")
 
     # reach and area
     clusters = {}

@@ -337,15 +337,31 @@ for instance, group in cell_class.items():
     top.shapes(cell_layers[group]).insert(box.enlarged(*grow))
     cells += 1
 
-# spare cells, which no clock reaches
+# spare cells
+# A spare flop is drawn 12 um across in the class of its clock net, and framed, so that its leaf
+# wire shows where it joins the tree. A flop on buf_clk or an rx_clk tree is drawn faint.
 spare_layer = layout.layer(102, 0)
+frame_layer = layout.layer(103, 0)
+clock_of = {}
+for name, net in nets.items():
+    for instance, pin in net["sinks"]:
+        if instance.startswith("spare_") and pin == "CLK":
+            clock_of[instance] = name
 spares = 0
+spare_flops = 0
 for instance, (master, x, y, orient) in placements.items():
-    if instance.startswith("spare_"):
-        w, h = sizes[master]
-        box = pya.DBox(x, y, x + w, y + h)
+    if not instance.startswith("spare_"):
+        continue
+    w, h = sizes[master]
+    box = pya.DBox(x, y, x + w, y + h)
+    spares += 1
+    if instance in clock_of:
+        marker = pya.DBox(box.center(), box.center()).enlarged(6, 6)
+        top.shapes(cell_layers[net_class.get(clock_of[instance], "faint")]).insert(marker)
+        top.shapes(frame_layer).insert(marker)
+        spare_flops += 1
+    else:
         top.shapes(spare_layer).insert(box.enlarged(max(0.0, (6.0 - w) / 2), max(0.0, (6.0 - h) / 2)))
-        spares += 1
 
 pins = 0
 for name, group in net_class.items():
@@ -385,6 +401,8 @@ for number, (name, color, line) in enumerate(styles):
     show(f"{number + 1}/0", color, color, line)
     show(f"{number + 1}/1", color, color, 1)
 
+show("103/0", 0xffffff, 0x000000, 1, 1)
+
 box = top.dbbox()
 height = max(1, int(width * box.height() / box.width()))
 view.zoom_box(box.enlarged(5, 5))
@@ -399,4 +417,4 @@ for group in net_class.values():
 summary = ", ".join(f"{group} {tally[group]}" for group, color, line in styles if group in tally)
 others = len(nets) - len(net_class)
 print(f"wrote {out_file}, {width} x {height} pixels, {drawn} routed core_clk nets ({summary}), "
-      f"{cells} clock cells, {pins} macro clock pins, {others} other clock nets, {spares} spare cells")
+      f"{cells} clock cells, {pins} macro clock pins, {others} other clock nets, {spares} spare cells, {spare_flops} of them flops on a clock")

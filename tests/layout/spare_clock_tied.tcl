@@ -6,6 +6,8 @@ set clock [$flop findITerm CLK]
 if {[$clock getNet] eq "NULL" || [string match spare_* [[$clock getNet] getName]]} {
     utl::error FLW 966 "spare_00_sdfrtp_1/CLK is not on a clock net"
 }
+set tie [$block findNet spare_00_tie_low]
+$tie setDoNotTouch 0
 $clock disconnect
-$clock connect [$block findNet spare_00_tie_low]
+$clock connect $tie
 write_db $::env(OUTPUT)

@@ -375,3 +375,33 @@ Release 1.2.1 was reviewed after its release run, for what still stood between i
      - low
      - The path was read in release 1.3's layout (run release-1.3). It is a broadcast of the decoded register address to every engine's read multiplexer, which the RTL would have to register in each engine. The RTL stays frozen.
      - run release-1.3
+
+Findings of release 1.3's first run
+-----------------------------------
+
+Release 1.3's first release run, at commit 6b2a243, ended SIGNOFF FAIL at both grades. Its failures and figures left these findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The 192 spare flops have no clock. A change that uses one must route a clock wire from the nearest leaf to it, on a tree never balanced for that wire, and the constrained check rightly counts them as unclocked registers. Their clock pins were in fact left open, not tied low, because the floorplan script connected only pins that the library marks as signal pins.
+     - high
+     - Each spare flop's clock pin joins, in the floorplan, the clock of the registers around its cluster, and the tree builder balances it with them. A cluster with no register of that clock within 160 um after the first global placement gives up its flops (34 of 96). The 'tool:' rows, the structure check's allowance for spare cells and the placed-constraints check's exemption are gone.
+     - run release-1.3, second run; the layout check of the spares and the placed-constraints check, each with its failure on a spare flop without its clock
+   * - T2
+     - Lane 3's capture skew rose from 0.066 ns to 0.402 ns, because the placer drew its frame flops 130 um and 270 um from their pin.
+     - medium
+     - The capture flops have a region of their own over the lane's pins, and after global placement each pin's two flops are put over the pin.
+     - run release-1.3, second run; the capture-skew check at three corners
+   * - T3
+     - The slew miss was first seen in the release run, because the partial runs that wrote runs/signoff.csv left out the electrical check.
+     - medium
+     - The last routed repair repairs slews with 5% in hand (commit 3b46840), and the whole command ran at both grades, with every own check, on the candidate layout before the release run.
+     - run release-1.3, second run

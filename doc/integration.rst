@@ -280,7 +280,7 @@ Chain Clock    Edge                                   Scan in     Scan out     L
 Spare cells
 -----------
 
-The layout holds 96 clusters of spare cells for a fix made in metal alone after the base layers are made. Each cluster has the 13 cells below in two adjacent rows, and every logic cell lies within about 150 um of a cluster's centre. The specification's Floorplan section gives the plan and its derivation.
+The layout holds 96 clusters of spare cells for a fix made in metal alone after the base layers are made. Each cluster has the 13 cells below in two adjacent rows, and every logic cell lies within about 150 um of a cluster's centre. The 34 clusters that have no register of their flops' clock within 160 um hold the 11 gates and the tie cell alone. The specification's Floorplan section gives the plan, its derivation and the clock of each cluster's flops.
 
 ====================== =========================================== ==========================
 Cell                   Kind                                        Inputs
@@ -291,14 +291,17 @@ nand2_2, nor2_2        two-input gates                             tied low
 a21oi_2, o21ai_2       and-or-invert and or-and-invert             tied low
 mux2_1                 2:1 mux                                     A0, A1 and S tied low
 xor2_1                 exclusive or                                tied low
-sdfxtp_1               scan flop                                   CLK, D, SCD and SCE tied low
+sdfxtp_1               scan flop                                   D, SCD and SCE tied low,
+                                                                   CLK on a clock tree
 sdfrtp_1               scan flop with reset                        as sdfxtp_1, RESET_B tied high
 conb_1                 tie cell of the cluster                     none
 ====================== =========================================== ==========================
 
-A spare cell is named ``spare_NN_TYPE``, where NN is the cluster's number and TYPE the cell type without the library prefix (``spare_17_nand2_2``). The tie cell of cluster NN drives the nets ``spare_NN_tie_low`` and ``spare_NN_tie_high``, and the spare outputs are open. The spare cells are in rae.v and rae.pg.v like every other cell, and the layout picture shows them. The flops are on no clock tree and no scan chain, and the scan shift check and scan_chains.txt leave them out.
+A spare cell is named ``spare_NN_TYPE``, where NN is the cluster's number and TYPE the cell type without the library prefix (``spare_17_nand2_2``). The tie cell of cluster NN drives the nets ``spare_NN_tie_low`` and ``spare_NN_tie_high``, and the spare outputs are open. The spare cells are in rae.v and rae.pg.v like every other cell, and the layout picture shows them. Each spare flop is a sink of the clock tree of the registers around its cluster: an engine's gated clock in the middle band, the lane's rx_clk in the south band, buf_clk by the register port and core_clk elsewhere. Its clock is built and balanced with the rest and counts in the clock checks. The flops are on no scan chain, and the scan shift check and scan_chains.txt leave them out.
 
 A metal-only change takes a spare input off its tie net, connects it and the spare's output to the nets of the fix, and routes the changed nets again, while every cell keeps its place. ``make spare-trial`` does this on a scratch copy of the final database with an inverter pair on one register's data input, and the sign-off's frozen check then finds the base layers, the placement and every other cell's connections unchanged (run spares-1). Such a change names the spare cells it uses, and the cells whose connections it changes, in the frozen check's ``except`` list.
+
+A change that needs a register uses a spare flop of the right clock near the fix. It takes the flop's D pin off ``spare_NN_tie_low`` and connects it to the new logic, and connects Q to the register's loads. The clock pin stays on its leaf, so the clock needs no new wire and keeps its balance. SCD and SCE stay on the tie net, since the flop is on no chain, so the new register is not scanned. On sdfrtp_1, RESET_B stays on ``spare_NN_tie_high`` for a register without reset, or moves to the reset net of the registers it joins. Every other spare input that the change does not use stays tied.
 
 Limits of the views
 -------------------

@@ -3,12 +3,12 @@ Hyannis-RAE integration notes
 
 ``rae`` is a flat hard block with a rectangular outline of width 1.6 times its height. Its signals use met1 to met4, and its power grid ends in horizontal met5 straps that the chip's grid meets at the block's west and east edges. The block has one instance per controller. It is delivered as the views below, which are built from the layout that the sign-off judged.
 
-Every figure in these notes names the run that gave it. Run release-1.3 is the run of the block at commit 6b2a243: its sign-off at the release bars at both grades from a clean checkout, the views built from that layout, and their comparison with the sign-off. Release 1.3 keeps the RTL, outline, pins and met5 straps of release 1.2.1 and adds the spare cells and the timing models of mode ``shift``. Runs views-1 and views-2 compared earlier views of the same outline and pins.
+Every figure in these notes names the run that gave it. Run release-1.3 is the second release run of the block, at commit 9f98ae1: its sign-off at the release bars at both grades from a clean checkout, the views built from that layout, and their comparison with the sign-off. Release 1.3 keeps the RTL, outline, pins and met5 straps of release 1.2.1 and adds the spare cells, the timing models of mode ``shift`` and capture flops held at their pins. Runs views-1 and views-2 compared earlier views of the same outline and pins.
 
 Views
 -----
 
-``make views`` writes the views into build/handoff from the routed database, and ``make handoff`` adds the capture-skew report, the equivalence of the hand-off netlist with the RTL and the comparison of the netlist with supply pins with the sign-off's. The abstract and the six timing models, three for each mode, are also committed under views/, each naming in its first line the target that generates it. In runs views-1 and views-2 a second ``make views`` wrote every view again to the byte, and in run release-1.2.1 both sign-offs found the committed abstract and the models of mode ``func`` equal to the rebuilt ones. The models of mode ``shift`` are held to the rebuilt ones by the same entry of both sign-off configurations.
+``make views`` writes the views into build/handoff from the routed database, and ``make handoff`` adds the capture-skew report, the equivalence of the hand-off netlist with the RTL and the comparison of the netlist with supply pins with the sign-off's. The abstract and the six timing models, three for each mode, are also committed under views/, each naming in its first line the target that generates it. In runs views-1 and views-2 a second ``make views`` wrote every view again to the byte, and in run release-1.3 both sign-offs found the committed abstract and the models of both modes equal to the rebuilt ones.
 
 ========================== ====== ============= ============================================================================
 File                       Mode   Corner        Use
@@ -204,15 +204,15 @@ Clock    Mean arrival at Mean arrival at Mean arrival at Latest sink at
          ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95    ss_100C_1v60
          (ns)            (ns)            (ns)            (ns)
 ======== =============== =============== =============== =================
-core_clk 3.029           1.678           1.101           3.127
-buf_clk  1.261           0.725           0.493           1.318
-rx_clk0  0.874           0.512           0.359           0.917
-rx_clk1  0.878           0.517           0.362           0.888
-rx_clk2  0.891           0.515           0.359           0.900
-rx_clk3  0.977           0.566           0.392           0.986
+core_clk 3.359           1.856           1.217           3.457
+buf_clk  1.174           0.685           0.469           1.188
+rx_clk0  0.953           0.559           0.393           0.981
+rx_clk1  0.897           0.515           0.358           0.962
+rx_clk2  0.978           0.563           0.391           0.987
+rx_clk3  0.836           0.489           0.339           0.870
 ======== =============== =============== =============== =================
 
-All figures of this table come from run release-1.2.1 and hold at both grades. core_clk's tree is a trunk of placed buffers from the pin to the engine and tap-bank clock gates and the groups of ungated registers, balanced on OpenROAD's extraction of the routed layout, and each delay bank's far clock pin has a branch of its own from its engine's gate, balanced to the engine's registers (run clock-2). Its insertion delay spreads by 0.222 ns over its registers and SRAM clock pins on the sign-off's extraction at the slow corner and by 0.181 ns at the fast corner. The chip sees only the mean arrival at the port registers, which the table gives.
+All figures of this table come from run release-1.3 and hold at both grades. core_clk's tree is a trunk of placed buffers from the pin to the engine and tap-bank clock gates and the groups of ungated registers, balanced on OpenROAD's extraction of the routed layout, and each delay bank's far clock pin has a branch of its own from its engine's gate, balanced to the engine's registers (run clock-2). Its insertion delay spreads by 0.278 ns over its registers, spare flops and SRAM clock pins on the sign-off's extraction at the slow corner. Release 1.2.1's tree arrived about 0.33 ns earlier (3.029 ns mean at the slow corner). The chip sees only the mean arrival at the port registers, which the table gives.
 
 Resets
 ------
@@ -238,15 +238,15 @@ The current per rail is the sign-off's power at the workload, a sustained bench 
 ====================================== ===================== ===========
 Figure                                 Value                 Run
 ====================================== ===================== ===========
-power at the workload, 100 MHz         192.8 mW              release-1.2.1
-current per rail at 1.8 V, 100 MHz     107.1 mA              release-1.2.1
-static IR drop, VDD, 100 MHz           0.67% (12.1 mV)       release-1.2.1
-static IR drop, VSS, 100 MHz           0.66% (11.9 mV)       release-1.2.1
-power at the workload, 80 MHz          156.2 mW              release-1.2.1
-current per rail at 1.8 V, 80 MHz      86.8 mA               release-1.2.1
-static IR drop, VDD, 80 MHz            0.55% (10.0 mV)       release-1.2.1
-static IR drop, VSS, 80 MHz            0.54% (9.7 mV)        release-1.2.1
-worst instance of the drop             engine 2's clock tree release-1.2.1
+power at the workload, 100 MHz         193.5 mW              release-1.3
+current per rail at 1.8 V, 100 MHz     107.5 mA              release-1.3
+static IR drop, VDD, 100 MHz           0.66% (11.9 mV)       release-1.3
+static IR drop, VSS, 100 MHz           0.65% (11.7 mV)       release-1.3
+power at the workload, 80 MHz          156.8 mW              release-1.3
+current per rail at 1.8 V, 80 MHz      87.1 mA               release-1.3
+static IR drop, VDD, 80 MHz            0.54% (9.7 mV)        release-1.3
+static IR drop, VSS, 80 MHz            0.53% (9.6 mV)        release-1.3
+worst instance of the drop             engine 2's clock tree release-1.3
 ====================================== ===================== ===========
 
 Test
@@ -308,21 +308,25 @@ Limits of the views
 
 The timing models and the hand-off SPEF come from an extraction of their own, made before the sign-off runs so that it can compare the committed views with rebuilt ones. That extraction is OpenROAD's, from the final DEF, with the kit's rules of each corner and the kit's cut resistances, as the sign-off's own. The router's extractor, which views-1 used, found up to 40% less coupling on the long clock wires and left the models' late clock-to-output up to 0.14 ns early.
 
-``make views-compare`` holds the models of both modes against the sign-off's timing of the same ports at each corner: the routed block on the sign-off's parasitics with the sign-off's constraints, against the model in a wrapper with the hand-off constraints, at 100 MHz in mode ``func`` and at 25 MHz in mode ``shift``. In mode ``shift`` both sides also time each reset's recovery and removal against its clock, as the model's arcs state them. The table gives the largest difference of the model from the sign-off for each kind of port, from build/handoff/work/compare/summary.rst. It was run on release 1.2.1's layout, to be made again from release 1.3's.
+``make views-compare`` holds the models of both modes against the sign-off's timing of the same ports at each corner: the routed block on the sign-off's parasitics with the sign-off's constraints, against the model in a wrapper with the hand-off constraints, at 100 MHz in mode ``func`` and at 25 MHz in mode ``shift``. In mode ``shift`` both sides also time each reset's recovery and removal against its clock, as the model's arcs state them. The table gives the largest difference of the model from the sign-off for each kind of port, from build/handoff/work/compare/summary.rst of run release-1.3.
 
 ===== ============ ==================== ==================== ======================
 Mode  Corner       Ports on a clock     Recovery and removal Inputs bounded without
                    (ps)                 (ps)                 clock latency (ps)
 ===== ============ ==================== ==================== ======================
-func  ss_100C_1v60 39 (bm_in setup)     none                 2,147 (resets)
-func  tt_025C_1v80 18 (bm_in setup)     none                 1,125 (resets)
-func  ff_n40C_1v95 6 (bm_in setup)      none                 712 (resets)
-shift ss_100C_1v60 39 (bm_in setup)     5                    2,879 (resets, test_mode)
-shift tt_025C_1v80 18 (bm_in setup)     3                    1,632 (resets)
-shift ff_n40C_1v95 6 (bm_in setup)      4                    1,073 (resets, test_mode)
+func  ss_100C_1v60 26 (bm_in setup,     none                 2,683 (resets)
+                   scan_in hold)
+func  tt_025C_1v80 13 (bm_in setup,     none                 1,313 (resets)
+                   scan_in hold)
+func  ff_n40C_1v95 10 (scan_in hold)    none                 810 (resets)
+shift ss_100C_1v60 26 (bm_in setup,     5                    2,397 (resets)
+                   scan_in hold)
+shift tt_025C_1v80 13 (bm_in setup,     3                    1,458 (resets)
+                   scan_in hold)
+shift ff_n40C_1v95 10 (scan_in hold)    3                    1,010 (resets)
 ===== ============ ==================== ==================== ======================
 
-Every other port timed against a clock agrees within 6 ps in both modes. The models give bm_in up to 39 ps less setup slack than the sign-off. A model written from the sign-off's own parasitics differs by the same amount, so the difference comes from the way the model folds these paths into its arcs and not from the extraction, and it errs on the safe side. The recovery and removal arcs of mode ``shift`` agree with the timer's checks on the routed block within 5 ps.
+Every other port timed against a clock agrees within 7 ps in both modes. The models give bm_in up to 26 ps less setup slack than the sign-off, which errs on the safe side. They give scan_in up to 26 ps more hold slack than the sign-off at the slow corner and 10 ps more at the fast corner, where hold binds, which does not. The chain heads of lanes 0 to 3 are now capture flops at the south pins, so scan_in[3:0] cross the die from the north edge, and a chip should keep 10 ps of hold margin on the scan inputs beyond what the models give. In release 1.2.1 the largest differences were 39 ps on bm_in setup and 6 ps elsewhere. The recovery and removal arcs of mode ``shift`` agree with the timer's checks on the routed block within 5 ps.
 
 The resets, and in mode ``shift`` scan_en and test_mode, are bounded by the constraints at 10 ns from the port with the clock latency left out. No timing model can hold such a bound, because its arcs count from the clock pin, so the models give these ports up to the clock tree's latency more slack than the sign-off (2.879 ns for test_mode and the resets at ss_100C_1v60, and up to 0.740 ns for scan_en). A chip that times these bounds must take them from the hand-off SDC on the netlist and SPEF. The recovery and removal arcs of mode ``shift`` are counted from the clock pins and need no such care. scan_en and test_mode are held at 0 by case analysis in mode ``func``, so neither the models nor the func constraints time them there.
 
@@ -331,14 +335,17 @@ The SRAM macros have a typical timing view only. Every path into or out of a mac
 ========================================================================= =============== ============
 Limit                                                                     Figure          Run
 ========================================================================= =============== ============
-timing models against the sign-off, every port and corner but bm_in setup 6 ps at most    release-1.2.1
-setup slack of bm_in in the models, below the sign-off's by               6 to 39 ps      release-1.2.1
+timing models against the sign-off, every port and corner but bm_in setup 7 ps at most    release-1.3
+and scan_in hold
+setup slack of bm_in in the models, below the sign-off's by               6 to 26 ps      release-1.3
+hold slack of scan_in in the models, above the sign-off's by              10 to 26 ps     release-1.3
 RTL registers whose next state rests on random cycles (multipliers)       262 of 9,854    release-1.2.1
 random cycles behind those points                                         20,000          release-1.2.1
 ========================================================================= =============== ============
 
-The following were not checked in run release-1.2.1. The models of mode ``shift``, their recovery and removal arcs and the pulse widths and periods of both modes' clock pins were added after it and compared on its layout as above.
+The following were not checked in run release-1.3.
 
 - the netlist with supply pins in LVS itself. It is compared cell by cell and pin by pin with the sign-off's netlist of the same layout, which LVS matched.
 - the recovery and removal arcs at other reset slews. They are taken with the reset driven as the constraints drive it, and a slower edge at the pin lengthens the path to the flops' reset pins.
 - the inside of the SRAM macros, which are black boxes in DRC and LVS.
+- a metal-only change that uses a spare flop. The trial of run spares-2 used two spare gates.

@@ -286,3 +286,23 @@ Every run that decided something, oldest first. WNS is the worst setup slack at 
      - 0
      - 590,450
      - release-1.3.rst: SIGNOFF FAIL, a 2 ps slew miss (repaired in 3b46840) and the constrained check's tool rows
+   * - spares-2
+     - 367b544
+     - routed layout, whole sign-off at both grades, metal-only trial
+     - +0.317 (100 MHz)
+     - 0
+     - +0.172
+     - 3
+     - 0
+     - 587,585
+     - spares-2.rst: the spare flops on the clock trees of the registers around their clusters, 124 of them, and the trial again
+   * - release-1.3
+     - 9f98ae1
+     - second release sign-off from a clean clone, both grades
+     - +0.317 (100 MHz)
+     - 0
+     - +0.172
+     - 3
+     - 0
+     - 587,585
+     - release-1.3.rst: SIGNOFF PASS at both grades at the release bars, with every own check passing

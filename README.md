@@ -46,7 +46,7 @@ Closed at both grades: the command's checks at the release bars, timing in both 
 | Hand-off views | built by the Makefile | GDS, LEF, Liberty of both modes at three corners, netlists, SPEF, SDC of each mode at each grade, capture-skew report, scan description; LEF and Liberty equal to the committed ones | the same | the same |
 | Sign-off | SIGNOFF PASS and every own check passed | SIGNOFF PASS at the release bars, 31 checks, with the lock check in the clone; every own check passed | the same | SIGNOFF PASS at the release bars, 31 checks; every own check passed |
 
-The own checks read both the flow's extraction (`make layout`) and the sign-off's (`make signoff`), and the table gives both where they differ. The core_clk latest sink meets 3.5 ns by 43 ps on the sign-off's extraction. The whole tree arrives about 0.33 ns later than in release 1.2.1, and two layouts built in this release from the same settings read 2.918 ns and 3.328 ns on the flow's extraction, so the figure moves with the placement. Its cause was not traced. Not checked: the SRAM macros' timing beyond their typical-only views, the registers of the sign-off's RTL check whose next state rests on random cycles, a metal-only change that uses a spare flop (the trial of run spares-2 uses gates), and the netlist with supply pins in LVS. The equivalence of the canceller, channel state and lane aligner of release 1.2 with release 1.1's rests on side-by-side runs and the bench, because their registers changed. The sign-off's mutation figure still counts seven survivors, which unit benches and written reasons answer outside it (the specification's section Verification). The register port relies on the requester keeping reg_req low during buf_rst_n and on the minimum widths of both resets, which the bench applies and no check of the layout can see. The sign-off adds the specification's assumed SRAM power (52 mW at 80 MHz and 65 mW at 100 MHz) to what the SRAM Liberty gives, as the locked limits state it, so its power and IR-drop figures are pessimistic. The worst setup path at 100 MHz is still the register port's bus address to engine 0's read_hold (+0.317 ns), a broadcast that the RTL would have to register in each engine (design review S6).
+The own checks read both the flow's extraction (`make layout`) and the sign-off's (`make signoff`), and the table gives both where they differ. The core_clk latest sink meets 3.5 ns by 43 ps on the sign-off's extraction. The whole tree arrives about 0.33 ns later than in release 1.2.1, and two layouts built in this release from the same settings read 2.918 ns and 3.328 ns on the flow's extraction, so the figure moves with the placement. Its cause was not traced. Not checked: the SRAM macros' timing beyond their typical-only views, the registers of the sign-off's RTL check whose next state rests on random cycles, a metal-only change that uses a spare flop (the trial of run spares-2 uses gates), and the netlist with supply pins in LVS. The equivalence of the canceller, channel state and lane aligner of release 1.2 with release 1.1's rests on side-by-side runs and the bench, because their registers changed. The sign-off's mutation figure still counts seven survivors, which unit benches and written reasons answer outside it (the specification's section Verification). The register port relies on the requester keeping reg_req low during buf_rst_n and on the minimum widths of both resets, which the bench applies and no check of the layout can see. The sign-off adds the specification's assumed SRAM power (52 mW at 80 MHz and 65 mW at 100 MHz) to what the SRAM Liberty gives, as the locked limits state it, so its power and IR-drop figures are pessimistic. The worst setup path at 100 MHz is still the register port's bus address to engine 0's read_hold (+0.317 ns), a broadcast that the RTL would have to register in each engine (design review S6). The timing models give scan_in up to 26 ps more hold slack than the sign-off (10 ps at ff), which the integration notes ask the chip to keep as margin.
 
 Release 1.2.1 (commit 999b88a) is signed off at both grades (run release-1.2.1). It, release 1.2 (commit 1c9212b), release 1.1 (commit cce9ae5) and release 1.0.1 (commit 853a8dc) stay buildable from their commits: in a clean checkout of any of them, `make signoff SIGNOFF_ARGS=--release` and then `make handoff` build and sign it off, as its README says. Release 1.2 is not signed off in full at either grade, because its own clock check fails on the core_clk skew (1.042 ns against 0.7 ns, run release-1.2).
 
@@ -68,7 +68,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It takes about six minutes (373 s from a fresh clone at commit 367b544 with an empty HOME, on a machine that built the layout in 17 minutes). It runs the reference model's self-check, the sign-off of the sources, bench, coverage and mutants at 80 MHz and of the design and bench at 100 MHz, the flow through the electrical repair of the placement at 100 MHz with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, the floorplan and scan targets, and the placed setup slack before timing repair within 5% of the 10 ns period, which fails on constraints with a shorter period), the equivalence of the placed netlist with the RTL, the early sign-off of the placed design at 100 MHz, the four-state reset check, the unit benches of the loop saturation, the tap store's clock gates, the canceller against its formula and the reset synchronizers with their failure on mutants, the loop step's equivalence proof, and the side-by-side runs of the canceller, the channel state and the lane aligner against release 1.1's, each with its failure on faults. The flow and its checks run at the 100 MHz grade, which binds, and `GRADE=80` selects the 80 MHz constraints for the flow's checks.
+It takes about six minutes (358 s from a fresh clone at commit 347c1e3 with an empty HOME, on a machine that built the layout in 17 minutes). It runs the reference model's self-check, the sign-off of the sources, bench, coverage and mutants at 80 MHz and of the design and bench at 100 MHz, the flow through the electrical repair of the placement at 100 MHz with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, the floorplan and scan targets, and the placed setup slack before timing repair within 5% of the 10 ns period, which fails on constraints with a shorter period), the equivalence of the placed netlist with the RTL, the early sign-off of the placed design at 100 MHz, the four-state reset check, the unit benches of the loop saturation, the tap store's clock gates, the canceller against its formula and the reset synchronizers with their failure on mutants, the loop step's equivalence proof, and the side-by-side runs of the canceller, the channel state and the lane aligner against release 1.1's, each with its failure on faults. The flow and its checks run at the 100 MHz grade, which binds, and `GRADE=80` selects the 80 MHz constraints for the flow's checks.
 
 | Target | What it does |
 |---|---|

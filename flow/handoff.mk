@@ -62,6 +62,16 @@ $(HANDOFF)/rae_%.spef: $(HANDOFF_DEF) $(HANDOFF_SCRIPTS)/extract.tcl $(HANDOFF_S
 	    $(OPENROAD) -exit -no_splash -no_init -threads $(TOOL_THREADS) $(HANDOFF_SCRIPTS)/extract.tcl \
 	    > $(HANDOFF_WORK)/extract_$*.log 2>&1 || { tail -30 $(HANDOFF_WORK)/extract_$*.log; false; }
 
+# port timing of the routed block, or of a model in a wrapper with the block's ports
+# $(call port_timing,mode,corner,environment,sdc,table)
+define port_timing
+LIBS='$(CORNER_LIBS_$(role_$(2)))' $(3) SDC=$(4) OUT=$(5) $(if $(filter shift,$(1)),RESETS='$(HANDOFF_RESETS)') \
+    $(call run_layout,$(HANDOFF_SCRIPTS)/port_timing.tcl,$(5:.tsv=.log))
+endef
+
+$(HANDOFF_WORK)/wrapper.v: $(HANDOFF)/rae.v $(HANDOFF_SCRIPTS)/compare_ports.py
+	python3 $(HANDOFF_SCRIPTS)/compare_ports.py wrapper --netlist $< --out $@
+
 # timing model of one mode and corner
 # The model writer folds the resets' recovery and removal into setup and hold arcs. In mode shift,
 # where the resets act on the flops directly, model_arcs.py puts recovery and removal arcs in their
@@ -217,22 +227,16 @@ compare_model_shift = $(1)/rae_shift_$(2).lib
 compare_sdc_func = $(HANDOFF)/rae_func_100_$(1).sdc
 compare_sdc_shift = $(HANDOFF)/rae_shift_$(1).sdc
 
-# $(call port_timing,mode,corner,environment,sdc,table)
-define port_timing
-LIBS='$(CORNER_LIBS_$(role_$(2)))' $(3) SDC=$(4) OUT=$(5) $(if $(filter shift,$(1)),RESETS='$(HANDOFF_RESETS)') \
-    $(call run_layout,$(HANDOFF_SCRIPTS)/port_timing.tcl,$(5:.tsv=.log))
-endef
-
 # $(call compare_corner,mode,corner)
 define compare_corner
 LIBS='$(CORNER_LIBS_$(role_$(2)))' DATABASE=$(HANDOFF_DATABASE) KEEP_NAMES=1 SPEF=$(SIGNOFF_PARASITICS)/$(2).spef \
     SDC=$(PROJECT_ROOT)/constraints/$(1).sdc MODE=$(1) CORNER=$(2) OUT=$(COMPARE_WORK)/signoff_$(1)_$(2).sdc \
     $(call run_layout,$(HANDOFF_SCRIPTS)/port_sdc.tcl,$(COMPARE_WORK)/signoff_$(1)_$(2).log)
 $(call port_timing,$(1),$(2),DATABASE=$(HANDOFF_DATABASE) KEEP_NAMES=1 SPEF=$(SIGNOFF_PARASITICS)/$(2).spef,$(COMPARE_WORK)/signoff_$(1)_$(2).sdc,$(COMPARE_WORK)/signoff_$(1)_$(2).tsv)
-$(call port_timing,$(1),$(2),MODEL=$(call compare_model_$(1),$(HANDOFF),$(2)) WRAPPER=$(COMPARE_WORK)/wrapper.v,$(call compare_sdc_$(1),$(2)),$(COMPARE_WORK)/model_$(1)_$(2).tsv)
+$(call port_timing,$(1),$(2),MODEL=$(call compare_model_$(1),$(HANDOFF),$(2)) WRAPPER=$(HANDOFF_WORK)/wrapper.v,$(call compare_sdc_$(1),$(2)),$(COMPARE_WORK)/model_$(1)_$(2).tsv)
 $(call port_timing,$(1),$(2),DATABASE=$(HANDOFF_DATABASE) SPEF=$(HANDOFF)/rae_$(2).spef,$(call compare_sdc_$(1),$(2)),$(COMPARE_WORK)/flat_$(1)_$(2).tsv)
 $(call timing_model,$(1),$(2),$(SIGNOFF_PARASITICS)/$(2).spef,$(COMPARE_WORK)/signoff_model_$(1)_$(2),$(call compare_model_$(1),$(COMPARE_WORK)/signoff,$(2)),KEEP_NAMES=1)
-$(call port_timing,$(1),$(2),MODEL=$(call compare_model_$(1),$(COMPARE_WORK)/signoff,$(2)) WRAPPER=$(COMPARE_WORK)/wrapper.v,$(COMPARE_WORK)/signoff_$(1)_$(2).sdc,$(COMPARE_WORK)/model_signoff_$(1)_$(2).tsv)
+$(call port_timing,$(1),$(2),MODEL=$(call compare_model_$(1),$(COMPARE_WORK)/signoff,$(2)) WRAPPER=$(HANDOFF_WORK)/wrapper.v,$(COMPARE_WORK)/signoff_$(1)_$(2).sdc,$(COMPARE_WORK)/model_signoff_$(1)_$(2).tsv)
 endef
 
 # The router's own extraction of the slow corner, from its database and from the DEF and with a
@@ -260,18 +264,48 @@ views-extractors: $(HANDOFF)/rae_ss_100C_1v60.spef $(HANDOFF_SCRIPTS)/extract.tc
 	    hand-off=$(HANDOFF)/rae_ss_100C_1v60.spef sign-off=$(SIGNOFF_PARASITICS)/ss_100C_1v60.spef \
 	    --out $(EXTRACTOR_WORK)/nets.rst
 
-.PHONY: views-compare
+# The comparison fails where a model gives any port more than 5 ps beyond the sign-off: more setup,
+# hold, recovery or removal slack at an input, or at an output a later earliest or an earlier latest
+# clock to output. The resets, scan_en and test_mode, which the constraints bound without clock
+# latency, and the clock ports are listed with their figures and not judged.
+# $(call compare_table,modes,reset modes,corners,runs,folder)
+compare_table = python3 $(HANDOFF_SCRIPTS)/compare_ports.py table --modes $(1) --reset-modes $(2) --corners $(3) --runs $(4) \
+    --out $(5)/ports.rst --summary $(5)/summary.rst --limit 5 --clocks $(HANDOFF_CLOCKS)
+
+.PHONY: views-compare views-compare-fails
 views-compare: TOOL_THREADS := 4
-views-compare: $(HANDOFF)/pins.rst $(HANDOFF_SDC) $(HANDOFF_SCRIPTS)/port_timing.tcl $(HANDOFF_SCRIPTS)/compare_ports.py
+views-compare: $(HANDOFF)/pins.rst $(HANDOFF_SDC) $(HANDOFF_WORK)/wrapper.v $(HANDOFF_SCRIPTS)/port_timing.tcl $(HANDOFF_SCRIPTS)/compare_ports.py
 	@mkdir -p $(COMPARE_WORK)/signoff
-	python3 $(HANDOFF_SCRIPTS)/compare_ports.py wrapper --netlist $(HANDOFF)/rae.v --out $(COMPARE_WORK)/wrapper.v
 	$(call compare_corner,func,ss_100C_1v60)
 	$(call compare_corner,func,tt_025C_1v80)
 	$(call compare_corner,func,ff_n40C_1v95)
 	$(call compare_corner,shift,ss_100C_1v60)
 	$(call compare_corner,shift,tt_025C_1v80)
 	$(call compare_corner,shift,ff_n40C_1v95)
-	python3 $(HANDOFF_SCRIPTS)/compare_ports.py table --modes func shift --reset-modes shift --corners $(HANDOFF_CORNERS) \
-	    --runs sign-off=$(COMPARE_WORK)/signoff_MODE_CORNER.tsv model=$(COMPARE_WORK)/model_MODE_CORNER.tsv \
-	    flat=$(COMPARE_WORK)/flat_MODE_CORNER.tsv model-on-sign-off=$(COMPARE_WORK)/model_signoff_MODE_CORNER.tsv \
-	    --out $(COMPARE_WORK)/ports.rst --summary $(COMPARE_WORK)/summary.rst
+	$(call compare_table,func shift,shift,$(HANDOFF_CORNERS),sign-off=$(COMPARE_WORK)/signoff_MODE_CORNER.tsv \
+	    model=$(COMPARE_WORK)/model_MODE_CORNER.tsv flat=$(COMPARE_WORK)/flat_MODE_CORNER.tsv \
+	    model-on-sign-off=$(COMPARE_WORK)/model_signoff_MODE_CORNER.tsv,$(COMPARE_WORK))
+
+# The comparison must fail on the fast model with the hold arc of reg_req 20 ps smaller, where the
+# model's port timing is missing and where a figure is no number. It takes the sign-off's port
+# timing and the model's from make views-compare.
+COMPARE_FAILS := $(HANDOFF_WORK)/compare_fails
+compare_fails_runs = sign-off=$(COMPARE_WORK)/signoff_MODE_CORNER.tsv model=$(COMPARE_FAILS)/$(1)_MODE_CORNER.tsv
+
+views-compare-fails: TOOL_THREADS := 4
+views-compare-fails: $(HANDOFF)/rae_ff_n40C_1v95.lib $(HANDOFF_WORK)/wrapper.v $(COMPARE_WORK)/signoff_func_ff_n40C_1v95.tsv \
+    $(COMPARE_WORK)/model_func_ff_n40C_1v95.tsv $(HANDOFF_SCRIPTS)/port_timing.tcl $(HANDOFF_SCRIPTS)/compare_ports.py
+	@mkdir -p $(COMPARE_FAILS)
+	perl -0777 -pe 's{(    pin\("reg_req"\) \{.*?timing_type : hold_rising;.*?\n      \}\n)}{$$1 =~ s/(?<=[",])(-?[\d.]+)(?=[",])/sprintf("%.5f", $$1 - 0.020)/ger}se' \
+	    $< > $(COMPARE_FAILS)/rae_ff_n40C_1v95.lib
+	! cmp -s $< $(COMPARE_FAILS)/rae_ff_n40C_1v95.lib
+	$(call port_timing,func,ff_n40C_1v95,MODEL=$(COMPARE_FAILS)/rae_ff_n40C_1v95.lib WRAPPER=$(HANDOFF_WORK)/wrapper.v,$(call compare_sdc_func,ff_n40C_1v95),$(COMPARE_FAILS)/short_hold_func_ff_n40C_1v95.tsv)
+	! $(call compare_table,func,,ff_n40C_1v95,$(call compare_fails_runs,short_hold),$(COMPARE_FAILS)) > $(COMPARE_FAILS)/short_hold.log
+	grep -F 'FAIL: compare: reg_req, mode func, ff_n40C_1v95, hold slack:' $(COMPARE_FAILS)/short_hold.log
+	! $(call compare_table,func,,ff_n40C_1v95,$(call compare_fails_runs,missing),$(COMPARE_FAILS)) > $(COMPARE_FAILS)/missing.log
+	grep -F 'FAIL: compare: no port timing at $(COMPARE_FAILS)/missing_func_ff_n40C_1v95.tsv' $(COMPARE_FAILS)/missing.log
+	sed 's/^\(reg_ack\toutput\t[^\t]*\t[^\t]*\t\)[^\t]*/\1none/' $(COMPARE_WORK)/model_func_ff_n40C_1v95.tsv > $(COMPARE_FAILS)/unread_func_ff_n40C_1v95.tsv
+	! cmp -s $(COMPARE_WORK)/model_func_ff_n40C_1v95.tsv $(COMPARE_FAILS)/unread_func_ff_n40C_1v95.tsv
+	! $(call compare_table,func,,ff_n40C_1v95,$(call compare_fails_runs,unread),$(COMPARE_FAILS)) > $(COMPARE_FAILS)/unread.log
+	grep -F "column latest, holds 'none', which is no number" $(COMPARE_FAILS)/unread.log
+	@echo "PASS: the comparison fails on a model with one hold arc 20 ps smaller, on missing port timing and on a figure that is no number"

@@ -77,22 +77,36 @@ $(HANDOFF_WORK)/wrapper.v: $(HANDOFF)/rae.v $(HANDOFF_SCRIPTS)/compare_ports.py
 # where the resets act on the flops directly, model_arcs.py puts recovery and removal arcs in their
 # place from the timer's own checks in the same session. In both modes it holds the clock pins'
 # pulse widths and periods, as written, against the timer's checks of the cells and macros.
-# $(call timing_model,mode,corner,spef,work prefix,model[,environment])
+# A Liberty pin holds the port's wire as a lumped capacitance. Where that wire is long, the
+# constraints' driver is slower into the pin than into the wire, so the data arrives late in the
+# model and its hold slack is too large. model_margins.py times the block and the model on the same
+# parasitics and constraints and raises each input's setup and hold arcs by the slack that the
+# model gives beyond the block. The inputs bounded without clock latency and the clock ports keep
+# their arcs.
+# $(call timing_model,mode,corner,spef,work prefix,model,sdc[,environment])
 define timing_model
-LIBS='$(CORNER_LIBS_$(role_$(2)))' DATABASE=$(HANDOFF_DATABASE) SPEF=$(3) CORNER=$(2) MODE=$(1) $(6) \
+LIBS='$(CORNER_LIBS_$(role_$(2)))' DATABASE=$(HANDOFF_DATABASE) SPEF=$(3) CORNER=$(2) MODE=$(1) $(7) \
     SDC=$(HANDOFF_WORK)/$(1)_views.sdc LIBERTY=$(4).written.lib CHECKS=$(4) \
     $(if $(filter shift,$(1)),RESETS='$(HANDOFF_RESETS)') $(call run_layout,$(HANDOFF_SCRIPTS)/corner.tcl,$(4).log)
 python3 $(HANDOFF_SCRIPTS)/model_arcs.py --liberty $(4).written.lib --clocks $(4).clocks.rpt \
-    $(if $(filter shift,$(1)),--resets $(4).resets.tsv --reset-ports $(HANDOFF_RESETS)) --out $(5) --table $(4).rst
+    $(if $(filter shift,$(1)),--resets $(4).resets.tsv --reset-ports $(HANDOFF_RESETS)) --out $(4).arcs.lib --table $(4).rst
+$(call port_timing,$(1),$(2),DATABASE=$(HANDOFF_DATABASE) SPEF=$(3) $(7),$(6),$(4).block.tsv)
+$(call port_timing,$(1),$(2),MODEL=$(4).arcs.lib WRAPPER=$(HANDOFF_WORK)/wrapper.v,$(6),$(4).arcs.tsv)
+python3 $(HANDOFF_SCRIPTS)/model_margins.py --liberty $(4).arcs.lib --block $(4).block.tsv --model $(4).arcs.tsv \
+    --bounded $(HANDOFF_BOUNDED) --clocks $(HANDOFF_CLOCKS) --out $(5) --table $(4).margins.rst
 endef
 
-MODEL_INPUTS = $(HANDOFF_DATABASE) $(HANDOFF_SCRIPTS)/corner.tcl $(HANDOFF_SCRIPTS)/handoff.tcl $(HANDOFF_SCRIPTS)/model_arcs.py
+HANDOFF_BOUNDED := $(HANDOFF_RESETS) scan_en test_mode
+MODEL_INPUTS = $(HANDOFF_DATABASE) $(HANDOFF_SCRIPTS)/corner.tcl $(HANDOFF_SCRIPTS)/handoff.tcl $(HANDOFF_SCRIPTS)/model_arcs.py \
+    $(HANDOFF_SCRIPTS)/port_timing.tcl $(HANDOFF_SCRIPTS)/model_margins.py $(HANDOFF_WORK)/wrapper.v
 
-$(HANDOFF)/rae_shift_%.lib: $(HANDOFF)/rae_%.spef $(HANDOFF_WORK)/shift_views.sdc $(MODEL_INPUTS) | $(SRAM_VIEW_FILES)
-	$(call timing_model,shift,$*,$<,$(HANDOFF_WORK)/model_shift_$*,$@)
+# The func models serve both grades and take their margins at 100 MHz, since the period moves the
+# block's slack and the model's alike.
+$(HANDOFF)/rae_shift_%.lib: $(HANDOFF)/rae_%.spef $(HANDOFF_WORK)/shift_views.sdc $(HANDOFF)/rae_shift_%.sdc $(MODEL_INPUTS) | $(SRAM_VIEW_FILES)
+	$(call timing_model,shift,$*,$<,$(HANDOFF_WORK)/model_shift_$*,$@,$(HANDOFF)/rae_shift_$*.sdc)
 
-$(HANDOFF)/rae_%.lib: $(HANDOFF)/rae_%.spef $(HANDOFF_WORK)/func_views.sdc $(MODEL_INPUTS) | $(SRAM_VIEW_FILES)
-	$(call timing_model,func,$*,$<,$(HANDOFF_WORK)/model_func_$*,$@)
+$(HANDOFF)/rae_%.lib: $(HANDOFF)/rae_%.spef $(HANDOFF_WORK)/func_views.sdc $(HANDOFF)/rae_func_100_%.sdc $(MODEL_INPUTS) | $(SRAM_VIEW_FILES)
+	$(call timing_model,func,$*,$<,$(HANDOFF_WORK)/model_func_$*,$@,$(HANDOFF)/rae_func_100_$*.sdc)
 
 # constraints that stand alone, one file for each mode, corner and grade
 # Scan shift runs at 25 MHz at both grades, so it has one file for each corner.
@@ -235,7 +249,7 @@ LIBS='$(CORNER_LIBS_$(role_$(2)))' DATABASE=$(HANDOFF_DATABASE) KEEP_NAMES=1 SPE
 $(call port_timing,$(1),$(2),DATABASE=$(HANDOFF_DATABASE) KEEP_NAMES=1 SPEF=$(SIGNOFF_PARASITICS)/$(2).spef,$(COMPARE_WORK)/signoff_$(1)_$(2).sdc,$(COMPARE_WORK)/signoff_$(1)_$(2).tsv)
 $(call port_timing,$(1),$(2),MODEL=$(call compare_model_$(1),$(HANDOFF),$(2)) WRAPPER=$(HANDOFF_WORK)/wrapper.v,$(call compare_sdc_$(1),$(2)),$(COMPARE_WORK)/model_$(1)_$(2).tsv)
 $(call port_timing,$(1),$(2),DATABASE=$(HANDOFF_DATABASE) SPEF=$(HANDOFF)/rae_$(2).spef,$(call compare_sdc_$(1),$(2)),$(COMPARE_WORK)/flat_$(1)_$(2).tsv)
-$(call timing_model,$(1),$(2),$(SIGNOFF_PARASITICS)/$(2).spef,$(COMPARE_WORK)/signoff_model_$(1)_$(2),$(call compare_model_$(1),$(COMPARE_WORK)/signoff,$(2)),KEEP_NAMES=1)
+$(call timing_model,$(1),$(2),$(SIGNOFF_PARASITICS)/$(2).spef,$(COMPARE_WORK)/signoff_model_$(1)_$(2),$(call compare_model_$(1),$(COMPARE_WORK)/signoff,$(2)),$(COMPARE_WORK)/signoff_$(1)_$(2).sdc,KEEP_NAMES=1)
 $(call port_timing,$(1),$(2),MODEL=$(call compare_model_$(1),$(COMPARE_WORK)/signoff,$(2)) WRAPPER=$(HANDOFF_WORK)/wrapper.v,$(COMPARE_WORK)/signoff_$(1)_$(2).sdc,$(COMPARE_WORK)/model_signoff_$(1)_$(2).tsv)
 endef
 

@@ -308,40 +308,37 @@ Limits of the views
 
 The timing models and the hand-off SPEF come from an extraction of their own, made before the sign-off runs so that it can compare the committed views with rebuilt ones. That extraction is OpenROAD's, from the final DEF, with the kit's rules of each corner and the kit's cut resistances, as the sign-off's own. The router's extractor, which views-1 used, found up to 40% less coupling on the long clock wires and left the models' late clock-to-output up to 0.14 ns early.
 
-``make views-compare`` holds the models of both modes against the sign-off's timing of the same ports at each corner: the routed block on the sign-off's parasitics with the sign-off's constraints, against the model in a wrapper with the hand-off constraints, at 100 MHz in mode ``func`` and at 25 MHz in mode ``shift``. In mode ``shift`` both sides also time each reset's recovery and removal against its clock, as the model's arcs state them. The table gives the largest difference of the model from the sign-off for each kind of port, from build/handoff/work/compare/summary.rst of run release-1.3.
+``make views-compare`` holds the models of both modes against the sign-off's timing of the same ports at each corner: the routed block on the sign-off's parasitics with the sign-off's constraints, against the model in a wrapper with the hand-off constraints, at 100 MHz in mode ``func`` and at 25 MHz in mode ``shift``. In mode ``shift`` both sides also time each reset's recovery and removal against its clock, as the model's arcs state them. The comparison fails where a model gives any single port more than 5 ps beyond the sign-off, that is more setup, hold, recovery or removal slack at an input, or a later earliest or an earlier latest clock to output. The table gives the largest such difference over single ports, and the largest difference of the bounded inputs, from build/handoff/work/compare/summary.rst of run models-1 on the layout of release 1.3.
 
-===== ============ ==================== ==================== ======================
-Mode  Corner       Ports on a clock     Recovery and removal Inputs bounded without
-                   (ps)                 (ps)                 clock latency (ps)
-===== ============ ==================== ==================== ======================
-func  ss_100C_1v60 26 (bm_in setup,     none                 2,683 (resets)
-                   scan_in hold)
-func  tt_025C_1v80 13 (bm_in setup,     none                 1,313 (resets)
-                   scan_in hold)
-func  ff_n40C_1v95 10 (scan_in hold)    none                 810 (resets)
-shift ss_100C_1v60 26 (bm_in setup,     5                    2,397 (resets)
-                   scan_in hold)
-shift tt_025C_1v80 13 (bm_in setup,     3                    1,458 (resets)
-                   scan_in hold)
-shift ff_n40C_1v95 10 (scan_in hold)    3                    1,010 (resets)
-===== ============ ==================== ==================== ======================
+===== ============ ============================================ ======================
+Mode  Corner       Largest beyond the sign-off, one port (ps)   Inputs bounded without
+                                                                clock latency (ps)
+===== ============ ============================================ ======================
+func  ss_100C_1v60 3 (bm_out_data[49], early clock to output)   2,683 (resets)
+func  tt_025C_1v80 4 (scan_out[14], early clock to output)      1,313 (resets)
+func  ff_n40C_1v95 3 (bm_out_data[45], early clock to output)   810 (resets)
+shift ss_100C_1v60 4 (rx_rst_n0 to rx_clk0 falling, recovery)   2,397 (resets)
+shift tt_025C_1v80 4 (scan_out[14], early clock to output)      1,458 (resets)
+shift ff_n40C_1v95 3 (rx_rst_n3 to rx_clk3 rising, removal)     1,010 (resets)
+===== ============ ============================================ ======================
 
-Every other port timed against a clock agrees within 7 ps in both modes. The models give bm_in up to 26 ps less setup slack than the sign-off, which errs on the safe side. They give scan_in up to 26 ps more hold slack than the sign-off at the slow corner and 10 ps more at the fast corner, where hold binds, which does not. The chain heads of lanes 0 to 3 are now capture flops at the south pins, so scan_in[3:0] cross the die from the north edge, and a chip should keep 10 ps of hold margin on the scan inputs beyond what the models give. In release 1.2.1 the largest differences were 39 ps on bm_in setup and 6 ps elsewhere. The recovery and removal arcs of mode ``shift`` agree with the timer's checks on the routed block within 5 ps.
+No input on a clock gets more setup or hold slack from a model than from the sign-off, in either mode or at any corner. The models give bm_in up to 26 ps less setup slack than the sign-off, which errs on the safe side. The input wires of bm_in and of the core_clk scan inputs run up to 1,016 um from the pin to the input buffer, and a Liberty pin holds such a wire as a lumped capacitance. The constraints' driver (sky130_fd_sc_hd__buf_4) is therefore slower into the model's pin than into the wire, and the model's data arrives late. ``make views`` times the routed block and each model on the views' own extraction with the hand-off constraints, and raises each input's setup and hold arcs by the slack that the model gives beyond the block. The chip needs no hold margin of its own on these inputs, provided that it drives them at least as strongly as the constraints do. A weaker driver leaves part of the difference, as the table below gives for sky130_fd_sc_hd__buf_1, whose slew at the longest wires also exceeds the pins' max_transition at ss_100C_1v60.
 
 The resets, and in mode ``shift`` scan_en and test_mode, are bounded by the constraints at 10 ns from the port with the clock latency left out. No timing model can hold such a bound, because its arcs count from the clock pin, so the models give these ports up to the clock tree's latency more slack than the sign-off (2.879 ns for test_mode and the resets at ss_100C_1v60, and up to 0.740 ns for scan_en). A chip that times these bounds must take them from the hand-off SDC on the netlist and SPEF. The recovery and removal arcs of mode ``shift`` are counted from the clock pins and need no such care. scan_en and test_mode are held at 0 by case analysis in mode ``func``, so neither the models nor the func constraints time them there.
 
 The SRAM macros have a typical timing view only. Every path into or out of a macro is therefore an estimate at every corner, and the constraints derate the macros by 10% where the cells get 5%. The macros' share of power and IR drop is an estimate too, and the power leaves out glitches, because its activity comes from a simulation without cell delays.
 
-========================================================================= =============== ============
-Limit                                                                     Figure          Run
-========================================================================= =============== ============
-timing models against the sign-off, every port and corner but bm_in setup 7 ps at most    release-1.3
-and scan_in hold
-setup slack of bm_in in the models, below the sign-off's by               6 to 26 ps      release-1.3
-hold slack of scan_in in the models, above the sign-off's by              10 to 26 ps     release-1.3
-RTL registers whose next state rests on random cycles (multipliers)       262 of 9,854    release-1.2.1
-random cycles behind those points                                         20,000          release-1.2.1
-========================================================================= =============== ============
+========================================================================= ================ =============
+Limit                                                                     Figure           Run
+========================================================================= ================ =============
+timing models against the sign-off, any single port, mode and corner      4 ps at most     models-1
+setup slack of bm_in in the models, below the sign-off's by               6 to 26 ps       models-1
+hold margin added to an input's arcs, at ss_100C_1v60 and ff_n40C_1v95    58 ps and 23 ps  models-1
+hold slack of the models above the block's with sky130_fd_sc_hd__buf_1    42 ps and 15 ps  models-1
+driving the inputs, at ss_100C_1v60 and ff_n40C_1v95
+RTL registers whose next state rests on random cycles (multipliers)       262 of 9,854     release-1.2.1
+random cycles behind those points                                         20,000           release-1.2.1
+========================================================================= ================ =============
 
 The following were not checked in run release-1.3.
 

@@ -306,3 +306,13 @@ Every run that decided something, oldest first. WNS is the worst setup slack at 
      - 0
      - 587,585
      - release-1.3.rst: SIGNOFF PASS at both grades at the release bars, with every own check passing
+   * - models-1
+     - 7964094
+     - views and their comparison with the sign-off
+     -
+     -
+     -
+     -
+     -
+     -
+     - models-1.rst: models within 4 ps of the sign-off on every single port, the comparison fails past 5 ps

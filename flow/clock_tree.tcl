@@ -229,8 +229,13 @@ utl::info FLW 975 "[llength $::sram_clock_pins] SRAM clock pins taken off their 
 # ungated sinks
 # Each sink left on core_clk joins the nearest of fifteen points, one in each band of each column.
 # A group's tap buffer stands at the center of its sinks.
+# A spare flop joins the group of the nearest register instead, so that it shares their leaf tree.
+# A group of spare flops alone is a lone leaf at the die's edge, which the balance pads with
+# delay cells and which can then end later than every register (run clock-3).
 set clock_net [$block findNet core_clk]
 set groups [dict create]
+set spares {}
+set placed {}
 foreach pin [$clock_net getITerms] {
     if {![$pin isInputSignal] || [$pin getInst] in $gates} {
         continue
@@ -238,6 +243,10 @@ foreach pin [$clock_net getITerms] {
     set box [$pin getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[string match spare_* [[$pin getInst] getName]]} {
+        lappend spares [list $pin $x $y]
+        continue
+    }
     set best ""
     foreach column {0 1 2 3 4} {
         dict for {band point_y} $band_y {
@@ -245,6 +254,19 @@ foreach pin [$clock_net getITerms] {
             if {$best eq "" || $distance < [lindex $best 1]} {
                 set best [list "${band}_$column" $distance]
             }
+        }
+    }
+    dict lappend groups [lindex $best 0] [list $pin $x $y]
+    lappend placed [list [lindex $best 0] $x $y]
+}
+foreach spare $spares {
+    lassign $spare pin x y
+    set best ""
+    foreach sink $placed {
+        lassign $sink name sink_x sink_y
+        set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 1]} {
+            set best [list $name $distance]
         }
     }
     dict lappend groups [lindex $best 0] [list $pin $x $y]
@@ -309,5 +331,10 @@ set_net_routing -layers met3-met4 [get_nets [lmap net $trunk_nets {$net getName}
 # leaf trees
 # The tree builder works only on the nets listed: the taps, the gated nets and the other clocks.
 set leaf_nets [concat [lmap net [concat $tap_nets $gated_nets] {$net getName}] buf_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3]
-set ::env(CTS_ARGS) [list -clk_nets $leaf_nets -sink_clustering_enable -repair_clock_nets]
+# Leaf clusters are held to 16 sinks, and wires of the tree may run up to 500 um between its cells.
+# Left to its own choice, the tree builder gave an engine's leaves 15 to 32 sinks, and it put an
+# inverter pair on the 300 um from the gate's buffer to the middle of the engine's registers in
+# some placements and not in others, so that the engine's tree ended 0.9 to 1.2 ns after the
+# buffer and the slowest of the four set the whole trunk (run clock-3).
+set ::env(CTS_ARGS) [list -clk_nets $leaf_nets -sink_clustering_enable -repair_clock_nets -sink_clustering_size 16 -distance_between_buffers 500]
 utl::info FLW 978 "trunk of [llength $trunk_nets] nets, leaf trees on [llength $leaf_nets] nets"

@@ -36,7 +36,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PR
     WORK_HOME=$(FLOW_WORK) SRAM_VIEWS=$(SRAM_VIEWS) NUM_CORES=$(TOOL_THREADS) \
     -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place cts route finish pictures layout signoff-layout layout-checks layout-checks-fail signoff-clocks ci-flow floorplan-check \
+.PHONY: synth floorplan place cts route finish pictures layout signoff-layout layout-checks layout-checks-fail signoff-clocks clock-taps ci-flow floorplan-check \
     floorplan-check-fails placed-checks-fails equivalence timing-place flow-clean FORCE
 
 # Each stage starts again when the content of its own inputs changes: a stamp holds their sum and
@@ -227,6 +227,15 @@ signoff-clocks:
 	test $(SIGNOFF_SLOW_SPEF) -nt $(FINAL_DEF) || { echo "FAIL: no sign-off extraction newer than the layout"; false; }
 	$(call layout_check,check_clocks.tcl,$(FINAL_DEF),$(SIGNOFF_SLOW_SPEF),slow,$(CHECK_WORK)/signoff_clocks.log)
 	grep -h -E '^(PASS|FAIL)' $(CHECK_WORK)/signoff_clocks.log | grep -v reaches
+
+# The trunk's taps at the slow corner: sinks, delay cells, the arrivals at the branch buffer and
+# the tap, and the earliest, mean and latest sink below. TAPS_SPEF picks the extraction.
+TAPS_SPEF ?= $(FINAL_SPEF)
+
+clock-taps:
+	@mkdir -p $(CHECK_WORK)
+	$(call layout_check,clock_taps.tcl,$(FINAL_DEF),$(TAPS_SPEF),slow,$(CHECK_WORK)/clock_taps.log)
+	sed -n '/^tap\t/,$$p' $(CHECK_WORK)/clock_taps.log | column -t
 
 layout-checks-fail:
 	@mkdir -p $(CHECK_WORK)

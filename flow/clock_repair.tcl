@@ -171,6 +171,16 @@ foreach port [get_ports {rx_frame* rx_data* rx_servo*}] {
         utl::error FLW 989 "[get_full_name $port] drives no single input buffer"
     }
     replace_cell [get_cells [[lindex $loads 0] getName]] [get_lib_cells */sky130_fd_sc_hd__dlygate4sd3_1]
+
+    # The delay cell goes beside the lower of its two capture flops, which stand over the pin.
+    # Where the placer left the input buffer, one lay 60 um from its flops, and the longer wire
+    # raised lane 1's capture skew at the slow corner from 0.096 to 0.181 ns (run clock-3).
+    set delay [lindex $loads 0]
+    set flops [lmap pin [[[$delay findITerm X] getNet] getITerms] { expr {[$pin isInputSignal] ? [$pin getInst] : [continue]} }]
+    set lower [lindex [lsort -command {apply {{a b} { expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]} }}} $flops] 0]
+    lassign [$lower getLocation] flop_x flop_y
+    $delay setOrient [$lower getOrient]
+    $delay setLocation [expr {$flop_x + [[$lower getMaster] getWidth]}] $flop_y
 }
 
 # The tree leaves only a few setup misses. Sizing all cells together for them sized up 3,013 cells

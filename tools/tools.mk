@@ -44,4 +44,21 @@ cd $$(realpath $(3)) && \
     $(EQCHECK) --config equiv.yaml > eqcheck.out 2>&1 || { tail -30 ref.log eqcheck.out; false; }
 endef
 
+# Two netlists of the same layout, where the second adds copies of registers, are compared in mode
+# reset with every reset held for four cycles and test_mode and scan_en at 0. A copy has no
+# partner in the RTL, and against the reference the checker found no relation between the
+# registers within its 900 s budget, in modes replace, settled and reset. Against a netlist whose
+# other registers keep their names, the copy is proved in seconds.
+# $(call run_netlist_equivalence,golden netlist,candidate netlist,folder)
+define run_netlist_equivalence
+rm -rf $(3) && mkdir -p $(3)/inputs && cd $$(realpath $(3)) && \
+    cp $(1) inputs/golden.v && \
+    cp $(2) inputs/candidate.v && \
+    cp $(word 1,$(SYNTH_LIBS)) inputs/cells.lib && \
+    cp $(word 2,$(SYNTH_LIBS)) inputs/sram_256x32.lib && \
+    cp $(word 3,$(SYNTH_LIBS)) inputs/sram_512x32.lib && \
+    cp $(PROJECT_ROOT)/tools/equiv_netlists.yaml equiv.yaml && \
+    $(EQCHECK) --config equiv.yaml > eqcheck.out 2>&1 || { tail -30 eqcheck.out; false; }
+endef
+
 endif

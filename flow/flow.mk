@@ -315,7 +315,7 @@ floorplan-check: ci-flow
 EQUIV_WORK := $(PROJECT_ROOT)/build/equiv
 
 equivalence: ci-flow
-	DATABASE=$(FLOW_RESULTS)/3_3_place_gp.odb NETLIST=$(FLOW_WORK)/rae_global_place.v TAP_CELL=sky130_fd_sc_hd__tapvpwrvgnd_1 \
+	DATABASE=$(FLOW_RESULTS)/3_3_place_gp.odb NETLIST=$(FLOW_WORK)/rae_global_place.v \
 	    $(call run_layout,$(PROJECT_ROOT)/flow/write_netlist.tcl,$(FLOW_WORK)/rae_global_place.v.log)
 	$(call run_equivalence,$(DESIGN_FILES),$(FLOW_WORK)/rae_global_place.v,$(EQUIV_WORK))
 

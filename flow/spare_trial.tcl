@@ -1,5 +1,6 @@
 # Metal-only trial on a copy of the final database: an inverter pair from the nearest spare cluster
-# goes into one register's data input. Only wires change, so every cell keeps its place.
+# goes into one register's data input, and a spare flop takes over part of another register's
+# loads as its copy. Only wires change, so every cell keeps its place.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(TRIAL_START)
@@ -63,9 +64,13 @@ $data_pin connect $inverted
 foreach object [list $first $second $tie] {
     $object setDoNotTouch 1
 }
+set rerouted [list $data $between $inverted $tie]
 
-# routing of the four nets
-foreach net [list $data $between $inverted $tie] {
+# spare flop as a copy of a register
+source [file join [file dirname [info script]] spare_flop_trial.tcl]
+
+# routing of the changed nets
+foreach net $rerouted {
     utl::info FLW 983 "net [$net getName] is routed again"
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -77,11 +82,23 @@ detailed_route -output_drc $::env(REPORTS_DIR)/6_trial_drc.rpt -bottom_routing_l
     -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 check_antennas -report_file $::env(REPORTS_DIR)/6_trial_antenna.rpt
 
-# slack through the pair, on the router's estimate
+# clock wire after
+set words [wire_words $leaf]
+utl::info FLW 996 "leaf [$leaf getName] after: [llength [$leaf getITerms]] pins, wire of [expr {[llength $words] / 2}] words, [[$leaf getWire] getLength] dbu"
+if {$words ne $leaf_words} {
+    utl::error FLW 997 "the wire of [$leaf getName] changed"
+}
+utl::info FLW 998 "the wire of [$leaf getName] is unchanged, word for word"
+
+# slack through the pair and the clone, on the router's estimate
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_checks -path_delay max -through [$second findITerm Y] -format full_clock_expanded
 report_checks -path_delay min -through [$second findITerm Y] -format full_clock_expanded
+report_checks -path_delay max -to [$clone findITerm D] -format full_clock_expanded
+report_checks -path_delay min -to [$clone findITerm D] -format full_clock_expanded
+report_checks -path_delay max -through [$clone findITerm Q] -format full_clock_expanded
+report_checks -path_delay min -through [$clone findITerm Q] -format full_clock_expanded
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 utl::info FLW 984 "metal-only trial written"

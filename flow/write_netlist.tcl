@@ -1,5 +1,5 @@
-# The netlist for the equivalence check leaves out the taps and the scan outputs, which the RTL
-# ties to 0 and the chains now drive.
+# The netlist for the equivalence check leaves out the scan outputs, which the RTL ties to 0 and
+# the chains now drive, and the cells without logic (taps, fill and antenna diodes).
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
 foreach port [$block getBTerms] {
@@ -8,4 +8,12 @@ foreach port [$block getBTerms] {
         odb::dbBTerm_destroy $port
     }
 }
-write_verilog -remove_cells $::env(TAP_CELL) $::env(NETLIST)
+set no_logic {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}} {
+            lappend no_logic [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $no_logic $::env(NETLIST)

@@ -1,6 +1,7 @@
 # Metal-only trial on a scratch copy of the final layout: an inverter pair from a spare cluster
-# goes into one register's data input (make spare-trial). It is judged with the 80 MHz grade's
-# limits and is not released.
+# goes into one register's data input, and a spare flop takes over part of another register's loads
+# as its copy (make spare-trial). It is judged and timed with the 80 MHz grade's limits, and
+# rae_spare_trial_100.toml times it at 100 MHz. It is not released.
 include = ["signoff/rae.limits.toml", "signoff/rae.common.toml"]
 design = "design.json"
 patience = 3
@@ -23,10 +24,35 @@ sdc = ["constraints/shift.sdc"]
 workload = "test=workload"
 
 # Every cell, filler cells included, keeps its place and master, so the base layers stay as they
-# are. Only the two spare inverters and the register whose data input they now drive change their
-# connections, and logic allows the inverter pair.
+# are. The inverter pair changes the connections of two spare inverters and of the register whose
+# data input they drive, and logic allows the pair. The spare flop copies early_taps[25] of engine
+# 2's canceller and drives two of its loads, so the flop and those two gates change their
+# connections, and the 16 sum_early registers behind the two gates read the copy in place of the
+# register, which logic does not allow. These names hold for the layout of run spares-3; the trial
+# prints its own choice.
 [frozen]
 start = "build/flow/results/6_final.def"
 keep = ["base_layers", "placement", "netlist", "logic", "ports", "pins", "outline"]
-except = ["spare_*", "u_reg_port.kp[0]$_DFFE_PP0P_"]
-reason = "the trial takes two spare inverters of one cluster off their tie net and puts them into the data input of u_reg_port.kp[0], so that only metal and via layers change"
+except = [
+    "spare_*",
+    "u_reg_port.kp[0]$_DFFE_PP0P_",
+    "_50084_",
+    "_50016_",
+    "g_engine[2].u_engine.u_xtalk.sum_early[2]",
+    "g_engine[2].u_engine.u_xtalk.sum_early[3]",
+    "g_engine[2].u_engine.u_xtalk.sum_early[4]",
+    "g_engine[2].u_engine.u_xtalk.sum_early[5]",
+    "g_engine[2].u_engine.u_xtalk.sum_early[6]",
+    "g_engine[2].u_engine.u_xtalk.sum_early[7]",
+    "g_engine[2].u_engine.u_xtalk.sum_early[8]",
+    "g_engine[2].u_engine.u_xtalk.sum_early[9]",
+    "g_engine[2].u_engine.u_xtalk.sum_early[10]",
+    "g_engine[2].u_engine.u_xtalk.sum_early[11]",
+    "g_engine[2].u_engine.u_xtalk.sum_early[12]",
+    "g_engine[2].u_engine.u_xtalk.sum_early[13]",
+    "g_engine[2].u_engine.u_xtalk.sum_early[14]",
+    "g_engine[2].u_engine.u_xtalk.sum_early[15]",
+    "g_engine[2].u_engine.u_xtalk.sum_early[16]",
+    "g_engine[2].u_engine.u_xtalk.sum_early[17]",
+]
+reason = "the trial takes two spare inverters of one cluster off their tie net and puts them into the data input of u_reg_port.kp[0], and takes a spare flop off its ties as a copy of g_engine[2].u_engine.u_xtalk.early_taps[25] on the same clock leaf, with that register's data and reset and two of its five loads (_50084_, _50016_), so that only metal and via layers change and the sum_early registers behind those loads read the copy"

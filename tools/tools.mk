@@ -44,6 +44,13 @@ cd $$(realpath $(3)) && \
     $(EQCHECK) --config equiv.yaml > eqcheck.out 2>&1 || { tail -30 ref.log eqcheck.out; false; }
 endef
 
+# The result of a proof folder in plain words: equivalent from every power-up of the netlist (the
+# project's job), equivalent after the reset (the job of two netlists), not equivalent, or no answer.
+# $(call equivalence_result,folder)
+equivalence_result = sed -n -e 's/.*Verdict: EQUIVALENT (exit 0).*certificate of mode replace.*/equivalent from every power-up of the netlist/p' \
+    -e 's/.*Verdict: EQUIVALENT (exit 0).*certificate of mode reset.*/equivalent after the reset/p' \
+    -e 's/.*Verdict: NOT-EQUIVALENT (exit 1).*/not equivalent/p' -e 's/.*Verdict: INCONCLUSIVE (exit 2).*/no answer/p' $(1)/eqcheck.out
+
 # Two netlists of the same layout, where the second adds copies of registers, are compared in mode
 # reset with every reset held for four cycles and test_mode and scan_en at 0. A copy has no
 # partner in the RTL, and against the reference the checker found no relation between the

@@ -71,11 +71,11 @@ $(TRIAL_WORK)/equivalence.v: $(TRIAL_RESULTS)/6_final.odb $(PROJECT_ROOT)/flow/w
 
 spare-trial-final-equivalence: $(TRIAL_WORK)/final_equivalence.v
 	$(call run_equivalence,$(DESIGN_FILES),$<,$(TRIAL_WORK)/final_equivalence)
-	grep -h 'Verdict' $(TRIAL_WORK)/final_equivalence/eqcheck.out
+	$(call equivalence_result,$(TRIAL_WORK)/final_equivalence) | tee $(TRIAL_WORK)/final_equivalence.txt
 
 spare-trial-equivalence: spare-trial-final-equivalence $(TRIAL_NETLIST)
 	$(call run_netlist_equivalence,$(TRIAL_WORK)/final_equivalence.v,$(TRIAL_NETLIST),$(TRIAL_PROOF))
-	grep -h 'Verdict' $(TRIAL_PROOF)/eqcheck.out
+	$(call equivalence_result,$(TRIAL_PROOF)) | tee $(TRIAL_PROOF).txt
 
 # The proof must find a difference where the clone's D is left on its cluster's tie-high net.
 spare-trial-equivalence-fails: $(TRIAL_WORK)/equivalence.v $(TRIAL_WORK)/final_equivalence.v
@@ -84,7 +84,7 @@ spare-trial-equivalence-fails: $(TRIAL_WORK)/equivalence.v $(TRIAL_WORK)/final_e
 	! cmp -s $< $(TRIAL_WORK)/clone_tied_high.v
 	! ( $(call run_netlist_equivalence,$(TRIAL_WORK)/final_equivalence.v,$(TRIAL_WORK)/clone_tied_high.v,$(TRIAL_WORK)/clone_tied_high) ) \
 	    > $(TRIAL_WORK)/clone_tied_high.log 2>&1
-	grep -F 'Verdict: NOT-EQUIVALENT (exit 1)' $(TRIAL_WORK)/clone_tied_high/eqcheck.out
+	test "$$($(call equivalence_result,$(TRIAL_WORK)/clone_tied_high))" = "not equivalent"
 
 # The 80 MHz configuration judges the frozen layout, the structure and the equivalence with the
 # synthesized netlist and times the trial, and the 100 MHz one times it at that grade.
@@ -115,7 +115,7 @@ spare-trial-excerpt:
 	    --signoff $(TRIAL_WORK)/signoff.txt --report $(TRIAL_SIGNOFF)/report.json \
 	    --signoff-100 $(TRIAL_WORK)/signoff_100.txt --report-100 $(TRIAL_SIGNOFF_100)/report.json \
 	    --clock-wire $(TRIAL_WORK)/clock_wire.txt --clone $(foreach corner,$(TRIAL_CORNERS),$(TRIAL_WORK)/clone_$(corner).log) \
-	    --equivalence $(TRIAL_WORK)/final_equivalence/eqcheck.out $(TRIAL_PROOF)/eqcheck.out --title '$(TRIAL_TITLE)' --out $(TRIAL_EXCERPT)
+	    --equivalence $(TRIAL_WORK)/final_equivalence.txt $(TRIAL_PROOF).txt --title '$(TRIAL_TITLE)' --out $(TRIAL_EXCERPT)
 
 # Every part runs once the layout is written, even where an earlier one fails, and the target
 # then fails.

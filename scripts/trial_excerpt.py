@@ -46,7 +46,7 @@ def main():
     parser.add_argument("--clock-wire", required=True, help="the comparison of the leaf's wire")
     parser.add_argument("--clone", nargs="+", required=True, help="the clone's arrival and slack logs, one a corner")
     parser.add_argument("--equivalence", nargs=2, required=True,
-                        help="the checker's output for the final netlist against the RTL and the trial's against the final one")
+                        help="the results of the final netlist against the RTL and of the trial's against the final one")
     parser.add_argument("--title", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -67,8 +67,7 @@ def main():
     wire = [line for line in pathlib.Path(args.clock_wire).read_text().splitlines() if line.startswith(("PASS", "FAIL"))]
     verdict = []
     for label, path in zip(("final netlist against the RTL", "trial netlist against the final one"), args.equivalence):
-        verdict += [f"{label}: " + line.split("Verdict: ", 1)[1] for line in pathlib.Path(path).read_text().splitlines()
-                    if "Verdict: " in line]
+        verdict += [f"{label}: {line}" for line in pathlib.Path(path).read_text().splitlines() if line.strip()]
     arrivals = []
     for path in args.clone:
         arrivals += [line for line in pathlib.Path(path).read_text().splitlines()

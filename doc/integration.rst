@@ -345,4 +345,4 @@ The following were not checked in run release-1.3.
 - the netlist with supply pins in LVS itself. It is compared cell by cell and pin by pin with the sign-off's netlist of the same layout, which LVS matched.
 - the recovery and removal arcs at other reset slews. They are taken with the reset driven as the constraints drive it, and a slower edge at the pin lengthens the path to the flops' reset pins.
 - the inside of the SRAM macros, which are black boxes in DRC and LVS.
-- a metal-only change that uses a spare flop. The trial of run spares-2 used two spare gates.
+- a metal-only change that uses a spare flop on a layout signed off in full. The trial of run spares-3 copied a register onto a spare flop of its own clock leaf, and the frozen, structure and equivalence checks and the sign-off's slack check at both grades passed on the trial, but the trial was not signed off in full and is not released.

@@ -316,3 +316,13 @@ Every run that decided something, oldest first. WNS is the worst setup slack at 
      -
      -
      - models-1.rst: models within 4 ps of the sign-off on every single port, the comparison fails past 5 ps
+   * - spares-3
+     - 504fc88
+     - metal-only trial with a spare flop on release 1.3's layout, partial sign-off at both grades
+     - +0.317 (100 MHz)
+     - 0
+     - +0.172
+     - 3
+     - 0
+     - 587,585
+     - spares-3.rst: a register copied onto a spare flop of its own clock leaf, frozen and slack checks passed, electrical failed on the older inverter pair's wire

@@ -14,9 +14,11 @@ TRIAL_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 TRIAL_EXCERPT ?= $(TRIAL_WORK)/excerpt.txt
 TRIAL_TITLE ?= make spare-trial on the final layout, excerpted by scripts/trial_excerpt.py
 
-# The register port's copy of kp for engine 0 is written only by register writes, so its data input
-# has slack to spare for the pair's delay.
-TRIAL_REGISTER ?= u_reg_port.kp[0]
+# The register port's copies of kp and ki are written only by register writes, so their data inputs
+# have slack to spare for the pair's delay. The one nearest to a spare cluster takes the pair, since
+# the first trials' pair on kp[0] drove 157 um of wire, and its driver failed the sign-off's
+# capacitance and slew limits (run spares-3).
+TRIAL_REGISTER ?= $(foreach bit,0 1 2 3 4 5 6 7 8 9 10 11,u_reg_port.kp[$(bit)] u_reg_port.ki[$(bit)])
 
 # names that the flop change chose, from its record
 trial_name = $(shell awk -F'\t' '$$1 == "$(1)" { print $$2; exit }' $(TRIAL_FILES)/spare_flop.tsv)

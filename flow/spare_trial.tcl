@@ -9,33 +9,40 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(PLATFORM_DIR)/fastroute.tcl
 set block [ord::get_db_block]
 
-# target register
-# It is named as in the RTL, and synthesis adds its cell type after a dollar sign.
-set register NULL
-foreach inst [$block getInsts] {
-    if {[string first "$::env(TRIAL_REGISTER)\$" [string map {\\ {}} [$inst getName]]] == 0 && [[$inst getMaster] isSequential]} {
-        set register $inst
+# target register and nearest cluster
+# Each candidate is named as in the RTL, and synthesis adds its cell type after a dollar sign. The
+# candidate nearest to a cluster with both inverters is taken, so that the pair's wires stay short.
+proc nearest_pair {x y} {
+    set best {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^(spare_[0-9]+)_inv_2$} [$inst getName]]} {
+            lassign [$inst getLocation] spare_x spare_y
+            set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+            if {![llength $best] || $distance < [lindex $best 0]} {
+                set best [list $distance [string range [$inst getName] 0 end-6]]
+            }
+        }
     }
+    return $best
 }
-if {$register eq "NULL"} {
-    utl::error FLW 980 "no register matches $::env(TRIAL_REGISTER)"
-}
-set data_pin [$register findITerm D]
-set data [$data_pin getNet]
-lassign [$register getLocation] x y
 
-# nearest cluster with both inverters
-set best {}
-foreach inst [$block getInsts] {
-    if {[regexp {^(spare_[0-9]+)_inv_2$} [$inst getName]]} {
-        lassign [$inst getLocation] spare_x spare_y
-        set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
-        if {![llength $best] || $distance < [lindex $best 0]} {
-            set best [list $distance [string range [$inst getName] 0 end-6]]
+set choice {}
+foreach name $::env(TRIAL_REGISTER) {
+    foreach inst [$block getInsts] {
+        if {[string first "$name\$" [string map {\\ {}} [$inst getName]]] == 0 && [[$inst getMaster] isSequential]} {
+            set best [nearest_pair {*}[$inst getLocation]]
+            if {![llength $choice] || [lindex $best 0] < [lindex $choice 0]} {
+                set choice [concat $best $inst]
+            }
         }
     }
 }
-set cluster [lindex $best 1]
+if {![llength $choice]} {
+    utl::error FLW 980 "no register matches $::env(TRIAL_REGISTER)"
+}
+lassign $choice distance cluster register
+set data_pin [$register findITerm D]
+set data [$data_pin getNet]
 set first [$block findInst ${cluster}_inv_2]
 set second [$block findInst ${cluster}_inv_4]
 if {$first eq "NULL" || $second eq "NULL"} {
@@ -43,7 +50,7 @@ if {$first eq "NULL" || $second eq "NULL"} {
 }
 set tie [[$first findITerm A] getNet]
 utl::info FLW 982 [format "register %s, data net %s, cluster %s %.1f um away" [$register getName] [$data getName] \
-    $cluster [expr {[lindex $best 0] / 1000.0}]]
+    $cluster [expr {$distance / 1000.0}]]
 
 # reconnection
 # The spares are dont_touch until a change takes them.

@@ -405,3 +405,33 @@ Release 1.3's first release run, at commit 6b2a243, ended SIGNOFF FAIL at both g
      - medium
      - The last routed repair repairs slews with 5% in hand (commit 3b46840), and the whole command ran at both grades, with every own check, on the candidate layout before the release run.
      - run release-1.3, second run
+
+Findings of release 1.3
+-----------------------
+
+Release 1.3, at commit 9f98ae1, is signed off at both grades. Three of its figures and claims would not have held up in a chip team's hand-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - core_clk's latest sink met 3.5 ns by 43 ps on the sign-off's extraction, 0.33 ns later than release 1.2.1's, and two layouts of the release differed by 0.41 ns. The tree builder had given two engines' trees five and six levels with larger leaves, and the slowest engine sets the trunk's target.
+     - high
+     - Leaf clusters of at most 16 sinks and up to 500 um between the tree's cells, spare flops on core_clk in the group of their nearest register, and each lane's delay cell beside its capture flops, which the new trees had left 60 um away. The latest sink is 3.190 ns and the mean 3.051 ns. A second layout at another placement density still ends 0.17 ns later, through one engine's tree against the balance's estimates.
+     - run clock-3 and run release-1.3.1; make clock-taps, the clock and capture-skew checks on both extractions
+   * - U2
+     - The timing models gave scan_in up to 26 ps more hold slack than the sign-off, and judged port by port up to 58 ps on scan_in and bm_in, because a Liberty pin holds a long input wire as a lumped load. The integration notes asked the chip to keep the difference as margin.
+     - medium
+     - The model writer raises each input's setup and hold arcs by the slack the model gives beyond the routed block on the same parasitics, and make views-compare fails where any port in either mode at any corner gets more than 5 ps beyond the sign-off.
+     - run models-1 and run release-1.3.1; make views-compare and views-compare-fails
+   * - U3
+     - No metal-only trial had used a spare flop, so the clocked spare flops were a claim without a run.
+     - medium
+     - make spare-trial also copies a register onto a spare flop on its own clock leaf and moves part of its loads to the copy, checks that the leaf's wire is unchanged, proves the result equivalent and times it at both grades.
+     - run spares-3 and run release-1.3.1

@@ -491,7 +491,7 @@ In release 1.3's first run the floorplan script connected only the inputs that t
 Clock structure
 ---------------
 
-core_clk enters at the middle of the north edge. A root buffer below the pin drives a wire down the channel between engine columns 1 and 2 to 22 branch buffers in the middle band, and each branch buffer drives its own wire on met3 and met4 to one tap. The taps are the four engine clock gates (sky130_fd_sc_hd__sdlclkp_4, with a clock buffer beside each that takes its load) at their columns' branches, where the middle band's center line crosses the column, the four clock gates of the tap banks' ports, and one buffer for each group of ungated registers, a group in each band of each column where there are such registers. In release 1.3 there are 14 such groups. Two of them, at the west end of the north band and the east end of the south band, hold only the two spare flops of one cluster each. The tree builder makes only the leaf trees below the taps. The taps are then balanced three times, after the tree on placement estimates, on the first global routes, and on the routed layout extracted with the kit's slow-corner rules: a tap that ends early gets clock delay cells ahead of its branch buffer, and the sizes of the branch buffer and of the buffer that drives the leaf tree trim the rest. An engine's tap is judged on its registers alone, since its banks' branches are balanced to follow them. Run clock-tree-1 records the attempts that led to this trunk, and run clock-2 those that led to the bank branches.
+core_clk enters at the middle of the north edge. A root buffer below the pin drives a wire down the channel between engine columns 1 and 2 to 22 branch buffers in the middle band, and each branch buffer drives its own wire on met3 and met4 to one tap. The taps are the four engine clock gates (sky130_fd_sc_hd__sdlclkp_4, with a clock buffer beside each that takes its load) at their columns' branches, where the middle band's center line crosses the column, the four clock gates of the tap banks' ports, and one buffer for each group of ungated registers, a group in each band of each column where there are such registers. A spare flop on core_clk joins the group of its nearest register, so that no group holds spare flops alone, and in release 1.3.1 there are 12 groups. The tree builder makes only the leaf trees below the taps. Their leaf clusters hold at most 16 sinks and their wires may run up to 500 um between two cells of a tree. Left to its own choice, the tree builder gave an engine's leaves up to 32 registers and put an inverter pair on the way from the gate's buffer to the middle of the engine's registers in some placements and not in others, and the slowest engine set the whole trunk up to 0.33 ns later (run clock-3). The taps are then balanced three times, after the tree on placement estimates, on the first global routes, and on the routed layout extracted with the kit's slow-corner rules: a tap that ends early gets clock delay cells ahead of its branch buffer, and the sizes of the branch buffer and of the buffer that drives the leaf tree trim the rest. An engine's tap is judged on its registers alone, since its banks' branches are balanced to follow them. Run clock-tree-1 records the attempts that led to this trunk, and run clock-2 those that led to the bank branches.
 
 Each engine's clock gate also clocks that engine's two banks, and their clock pins are part of the engine's register tree, not of a separate macro tree, so that the banks and the engine registers that talk to them see the same insertion delay. Every bank clock pin is taken off before the tree is built. A pin with a leaf of the engine's tree whose driver lies within 100 um, which is the read port's pin of the even bank (clk1, on its north edge), is hung on that leaf once the tree is built. The other three pins of each engine lie 0.6 to 1.1 mm of wire from the engine's clock gate: the even bank's write port (clk0, on its south edge in the south band), and the odd bank's read port (clk1, on its south edge at the north end of the middle band) and write port (clk0, on its north edge in the north band). Each of these twelve pins gets a branch of its own from the engine's gated clock. A source buffer beside the gate drives a wire on met3 and met4 to a pin buffer 10 um off the macro edge, which drives the pin alone. The branch is balanced after the trunk, each time the trunk is balanced, against the mean insertion delay of the engine's registers at the slow corner: a delay cell ahead of the source buffer takes the bulk, and the sizes of the two buffers trim the rest to within 30 ps.
 
@@ -511,7 +511,7 @@ latest sink                                 3.127 ns           1.193 ns         
 
 Every buffer that drives clock pins itself keeps its output edge within 0.22 ns at the slow corner while the balance sizes it, which holds the pins within the sign-off's 150 ps at the typical corner. On the routed layout the branches are only resized, because the extraction of a net no longer holds once a cell is inserted into it.
 
-At the slow corner core_clk's insertion delay must be at most 3.5 ns and its skew at most 0.7 ns over every register and SRAM clock pin. Each rx_clkk drives a tree local to its lane, with an insertion delay of at most 3.0 ns, and the spread over a lane's pins of pin-to-D delay less clock-pin-to-CK delay must be at most 0.6 ns. Every lane input enters through the same delay cell (sky130_fd_sc_hd__dlygate4sd3_1), so that scan shift, which times the lane inputs from 0 ns after the lane clock's mean arrival, has hold margin without padding some pins of a lane and not others. buf_clk drives the register port and the two pass-through stages.
+At the slow corner core_clk's insertion delay must be at most 3.5 ns and its skew at most 0.7 ns over every register and SRAM clock pin. Each rx_clkk drives a tree local to its lane, with an insertion delay of at most 3.0 ns, and the spread over a lane's pins of pin-to-D delay less clock-pin-to-CK delay must be at most 0.6 ns. Every lane input enters through the same delay cell (sky130_fd_sc_hd__dlygate4sd3_1), which stands beside the lower of its pin's two capture flops, so that scan shift, which times the lane inputs from 0 ns after the lane clock's mean arrival, has hold margin without padding some pins of a lane and not others. buf_clk drives the register port and the two pass-through stages.
 
 Power grid
 ----------

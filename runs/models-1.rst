@@ -8,7 +8,7 @@ The check
 
 ``make views-compare`` now judges every port of both models at every corner. It fails where a model gives a port more than 5 ps beyond the sign-off, which means more setup, hold, recovery or removal slack at an input, or a later earliest or an earlier latest clock to output. The resets, scan_en and test_mode are listed with their figures and not judged. The constraints bound them by a maximum delay from the port with the clock latency left out, while a Liberty arc counts from the clock pin, so every model counts that latency as slack. The clock ports are listed too, because their slack is that of the paths they clock. A missing file or a figure that is no number fails the check.
 
-The port timing of ``make views-compare`` at 670aadd, judged by the check of commit bdb1a10, failed on 426 figures, all of them hold slack at inputs on bm_in and scan_in. The worst figure of each group had hidden most of them.
+The port timing of ``make views-compare`` at 670aadd, judged by the check of commit 0787337, failed on 426 figures, all of them hold slack at inputs on bm_in and scan_in. The worst figure of each group had hidden most of them.
 
 .. code-block:: text
 
@@ -63,7 +63,7 @@ The cause lies in the layout, which places these input buffers by their loads, a
 Results
 -------
 
-The largest slack that a model gives any single port beyond the sign-off, by mode and corner, before (models of 670aadd, check of bdb1a10) and after (``make views views-compare`` at commit 7964094).
+The largest slack that a model gives any single port beyond the sign-off, by mode and corner, before (models of 670aadd, check of 0787337) and after (``make views views-compare`` at commit 1046794).
 
 ===== ============ ======================== ========= ========================================== =========
 Mode  Corner       Before (ps)              Over 5 ps After (ps)                                 Over 5 ps
@@ -83,7 +83,7 @@ No input on a clock now gets more setup or hold slack from a model than from the
    PASS: compare: 6240 figures of the model runs within 5 ps of the sign-off or below it, 0 untimed in both, 16 bounded inputs by mode and 6 clock ports listed
    PASS: the comparison fails on a model with one hold arc 20 ps smaller, on missing port timing and on a figure that is no number
 
-The bounded inputs did not change. The worst reset of each mode still gets 2,683 ps (func) and 2,397 ps (shift) more setup slack from the model at ss_100C_1v60, as in run release-1.3. At 7964094 ``make views views-compare views-compare-fails`` took 5 min 14 s with four threads, of which the views took about 2 min and the comparison about 3 min. ``make views-compare-fails`` alone takes about a second.
+The bounded inputs did not change. The worst reset of each mode still gets 2,683 ps (func) and 2,397 ps (shift) more setup slack from the model at ss_100C_1v60, as in run release-1.3. At 1046794 ``make views views-compare views-compare-fails`` took 5 min 14 s with four threads, of which the views took about 2 min and the comparison about 3 min. ``make views-compare-fails`` alone takes about a second.
 
 Not checked
 -----------

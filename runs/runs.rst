@@ -307,7 +307,7 @@ Every run that decided something, oldest first. WNS is the worst setup slack at 
      - 587,585
      - release-1.3.rst: SIGNOFF PASS at both grades at the release bars, with every own check passing
    * - models-1
-     - 7964094
+     - 1046794
      - views and their comparison with the sign-off
      -
      -
@@ -317,7 +317,7 @@ Every run that decided something, oldest first. WNS is the worst setup slack at 
      -
      - models-1.rst: models within 4 ps of the sign-off on every single port, the comparison fails past 5 ps
    * - spares-3
-     - 504fc88
+     - c930117
      - metal-only trial with a spare flop on release 1.3's layout, partial sign-off at both grades
      - +0.317 (100 MHz)
      - 0
@@ -326,3 +326,13 @@ Every run that decided something, oldest first. WNS is the worst setup slack at 
      - 0
      - 587,585
      - spares-3.rst: a register copied onto a spare flop of its own clock leaf, frozen and slack checks passed, electrical failed on the older inverter pair's wire
+   * - clock-3
+     - 34683ae
+     - GDS and sign-off timing at 100 MHz, with trial layouts at two placement densities
+     - +0.301 (100 MHz)
+     - 0
+     - +0.171
+     -
+     -
+     -
+     - clock-3.rst: core_clk latest sink 3.190 ns and mean 3.051 ns on the sign-off's extraction, from leaf clusters of 16 sinks; a second layout 0.17 ns later

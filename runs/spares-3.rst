@@ -1,7 +1,7 @@
 Spares 3: a spare flop in the metal-only trial
 ==============================================
 
-The 124 spare flops of release 1.3 sit on the clock trees of the registers around their clusters, but the trial of run spares-2 used two spare gates, so no run had shown that a change can take a flop. ``make spare-trial`` now makes a second change on the same scratch copy of the final database, after the inverter pair: a register is copied onto a spare flop of its own clock leaf, and half of its data loads move onto the copy. Only wires change. This run is that trial on release 1.3's layout (commit 9f98ae1). ``make spare-trial`` ran at commit 504fc88, and its equivalence steps ran again after the checker's result was put into plain words, with the same results.
+The 124 spare flops of release 1.3 sit on the clock trees of the registers around their clusters, but the trial of run spares-2 used two spare gates, so no run had shown that a change can take a flop. ``make spare-trial`` now makes a second change on the same scratch copy of the final database, after the inverter pair: a register is copied onto a spare flop of its own clock leaf, and half of its data loads move onto the copy. Only wires change. This run is that trial on release 1.3's layout (commit 9f98ae1). ``make spare-trial`` ran at commit c930117, and its equivalence steps ran again after the checker's result was put into plain words, with the same results.
 
 Change
 ------

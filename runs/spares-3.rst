@@ -82,3 +82,21 @@ What failed or went unchecked
 The electrical check failed at both grades, in both modes, at ss_100C_1v60 only, on the inverter pair of the first change: the data net of u_reg_port.kp[0] now runs 156.7 um to spare_02 and back, and its driver _35119_ sees 34.49 fF against a limit of 26.56 fF, with a slew of 1.883 ns against 1.491 ns at its output and 1.884 ns at spare_02_inv_2/A. The spare flop's nets pass. The pair has had this wire since run spares-1, whose trial was judged by the frozen and structure checks alone. It is left as it is here. A register for the pair that lies nearer a cluster would avoid the long wire.
 
 The proof of the copy starts from a reset with test_mode at 0, so a state that only power-up without reset reaches is not covered, and neither is scan. In mode shift the copy loads D while its register shifts, and after a capture it holds what its D had in the last shift cycle, so a scan test must treat it as a register outside the chains. The scan shift check and the rest of the sign-off (simulation, DRC, LVS, antennas, routing, IR drop) were not run on the trial, which is not part of the release.
+
+On release 1.3.1's layout
+-------------------------
+
+The inverter pair now goes into the register port's copy of kp or ki that lies nearest to a cluster with both inverters, and ``make spare-trial`` ran again on release 1.3.1's layout (commit 34683ae). It took u_reg_port.kp[3], 21.8 um from spare_03, and for the flop g_engine[2].u_engine.u_xtalk.early_taps[24] with spare_07_sdfrtp_1, 6.4 um away on the same leaf, with four of its loads. The frozen check's ``except`` list names the cells of the earlier layout, so its first run failed on the new names, and the list now names this layout's choice and the 18 sum_early registers behind the moved gates. Its second run passed, and so did every other part.
+
+=============================================== ============================
+Figure, release 1.3.1's layout                  Result
+=============================================== ============================
+frozen and structure checks                     passed, 8 of 8 and 6 of 6
+electrical check at both grades                 passed, 19 of 19 each
+slack at both grades                            passed, 48 of 48 each, +0.301 ns setup at 100 MHz and +0.171 ns hold
+clock wire of the spare flop's leaf             unchanged
+copy's clock arrival against its register's     equal to 0.1 ps at every corner
+equivalence                                     proved in two steps
+=============================================== ============================
+
+runs/reports/release-1.3.1-trial.txt holds the lines.

@@ -25,19 +25,23 @@ workload = "test=workload"
 
 # Every cell, filler cells included, keeps its place and master, so the base layers stay as they
 # are. The inverter pair changes the connections of two spare inverters and of the register whose
-# data input they drive, and logic allows the pair. The spare flop copies early_taps[25] of engine
-# 2's canceller and drives two of its loads, so the flop and those two gates change their
-# connections, and the 16 sum_early registers behind the two gates read the copy in place of the
-# register, which logic does not allow. These names hold for the layout of run spares-3; the trial
-# prints its own choice.
+# data input they drive, and logic allows the pair. The spare flop copies early_taps[24] of engine
+# 2's canceller and drives four of its loads, so the flop and those four gates change their
+# connections, and the 18 sum_early registers behind the gates read the copy in place of the
+# register, which logic does not allow. These names hold for the layout of run release-1.3.1; the
+# trial prints its own choice.
 [frozen]
 start = "build/flow/results/6_final.def"
 keep = ["base_layers", "placement", "netlist", "logic", "ports", "pins", "outline"]
 except = [
     "spare_*",
-    "u_reg_port.kp[0]$_DFFE_PP0P_",
-    "_50084_",
-    "_50016_",
+    "u_reg_port.kp[3]$_DFFE_PP0P_",
+    "_50022_",
+    "_54788_",
+    "_54794_",
+    "_54804_",
+    "g_engine[2].u_engine.u_xtalk.sum_early[0]",
+    "g_engine[2].u_engine.u_xtalk.sum_early[1]",
     "g_engine[2].u_engine.u_xtalk.sum_early[2]",
     "g_engine[2].u_engine.u_xtalk.sum_early[3]",
     "g_engine[2].u_engine.u_xtalk.sum_early[4]",
@@ -55,4 +59,4 @@ except = [
     "g_engine[2].u_engine.u_xtalk.sum_early[16]",
     "g_engine[2].u_engine.u_xtalk.sum_early[17]",
 ]
-reason = "the trial takes two spare inverters of one cluster off their tie net and puts them into the data input of u_reg_port.kp[0], and takes a spare flop off its ties as a copy of g_engine[2].u_engine.u_xtalk.early_taps[25] on the same clock leaf, with that register's data and reset and two of its five loads (_50084_, _50016_), so that only metal and via layers change and the sum_early registers behind those loads read the copy"
+reason = "the trial takes two spare inverters of one cluster off their tie net and puts them into the data input of u_reg_port.kp[3], and takes a spare flop off its ties as a copy of g_engine[2].u_engine.u_xtalk.early_taps[24] on the same clock leaf, with that register's data and reset and four of its loads (_50022_, _54788_, _54794_, _54804_), so that only metal and via layers change and the sum_early registers behind those loads read the copy"

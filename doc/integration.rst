@@ -3,12 +3,12 @@ Hyannis-RAE integration notes
 
 ``rae`` is a flat hard block with a rectangular outline of width 1.6 times its height. Its signals use met1 to met4, and its power grid ends in horizontal met5 straps that the chip's grid meets at the block's west and east edges. The block has one instance per controller. It is delivered as the views below, which are built from the layout that the sign-off judged.
 
-Every figure in these notes names the run that gave it. Run release-1.3 is the second release run of the block, at commit 9f98ae1: its sign-off at the release bars at both grades from a clean checkout, the views built from that layout, and their comparison with the sign-off. Release 1.3 keeps the RTL, outline, pins and met5 straps of release 1.2.1 and adds the spare cells, the timing models of mode ``shift`` and capture flops held at their pins. Runs views-1 and views-2 compared earlier views of the same outline and pins.
+Every figure in these notes names the run that gave it. Run release-1.3.1 is the release run of the block at commit {COMMIT}: its sign-off at the release bars at both grades from a clean checkout, the views built from that layout, and their comparison with the sign-off. Release 1.3.1 keeps the RTL, outline, pins, met5 straps and spare cells of release 1.3, and changes the core_clk leaf trees, the place of the lanes' delay cells and the timing models' input arcs. Runs views-1, views-2 and models-1 compared earlier views of the same outline and pins.
 
 Views
 -----
 
-``make views`` writes the views into build/handoff from the routed database, and ``make handoff`` adds the capture-skew report, the equivalence of the hand-off netlist with the RTL and the comparison of the netlist with supply pins with the sign-off's. The abstract and the six timing models, three for each mode, are also committed under views/, each naming in its first line the target that generates it. In runs views-1 and views-2 a second ``make views`` wrote every view again to the byte, and in run release-1.3 both sign-offs found the committed abstract and the models of both modes equal to the rebuilt ones.
+``make views`` writes the views into build/handoff from the routed database, and ``make handoff`` adds the capture-skew report, the equivalence of the hand-off netlist with the RTL and the comparison of the netlist with supply pins with the sign-off's. The abstract and the six timing models, three for each mode, are also committed under views/, each naming in its first line the target that generates it. In runs views-1 and views-2 a second ``make views`` wrote every view again to the byte, and in run release-1.3.1 both sign-offs found the committed abstract and the models of both modes equal to the rebuilt ones.
 
 ========================== ====== ============= ============================================================================
 File                       Mode   Corner        Use
@@ -35,11 +35,11 @@ pins.rst                   any    any           pin table by edge, written from 
 ==================== ========================================================================== =============
 Abstract             Content                                                                    Run
 ==================== ========================================================================== =============
-outline              2,981.46 x 1,863.415 um, class BLOCK                                       release-1.3
-north and south pins met2, 0.14 x 0.49 um, one rectangle each at the die edge                   release-1.3
-west and east pins   met3, 0.80 x 0.30 um, one rectangle each at the die edge                   release-1.3
-supply pins          VDD on 67 and VSS on 68 met5 straps, 1.6 um wide, x = 16.10 to 2,965.16 um release-1.3
-obstructions         li1 and met1 to met4 over the whole die, met5 open between the straps      release-1.3
+outline              2,981.46 x 1,863.415 um, class BLOCK                                       release-1.3.1
+north and south pins met2, 0.14 x 0.49 um, one rectangle each at the die edge                   release-1.3.1
+west and east pins   met3, 0.80 x 0.30 um, one rectangle each at the die edge                   release-1.3.1
+supply pins          VDD on 67 and VSS on 68 met5 straps, 1.6 um wide, x = 16.10 to 2,965.16 um release-1.3.1
+obstructions         li1 and met1 to met4 over the whole die, met5 open between the straps      release-1.3.1
 ==================== ========================================================================== =============
 
 The hand-off netlist with supply pins, rae.pg.v, holds the same cells as the netlist that the sign-off's LVS compares the GDS with, joined in the same way, and every supply pin of every cell is on VDD or VSS. ``make handoff`` checks this against the sign-off's own netlist of the layout (build/signoff/rae/layout/final.pg.v), once the sign-off's report shows that it read the same final DEF. Register names are compared after the renaming below.
@@ -61,7 +61,7 @@ pulse width          every clock pin, high and low                    every cloc
 minimum period       every clock pin                                  every clock pin
 ==================== ================================================ ==========================================================
 
-In mode ``func`` every reset enters a synchronizer of its own domain, so its release need not meet the recovery of any flop, and the func constraints bound it like a crossing, at 10 ns without hold. The model writer still writes the recovery at the synchronizers' own flops, and the setup at the synchronizers that carry core_rst_n and rx_rst_nk into other domains, as setup arcs on the reset pins. The func models therefore hold a setup arc from each reset to its own clock (from -1.128 ns for core_rst_n to 5.166 ns for rx_rst_n0 at ss_100C_1v60) and from core_rst_n to buf_clk and each rx_clkk and from each rx_rst_nk to core_clk, and no hold, recovery or removal arcs.
+In mode ``func`` every reset enters a synchronizer of its own domain, so its release need not meet the recovery of any flop, and the func constraints bound it like a crossing, at 10 ns without hold. The model writer still writes the recovery at the synchronizers' own flops, and the setup at the synchronizers that carry core_rst_n and rx_rst_nk into other domains, as setup arcs on the reset pins. The func models therefore hold a setup arc from each reset to its own clock and from core_rst_n to buf_clk and each rx_clkk and from each rx_rst_nk to core_clk, and no hold, recovery or removal arcs.
 
 In test_mode the synchronizers are bypassed, so each reset acts directly on the reset pins of its domain's flops, and its release must meet their recovery and removal against that domain's clock. The model writer has no recovery or removal arcs of its own and writes those checks as setup and hold arcs. ``make views`` therefore measures the worst recovery and removal of each reset against each edge of each clock with the timer's own checks, in the session that writes the shift model, and scripts/handoff/model_arcs.py puts recovery and removal arcs in place of the setup arcs that stood for them. The setup arcs into the synchronizers of other domains stay. For these checks the exceptions that bound the resets are taken back, and the uncertainty is left to the chip, as in every other arc. Each arc counts from the block's pin, is a table over the transition at the clock pin, and is taken with the reset driven as the constraints drive it (sky130_fd_sc_hd__buf_4). The lane resets have arcs against both edges of rx_clkk, because each lane's capture flops take its falling edge. The figures below are those at an ideal clock edge. A negative removal allows the release before the clock edge.
 
@@ -70,33 +70,33 @@ Reset      Clock    Edge    Recovery     Recovery     Recovery     Removal      
                             ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95 ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
                             (ns)         (ns)         (ns)         (ns)         (ns)         (ns)
 ========== ======== ======= ============ ============ ============ ============ ============ ============
-core_rst_n core_clk rising  5.973        3.208        2.111        1.901        1.065        0.694
-buf_rst_n  buf_clk  rising  2.780        1.472        0.937        1.263        0.683        0.461
-rx_rst_n0  rx_clk0  rising  6.193        3.366        2.215        -4.220       -2.300       -1.513
-rx_rst_n0  rx_clk0  falling 5.978        3.251        2.137        -4.763       -2.613       -1.722
-rx_rst_n1  rx_clk1  rising  5.087        2.781        1.833        -3.022       -1.664       -1.093
-rx_rst_n1  rx_clk1  falling 4.826        2.636        1.737        -3.688       -2.042       -1.353
-rx_rst_n2  rx_clk2  rising  5.327        2.891        1.890        -3.057       -1.665       -1.093
-rx_rst_n2  rx_clk2  falling 5.137        2.790        1.823        -4.034       -2.215       -1.452
-rx_rst_n3  rx_clk3  rising  3.122        1.694        1.102        -1.419       -0.787       -0.517
-rx_rst_n3  rx_clk3  falling 2.749        1.503        0.989        -1.780       -0.996       -0.661
+core_rst_n core_clk rising  5.819        3.240        2.181        1.734        0.905        0.557
+buf_rst_n  buf_clk  rising  2.680        1.428        0.911        1.480        0.817        0.551
+rx_rst_n0  rx_clk0  rising  6.333        3.388        2.213        -4.418       -2.351       -1.532
+rx_rst_n0  rx_clk0  falling 6.195        3.318        2.170        -5.139       -2.766       -1.810
+rx_rst_n1  rx_clk1  rising  4.211        2.284        1.486        -1.628       -0.902       -0.590
+rx_rst_n1  rx_clk1  falling 4.091        2.217        1.435        -3.105       -1.702       -1.101
+rx_rst_n2  rx_clk2  rising  5.272        2.867        1.882        -2.789       -1.531       -1.013
+rx_rst_n2  rx_clk2  falling 5.108        2.776        1.816        -3.984       -2.190       -1.436
+rx_rst_n3  rx_clk3  rising  3.745        2.038        1.322        -1.371       -0.751       -0.480
+rx_rst_n3  rx_clk3  falling 3.568        1.950        1.265        -2.545       -1.418       -0.924
 ========== ======== ======= ============ ============ ============ ============ ============ ============
 
-core_rst_n's recovery is set at every corner by a flop of the lane aligner (u_lane_align.lane_running_reg[0]), and its removal by the first flop of its own synchronizer, which the pin reaches at once while core_clk arrives about 3 ns late at ss_100C_1v60. That flop is on a scan chain, so its removal matters in scan shift as well.
+core_rst_n's recovery is set at every corner by a flop of the detector outputs (det_lost_reg[3]), and its removal by a flop of its own synchronizer (u_core_reset.stage_q_reg[1]), which the pin reaches at once while core_clk arrives about 3 ns late at ss_100C_1v60. That flop is on a scan chain, so its removal matters in scan shift as well.
 
-The model writer gives every clock pin a minimum pulse width, high and low, as a table over the transition at the pin, and a minimum period. ``make views`` holds the pulse widths against the timer's own pulse-width checks at every register and SRAM clock pin, each counted back to the port as the port's width less the worst slack, and fails where a model asks for less. The models ask for 0.014 to 0.304 ns more than those checks, because the writer takes no credit for clock reconvergence pessimism. The pulse widths are the same in both modes.
+The model writer gives every clock pin a minimum pulse width, high and low, as a table over the transition at the pin, and a minimum period. ``make views`` holds the pulse widths against the timer's own pulse-width checks at every register and SRAM clock pin, each counted back to the port as the port's width less the worst slack, and fails where a model asks for less. The models ask for 0.022 to 0.296 ns more than those checks, because the writer takes no credit for clock reconvergence pessimism. The pulse widths are the same in both modes.
 
 ======== ============ ============ ============ ============ ============ ============
 Clock    High         High         High         Low          Low          Low
          ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95 ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
          (ns)         (ns)         (ns)         (ns)         (ns)         (ns)
 ======== ============ ============ ============ ============ ============ ============
-core_clk 1.703        1.309        1.177        1.269        1.101        1.067
-buf_clk  0.371        0.161        0.092        1.372        0.724        0.443
-rx_clk0  0.606        0.306        0.188        0.919        0.465        0.258
-rx_clk1  0.587        0.293        0.178        0.908        0.475        0.262
-rx_clk2  0.619        0.287        0.172        0.879        0.463        0.256
-rx_clk3  0.655        0.316        0.159        0.925        0.463        0.266
+core_clk 1.753        1.320        1.167        1.343        1.176        1.103
+buf_clk  0.169        0.051        0.014        1.402        0.760        0.439
+rx_clk0  0.758        0.374        0.214        0.722        0.372        0.189
+rx_clk1  0.661        0.333        0.206        0.860        0.433        0.230
+rx_clk2  0.604        0.301        0.177        0.837        0.432        0.225
+rx_clk3  0.670        0.327        0.204        0.708        0.418        0.219
 ======== ============ ============ ============ ============ ============ ============
 
 The only cells of the block that set a minimum period are the SRAM macros on core_clk, 1.791 ns for the delay banks and 1.956 ns for the tap banks. The standard cells set none. The minimum period that the writer gives each clock pin follows from the setup slack of the block's own paths on that clock under the mode's constraints (core_clk at ss_100C_1v60 in mode ``func``: 10 ns less the worst slack of 0.438 ns), so it lies above the macros' and differs between the modes with their uncertainty. ``make views`` fails where it lies below a macro's.
@@ -122,7 +122,7 @@ Pins
 
 The lane pins lie on the south edge, facing the AFE parts by the south pad row. The buffer manager's bus enters on the west edge and leaves on the east edge, in the middle third of each, with every bit at the same height on both edges. Everything else is on the north edge: the register port west of the clocks and resets, which sit at the middle of the edge, and the detector, track-following and test pins east of them.
 
-The positions below are the centres of the pin rectangles in the abstract of run release-1.3, the same as in releases 1.1, 1.2 and 1.2.1, in um from the lower left corner of the die along the pin's edge. ``make views`` writes the same tables into build/handoff/pins.rst.
+The positions below are the centres of the pin rectangles in the abstract of run release-1.3.1, the same as in releases 1.1, 1.2 and 1.2.1, in um from the lower left corner of the die along the pin's edge. ``make views`` writes the same tables into build/handoff/pins.rst.
 
 ===== ================== ===== ======================================= ==========
 Edge  Pins               Layer Position (um)                           Pitch (um)
@@ -204,15 +204,15 @@ Clock    Mean arrival at Mean arrival at Mean arrival at Latest sink at
          ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95    ss_100C_1v60
          (ns)            (ns)            (ns)            (ns)
 ======== =============== =============== =============== =================
-core_clk 3.359           1.856           1.217           3.457
-buf_clk  1.174           0.685           0.469           1.188
-rx_clk0  0.953           0.559           0.393           0.981
-rx_clk1  0.897           0.515           0.358           0.962
-rx_clk2  0.978           0.563           0.391           0.987
-rx_clk3  0.836           0.489           0.339           0.870
+core_clk 3.050           1.691           1.110           3.190
+buf_clk  1.270           0.727           0.505           1.282
+rx_clk0  0.892           0.522           0.370           0.900
+rx_clk1  1.101           0.629           0.433           1.118
+rx_clk2  0.986           0.556           0.376           1.002
+rx_clk3  0.846           0.498           0.352           0.876
 ======== =============== =============== =============== =================
 
-All figures of this table come from run release-1.3 and hold at both grades. core_clk's tree is a trunk of placed buffers from the pin to the engine and tap-bank clock gates and the groups of ungated registers, balanced on OpenROAD's extraction of the routed layout, and each delay bank's far clock pin has a branch of its own from its engine's gate, balanced to the engine's registers (run clock-2). Its insertion delay spreads by 0.278 ns over its registers, spare flops and SRAM clock pins on the sign-off's extraction at the slow corner. Release 1.2.1's tree arrived about 0.33 ns earlier (3.029 ns mean at the slow corner). The chip sees only the mean arrival at the port registers, which the table gives.
+All figures of this table come from run release-1.3.1 and hold at both grades. core_clk's tree is a trunk of placed buffers from the pin to the engine and tap-bank clock gates and the groups of ungated registers, balanced on OpenROAD's extraction of the routed layout, and each delay bank's far clock pin has a branch of its own from its engine's gate, balanced to the engine's registers (runs clock-2 and clock-3). Its insertion delay spreads by 0.251 ns over its registers, spare flops and SRAM clock pins on the sign-off's extraction at the slow corner. The chip sees only the mean arrival at the port registers, which the table gives. A layout of the same settings at another placement density ended 0.17 ns later (run clock-3), so a later layout change that moves the placement can move these figures by that much.
 
 Resets
 ------
@@ -238,15 +238,15 @@ The current per rail is the sign-off's power at the workload, a sustained bench 
 ====================================== ===================== ===========
 Figure                                 Value                 Run
 ====================================== ===================== ===========
-power at the workload, 100 MHz         193.5 mW              release-1.3
-current per rail at 1.8 V, 100 MHz     107.5 mA              release-1.3
-static IR drop, VDD, 100 MHz           0.66% (11.9 mV)       release-1.3
-static IR drop, VSS, 100 MHz           0.65% (11.7 mV)       release-1.3
-power at the workload, 80 MHz          156.8 mW              release-1.3
-current per rail at 1.8 V, 80 MHz      87.1 mA               release-1.3
-static IR drop, VDD, 80 MHz            0.54% (9.7 mV)        release-1.3
-static IR drop, VSS, 80 MHz            0.53% (9.6 mV)        release-1.3
-worst instance of the drop             engine 2's clock tree release-1.3
+power at the workload, 100 MHz         193.5 mW              release-1.3.1
+current per rail at 1.8 V, 100 MHz     107.5 mA              release-1.3.1
+static IR drop, VDD, 100 MHz           0.66% (11.9 mV)       release-1.3.1
+static IR drop, VSS, 100 MHz           0.65% (11.7 mV)       release-1.3.1
+power at the workload, 80 MHz          156.7 mW              release-1.3.1
+current per rail at 1.8 V, 80 MHz      87.0 mA               release-1.3.1
+static IR drop, VDD, 80 MHz            0.54% (9.8 mV)        release-1.3.1
+static IR drop, VSS, 80 MHz            0.53% (9.5 mV)        release-1.3.1
+worst instance of the drop             engine 2's clock tree release-1.3.1
 ====================================== ===================== ===========
 
 Test
@@ -254,7 +254,7 @@ Test
 
 In scan shift (mode ``shift``) test_mode and scan_en are 1 and every clock runs at 25 MHz. test_mode bypasses the reset synchronizers and holds the SRAMs' chip selects inactive. Every port then has 10 ns, a quarter of the shift period, each way against the clock of its own domain. scan_en and test_mode reach every domain. They are bounded like the resets, at 10 ns from the port to every flop, and have no hold check, so they must be set before the shift starts and held for all of it. In mode ``func`` test_mode and scan_en must be held at 0, and the timing models and constraints of mode ``func`` hold them there.
 
-There are 16 scan chains on scan_in[15:0] and scan_out[15:0]. Every flop is a mux-D scan flop, no chain crosses a clock domain, and no chain inverts its data. Flop 1 of a chain is the first flop after its scan input, and the lane chains begin with their falling-edge capture flops. scan_chains.txt lists every flop of every chain in shift order. The lengths are those of the layout of run release-1.3, as ``make views`` found them.
+There are 16 scan chains on scan_in[15:0] and scan_out[15:0]. Every flop is a mux-D scan flop, no chain crosses a clock domain, and no chain inverts its data. Flop 1 of a chain is the first flop after its scan input, and the lane chains begin with their falling-edge capture flops. scan_chains.txt lists every flop of every chain in shift order. The lengths are those of the layout of run release-1.3.1, as ``make views`` found them.
 
 ===== ======== ====================================== =========== ============ ==============
 Chain Clock    Edge                                   Scan in     Scan out     Length (flops)
@@ -299,7 +299,7 @@ conb_1                 tie cell of the cluster                     none
 
 A spare cell is named ``spare_NN_TYPE``, where NN is the cluster's number and TYPE the cell type without the library prefix (``spare_17_nand2_2``). The tie cell of cluster NN drives the nets ``spare_NN_tie_low`` and ``spare_NN_tie_high``, and the spare outputs are open. The spare cells are in rae.v and rae.pg.v like every other cell, and the layout picture shows them. Each spare flop is a sink of the clock tree of the registers around its cluster: an engine's gated clock in the middle band, the lane's rx_clk in the south band, buf_clk by the register port and core_clk elsewhere. Its clock is built and balanced with the rest and counts in the clock checks. The flops are on no scan chain, and the scan shift check and scan_chains.txt leave them out.
 
-A metal-only change takes a spare input off its tie net, connects it and the spare's output to the nets of the fix, and routes the changed nets again, while every cell keeps its place. ``make spare-trial`` does this on a scratch copy of the final database with an inverter pair on one register's data input, and the sign-off's frozen check then finds the base layers, the placement and every other cell's connections unchanged (run spares-1). Such a change names the spare cells it uses, and the cells whose connections it changes, in the frozen check's ``except`` list.
+A metal-only change takes a spare input off its tie net, connects it and the spare's output to the nets of the fix, and routes the changed nets again, while every cell keeps its place. ``make spare-trial`` does this on a scratch copy of the final database with two changes, an inverter pair on the data input of the register port's copy of kp or ki nearest to a spare cluster, and a spare flop that copies a register on its own clock leaf and takes part of its loads. The sign-off's frozen check then finds the base layers, the placement and every other cell's connections unchanged, the spare flop's clock wire is compared with the final layout's, the trial's netlist is proved equivalent, and the sign-off's timing checks time it at both grades (runs spares-3 and release-1.3.1). Such a change names the spare cells it uses, and the cells whose connections it changes, in the frozen check's ``except`` list.
 
 A change that needs a register uses a spare flop of the right clock near the fix. It takes the flop's D pin off ``spare_NN_tie_low`` and connects it to the new logic, and connects Q to the register's loads. The clock pin stays on its leaf, so the clock needs no new wire and keeps its balance. SCD and SCE stay on the tie net, since the flop is on no chain, so the new register is not scanned. On sdfrtp_1, RESET_B stays on ``spare_NN_tie_high`` for a register without reset, or moves to the reset net of the registers it joins. Every other spare input that the change does not use stays tied.
 
@@ -340,7 +340,7 @@ RTL registers whose next state rests on random cycles (multipliers)       262 of
 random cycles behind those points                                         20,000           release-1.2.1
 ========================================================================= ================ =============
 
-The following were not checked in run release-1.3.
+The following were not checked in run release-1.3.1.
 
 - the netlist with supply pins in LVS itself. It is compared cell by cell and pin by pin with the sign-off's netlist of the same layout, which LVS matched.
 - the recovery and removal arcs at other reset slews. They are taken with the reset driven as the constraints drive it, and a slower edge at the pin lengthens the path to the flops' reset pins.

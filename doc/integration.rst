@@ -3,7 +3,7 @@ Hyannis-RAE integration notes
 
 ``rae`` is a flat hard block with a rectangular outline of width 1.6 times its height. Its signals use met1 to met4, and its power grid ends in horizontal met5 straps that the chip's grid meets at the block's west and east edges. The block has one instance per controller. It is delivered as the views below, which are built from the layout that the sign-off judged.
 
-Every figure in these notes names the run that gave it. Run release-1.3.1 is the release run of the block at commit {COMMIT}: its sign-off at the release bars at both grades from a clean checkout, the views built from that layout, and their comparison with the sign-off. Release 1.3.1 keeps the RTL, outline, pins, met5 straps and spare cells of release 1.3, and changes the core_clk leaf trees, the place of the lanes' delay cells and the timing models' input arcs. Runs views-1, views-2 and models-1 compared earlier views of the same outline and pins.
+Every figure in these notes names the run that gave it. Run release-1.3.1 is the release run of the block at commit e64d12e: its sign-off at the release bars at both grades from a clean checkout, the views built from that layout, and their comparison with the sign-off. Release 1.3.1 keeps the RTL, outline, pins, met5 straps and spare cells of release 1.3, and changes the core_clk leaf trees, the place of the lanes' delay cells and the timing models' input arcs. Runs views-1, views-2 and models-1 compared earlier views of the same outline and pins.
 
 Views
 -----
@@ -238,10 +238,10 @@ The current per rail is the sign-off's power at the workload, a sustained bench 
 ====================================== ===================== ===========
 Figure                                 Value                 Run
 ====================================== ===================== ===========
-power at the workload, 100 MHz         193.5 mW              release-1.3.1
-current per rail at 1.8 V, 100 MHz     107.5 mA              release-1.3.1
+power at the workload, 100 MHz         193.3 mW              release-1.3.1
+current per rail at 1.8 V, 100 MHz     107.4 mA              release-1.3.1
 static IR drop, VDD, 100 MHz           0.66% (11.9 mV)       release-1.3.1
-static IR drop, VSS, 100 MHz           0.65% (11.7 mV)       release-1.3.1
+static IR drop, VSS, 100 MHz           0.65% (11.6 mV)       release-1.3.1
 power at the workload, 80 MHz          156.7 mW              release-1.3.1
 current per rail at 1.8 V, 80 MHz      87.0 mA               release-1.3.1
 static IR drop, VDD, 80 MHz            0.54% (9.8 mV)        release-1.3.1
@@ -332,6 +332,7 @@ The SRAM macros have a typical timing view only. Every path into or out of a mac
 Limit                                                                     Figure           Run
 ========================================================================= ================ =============
 timing models against the sign-off, any single port, mode and corner      4 ps at most     models-1
+timing models against the sign-off, the released layout's 6,240 figures   within 5 ps      release-1.3.1
 setup slack of bm_in in the models, below the sign-off's by               6 to 26 ps       models-1
 hold margin added to an input's arcs, at ss_100C_1v60 and ff_n40C_1v95    58 ps and 23 ps  models-1
 hold slack of the models above the block's with sky130_fd_sc_hd__buf_1    42 ps and 15 ps  models-1

@@ -495,7 +495,7 @@ core_clk enters at the middle of the north edge. A root buffer below the pin dri
 
 Each engine's clock gate also clocks that engine's two banks, and their clock pins are part of the engine's register tree, not of a separate macro tree, so that the banks and the engine registers that talk to them see the same insertion delay. Every bank clock pin is taken off before the tree is built. A pin with a leaf of the engine's tree whose driver lies within 100 um, which is the read port's pin of the even bank (clk1, on its north edge), is hung on that leaf once the tree is built. The other three pins of each engine lie 0.6 to 1.1 mm of wire from the engine's clock gate: the even bank's write port (clk0, on its south edge in the south band), and the odd bank's read port (clk1, on its south edge at the north end of the middle band) and write port (clk0, on its north edge in the north band). Each of these twelve pins gets a branch of its own from the engine's gated clock. A source buffer beside the gate drives a wire on met3 and met4 to a pin buffer 10 um off the macro edge, which drives the pin alone. The branch is balanced after the trunk, each time the trunk is balanced, against the mean insertion delay of the engine's registers at the slow corner: a delay cell ahead of the source buffer takes the bulk, and the sizes of the two buffers trim the rest to within 30 ps.
 
-The branch is sized from the engine's leaf tree. The registers lie four to five buffer levels below the gate, 1.16 to 1.34 ns after its output at the slow corner, while a source buffer, up to 1.2 mm of wire and a pin buffer take 0.54 to 1.10 ns. One delay cell of 0.2 to 0.9 ns ahead of the source buffer makes up the difference (clkbuf_1 in six branches, clkdlybuf4s25_1 in five and clkdlybuf4s50_1 in one). The wire between the buffers adds 9 to 63 ps, and the rest of the branch is cells, so the branch scales with the corner nearly as the leaf tree does. The planned figures and those of release 1.2.1's layout on the sign-off's extraction:
+The branch is sized from the engine's leaf tree. In release 1.2.1's layout the registers lay four to five buffer levels below the gate, 1.16 to 1.34 ns after its output at the slow corner, while a source buffer, up to 1.2 mm of wire and a pin buffer take 0.54 to 1.10 ns. One delay cell of 0.2 to 0.9 ns ahead of the source buffer makes up the difference (clkbuf_1 in six branches, clkdlybuf4s25_1 in five and clkdlybuf4s50_1 in one). The wire between the buffers adds 9 to 63 ps, and the rest of the branch is cells, so the branch scales with the corner nearly as the leaf tree does. The planned figures and those of release 1.2.1's layout on the sign-off's extraction:
 
 =========================================== ================== ================== ====================
 Figure                                      ss_100C_1v60       ff_n40C_1v95       Plan

@@ -336,3 +336,13 @@ Every run that decided something, oldest first. WNS is the worst setup slack at 
      -
      -
      - clock-3.rst: core_clk latest sink 3.190 ns and mean 3.051 ns on the sign-off's extraction, from leaf clusters of 16 sinks; a second layout 0.17 ns later
+   * - release-1.3.1
+     - e64d12e
+     - release sign-off at both grades, hand-off and views comparison
+     - +0.301 (100 MHz)
+     - 0
+     - +0.171
+     - 1
+     - 0
+     - 586,509
+     - release-1.3.1.rst: SIGNOFF PASS at both grades at the release bars, core_clk latest sink 3.190 ns, every own check passing

@@ -117,14 +117,19 @@ set_input_delay {*}$outside -min 0.0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -max [expr {0.25 * $core_period}] [get_ports {scan_en test_mode}]
 
 # clock domain crossings
-# Lane words cross into core_clk through Gray-coded FIFO pointers and synchronizers, so only the
-# delay of each wire is bounded, below the core_clk period.
+# Lane words cross into core_clk behind a Gray write pointer that passes a three-stage
+# synchronizer, and the overflow toggle passes a two-flop one, so only the delay of each wire is
+# bounded.
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks rx_clk*] -to [get_clocks core_clk]
-# A synchronizer takes every lane crossing, so hold is not checked.
+# Each lane crossing ends on a synchronizer's first stage, or on the word register, which reads an
+# entry at least three core_clk cycles after it was written, so hold is not checked.
 set_false_path -hold -from [get_clocks rx_clk*] -to [get_clocks core_clk]
-# The read pointer and the flush go back to each lane through synchronizers.
+# The Gray read pointer goes back to each lane through a three-stage synchronizer. It changes at
+# most once per core_clk cycle, so each wire is bounded to 10 ns, the core_clk period at 100 MHz,
+# and a lane never samples bits of two steps.
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk*]
-# A synchronizer takes every crossing back to the lanes, so hold is not checked.
+# The read pointer is the only crossing back to the lanes and ends on a synchronizer's first
+# stage, so hold is not checked.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk*]
 # The register request and its held address and data cross into core_clk through a four-phase
 # handshake, bounded by the buf_clk period.

@@ -65,7 +65,9 @@ Let ``R`` be the first rising edge of rx_clkk at or after the capture of a sampl
 Lane FIFO
 ~~~~~~~~~
 
-The FIFO holds four 72-bit words in flops of the rx_clkk domain, addressed by 3-bit Gray pointers. The write pointer reaches core_clk through three flops, and the read pointer reaches rx_clkk through three flops. The third stage feeds the fill level, which is the binary write pointer less the binary read pointer (0 to 4). A word is visible to core_clk in the cycle that starts at the edge at which the third stage takes the new write pointer. The overflow flag reaches core_clk through two flops and an edge detector, so an overflow event is also seen three edges after the toggle. The read data is taken from the rx_clkk flops. It is the word at the read pointer while the lane runs and the second newest word while the lane is stopped, and a word that is taken is stable for at least three core_clk cycles before it is read.
+The FIFO holds four 72-bit words in flops of the rx_clkk domain, addressed by 3-bit Gray pointers. The write pointer reaches core_clk through three flops. The third stage feeds the fill level, which is the binary write pointer less the read position (0 to 4). A word is visible to core_clk in the cycle that starts at the edge at which the third stage takes the new write pointer.
+
+A Gray pointer may cross into another clock only if each of its changes is a single step, so that every value sampled on the other side is one that the pointer held. The write pointer moves one step per word. On the read side a take moves the read position by one word, a start by up to three and a drain by up to four, so the read position is kept in binary, and the Gray read pointer that reaches rx_clkk through three flops follows it one step per core_clk cycle. The first step comes at the edge at which the read position changes, so a take frees its entry at the write side exactly as the read position does, and a start or a drain frees each further entry one cycle after the one before. A word is written at most once every four rx_clkk periods, and each needs only one more free entry than the word before it, so the steps change no timing at the ports. The overflow flag reaches core_clk through two flops and an edge detector, so an overflow event is also seen three edges after the toggle. The read data is taken from the rx_clkk flops. It is the word at the read position while the lane runs and the second newest word while the lane is stopped, and a word that is taken is stable for at least three core_clk cycles before it is read.
 
 Lane aligner
 ------------
@@ -75,18 +77,18 @@ The lane aligner (``lane_align``) takes exactly one word from each running lane 
 Start
 ~~~~~
 
-A lane that is stopped, enabled and not flushed starts at a slot 0 in which its FIFO holds at least two words. It takes the second newest word, and the newest stays in the FIFO as a reserve, so the read pointer becomes the write pointer less one. The word taken at the start is the first word of the lane's new delay-line history.
+A lane that is stopped, enabled and not flushed starts at a slot 0 in which its FIFO holds at least two words. It takes the second newest word, and the newest stays in the FIFO as a reserve, so the read position becomes the write pointer less one. The word taken at the start is the first word of the lane's new delay-line history.
 
 The lane's latency, in eighths of a sample, is the slot in which the newest word became visible, where a word that became visible in the slot 0 of the start itself counts as 8, and a word that was already visible at the slot 0 before counts as 0. The latency is therefore 1 to 8 in normal operation, and stays fixed until the next start. Words taken by a lane are ``16 - latency`` cycles old, so adding the latency to every channel's delay aligns the lanes to within one core_clk cycle.
 
-While a lane is disabled, its FIFO is drained in every cycle, and it never starts. A stopped lane that is enabled starts at the first slot 0 with two words waiting, so its FIFO cannot fill up.
+A stopped lane whose enable bit is clear never starts, and its FIFO is drained in every cycle. A running lane whose enable bit is clear at a slot 0 stops there, and is drained in that cycle instead of taking a word, so its write side sees the entry freed as early as a take would have freed it. A stopped lane that is enabled starts at the first slot 0 with two words waiting, so its FIFO cannot fill up.
 
 Running
 ~~~~~~~
 
 A running lane takes its oldest word at every slot 0. If the FIFO is empty at a slot 0, an underrun is counted, the lane takes nothing and becomes stopped. No underrun is counted at a slot 0 where the lane is disabled or flushed.
 
-An overflow event seen while the lane is running and not flushed is counted. The lane then stops in the cycle of the event and its FIFO is drained in that cycle, because the dropped word breaks the sequence of the words that wait. It starts again on two fresh words. A flush stops the lane in the cycle it is seen, and clearing the lane's enable bit stops it at its next slot 0. A write to the LANE register clears the counts even if a count would increment in the same cycle.
+An overflow event seen while the lane is running and not flushed is counted. The lane then stops in the cycle of the event and its FIFO is drained in that cycle, because the dropped word breaks the sequence of the words that wait. It starts again on two fresh words. A flush stops the lane in the cycle it is seen, and a lane whose enable bit is clear at a slot 0 stops there. Clearing the bit therefore stops the lane at its next slot 0, unless the bit is set again before it. A write to the LANE register clears the counts even if a count would increment in the same cycle.
 
 Each lane keeps a sample index, an 8-bit count of the words it has taken since the core reset. The word taken in a period carries the current index, and the index then increments. It also keeps the number of words taken since its last start, which saturates at 255. In the period of a start this number is 0.
 
@@ -482,7 +484,7 @@ north band elsewhere, column 4, channels    core_clk               servo decoder
 between macros                                                     bank write staging
 =========================================== ====================== ===============================================
 
-A lane's receiver holds 397 to 441 registers. 376 to 420 of them are on rx_clkk: the capture flops, the framing, the word assembly and the FIFO's storage and write pointer. The other 21, on core_clk, are the FIFO's read pointer and its synchronizers. A fix to a lane is most likely in its framing or its write side, where its control lies, and needs an rx_clk flop, so the south band's clusters are on the lane's rx_clk.
+A lane's receiver holds 400 to 444 registers. 376 to 420 of them are on rx_clkk: the capture flops, the framing, the word assembly and the FIFO's storage and write pointer. The other 24, on core_clk, are the FIFO's read position, its read pointer and the synchronizers. A fix to a lane is most likely in its framing or its write side, where its control lies, and needs an rx_clk flop, so the south band's clusters are on the lane's rx_clk.
 
 A spare flop far from every register of its clock would need a long new wire for its data and output and would add a lone leaf to the tree. After the first global placement, a cluster whose flops' clock reaches no other register within 160 um of the cluster's centre, the reach that the layout check allows, therefore gives up its flops and keeps its gates. The placement decides it, and the plan is written again. In release 1.3's layout 34 of the 96 clusters give up their flops, most of them in the north half of the middle band, in column 4 and at the ends of the outer bands, and 124 flops remain, each on a clock tree (run release-1.3).
 

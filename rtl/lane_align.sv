@@ -79,10 +79,11 @@ module lane_align (
   assign taken = take | take_second_newest;
   assign overflow_event = overflow & lane_running & ~flush;
 
-  // A stopped lane is drained only while disabled. An enabled one starts as soon as two words
-  // wait at a slot 0, so it never fills. An overflow drains at once, because the dropped word
-  // breaks the sequence of the words that wait.
-  assign drain = (~lane_running & ~lane_enable) | overflow_event;
+  // A lane whose enable bit is clear is drained while stopped, and also in the slot 0 at which it
+  // stops, where it would otherwise have taken a word, so that its write side sees that entry freed
+  // in time. An enabled one starts as soon as two words wait at a slot 0, so it never fills. An
+  // overflow drains at once, because the dropped word breaks the sequence of the words that wait.
+  assign drain = (~lane_enable & (~lane_running | {4{slot_zero}})) | overflow_event;
 
   // lane state
   always_ff @(posedge clk or negedge rst_n) begin

@@ -194,6 +194,7 @@ module lane_rx #(
   logic [2:0] write_seen;
   logic [2:0] write_level;
   logic [2:0] read_position;
+  logic [2:0] read_next;
   logic [1:0] read_index;
   logic toggle_sync;
   logic toggle_seen;
@@ -225,31 +226,45 @@ module lane_rx #(
   assign flush = ~rx_ready;
   assign arrival = write_sync != write_seen;
   assign write_level = binary_of(write_sync);
-  assign read_position = binary_of(read_gray);
   assign fill = write_level - read_position;
   // The word is selected by the running state rather than by the take, so that the fill level
   // stays out of the word path. The two agree whenever the word is taken.
   assign read_index = running ? read_position[1:0] : write_level[1:0] - 2'd2;
   assign word = 72'(entry[read_index]);
 
+  always_comb begin
+    read_next = read_position;
+    if (drain) begin
+      read_next = write_level;
+    end else if (take_second_newest) begin
+      read_next = write_level - 3'd1;
+    end else if (take) begin
+      read_next = read_position + 3'd1;
+    end
+  end
+
+  // A start or a drain moves the read position by up to four words at once, so the Gray pointer
+  // that crosses into rx_clk follows it one step per cycle. Its first step comes at the same edge
+  // as the read position's.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       write_seen <= '0;
       toggle_seen <= 1'b0;
       overflow <= 1'b0;
+      read_position <= '0;
       read_gray <= '0;
     end else begin
       write_seen <= write_sync;
       toggle_seen <= toggle_sync;
       overflow <= toggle_sync ^ toggle_seen;
       if (flush) begin
+        read_position <= '0;
         read_gray <= '0;
-      end else if (drain) begin
-        read_gray <= write_sync;
-      end else if (take_second_newest) begin
-        read_gray <= gray_of(write_level - 3'd1);
-      end else if (take) begin
-        read_gray <= gray_of(read_position + 3'd1);
+      end else begin
+        read_position <= read_next;
+        if (binary_of(read_gray) != read_next) begin
+          read_gray <= gray_of(binary_of(read_gray) + 3'd1);
+        end
       end
     end
   end
@@ -262,6 +277,14 @@ module lane_rx #(
   endproperty
 
   assert property (write_pointer_steps);
+
+  // The read pointer also crosses one Gray step at a time, and only the flush moves it further.
+  property read_pointer_steps;
+    @(posedge core_clk) disable iff (!core_rst_n)
+    read_gray != $past(read_gray) && read_gray != gray_of(binary_of($past(read_gray)) + 3'd1) |-> $past(flush);
+  endproperty
+
+  assert property (read_pointer_steps);
 
   // The word is selected by the aligner's running state, which must agree with its take.
   take_while_running: assert property (@(posedge core_clk) disable iff (!core_rst_n) take |-> running);

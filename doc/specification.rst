@@ -547,11 +547,11 @@ timing loop                    the phase is read in visit cycle -1, and its next
                                loop closes in 8 cycles, the channel's revisit
 phase                          17 bits hold one sample either side of zero at 2^16 per sample, which leaves
                                2^10 steps per 1/64 sample for the loop's proportional and integral terms
-core outline                   the macros take 2.095 mm2; with the synthesized cell area at RTL freeze the core
-                               was sized for 46% utilization at a width of 1.6 times its height, and that outline
-                               (die 2,981.46 x 1,863.415 um) is kept
+core outline                   the macros take 2.095 mm2, and with the cells of the 10 ns netlist they fill 46.3% of
+                               a core of 680 rows that is 1.6 times as wide as it is tall (die 2,992.96 x 1,870.6 um,
+                               within 1% of the die area fixed at RTL freeze)
 macro gaps                     four 479.78 um delay banks and one 683.1 um tap bank in a row, 20 um in from each
-                               core edge, leave gaps of about 79 um, above the 60 um seen to route on this kit
+                               core edge, leave gaps of about 80 um, above the 60 um seen to route on this kit
 ============================== =====================================================================================
 
 Test

@@ -19,11 +19,12 @@ export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/$(sram).lef)
 export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(sram).gds)
 
 # floorplan
-# The outline is the one fixed at RTL freeze, where the core took the synthesized cells and the
-# macros at 46% and was 1.6 times as wide as it is tall, with side margins 1.6 times the top and
-# bottom ones. It is given by its corners, so that later RTL keeps the same die.
-export DIE_AREA = 0 0 2981.46 1863.415
-export CORE_AREA = 16.1 10.88 2965.16 1852.32
+# The core takes the synthesized cells and the macros of the 10 ns netlist at 46.0% to 46.5%, and
+# core and die are 1.6 times as wide as they are tall. The die stays within 1% of the area fixed
+# at RTL freeze, which leaves room for 680 rows. It is given by its corners, so that later RTL
+# keeps the same die.
+export DIE_AREA = 0 0 2992.96 1870.6
+export CORE_AREA = 14.72 10.88 2978.5 1860.48
 export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl

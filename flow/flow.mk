@@ -319,18 +319,23 @@ equivalence: ci-flow
 	    $(call run_layout,$(PROJECT_ROOT)/flow/write_netlist.tcl,$(FLOW_WORK)/rae_global_place.v.log)
 	$(call run_equivalence,$(DESIGN_FILES),$(FLOW_WORK)/rae_global_place.v,$(EQUIV_WORK))
 
-# $(call check_floorplan,def,log)
+# $(call check_floorplan,def,log[,netlist])
 define check_floorplan
-DEF=$(1) NETLIST=$(SYNTH_NETLIST) CONFIG=$(PROJECT_ROOT)/flow/config.mk LEFS='$(SYNTH_LEFS)' \
+DEF=$(1) NETLIST=$(if $(3),$(3),$(SYNTH_NETLIST)) CONFIG=$(PROJECT_ROOT)/flow/config.mk LEFS='$(SYNTH_LEFS)' \
     $(call run_layout,$(PROJECT_ROOT)/scripts/check_floorplan.tcl,$(2))
 endef
 
-# The floorplan check must fail on the placed design with one macro flipped.
+# The floorplan check must fail on the placed design with one macro flipped, on a netlist with one
+# delay bank more, and on a shorter period.
 floorplan-check-fails: ci-flow
 	sed -f $(PROJECT_ROOT)/tests/cases/flipped_macro.sed $(FLOW_WORK)/rae_global_place.def > $(FLOW_WORK)/flipped_macro.def
 	! cmp -s $(FLOW_WORK)/rae_global_place.def $(FLOW_WORK)/flipped_macro.def
 	! $(call check_floorplan,$(FLOW_WORK)/flipped_macro.def,$(FLOW_WORK)/flipped_macro.log)
 	grep -F 'g_engine\[0\].u_engine.u_bank_odd.u_macro is R0, not MX' $(FLOW_WORK)/flipped_macro.log
+	sed '$$i sky130_sram_2kbyte_1rw1r_32x512_8 extra_bank ();' $(SYNTH_NETLIST) > $(FLOW_WORK)/extra_bank.v
+	! cmp -s $(SYNTH_NETLIST) $(FLOW_WORK)/extra_bank.v
+	! $(call check_floorplan,$(FLOW_WORK)/rae_global_place.def,$(FLOW_WORK)/extra_bank.log,$(FLOW_WORK)/extra_bank.v)
+	grep -F 'not 46.0% +- 0.5%' $(FLOW_WORK)/extra_bank.log
 	sed 's/-period $$core_period /-period [expr {0.88 * $$core_period}] /' $(PROJECT_ROOT)/constraints/func.sdc > $(FLOW_WORK)/short_period.sdc
 	! cmp -s $(PROJECT_ROOT)/constraints/func.sdc $(FLOW_WORK)/short_period.sdc
 	! $(call BOUND_SETTINGS,$(FLOW_WORK)/short_period.sdc) \

@@ -54,8 +54,6 @@ foreach {side margin} [list \
 }
 
 # utilization at the floorplan, from the synthesized netlist
-# The outline was fixed at RTL freeze, where the synthesized cells and the macros took 46% of the
-# core, and later netlists keep it. The 100 MHz grade's netlist is larger, so the band reaches 48%.
 set area 0.0
 set file [open $::env(NETLIST)]
 foreach line [split [read $file] \n] {
@@ -66,7 +64,8 @@ foreach line [split [read $file] \n] {
 }
 close $file
 set utilization [expr {100 * $area / ($core_width * $core_height)}]
-check {$utilization >= 45.5 && $utilization <= 48.0} "floorplan utilization is [format %.2f $utilization]%"
+puts "floorplan utilization [format %.2f $utilization]%"
+check {abs($utilization - 46.0) <= 0.5} "floorplan utilization is [format %.2f $utilization]%, not 46.0% +- 0.5%"
 
 # macros
 proc macro {pattern} {

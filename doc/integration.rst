@@ -171,7 +171,7 @@ Lane Pins, west to east                                          Position (um)  
 3    rx_data3[7:4], rx_frame3, rx_clk3, rx_servo3, rx_data3[3:0] x = 1899.57 to 1991.57 9.20
 ==== =========================================================== ====================== ==========
 
-Each lane has 10 pins (lanes 1 and 2) or 11 pins (lanes 0 and 3, which carry rx_servo0 and rx_servo3). The input window of 3.0 ns either side of each rx_clkk edge is counted at the block's pins, and the per-lane capture skew inside the block is held to 0.6 ns. The board's traces and the chip's routes of one lane must therefore be matched to each other from the AFE to the block's pins.
+Each lane has 10 pins (lanes 1 and 2) or 11 pins (lanes 0 and 3, which carry rx_servo0 and rx_servo3). The input window of 3.0 ns either side of each rx_clkk edge is counted at the block's pins, and the per-lane capture skew inside the block is held to 0.6 ns. The board's traces and the chip's routes of one lane must therefore be matched to each other from the AFE to the block's pins. All four AFEs must put bit 7 of their samples on the same kind of rx_clk edge, because a lane whose bit 7 comes on a rising edge is written one core_clk cycle later, and the lanes are then aligned only to within two core_clk cycles (specification, section Lane aligner).
 
 Clocks
 ------

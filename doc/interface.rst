@@ -17,7 +17,7 @@ rx_clk0 .. rx_clk3                    in    1                 40 MHz forwarded c
 core_rst_n                            in    1      async      core reset, active low
 buf_rst_n                             in    1      async      buf_clk reset, active low
 rx_rst_n0 .. rx_rst_n3                in    1      async      reset of lane k's receiver, active low
-rx_frame0 .. rx_frame3                in    1      rx_clkk    high on bit 7 of every sample
+rx_frame0 .. rx_frame3                in    1      rx_clkk    high on bit 7 of every sample, on either edge
 rx_data0 .. rx_data3                  in    8      rx_clkk    bit-serial samples of readers 8k to 8k + 7, MSB first
 rx_servo0, rx_servo3                  in    1      rx_clk0/3  bit-serial servo samples
 bm_in_data, bm_in_be, bm_in_valid     in    145    buf_clk    buffer manager bus, input delay 4.0 ns
@@ -62,7 +62,7 @@ det_group equals the slot counter, so the groups come in the order 0 to 7 and re
 Track following
 ---------------
 
-trk_valid is high for one cycle once per servo frame, while lanes 0 and 3 are running. trk_position and trk_skew hold their values until the next such cycle. trk_position is the ratio of the interval between a forward and a backward stripe to the interval between two forward stripes, scaled by 65536. trk_skew is the arrival time at servo reader 0 less that at servo reader 3, in eighths of a sample, after the lane latencies are removed.
+trk_valid is high for one cycle once per servo frame, while lanes 0 and 3 are running. A measurement whose pulse was taken while both lanes ran is shown, even if one of them stops before its trk_valid cycle. trk_position and trk_skew are 0 after the core reset, and hold their values until the next such cycle. trk_position is the ratio of the interval between a forward and a backward stripe to the interval between two forward stripes, scaled by 65536. trk_skew is the arrival time at servo reader 0 less that at servo reader 3, in eighths of a sample, after the lane latencies are removed.
 
 Register port
 -------------
@@ -116,7 +116,7 @@ Phase                                           Seen by the requester           
 
 A transfer that the buf_clk side has acknowledged is never made again, however long the requester keeps reg_req high after reg_ack rises. The port withdraws its request to core_clk as soon as it sees the core reset while reg_ack is high.
 
-A request raised in the first buf_clk cycle after the release of either reset is accepted at the third buf_clk edge after the release, 20 to 30 ns after it, and its access is made exactly once. The first reg_ack after the release, for that request or for one that waited through a core reset, rises 120 to 141 ns after the release (figures of the model in the runs buf_reset and core_reset). After buf_rst_n the port does not wait for the acknowledge of a cut-off access to be seen low, since its synchronizer starts low. The 40 ns minimum makes this safe. The cut-off access decides its acknowledge on a request sampled at most 50 ns after buf_rst_n was asserted, and that acknowledge has fallen 37.5 ns after it, while the new request rises no earlier than 60 ns after it. A shorter pulse of buf_rst_n can let the new transfer complete on the acknowledge of the cut-off access, without its own access.
+A request raised in the first buf_clk cycle after the release of either reset is accepted at the third buf_clk edge after the release, 20 to 30 ns after it, and its access is made exactly once. The first reg_ack after the release, for that request or for one that waited through a core reset, rises more than 120 ns and at most 142.5 ns after the release in the 80 MHz grade, and more than 100 ns and at most 120 ns after it in the 100 MHz grade. After a core reset the core logic leaves reset at the second core_clk edge after the release, the core_clk acknowledge rises seven core_clk cycles later, and reg_ack rises at the third buf_clk edge after that. After buf_rst_n the core_clk acknowledge rises more than six and at most seven core_clk cycles after the request is accepted, and reg_ack again at the third buf_clk edge after it, which falls within the same bounds. After buf_rst_n the port does not wait for the acknowledge of a cut-off access to be seen low, since its synchronizer starts low. The 40 ns minimum makes this safe. The cut-off access decides its acknowledge on a request sampled at most 50 ns after buf_rst_n was asserted, and that acknowledge has fallen 37.5 ns after it, while the new request rises no earlier than 60 ns after it. A shorter pulse of buf_rst_n can let the new transfer complete on the acknowledge of the cut-off access, without its own access.
 
 Register map
 ------------
@@ -128,11 +128,13 @@ Address  Register          Access Fields
 ======== ================= ====== ==============================================================================
 0x000    ID                R      0x52414531
 0x001    CONTROL           RW     [3:0] lane enable, reset 0xF
-0x002    COMMAND           W      [0] swap: exchange the live and shadow tap banks and copy the current band
+0x002    COMMAND           W      [0] swap: exchange the live and shadow tap banks and copy the current band;
+                                  reads as zero
 0x003    STATUS            R      [3:0] lane running, [4] tap copy busy, [5] bank B is live, [11:8] band
 0x004    LOOP              RW     [2:0] kp, reset 2; [6:4] ki, reset 3
-0x005    SERVO             RW     [7:0] pulse threshold, reset 64; [27:16] band hysteresis, reset 256
-0x006    TRACK             R      [15:0] trk_position, [31:16] trk_skew
+0x005    SERVO             RW     [7:0] pulse threshold, unsigned, reset 64, so a value above 127 finds no
+                                  positive pulse; [27:16] band hysteresis, reset 256
+0x006    TRACK             R      [15:0] trk_position, [31:16] trk_skew, 0 after the core reset
 0x008+k  LANE k            R/W    [7:0] overflows, [15:8] underruns, [19:16] latency, [20] running;
                                   a write of any value clears both counts
 0x040+i  HEAD_OFFSET i     RW     [13:0] head offset of channel i in 1/64 sample, reset 0
@@ -162,6 +164,8 @@ swap and band change in one cycle                         one copy, of the new b
 read of PHASE or FREQUENCY while the loop updates it      the value held in the access cycle; an update at its end is seen by the next read
 write to HEAD_OFFSET or READER_POSITION                   the channel's base delay uses it from the visit whose cycle -3 follows the write
 write to CONTROL clearing a lane's enable                 the lane stops at its next slot 0, its engine clock stops 32 cycles later
+read of LANE k or STATUS in the cycle in which lane k      the value before the change, which the next read sees
+starts, stops, counts or takes a new latency
 write to TAPS, HEAD_OFFSET or READER_POSITION of a lane   the access reaches the stopped engine, because its clock gate opens for it
 that is stopped
 request while buf_rst_n is asserted                       not allowed, because the port still loads the request's address and data,

@@ -79,7 +79,7 @@ Start
 
 A lane that is stopped, enabled and not flushed starts at a slot 0 in which its FIFO holds at least two words. It takes the second newest word, and the newest stays in the FIFO as a reserve, so the read position becomes the write pointer less one. The word taken at the start is the first word of the lane's new delay-line history.
 
-The lane's latency, in eighths of a sample, is the slot in which the newest word became visible, where a word that became visible in the slot 0 of the start itself counts as 8, and a word that was already visible at the slot 0 before counts as 0. The latency is therefore 1 to 8 in normal operation, and stays fixed until the next start. Words taken by a lane are ``16 - latency`` cycles old, so adding the latency to every channel's delay aligns the lanes to within one core_clk cycle.
+The lane's latency, in eighths of a sample, is the slot in which the newest word became visible, where a word that became visible in the slot 0 of the start itself counts as 8, and a word that was already visible at the slot 0 before counts as 0. The latency is therefore 1 to 8 in normal operation, and stays fixed until the next start. Words taken by a lane are ``16 - latency`` cycles old, so adding the latency to every channel's delay aligns the lanes to within one core_clk cycle, if every AFE puts bit 7 of its samples on the same kind of rx_clkk edge. A sample whose bit 7 is on a rising edge ends on a falling edge, and by the Framing rule it is written half an rx_clkk period, one core_clk cycle, later than a sample whose bit 7 is on a falling edge. Lanes whose AFEs differ in this are aligned to within two cycles.
 
 A stopped lane whose enable bit is clear never starts, and its FIFO is drained in every cycle. A running lane whose enable bit is clear at a slot 0 stops there, and is drained in that cycle instead of taking a word, so its write side sees the entry freed as early as a take would have freed it. A stopped lane that is enabled starts at the first slot 0 with two words waiting, so its FIFO cannot fill up.
 
@@ -88,7 +88,7 @@ Running
 
 A running lane takes its oldest word at every slot 0. If the FIFO is empty at a slot 0, an underrun is counted, the lane takes nothing and becomes stopped. No underrun is counted at a slot 0 where the lane is disabled or flushed.
 
-An overflow event seen while the lane is running and not flushed is counted. The lane then stops in the cycle of the event and its FIFO is drained in that cycle, because the dropped word breaks the sequence of the words that wait. It starts again on two fresh words. A flush stops the lane in the cycle it is seen, and a lane whose enable bit is clear at a slot 0 stops there. Clearing the bit therefore stops the lane at its next slot 0, unless the bit is set again before it. A write to the LANE register clears the counts even if a count would increment in the same cycle.
+An overflow event seen while the lane is running and not flushed is counted. An overflow event in a slot 0 stops the lane before it takes a word. The lane then stops in the cycle of the event and its FIFO is drained in that cycle, because the dropped word breaks the sequence of the words that wait. It starts again on two fresh words. A flush stops the lane in the cycle it is seen, and a lane whose enable bit is clear at a slot 0 stops there. Clearing the bit therefore stops the lane at its next slot 0, unless the bit is set again before it. A write to the LANE register clears the counts even if a count would increment in the same cycle.
 
 Each lane keeps a sample index, an 8-bit count of the words it has taken since the core reset. The word taken in a period carries the current index, and the index then increments. It also keeps the number of words taken since its last start, which saturates at 255. In the period of a start this number is 0.
 
@@ -266,6 +266,8 @@ The loop filter has the gains kp and ki (0 to 7) of the LOOP register:
 
 ``S = P + (e << kp) + (F' >>> 8)``
 
+The loop step uses kp and ki as the LOOP register holds them in visit cycle 6.
+
 The sign is such that a sampling point late on the signal gives a positive ``e`` on average, which increases ``P`` and so the delay, and moves the read position earlier.
 
 Phase wrap
@@ -312,14 +314,14 @@ Copy
 
 The first read of a copy is issued in the cycle after the one at whose end the live bank or the band changed. Channel ``j`` (0 to 31) is read through port 1 of the live bank in copy cycle ``j``, the word is registered at the end of the next cycle, and it is written into channel ``j``'s tap flops at the end of the cycle after that. A channel therefore changes its whole tap set at once, between two of its samples. The copy is busy from its first read cycle to its last write cycle.
 
-If a swap or a band change occurs during a copy, the copy starts again from channel 0 in the next cycle, with the band and live bank as they then are, and words already read but not yet written are dropped. Register writes to the shadow bank never meet a copy, which reads only the live bank.
+If a swap or a band change occurs during a copy, the copy starts again from channel 0 in the next cycle, with the band and live bank as they then are, and words already read but not yet written are dropped. The word written at the end of that cycle is kept. Register writes to the shadow bank never meet a copy, which reads only the live bank.
 
 Servo decoder
 -------------
 
 The servo decoder (``servo_dec``) uses the servo samples of lanes 0 and 3. It works in periods in which both lanes took a word. In other periods it holds its state, and a start of either lane clears the whole pulse history of both readers.
 
-The servo pattern has forward and backward stripes. A forward stripe gives a positive pulse and a backward stripe a negative pulse. A positive pulse is a sample ``v >= threshold`` whose previous sample on the same reader was below the threshold. A negative pulse is a sample ``v <= -threshold`` whose previous sample was above ``-threshold``. The previous sample after a start is taken as zero.
+The servo pattern has forward and backward stripes. A forward stripe gives a positive pulse and a backward stripe a negative pulse. Pulses are found in the period's first cycle (slot 1), with the threshold held then. A positive pulse is a sample ``v >= threshold`` whose previous sample on the same reader was below the threshold. A negative pulse is a sample ``v <= -threshold`` whose previous sample was above ``-threshold``. The previous sample after a start is taken as zero.
 
 A pulse's time, in eighths of a sample and modulo 2^16, is ``8 * period + latency`` of its lane, which removes the lanes' different latencies. Intervals are therefore taken modulo 8192 periods.
 
@@ -330,7 +332,7 @@ On reader 0, a positive pulse that follows a positive pulse and a negative pulse
 
 ``position = min(65535, floor(A * 65536 / B))``
 
-computed by a sequential divider in 16 cycles. A negative pulse before any positive pulse is ignored, and a later negative pulse replaces an earlier one.
+computed by a sequential divider in 16 cycles. A negative pulse before any positive pulse is ignored, and a later negative pulse replaces an earlier one. The negative pulse must come after the earlier positive pulse, because each positive pulse clears it.
 
 Skew
 ~~~~
@@ -340,7 +342,7 @@ When the position is measured, the skew is ``D = t0 - t3``, taken as a signed 16
 Outputs and band
 ~~~~~~~~~~~~~~~~
 
-trk_valid is high for one cycle, and trk_position and trk_skew take the new values, in the cycle 17 cycles after the first cycle of the period in which the pulse was taken (the cycle with slot 1). The band is updated at the end of that cycle: with ``b`` the current band and ``c = position >> 12``, the band becomes ``c`` if ``c > b`` and ``position >= 4096 (b + 1) + hysteresis``, or if ``c < b`` and ``position < 4096 b - hysteresis``. A band change starts a tap copy. The band is 0 after reset.
+trk_valid is high for one cycle, and trk_position and trk_skew take the new values, in the cycle 17 cycles after the first cycle of the period in which the pulse was taken (the cycle with slot 1). The band is updated at the end of that cycle, with the hysteresis held in that cycle. With ``b`` the current band and ``c = position >> 12``, the band becomes ``c`` if ``c > b`` and ``position >= 4096 (b + 1) + hysteresis``, or if ``c < b`` and ``position < 4096 b - hysteresis``. A band change starts a tap copy. The band is 0 after reset.
 
 Register port
 -------------

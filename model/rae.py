@@ -241,6 +241,7 @@ class Core:
         self.write_sync = [[0, 0, 0] for _ in range(4)]
         self.toggle_sync = [[0, 0, 0, 0] for _ in range(4)]
         self.rx_reset_sync = [[0, 0] for _ in range(4)]
+        self.read_position = [0] * 4
         self.read_pointer = [0] * 4
         self.running = [False] * 4
         self.visible_slot = [0] * 4
@@ -556,7 +557,7 @@ class Core:
     def align(self, k, c, s):
         block = self.block
         write_pointer = ungray(self.write_sync[k][2])
-        fill = (write_pointer - self.read_pointer[k]) & 7
+        fill = (write_pointer - self.read_position[k]) & 7
         flush = not self.rx_reset_sync[k][1]
         event = self.toggle_sync[k][2] != self.toggle_sync[k][3]
         enabled = (self.enable >> k) & 1
@@ -566,34 +567,43 @@ class Core:
 
         if flush:
             self.running[k] = False
-            self.read_pointer[k] = write_pointer
+            self.read_position[k] = 0
         elif event and running:
             # the dropped word breaks the sequence of the waiting words, so they are drained
             self.overflows[k] = min(255, self.overflows[k] + 1)
             block.lane_log.append((c, k, 'overflow'))
             self.running[k] = False
-            self.read_pointer[k] = write_pointer
+            self.read_position[k] = write_pointer
         elif s == 0 and running:
             if not enabled:
+                # drained at the stop, so that the write side sees the entry freed as a take frees it
                 self.running[k] = False
+                self.read_position[k] = write_pointer
                 block.lane_log.append((c, k, 'disabled'))
             elif fill == 0:
                 self.underruns[k] = min(255, self.underruns[k] + 1)
                 self.running[k] = False
                 block.lane_log.append((c, k, 'underrun'))
             else:
-                word = block.lanes[k].fifo[self.read_pointer[k] & 3]
-                self.read_pointer[k] = (self.read_pointer[k] + 1) & 7
+                word = block.lanes[k].fifo[self.read_position[k] & 3]
+                self.read_position[k] = (self.read_position[k] + 1) & 7
                 take = True
         elif s == 0 and enabled and fill >= 2:
             word = block.lanes[k].fifo[(write_pointer - 2) & 3]
-            self.read_pointer[k] = (write_pointer - 1) & 7
+            self.read_position[k] = (write_pointer - 1) & 7
             self.latency[k] = 8 if self.visible_cycle[k] == c else self.visible_slot[k]
             self.running[k] = True
             take = start = True
             block.lane_log.append((c, k, 'start latency %d' % self.latency[k]))
         elif not running and not enabled:
-            self.read_pointer[k] = write_pointer
+            self.read_position[k] = write_pointer
+
+        # A start or a drain moves the read position by several words, so the Gray pointer that
+        # crosses into rx_clk follows it one step per cycle.
+        if flush:
+            self.read_pointer[k] = 0
+        elif self.read_pointer[k] != self.read_position[k]:
+            self.read_pointer[k] = (self.read_pointer[k] + 1) & 7
 
         if s == 0:
             self.out_run[k] = take

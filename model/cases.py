@@ -363,7 +363,7 @@ def rate_offset():
 
 
 def clock_offset():
-    case = Case('clock_offset', 110, 19)
+    case = Case('clock_offset', 190, 19)
     case.rx_period[1] = scaled(24900)
     case.rx_period[2] = scaled(25100)
     # odd first edges keep the two clocks off the edges of the others
@@ -388,7 +388,62 @@ def clock_offset():
     case.stimulus()
     lane_reads(case, buf_count(105 * US))
     case.settle()
+    lane_one_stops(case, 110 * US // CORE_PERIOD)
     return case
+
+
+def lane_one_stops(case, after):
+    """Stops of the fast lane 1 after a cycle: three at a full FIFO, each enabled again a few cycles
+    after the stop, and one whose start finds three words waiting."""
+    block = case.block
+    expected = []
+    gaps = []
+    reads = []
+
+    def edge(cycle):
+        return block.cycles.index(cycle) + 1
+
+    # In the last stretch before an overflow the write side counts four words until each take
+    # reaches it. A lane disabled at a take must then be drained in the slot 0 of its stop, or the
+    # word that arrives about 7 cycles later is dropped as if the FIFO were full. Enabled again 7 to
+    # 9 cycles after the stop, it must start 24 cycles after it. The access of the next transfer
+    # comes at least 15 cycles after one in a slot 0 at 80 MHz and 16 at 100 MHz, so gaps of 5 and
+    # 6 cycles can't be made, and the first gap is 8 cycles at 100 MHz.
+    for gap in (7, 8, 9):
+        overflow = min(c for c, k, what in block.lane_log if k == 1 and what == 'overflow' and c > after)
+        stretch = max(c for c, slot in block.visible_log[1] if c < overflow)
+        take = 8 * ((stretch + overflow) // 16)
+        stop = take + 8
+        at = block.core_times[edge(take) - 1]
+        case.write(buf_count(at - 30 * CORE_PERIOD), 0x001, 0xD, tag='lane 1 off at a take', target=edge(take))
+        on = case.write(buf_count(at + 6 * CORE_PERIOD), 0x001, 0xF, tag='lane 1 on', target=edge(stop + gap))
+        read = case.read(buf_count(at + 20 * CORE_PERIOD), 0x009, tag='LANE 1 after the start', target=edge(stop + 25))
+        block = case.settle()
+        expected += [(stop, 'disabled'), (stop + 24, 'start latency 2')]
+        gaps.append(on.access_cycle - stop)
+        reads.append(read.access_cycle - stop)
+        case.notes.append('lane 1 off at the take of cycle %d, on in cycle %d (stop + %d)'
+                          % (take, on.access_cycle, gaps[-1]))
+        after = stop + 24
+
+    # In the period before the first slot 0 at which a word becomes visible, two words become
+    # visible, so a lane enabled 20 cycles before that slot 0 starts there with three words waiting.
+    first = min(c for c, slot in block.visible_log[1] if slot == 0 and c > after)
+    take = first - 48
+    at = block.core_times[edge(take) - 1]
+    case.write(buf_count(at - 30 * CORE_PERIOD), 0x001, 0xD, tag='lane 1 off', target=edge(take))
+    on = case.write(buf_count(at + 20 * CORE_PERIOD), 0x001, 0xF, tag='lane 1 on', target=edge(first - 20))
+    block = case.settle()
+    expected += [(take + 8, 'disabled'), (first, 'start latency 8')]
+    case.notes.append('lane 1 off from cycle %d, on in cycle %d, starts on three words in cycle %d'
+                      % (take + 8, on.access_cycle, first))
+
+    log = [(c, what) for c, k, what in block.lane_log if k == 1 and c > expected[0][0] - 8]
+    if log != expected or on.access_cycle != first - 20 or not all(5 <= gap <= 9 for gap in gaps):
+        block.problem('lane 1 from cycle %d: %s after gaps of %s cycles, not %s'
+                      % (expected[0][0], log, gaps, expected))
+    if reads != [25] * len(reads):
+        block.problem('LANE 1 read %s cycles after the stops, not 25' % reads)
 
 
 def afe_off():

@@ -41,7 +41,7 @@ ci-early: ci-flow
 
 ci: model-check ci-signoff ci-flow floorplan-check floorplan-check-fails placed-checks-fails equivalence ci-early \
     reset-unknowns reset-unknowns-fails loop-saturation loop-saturation-fails tap-gates tap-gates-fails \
-    canceller-formula canceller-formula-fails reset-bypass reset-bypass-fails \
+    canceller-formula canceller-formula-fails reset-bypass reset-bypass-fails lane-fifo-fails \
     loop-step-equivalence loop-step-equivalence-fails canceller-side-by-side canceller-side-by-side-fails \
     loop-step-side-by-side loop-step-side-by-side-fails lane-align-side-by-side lane-align-side-by-side-fails
 

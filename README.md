@@ -70,7 +70,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It takes about six minutes (369 s from a fresh clone at commit e64d12e with an empty HOME). It runs the reference model's self-check, the sign-off of the sources, bench, coverage and mutants at 80 MHz and of the design and bench at 100 MHz, the flow through the electrical repair of the placement at 100 MHz with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, the floorplan and scan targets, and the placed setup slack before timing repair within 5% of the 10 ns period, which fails on constraints with a shorter period), the equivalence of the placed netlist with the RTL, the early sign-off of the placed design at 100 MHz, the four-state reset check, the unit benches of the loop saturation, the tap store's clock gates, the canceller against its formula and the reset synchronizers with their failure on mutants, the loop step's equivalence proof, and the side-by-side runs of the canceller, the channel state and the lane aligner against release 1.1's, each with its failure on faults. The flow and its checks run at the 100 MHz grade, which binds, and `GRADE=80` selects the 80 MHz constraints for the flow's checks.
+It takes about six minutes (369 s from a fresh clone at commit e64d12e with an empty HOME). It runs the reference model's self-check, the sign-off of the sources, bench, coverage and mutants at 80 MHz and of the design and bench at 100 MHz, the flow through the electrical repair of the placement at 100 MHz with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, the floorplan and scan targets, and the placed setup slack before timing repair within 5% of the 10 ns period, which fails on constraints with a shorter period), the equivalence of the placed netlist with the RTL, the early sign-off of the placed design at 100 MHz, the four-state reset check, the unit benches of the loop saturation, the tap store's clock gates, the canceller against its formula and the reset synchronizers with their failure on mutants, the bench run clock_offset's failure on the faults of the lane FIFO's read side, the loop step's equivalence proof, and the side-by-side runs of the canceller, the channel state and the lane aligner against release 1.1's, each with its failure on faults. The flow and its checks run at the 100 MHz grade, which binds, and `GRADE=80` selects the 80 MHz constraints for the flow's checks.
 
 | Target | What it does |
 |---|---|
@@ -90,6 +90,7 @@ It takes about six minutes (369 s from a fresh clone at commit e64d12e with an e
 | `make tap-gates`, `tap-gates-fails` | the unit bench of the tap store's clock gates and copies, and its failure on the mutant that holds bank A's port-1 gate open |
 | `make canceller-formula`, `canceller-formula-fails` | the four cancellers against the specification's formula with random taps on the array's edges, and its failure on engine 3's and engine 0's edge visit without the port |
 | `make reset-bypass`, `reset-bypass-fails` | each domain's reset alone in mode func and in test_mode, and its failure on lane 1's synchronizer without the bypass and on a synchronizer of one stage |
+| `make lane-fifo-fails` | the bench run clock_offset on copies of the lane receiver and aligner, failing on an aligner that drains a disabled lane only after its stop and on a receiver whose Gray read pointer jumps |
 | `make bank-paths` | the worst setup and hold of each delay bank's read data, read address and write port on the sign-off's extraction |
 | `make canceller-side-by-side`, `loop-step-side-by-side`, `lane-align-side-by-side` | release 1.1's canceller, channel state and lane aligner beside the current ones, each with a `-fails` target |
 | `make loop-step-equivalence`, `read-address-equivalence` | the equivalence proofs of release 1.1's loop step and release 1.2's read address (the second outside CI) |

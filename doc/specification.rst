@@ -664,7 +664,7 @@ reg_port.sv:133           reg_wdata of the internal bus    The mutant inverts th
 
 The lines and branches that the top-level runs leave uncovered are the saturation of F (chan_state.sv:345 and 348) and the saturation of the wrap counts at 255 (chan_state.sv:424 and 425), which the unit bench and the side-by-side run reach, the 8-bit saturations of the interpolator and the canceller (interp_engine.sv:238 and 239, xtalk_cancel.sv:273), which the workload's levels never reach, and the bypass of the reset synchronizers in scan test (reset_sync.sv:19), which the reset bypass bench reaches.
 
-The lane words load at every slot 0, whether or not the lane takes a word, so that their registers differ from those of release 1.1 in periods whose run bit is clear. ``make lane-align-side-by-side`` runs release 1.1's lane receivers and aligner beside the current ones on the same lane pins and core inputs for 400,000 core_clk cycles. Each lane sends samples back to back with random gaps and stray frame marks, at a rate that changes at random between 6% slow and 6% fast, so that its FIFO runs dry and overflows. The lane resets, the core reset, the lane enables and the register accesses change at random. Every output of the aligner and the receivers is compared in every cycle, and each lane word while its run bit is set. The run fails when it sees fewer than 20,000 words taken, or fewer than 20 starts, underruns, overflows, flushed or disabled slots. ``make lane-align-side-by-side-fails`` runs it on two faults in copies of lane_rx.sv and lane_align.sv, a word loaded at slot 1 and a start that takes the newest word, each of which fails.
+The lane words load at every slot 0, whether or not the lane takes a word, so that their registers differ from those of release 1.1 in periods whose run bit is clear. ``make lane-align-side-by-side`` runs release 1.1's lane receivers and aligner beside the current ones on the same lane pins and core inputs for 400,000 core_clk cycles. Each lane sends samples back to back with random gaps and stray frame marks, at a rate that changes at random between 6% slow and 6% fast, so that its FIFO runs dry and overflows. The lane resets, the core reset, the lane enables and the register accesses change at random. Release 1.1's aligner drained a disabled lane only from the cycle after its stop, so its copy is drained in the slot 0 of the stop as well. Every output of the aligner and the receivers is compared in every cycle, and each lane word while its run bit is set. The run fails when it sees fewer than 20,000 words taken, or fewer than 20 starts, underruns, overflows, flushed or disabled slots. ``make lane-align-side-by-side-fails`` runs it on two faults in copies of lane_rx.sv and lane_align.sv, a word loaded at slot 1 and a start that takes the newest word, each of which fails.
 
 RTL status
 ----------

@@ -6,12 +6,20 @@ LANE_ALIGN_CYCLES ?= 400000
 .PHONY: lane-align-side-by-side lane-align-side-by-side-fails
 
 # release 1.1's lane receiver and aligner, renamed so that they can run beside the current ones
-$(LANE_ALIGN_WORK)/release_1_1.sv:
+# Release 1.1 drained a disabled lane only from the cycle after its stop, and a word that arrived
+# just after the stop could then be dropped. Its copy is drained in the slot 0 of the stop as well,
+# so that this rule is the one difference allowed. The current receiver's Gray read pointer steps
+# behind the read position, which no compared output shows.
+$(LANE_ALIGN_WORK)/release_1_1.sv: tests/equivalence/lane_align.mk tests/equivalence/reference/lane_rx_1_1.sv \
+    tests/equivalence/reference/lane_align_1_1.sv
 	mkdir -p $(LANE_ALIGN_WORK)
 	sed 's/^module lane_rx #/module lane_rx_release #/' $(REFERENCE_RTL)/lane_rx_1_1.sv > $@.tmp
-	sed 's/^module lane_align (/module lane_align_release (/' $(REFERENCE_RTL)/lane_align_1_1.sv >> $@.tmp
+	sed -e 's/^module lane_align (/module lane_align_release (/' \
+	    -e 's/^  assign drain = (~lane_running & ~lane_enable) | overflow_event;$$/  assign drain = (~lane_enable \& (~lane_running | {4{slot_zero}})) | overflow_event;/' \
+	    $(REFERENCE_RTL)/lane_align_1_1.sv >> $@.tmp
 	grep -q '^module lane_rx_release #' $@.tmp
 	grep -q '^module lane_align_release (' $@.tmp
+	grep -q '^  assign drain = (~lane_enable & (~lane_running | {4{slot_zero}})) | overflow_event;$$' $@.tmp
 	mv $@.tmp $@
 
 # $(call lane_align_sources,folder,receiver,aligner) and $(call lane_align_run,folder,cache)

@@ -593,6 +593,8 @@ rx_rst_nk    rx_reset (each lane once, the others running)   rx_reset (the AFE s
 
 The servo run ends in a gap in the servo pattern that is longer than the 8192 periods over which pulse intervals are taken. No forward stripe follows the one at 179.5 us for 130 frames, and no backward stripe follows the 65th of them. The position is then measured over ``A = 65 * 64 + 6 = 4166`` and ``B = 130 * 64 - 8192 = 128`` periods, so it must saturate to 65535 and select band 15, although ``2A`` exceeds the divider's 13-bit remainder. Bands 1 and 15 are written into bank A, which goes live during the gap.
 
+The run clock_offset ends with four stops of lane 1, whose rx_clk1 runs 4000 ppm fast. Three come in the last stretch before an overflow, where the write side counts four words until each take reaches it. The lane is disabled by a write whose access cycle is a slot 0 at which it takes a word, enabled again 7, 8 and 9 cycles after its stop (8, 8 and 9 at 100 MHz), and must start 24 cycles after the stop with latency 2, which a read of LANE 1 in the next cycle checks. Gaps of 5 and 6 cycles can't be made, because the access of a transfer comes at least 15 cycles (16 at 100 MHz) after one in a slot 0. After the fourth stop the lane is enabled 20 cycles before a slot 0 at which three words wait, and starts there. The assertion read_pointer_steps holds the Gray read pointer to one step per cycle through these starts and drains. ``make lane-fifo-fails`` (in CI) runs clock_offset on a copy of lane_align.sv that drains a disabled lane only from the cycle after its stop, which fails the three reads of LANE 1, and on a copy of lane_rx.sv whose Gray read pointer jumps to the read position, which fails the assertion.
+
 On the RTL of release 1.2, the runs caught 26 of 30 mutants drawn over all modules and 17 of 20 drawn in control logic in the release's sign-off (run release-1.2), and 27 of 30 and 17 of 20 in run grade-2, on the RTL before the change of the lane words. They covered 98.8% of the lines and 97.1% of the branches. Seven mutants survived in one run or the other, for the reasons in the table below. Two of them change an output only for inputs that no top-level run applies, a nonzero R1 tap of channel 31 and test_mode high, and a unit bench catches each. One changes only power, and a unit bench catches it too. The other four change no output for any input that the interface specification allows, so no test can catch them. The sign-off's figures still count all seven, because the unit benches are not part of the sign-off.
 
 The loop frequency F reaches its limits only when the tape runs about 50% off the sample rate. The reference model, with the loop made unstable by kp 0 and ki 7, took F no further than 2.7 million of its 8.4 million in 400 us (``python3 tests/units/loop_reach.py``). The unit bench of the channel state (``make loop-saturation``, in CI) therefore drives two channel-state units alone, engines 0 and 3, and chooses each aligned sample so that the phase detector keeps its sign. It takes F of six channels per unit into both limits and back at every kp and ki, with the phase wrapping both ways, and compares the phase, the frequency, y_valid, y_lost, the delay and every register read in every cycle against the reference model's loop step. Its run fails when a channel misses a limit. ``make loop-saturation-fails`` runs it on three mutants of a copy of chan_state.sv, each of which fails. The clamp of the phase after a wrap is the only part of the loop step that it cannot reach, because one wrap always brings the sum back into range.

@@ -88,7 +88,7 @@ Running
 
 A running lane takes its oldest word at every slot 0. If the FIFO is empty at a slot 0, an underrun is counted, the lane takes nothing and becomes stopped. No underrun is counted at a slot 0 where the lane is disabled or flushed.
 
-An overflow event seen while the lane is running and not flushed is counted. An overflow event in a slot 0 stops the lane before it takes a word. The lane then stops in the cycle of the event and its FIFO is drained in that cycle, because the dropped word breaks the sequence of the words that wait. It starts again on two fresh words. A flush stops the lane in the cycle it is seen, and a lane whose enable bit is clear at a slot 0 stops there. Clearing the bit therefore stops the lane at its next slot 0, unless the bit is set again before it. A write to the LANE register clears the counts even if a count would increment in the same cycle.
+An overflow event seen while the lane is running and not flushed is counted. An overflow event in a slot 0 stops the lane before it takes a word. The lane then stops in the cycle of the event and its FIFO is drained in that cycle, because the dropped word breaks the sequence of the words that wait. It starts again on two fresh words. A flush stops the lane in the cycle it is seen, and a lane whose enable bit is clear at a slot 0 stops there, so clearing the bit stops the lane at its next slot 0. A write to the LANE register clears the counts even if a count would increment in the same cycle.
 
 Each lane keeps a sample index, an 8-bit count of the words it has taken since the core reset. The word taken in a period carries the current index, and the index then increments. It also keeps the number of words taken since its last start, which saturates at 255. In the period of a start this number is 0.
 

@@ -11,6 +11,7 @@ include flow/flow.mk
 include flow/handoff.mk
 include flow/spare_trial.mk
 include tb/bench.mk
+include tests/bench/lane_fifo.mk
 include scripts/checks.mk
 include tests/equivalence/lane_align.mk
 include tests/units/units.mk

@@ -448,7 +448,7 @@ Each lane's capture flops sit at its pins. The placer keeps them in a region of 
 Spare cells
 ~~~~~~~~~~~
 
-Spare cells are part of the floorplan, so that a fix found after the base layers are made can be made in metal alone. They are placed and fixed before the first placement, in 96 clusters of 13 cells (11 in a cluster that gives up its flops), and the placer, repair, resizing and fill work around them. The mix follows what the units are built of. Of the 40,763 cells of the synthesized netlist the most used gates are and-or and and-or-invert gates (a22o, a22oi, a21oi: 21%), nand2 (11%), or-and-invert gates (o21ai: 8%), xor2 and xnor2 (5%) and nor2 (3%), and a cluster has one of each of these kinds and a 2:1 mux, for which the and-or gates stand in at synthesis. Inverters and buffers come in two strengths, because repair adds most of them (17% of the routed cells) and a fix most often needs one. The 9,846 flops are scan flops without reset (sdfxtp, 55%) and with reset (sdfrtp, 44%), and a cluster has one of each unless it gives up its flops, as described below. The 80 set flops (sdfstp) and the four falling-edge capture flops are not matched, because a reset flop with inverters on its data input and output, or on its clock, does the same.
+Spare cells are part of the floorplan, so that a fix found after the base layers are made can be made in metal alone. They are placed and fixed before the first placement, in 96 clusters of 13 cells (11 in a cluster that gives up its flops), and the placer, repair, resizing and fill work around them. The mix follows what the units are built of. Of the 40,763 cells of release 1.2's synthesized netlist the most used gates are and-or and and-or-invert gates (a22o, a22oi, a21oi: 21%), nand2 (11%), or-and-invert gates (o21ai: 8%), xor2 and xnor2 (5%) and nor2 (3%), and a cluster has one of each of these kinds and a 2:1 mux, for which the and-or gates stand in at synthesis. Inverters and buffers come in two strengths, because repair adds most of them (17% of the routed cells) and a fix most often needs one. The 9,846 flops are scan flops without reset (sdfxtp, 55%) and with reset (sdfrtp, 44%), and a cluster has one of each unless it gives up its flops, as described below. The 80 set flops (sdfstp) and the four falling-edge capture flops are not matched, because a reset flop with inverters on its data input and output, or on its clock, does the same.
 
 ========================= ===================================================================
 Cluster cell              Kind
@@ -462,14 +462,14 @@ sdfxtp_1, sdfrtp_1        scan flops without and with reset
 conb_1                    tie cell of the cluster
 ========================= ===================================================================
 
-A cluster takes two adjacent rows about 26 um long. Its centres follow the bands. The middle band has four rows of 14 clusters, 202.5 um apart in y and 210.6 um in x, so two rows fall in each engine's loop half and two in the rest of the engine, and the spine lies between them. The south and north bands have one row of 12 clusters each, 245.8 um apart, and each of the eight channels between macros has two, at a quarter and three quarters of its height. A point of the middle band then lies at most 146 um from a cluster centre, and a point of the outer bands at most 136 um. Cells that repair puts beside a channel or a macro corner can lie a little farther, so the layout check allows 160 um. With one cluster at a channel's mid height, a repair buffer at its end lay 165 um from the nearest.
+A cluster takes two adjacent rows about 26 um long. Its centres follow the bands. The middle band has four rows of 14 clusters, 204.2 um apart in y and 211.7 um in x, so two rows fall in each engine's loop half and two in the rest of the engine, and the spine lies between them. The south and north bands have one row of 12 clusters each, 247.0 um apart, and each of the eight channels between macros has two, at a quarter and three quarters of its height. A point of the middle band then lies at most 147 um from a cluster centre, and a point of the outer bands at most 137 um. Cells that repair puts beside a channel or a macro corner can lie a little farther, so the layout check allows 160 um. With one cluster at a channel's mid height, a repair buffer at its end lay 165 um from the nearest.
 
 =================================== =================================
 Figure                              Value
 =================================== =================================
-clusters                            96, 62 of them with flops
-spare cells                         1,180 (1,084 logic, 96 ties), 124 of them flops
-area                                10,895 um2
+clusters                            96, 59 of them with flops
+spare cells                         1,174 (1,078 logic, 96 ties), 118 of them flops
+area                                10,723 um2
 =================================== =================================
 
 Every input of a spare cell is tied to its cluster's tie cell, low, except the flops' resets, which are tied high, and the flops' clocks. A spare flop's data input, scan input and scan enable are therefore held low, so it is on no scan chain and starts and ends no timed path. Outputs are left open. Cell names start with ``spare_`` and the cluster number, then the cell type (``spare_17_nand2_2``), so that a metal-only change can name them. The gates and tie cells are dont_touch, which keeps repair and buffer removal off them. The flops cannot be, because a dont_touch flop stops the tree builder, but with their inputs tied no repair reaches them. The layout check compares every spare's master, place, orientation and ties in the final layout with the plan, and traces each spare flop's clock back through the tree to its clock gate or clock port.
@@ -488,14 +488,14 @@ between macros                                                     bank write st
 
 A lane's receiver holds 400 to 444 registers. 376 to 420 of them are on rx_clkk: the capture flops, the framing, the word assembly and the FIFO's storage and write pointer. The other 24, on core_clk, are the FIFO's read position, its read pointer and the synchronizers. A fix to a lane is most likely in its framing or its write side, where its control lies, and needs an rx_clk flop, so the south band's clusters are on the lane's rx_clk.
 
-A spare flop far from every register of its clock would need a long new wire for its data and output and would add a lone leaf to the tree. After the first global placement, a cluster whose flops' clock reaches no other register within 160 um of the cluster's centre, the reach that the layout check allows, therefore gives up its flops and keeps its gates. The placement decides it, and the plan is written again. In release 1.3's layout 34 of the 96 clusters give up their flops, most of them in the north half of the middle band, in column 4 and at the ends of the outer bands, and 124 flops remain, each on a clock tree (run release-1.3).
+A spare flop far from every register of its clock would need a long new wire for its data and output and would add a lone leaf to the tree. After the first global placement, a cluster whose flops' clock reaches no other register within 160 um of the cluster's centre, the reach that the layout check allows, therefore gives up its flops and keeps its gates. The placement decides it, and the plan is written again. In release 1.4's layout 37 of the 96 clusters give up their flops, most of them in the north half of the middle band, in column 4 and at the ends of the outer bands, and 118 flops remain, each on a clock tree (run release-1.4).
 
 In release 1.3's first run the floorplan script connected only the inputs that the library marks as signal pins. A flop's clock pin is marked as a clock pin, so the 192 spare flops' clock pins were left open, not tied low as this section then said, and the sign-off's structure check counted them as undriven.
 
 Clock structure
 ---------------
 
-core_clk enters at the middle of the north edge. A root buffer below the pin drives a wire down the channel between engine columns 1 and 2 to 22 branch buffers in the middle band, and each branch buffer drives its own wire on met3 and met4 to one tap. The taps are the four engine clock gates (sky130_fd_sc_hd__sdlclkp_4, with a clock buffer beside each that takes its load) at their columns' branches, where the middle band's center line crosses the column, the four clock gates of the tap banks' ports, and one buffer for each group of ungated registers, a group in each band of each column where there are such registers. A spare flop on core_clk joins the group of its nearest register, so that no group holds spare flops alone, and in release 1.3.1 there are 12 groups. The tree builder makes only the leaf trees below the taps. Their leaf clusters hold at most 16 sinks and their wires may run up to 500 um between two cells of a tree. Left to its own choice, the tree builder gave an engine's leaves up to 32 registers and put an inverter pair on the way from the gate's buffer to the middle of the engine's registers in some placements and not in others, and the slowest engine set the whole trunk up to 0.33 ns later (run clock-3). The taps are then balanced three times, after the tree on placement estimates, on the first global routes, and on the routed layout extracted with the kit's slow-corner rules: a tap that ends early gets clock delay cells ahead of its branch buffer, and the sizes of the branch buffer and of the buffer that drives the leaf tree trim the rest. An engine's tap is judged on its registers alone, since its banks' branches are balanced to follow them. Run clock-tree-1 records the attempts that led to this trunk, and run clock-2 those that led to the bank branches.
+core_clk enters at the middle of the north edge. A root buffer below the pin drives a wire down the channel between engine columns 1 and 2 to 22 branch buffers in the middle band, and each branch buffer drives its own wire on met3 and met4 to one tap. The taps are the four engine clock gates (sky130_fd_sc_hd__sdlclkp_4, with a clock buffer beside each that takes its load) at their columns' branches, where the middle band's center line crosses the column, the four clock gates of the tap banks' ports, and one buffer for each group of ungated registers, a group in each band of each column where there are such registers. A spare flop on core_clk joins the group of its nearest register, so that no group holds spare flops alone, and in release 1.4 there are 11 groups. The tree builder makes only the leaf trees below the taps. Their leaf clusters hold at most 16 sinks and their wires may run up to 500 um between two cells of a tree. Left to its own choice, the tree builder gave an engine's leaves up to 32 registers and put an inverter pair on the way from the gate's buffer to the middle of the engine's registers in some placements and not in others, and the slowest engine set the whole trunk up to 0.33 ns later (run clock-3). The taps are then balanced three times, after the tree on placement estimates, on the first global routes, and on the routed layout extracted with the kit's slow-corner rules: a tap that ends early gets clock delay cells ahead of its branch buffer, and the sizes of the branch buffer and of the buffer that drives the leaf tree trim the rest. An engine's tap is judged on its registers alone, since its banks' branches are balanced to follow them. Run clock-tree-1 records the attempts that led to this trunk, and run clock-2 those that led to the bank branches.
 
 Each engine's clock gate also clocks that engine's two banks, and their clock pins are part of the engine's register tree, not of a separate macro tree, so that the banks and the engine registers that talk to them see the same insertion delay. Every bank clock pin is taken off before the tree is built. A pin with a leaf of the engine's tree whose driver lies within 100 um, which is the read port's pin of the even bank (clk1, on its north edge), is hung on that leaf once the tree is built. The other three pins of each engine lie 0.6 to 1.1 mm of wire from the engine's clock gate: the even bank's write port (clk0, on its south edge in the south band), and the odd bank's read port (clk1, on its south edge at the north end of the middle band) and write port (clk0, on its north edge in the north band). Each of these twelve pins gets a branch of its own from the engine's gated clock. A source buffer beside the gate drives a wire on met3 and met4 to a pin buffer 10 um off the macro edge, which drives the pin alone. The branch is balanced after the trunk, each time the trunk is balanced, against the mean insertion delay of the engine's registers at the slow corner: a delay cell ahead of the source buffer takes the bulk, and the sizes of the two buffers trim the rest to within 30 ps.
 

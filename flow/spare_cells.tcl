@@ -53,7 +53,7 @@ foreach blockage [$block getBlockages] {
 # A cluster's flops join the clock of the registers that the plan puts around it. Columns 0 to 3
 # hold the engines and the lanes, and column 4 the tap banks. In the middle band a column's engine
 # has its gated clock, and in the south band its lane has rx_clk, since nearly all of a lane's
-# registers (376 to 420 of 397 to 441) are on it. The register port's handshake under reg_ack has
+# registers (376 to 420 of 400 to 444) are on it. The register port's handshake under reg_ack has
 # buf_clk. The tap column, the rest of the north band and the channels between macros hold the
 # servo, the tap copy, the output registers and the bank write staging, on core_clk.
 set south_macros [lsort -integer -index 0 [lmap box $macros { expr {[$box yMin] < [$core yMax] / 2 ? [list [$box xMin] [$box xMax]] : [continue]} }]]

@@ -3,12 +3,12 @@ Hyannis-RAE integration notes
 
 ``rae`` is a flat hard block with a rectangular outline of width 1.6 times its height. Its signals use met1 to met4, and its power grid ends in horizontal met5 straps that the chip's grid meets at the block's west and east edges. The block has one instance per controller. It is delivered as the views below, which are built from the layout that the sign-off judged.
 
-Every figure in these notes names the run that gave it. Run release-1.3.1 is the release run of the block at commit e64d12e: its sign-off at the release bars at both grades from a clean checkout, the views built from that layout, and their comparison with the sign-off. Release 1.3.1 keeps the RTL, outline, pins, met5 straps and spare cells of release 1.3, and changes the core_clk leaf trees, the place of the lanes' delay cells and the timing models' input arcs. Runs views-1, views-2 and models-1 compared earlier views of the same outline and pins.
+Every figure in these notes names the run that gave it. Run release-1.4 is the release run of the block at commit {COMMIT}: its sign-off at the release bars at both grades from a clean checkout, the views built from that layout, and their comparison with the sign-off. Release 1.4 has a new outline of 2,992.96 x 1,870.6 um, in which the 10 ns netlist starts at 46.3% utilization and the die area stays within 1% of the one fixed at RTL freeze. The pins and the met5 straps moved with the outline. Release 1.4 also changes the read side of the lane FIFO. A lane disabled at a slot 0 is drained in that cycle, and the Gray read pointer crosses into rx_clk one step per core_clk cycle, which changes no timing at the ports. Everything else is as in release 1.3.1, the clock structure and the spare cell plan included. Runs views-1, views-2 and models-1 compared the views of earlier layouts, with the outline and pins of releases 1.1 to 1.3.1.
 
 Views
 -----
 
-``make views`` writes the views into build/handoff from the routed database, and ``make handoff`` adds the capture-skew report, the equivalence of the hand-off netlist with the RTL and the comparison of the netlist with supply pins with the sign-off's. The abstract and the six timing models, three for each mode, are also committed under views/, each naming in its first line the target that generates it. In runs views-1 and views-2 a second ``make views`` wrote every view again to the byte, and in run release-1.3.1 both sign-offs found the committed abstract and the models of both modes equal to the rebuilt ones.
+``make views`` writes the views into build/handoff from the routed database, and ``make handoff`` adds the capture-skew report, the equivalence of the hand-off netlist with the RTL and the comparison of the netlist with supply pins with the sign-off's. The abstract and the six timing models, three for each mode, are also committed under views/, each naming in its first line the target that generates it. In runs views-1 and views-2 a second ``make views`` wrote every view again to the byte, and in run release-1.4 both sign-offs found the committed abstract and the models of both modes equal to the rebuilt ones.
 
 ========================== ====== ============= ============================================================================
 File                       Mode   Corner        Use
@@ -35,11 +35,11 @@ pins.rst                   any    any           pin table by edge, written from 
 ==================== ========================================================================== =============
 Abstract             Content                                                                    Run
 ==================== ========================================================================== =============
-outline              2,981.46 x 1,863.415 um, class BLOCK                                       release-1.3.1
-north and south pins met2, 0.14 x 0.49 um, one rectangle each at the die edge                   release-1.3.1
-west and east pins   met3, 0.80 x 0.30 um, one rectangle each at the die edge                   release-1.3.1
-supply pins          VDD on 67 and VSS on 68 met5 straps, 1.6 um wide, x = 16.10 to 2,965.16 um release-1.3.1
-obstructions         li1 and met1 to met4 over the whole die, met5 open between the straps      release-1.3.1
+outline              2,992.96 x 1,870.6 um, class BLOCK                                         release-1.4
+north and south pins met2, 0.14 x 0.49 um, one rectangle each at the die edge                   release-1.4
+west and east pins   met3, 0.80 x 0.30 um, one rectangle each at the die edge                   release-1.4
+supply pins          VDD on 68 and VSS on 68 met5 straps, 1.6 um wide, x = 14.72 to 2,978.50 um release-1.4
+obstructions         li1 and met1 to met4 over the whole die, met5 open between the straps      release-1.4
 ==================== ========================================================================== =============
 
 The hand-off netlist with supply pins, rae.pg.v, holds the same cells as the netlist that the sign-off's LVS compares the GDS with, joined in the same way, and every supply pin of every cell is on VDD or VSS. ``make handoff`` checks this against the sign-off's own netlist of the layout (build/signoff/rae/layout/final.pg.v), once the sign-off's report shows that it read the same final DEF. Register names are compared after the renaming below.
@@ -63,54 +63,54 @@ minimum period       every clock pin                                  every cloc
 
 In mode ``func`` every reset enters a synchronizer of its own domain, so its release need not meet the recovery of any flop, and the func constraints bound it like a crossing, at 10 ns without hold. The model writer still writes the recovery at the synchronizers' own flops, and the setup at the synchronizers that carry core_rst_n and rx_rst_nk into other domains, as setup arcs on the reset pins. The func models therefore hold a setup arc from each reset to its own clock and from core_rst_n to buf_clk and each rx_clkk and from each rx_rst_nk to core_clk, and no hold, recovery or removal arcs.
 
-In test_mode the synchronizers are bypassed, so each reset acts directly on the reset pins of its domain's flops, and its release must meet their recovery and removal against that domain's clock. The model writer has no recovery or removal arcs of its own and writes those checks as setup and hold arcs. ``make views`` therefore measures the worst recovery and removal of each reset against each edge of each clock with the timer's own checks, in the session that writes the shift model, and scripts/handoff/model_arcs.py puts recovery and removal arcs in place of the setup arcs that stood for them. The setup arcs into the synchronizers of other domains stay. For these checks the exceptions that bound the resets are taken back, and the uncertainty is left to the chip, as in every other arc. Each arc counts from the block's pin, is a table over the transition at the clock pin, and is taken with the reset driven as the constraints drive it (sky130_fd_sc_hd__buf_4). The lane resets have arcs against both edges of rx_clkk, because each lane's capture flops take its falling edge. The figures below are those at an ideal clock edge. A negative removal allows the release before the clock edge.
+In test_mode the synchronizers are bypassed, so each reset acts directly on the reset pins of its domain's flops, and its release must meet their recovery and removal against that domain's clock. The model writer has no recovery or removal arcs of its own and writes those checks as setup and hold arcs. ``make views`` therefore measures the worst recovery and removal of each reset against each edge of each clock with the timer's own checks, in the session that writes the shift model, and scripts/handoff/model_arcs.py puts recovery and removal arcs in place of the setup arcs that stood for them. The setup arcs into the synchronizers of other domains stay. For these checks the exceptions that bound the resets are taken back, and the uncertainty is left to the chip, as in every other arc. Each arc counts from the block's pin, is a table over the transition at the clock pin, and is taken with the reset driven as the constraints drive it (sky130_fd_sc_hd__buf_4). The lane resets have arcs against both edges of rx_clkk, because each lane's capture flops take its falling edge. The figures below are those of run release-1.4 at an ideal clock edge. A negative removal allows the release before the clock edge.
 
 ========== ======== ======= ============ ============ ============ ============ ============ ============
 Reset      Clock    Edge    Recovery     Recovery     Recovery     Removal      Removal      Removal
                             ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95 ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
                             (ns)         (ns)         (ns)         (ns)         (ns)         (ns)
 ========== ======== ======= ============ ============ ============ ============ ============ ============
-core_rst_n core_clk rising  5.819        3.240        2.181        1.734        0.905        0.557
-buf_rst_n  buf_clk  rising  2.680        1.428        0.911        1.480        0.817        0.551
-rx_rst_n0  rx_clk0  rising  6.333        3.388        2.213        -4.418       -2.351       -1.532
-rx_rst_n0  rx_clk0  falling 6.195        3.318        2.170        -5.139       -2.766       -1.810
-rx_rst_n1  rx_clk1  rising  4.211        2.284        1.486        -1.628       -0.902       -0.590
-rx_rst_n1  rx_clk1  falling 4.091        2.217        1.435        -3.105       -1.702       -1.101
-rx_rst_n2  rx_clk2  rising  5.272        2.867        1.882        -2.789       -1.531       -1.013
-rx_rst_n2  rx_clk2  falling 5.108        2.776        1.816        -3.984       -2.190       -1.436
-rx_rst_n3  rx_clk3  rising  3.745        2.038        1.322        -1.371       -0.751       -0.480
-rx_rst_n3  rx_clk3  falling 3.568        1.950        1.265        -2.545       -1.418       -0.924
+core_rst_n core_clk rising  6.496        3.478        2.259        2.170        1.243        0.824
+buf_rst_n  buf_clk  rising  2.232        1.153        0.727        1.384        0.765        0.510
+rx_rst_n0  rx_clk0  rising  4.298        2.329        1.525        -3.246       -1.760       -1.150
+rx_rst_n0  rx_clk0  falling 4.134        2.241        1.468        -3.093       -1.698       -1.117
+rx_rst_n1  rx_clk1  rising  2.513        1.376        0.906        -1.441       -0.796       -0.523
+rx_rst_n1  rx_clk1  falling 2.362        1.310        0.864        -1.450       -0.835       -0.557
+rx_rst_n2  rx_clk2  rising  4.213        2.294        1.500        -2.842       -1.554       -1.017
+rx_rst_n2  rx_clk2  falling 4.103        2.239        1.460        -2.931       -1.627       -1.066
+rx_rst_n3  rx_clk3  rising  2.500        1.352        0.881        -1.480       -0.799       -0.516
+rx_rst_n3  rx_clk3  falling 2.302        1.253        0.818        -1.441       -0.807       -0.529
 ========== ======== ======= ============ ============ ============ ============ ============ ============
 
-core_rst_n's recovery is set at every corner by a flop of the detector outputs (det_lost_reg[3]), and its removal by a flop of its own synchronizer (u_core_reset.stage_q_reg[1]), which the pin reaches at once while core_clk arrives about 3 ns late at ss_100C_1v60. That flop is on a scan chain, so its removal matters in scan shift as well.
+core_rst_n's recovery is set by a flop of the register port's copy of ki (u_reg_port.ki_reg[1] at ss_100C_1v60 and tt_025C_1v80, ki_reg[2] at ff_n40C_1v95), and its removal at every corner by the first flop of its own synchronizer (u_core_reset.stage_q_reg[0]), which the pin reaches at once while core_clk arrives about 3 ns late at ss_100C_1v60. That flop is on a scan chain, so its removal matters in scan shift as well.
 
-The model writer gives every clock pin a minimum pulse width, high and low, as a table over the transition at the pin, and a minimum period. ``make views`` holds the pulse widths against the timer's own pulse-width checks at every register and SRAM clock pin, each counted back to the port as the port's width less the worst slack, and fails where a model asks for less. The models ask for 0.022 to 0.296 ns more than those checks, because the writer takes no credit for clock reconvergence pessimism. The pulse widths are the same in both modes.
+The model writer gives every clock pin a minimum pulse width, high and low, as a table over the transition at the pin, and a minimum period. ``make views`` holds the pulse widths against the timer's own pulse-width checks at every register and SRAM clock pin, each counted back to the port as the port's width less the worst slack, and fails where a model asks for less. The models of run release-1.4 ask for 0.027 to 0.305 ns more than those checks, because the writer takes no credit for clock reconvergence pessimism. The pulse widths are the same in both modes.
 
 ======== ============ ============ ============ ============ ============ ============
 Clock    High         High         High         Low          Low          Low
          ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95 ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
          (ns)         (ns)         (ns)         (ns)         (ns)         (ns)
 ======== ============ ============ ============ ============ ============ ============
-core_clk 1.753        1.320        1.167        1.343        1.176        1.103
-buf_clk  0.169        0.051        0.014        1.402        0.760        0.439
-rx_clk0  0.758        0.374        0.214        0.722        0.372        0.189
-rx_clk1  0.661        0.333        0.206        0.860        0.433        0.230
-rx_clk2  0.604        0.301        0.177        0.837        0.432        0.225
-rx_clk3  0.670        0.327        0.204        0.708        0.418        0.219
+core_clk 1.598        1.304        1.174        1.359        1.155        1.098
+buf_clk  0.629        0.315        0.191        0.956        0.503        0.268
+rx_clk0  0.691        0.340        0.188        0.787        0.408        0.213
+rx_clk1  0.752        0.382        0.239        0.743        0.379        0.188
+rx_clk2  0.760        0.374        0.214        0.766        0.384        0.201
+rx_clk3  0.682        0.334        0.207        0.711        0.417        0.221
 ======== ============ ============ ============ ============ ============ ============
 
-The only cells of the block that set a minimum period are the SRAM macros on core_clk, 1.791 ns for the delay banks and 1.956 ns for the tap banks. The standard cells set none. The minimum period that the writer gives each clock pin follows from the setup slack of the block's own paths on that clock under the mode's constraints (core_clk at ss_100C_1v60 in mode ``func``: 10 ns less the worst slack of 0.438 ns), so it lies above the macros' and differs between the modes with their uncertainty. ``make views`` fails where it lies below a macro's.
+The only cells of the block that set a minimum period are the SRAM macros on core_clk, 1.791 ns for the delay banks and 1.956 ns for the tap banks. The standard cells set none. The minimum period that the writer gives each clock pin follows from the setup slack of the block's own paths on that clock under the mode's constraints (core_clk at ss_100C_1v60 in mode ``func`` in run release-1.4: 10 ns less the worst slack of 0.252 ns), so it lies above the macros' and differs between the modes with their uncertainty. ``make views`` fails where it lies below a macro's.
 
 ======== ===================== ======================
 Clock    Minimum period, func  Minimum period, shift
          ss_100C_1v60 (ns)     ss_100C_1v60 (ns)
 ======== ===================== ======================
-core_clk 9.562                 10.462
-buf_clk  4.395                 5.295
-rx_clk0  5.984                 6.584
-rx_clk1  5.432                 6.333
-rx_clk2  6.049                 7.026
-rx_clk3  5.914                 6.853
+core_clk 9.748                 10.648
+buf_clk  4.735                 5.635
+rx_clk0  5.654                 6.637
+rx_clk1  5.568                 6.575
+rx_clk2  6.371                 7.571
+rx_clk3  5.879                 7.079
 ======== ===================== ======================
 
 The hand-off SDC files stand alone and source no other file. The sign-off counts the port budgets from the mean clock arrival at the registers of the routed tree. The hand-off files write those delays as numbers against the clock edge at the port, with the tree's late arrival in the -max delays and its early arrival in the -min delays. They therefore differ from corner to corner, and each must be read with the parasitics of its own corner. They carry the block's own on-chip variation, 5% on cells and wires and 10% on the SRAM macros.
@@ -122,42 +122,42 @@ Pins
 
 The lane pins lie on the south edge, facing the AFE parts by the south pad row. The buffer manager's bus enters on the west edge and leaves on the east edge, in the middle third of each, with every bit at the same height on both edges. Everything else is on the north edge: the register port west of the clocks and resets, which sit at the middle of the edge, and the detector, track-following and test pins east of them.
 
-The positions below are the centres of the pin rectangles in the abstract of run release-1.3.1, the same as in releases 1.1, 1.2 and 1.2.1, in um from the lower left corner of the die along the pin's edge. ``make views`` writes the same tables into build/handoff/pins.rst.
+The positions below are the centres of the pin rectangles in the abstract of run release-1.4, in um from the lower left corner of the die along the pin's edge. ``make views`` writes the same tables into build/handoff/pins.rst. The pins are placed by the rule of releases 1.1 to 1.3.1, so they moved with release 1.4's outline. Along their edges the north pins moved by 5.98 um and the west and east pins by 3.40 to 4.08 um. On the south edge lane 0 moved 1.38 um to the west, and lanes 1 to 3 moved 2.30 to 9.66 um to the east.
 
 ===== ================== ===== ======================================= ==========
 Edge  Pins               Layer Position (um)                           Pitch (um)
 ===== ================== ===== ======================================= ==========
-north reg_req            met2  x = 700.81
-north reg_write          met2  x = 710.01
-north reg_addr[11:0]     met2  x = 820.41 (bit 0) to 719.21 (bit 11)   9.20
-north reg_wdata[31:0]    met2  x = 1114.81 (bit 0) to 829.61 (bit 31)  9.20
-north reg_ack            met2  x = 1124.01
-north reg_rdata[31:0]    met2  x = 1418.41 (bit 0) to 1133.21 (bit 31) 9.20
-north buf_rst_n          met2  x = 1458.43
-north buf_clk            met2  x = 1467.63
-north rx_rst_n0          met2  x = 1476.83
-north rx_rst_n1          met2  x = 1486.03
-north core_clk           met2  x = 1495.23
-north rx_rst_n2          met2  x = 1504.43
-north rx_rst_n3          met2  x = 1513.63
-north core_rst_n         met2  x = 1522.83
-north det_valid[3:0]     met2  x = 1590.45 (bit 0) to 1562.85 (bit 3)  9.20
-north det_lost[3:0]      met2  x = 1627.25 (bit 0) to 1599.65 (bit 3)  9.20
-north det_group[2:0]     met2  x = 1654.85 (bit 0) to 1636.45 (bit 2)  9.20
-north det_data[31:0]     met2  x = 1949.25 (bit 0) to 1664.05 (bit 31) 9.20
-north trk_valid          met2  x = 1989.27
-north trk_position[15:0] met2  x = 2136.47 (bit 0) to 1998.47 (bit 15) 9.20
-north trk_skew[15:0]     met2  x = 2283.67 (bit 0) to 2145.67 (bit 15) 9.20
-north test_mode          met2  x = 2323.69
-north scan_en            met2  x = 2332.89
-north scan_in[15:0]      met2  x = 2480.09 (bit 0) to 2342.09 (bit 15) 9.20
-north scan_out[15:0]     met2  x = 2627.29 (bit 0) to 2489.29 (bit 15) 9.20
-east  bm_out_valid       met3  y = 633.42
-east  bm_out_be[15:0]    met3  y = 637.50 (bit 0) to 700.06 (bit 15)
-east  bm_out_data[127:0] met3  y = 704.14 (bit 0) to 1229.78 (bit 127)
-west  bm_in_valid        met3  y = 633.42
-west  bm_in_be[15:0]     met3  y = 637.50 (bit 0) to 700.06 (bit 15)
-west  bm_in_data[127:0]  met3  y = 704.14 (bit 0) to 1229.78 (bit 127)
+north reg_req            met2  x = 706.79
+north reg_write          met2  x = 715.99
+north reg_addr[11:0]     met2  x = 826.39 (bit 0) to 725.19 (bit 11)   9.20
+north reg_wdata[31:0]    met2  x = 1120.79 (bit 0) to 835.59 (bit 31)  9.20
+north reg_ack            met2  x = 1129.99
+north reg_rdata[31:0]    met2  x = 1424.39 (bit 0) to 1139.19 (bit 31) 9.20
+north buf_rst_n          met2  x = 1464.41
+north buf_clk            met2  x = 1473.61
+north rx_rst_n0          met2  x = 1482.81
+north rx_rst_n1          met2  x = 1492.01
+north core_clk           met2  x = 1501.21
+north rx_rst_n2          met2  x = 1510.41
+north rx_rst_n3          met2  x = 1519.61
+north core_rst_n         met2  x = 1528.81
+north det_valid[3:0]     met2  x = 1596.43 (bit 0) to 1568.83 (bit 3)  9.20
+north det_lost[3:0]      met2  x = 1633.23 (bit 0) to 1605.63 (bit 3)  9.20
+north det_group[2:0]     met2  x = 1660.83 (bit 0) to 1642.43 (bit 2)  9.20
+north det_data[31:0]     met2  x = 1955.23 (bit 0) to 1670.03 (bit 31) 9.20
+north trk_valid          met2  x = 1995.25
+north trk_position[15:0] met2  x = 2142.45 (bit 0) to 2004.45 (bit 15) 9.20
+north trk_skew[15:0]     met2  x = 2289.65 (bit 0) to 2151.65 (bit 15) 9.20
+north test_mode          met2  x = 2329.67
+north scan_en            met2  x = 2338.87
+north scan_in[15:0]      met2  x = 2486.07 (bit 0) to 2348.07 (bit 15) 9.20
+north scan_out[15:0]     met2  x = 2633.27 (bit 0) to 2495.27 (bit 15) 9.20
+east  bm_out_valid       met3  y = 637.50
+east  bm_out_be[15:0]    met3  y = 641.58 (bit 0) to 703.46 (bit 15)
+east  bm_out_data[127:0] met3  y = 707.54 (bit 0) to 1233.18 (bit 127)
+west  bm_in_valid        met3  y = 637.50
+west  bm_in_be[15:0]     met3  y = 641.58 (bit 0) to 703.46 (bit 15)
+west  bm_in_data[127:0]  met3  y = 707.54 (bit 0) to 1233.18 (bit 127)
 ===== ================== ===== ======================================= ==========
 
 The lane pins are on met2, one group per lane at a fixed pitch, centred under engine k's column and west to east in lane order, with rx_clkk in the middle of its group.
@@ -165,10 +165,10 @@ The lane pins are on met2, one group per lane at a fixed pitch, centred under en
 ==== =========================================================== ====================== ==========
 Lane Pins, west to east                                          Position (um)          Pitch (um)
 ==== =========================================================== ====================== ==========
-0    rx_data0[7:4], rx_frame0, rx_clk0, rx_servo0, rx_data0[3:0] x = 229.77 to 321.77   9.20
-1    rx_data1[7:4], rx_frame1, rx_clk1, rx_data1[3:0]            x = 790.97 to 873.77   9.20
-2    rx_data2[7:4], rx_frame2, rx_clk2, rx_data2[3:0]            x = 1347.57 to 1430.37 9.20
-3    rx_data3[7:4], rx_frame3, rx_clk3, rx_servo3, rx_data3[3:0] x = 1899.57 to 1991.57 9.20
+0    rx_data0[7:4], rx_frame0, rx_clk0, rx_servo0, rx_data0[3:0] x = 228.39 to 320.39   9.20
+1    rx_data1[7:4], rx_frame1, rx_clk1, rx_data1[3:0]            x = 793.27 to 876.07   9.20
+2    rx_data2[7:4], rx_frame2, rx_clk2, rx_data2[3:0]            x = 1353.55 to 1436.35 9.20
+3    rx_data3[7:4], rx_frame3, rx_clk3, rx_servo3, rx_data3[3:0] x = 1909.23 to 2001.23 9.20
 ==== =========================================================== ====================== ==========
 
 Each lane has 10 pins (lanes 1 and 2) or 11 pins (lanes 0 and 3, which carry rx_servo0 and rx_servo3). The input window of 3.0 ns either side of each rx_clkk edge is counted at the block's pins, and the per-lane capture skew inside the block is held to 0.6 ns. The board's traces and the chip's routes of one lane must therefore be matched to each other from the AFE to the block's pins. All four AFEs must put bit 7 of their samples on the same kind of rx_clk edge, because a lane whose bit 7 comes on a rising edge is written one core_clk cycle later, and the lanes are then aligned only to within two core_clk cycles (specification, section Lane aligner).
@@ -204,15 +204,15 @@ Clock    Mean arrival at Mean arrival at Mean arrival at Latest sink at
          ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95    ss_100C_1v60
          (ns)            (ns)            (ns)            (ns)
 ======== =============== =============== =============== =================
-core_clk 3.050           1.691           1.110           3.190
-buf_clk  1.270           0.727           0.505           1.282
-rx_clk0  0.892           0.522           0.370           0.900
-rx_clk1  1.101           0.629           0.433           1.118
-rx_clk2  0.986           0.556           0.376           1.002
-rx_clk3  0.846           0.498           0.352           0.876
+core_clk 3.062           1.703           1.123           3.192
+buf_clk  1.456           0.842           0.578           1.480
+rx_clk0  0.900           0.527           0.371           0.924
+rx_clk1  0.992           0.572           0.398           1.032
+rx_clk2  0.918           0.535           0.372           0.928
+rx_clk3  0.872           0.514           0.363           0.892
 ======== =============== =============== =============== =================
 
-All figures of this table come from run release-1.3.1 and hold at both grades. core_clk's tree is a trunk of placed buffers from the pin to the engine and tap-bank clock gates and the groups of ungated registers, balanced on OpenROAD's extraction of the routed layout, and each delay bank's far clock pin has a branch of its own from its engine's gate, balanced to the engine's registers (runs clock-2 and clock-3). Its insertion delay spreads by 0.251 ns over its registers, spare flops and SRAM clock pins on the sign-off's extraction at the slow corner. The chip sees only the mean arrival at the port registers, which the table gives. A layout of the same settings at another placement density ended 0.17 ns later (run clock-3), so a later layout change that moves the placement can move these figures by that much.
+All figures of this table come from run release-1.4 and hold at both grades. core_clk's tree is a trunk of placed buffers from the pin to the engine and tap-bank clock gates and the groups of ungated registers, balanced on OpenROAD's extraction of the routed layout, and each delay bank's far clock pin has a branch of its own from its engine's gate, balanced to the engine's registers (runs clock-2 and clock-3). Its insertion delay spreads by 0.210 ns over its registers, spare flops and SRAM clock pins on the sign-off's extraction at the slow corner. The chip sees only the mean arrival at the port registers, which the table gives. A layout of the same settings at another placement density ended 0.17 ns later (run clock-3), so a later layout change that moves the placement can move these figures by that much.
 
 Resets
 ------
@@ -224,13 +224,13 @@ The buffer manager's register requester must be reset with buf_rst_n. It must ho
 Power
 -----
 
-The block has one supply, VDD at 1.8 V, and its ground VSS. Both are pins on the met5 straps, which run across the whole block and alternate between VDD and VSS. The block is fed only at the west and east ends of these straps, where the chip's straps meet it, so every strap must be joined to the chip's grid at both ends. The sign-off's static IR analysis holds the supply ideal at each of these points and at no other. The straps below are those of the abstract of run release-1.3.
+The block has one supply, VDD at 1.8 V, and its ground VSS. Both are pins on the met5 straps, which run across the whole block and alternate between VDD and VSS. The block is fed only at the west and east ends of these straps, where the chip's straps meet it, so every strap must be joined to the chip's grid at both ends. The sign-off's static IR analysis holds the supply ideal at each of these points and at no other. The straps below are those of the abstract of run release-1.4.
 
 ==== ====== ======= ======================== =========== =================== ============
 Rail Layer  Straps  Centres (um)             Pitch (um)  Feed points (um)    Width (um)
 ==== ====== ======= ======================== =========== =================== ============
-VDD  met5   67      y = 38.08 to 1,833.28    27.2        x = 17.10, 2,964.16 1.6
-VSS  met5   68      y = 24.48 to 1,846.88    27.2        x = 17.10, 2,964.16 1.6
+VDD  met5   68      y = 38.08 to 1,860.48    27.2        x = 15.72, 2,977.50 1.6
+VSS  met5   68      y = 24.48 to 1,846.88    27.2        x = 15.72, 2,977.50 1.6
 ==== ====== ======= ======================== =========== =================== ============
 
 The current per rail is the sign-off's power at the workload, a sustained bench run in mode ``func`` at tt_025C_1v80, divided by 1.8 V. The drop is the block's own, from the strap ends to its worst instance. The drops of the block and the chip add, so the chip's budget for each rail must hold the block's drop below on top of the chip's own drop to the strap ends.
@@ -238,15 +238,15 @@ The current per rail is the sign-off's power at the workload, a sustained bench 
 ====================================== ===================== ===========
 Figure                                 Value                 Run
 ====================================== ===================== ===========
-power at the workload, 100 MHz         193.3 mW              release-1.3.1
-current per rail at 1.8 V, 100 MHz     107.4 mA              release-1.3.1
-static IR drop, VDD, 100 MHz           0.66% (11.9 mV)       release-1.3.1
-static IR drop, VSS, 100 MHz           0.65% (11.6 mV)       release-1.3.1
-power at the workload, 80 MHz          156.7 mW              release-1.3.1
-current per rail at 1.8 V, 80 MHz      87.0 mA               release-1.3.1
-static IR drop, VDD, 80 MHz            0.54% (9.8 mV)        release-1.3.1
-static IR drop, VSS, 80 MHz            0.53% (9.5 mV)        release-1.3.1
-worst instance of the drop             engine 2's clock tree release-1.3.1
+power at the workload, 100 MHz         192.5 mW              release-1.4
+current per rail at 1.8 V, 100 MHz     106.9 mA              release-1.4
+static IR drop, VDD, 100 MHz           0.66% (11.9 mV)       release-1.4
+static IR drop, VSS, 100 MHz           0.66% (11.8 mV)       release-1.4
+power at the workload, 80 MHz          156.0 mW              release-1.4
+current per rail at 1.8 V, 80 MHz      86.7 mA               release-1.4
+static IR drop, VDD, 80 MHz            0.54% (9.7 mV)        release-1.4
+static IR drop, VSS, 80 MHz            0.53% (9.6 mV)        release-1.4
+worst instance of the drop             engine 2's clock tree release-1.4
 ====================================== ===================== ===========
 
 Test
@@ -254,7 +254,7 @@ Test
 
 In scan shift (mode ``shift``) test_mode and scan_en are 1 and every clock runs at 25 MHz. test_mode bypasses the reset synchronizers and holds the SRAMs' chip selects inactive. Every port then has 10 ns, a quarter of the shift period, each way against the clock of its own domain. scan_en and test_mode reach every domain. They are bounded like the resets, at 10 ns from the port to every flop, and have no hold check, so they must be set before the shift starts and held for all of it. In mode ``func`` test_mode and scan_en must be held at 0, and the timing models and constraints of mode ``func`` hold them there.
 
-There are 16 scan chains on scan_in[15:0] and scan_out[15:0]. Every flop is a mux-D scan flop, no chain crosses a clock domain, and no chain inverts its data. Flop 1 of a chain is the first flop after its scan input, and the lane chains begin with their falling-edge capture flops. scan_chains.txt lists every flop of every chain in shift order. The lengths are those of the layout of run release-1.3.1, as ``make views`` found them.
+There are 16 scan chains on scan_in[15:0] and scan_out[15:0]. Every flop is a mux-D scan flop, no chain crosses a clock domain, and no chain inverts its data. Flop 1 of a chain is the first flop after its scan input, and the lane chains begin with their falling-edge capture flops. scan_chains.txt lists every flop of every chain in shift order. The lengths are those of the layout of run release-1.4, as ``make views`` found them.
 
 ===== ======== ====================================== =========== ============ ==============
 Chain Clock    Edge                                   Scan in     Scan out     Length (flops)
@@ -264,23 +264,23 @@ Chain Clock    Edge                                   Scan in     Scan out     L
 2     rx_clk2  falling for flops 1 to 9, then rising  scan_in[2]  scan_out[2]  378
 3     rx_clk3  falling for flops 1 to 10, then rising scan_in[3]  scan_out[3]  422
 4     buf_clk  rising                                 scan_in[4]  scan_out[4]  375
-5     core_clk rising                                 scan_in[5]  scan_out[5]  716
-6     core_clk rising                                 scan_in[6]  scan_out[6]  716
-7     core_clk rising                                 scan_in[7]  scan_out[7]  715
-8     core_clk rising                                 scan_in[8]  scan_out[8]  716
-9     core_clk rising                                 scan_in[9]  scan_out[9]  715
+5     core_clk rising                                 scan_in[5]  scan_out[5]  717
+6     core_clk rising                                 scan_in[6]  scan_out[6]  717
+7     core_clk rising                                 scan_in[7]  scan_out[7]  716
+8     core_clk rising                                 scan_in[8]  scan_out[8]  717
+9     core_clk rising                                 scan_in[9]  scan_out[9]  717
 10    core_clk rising                                 scan_in[10] scan_out[10] 716
-11    core_clk rising                                 scan_in[11] scan_out[11] 715
-12    core_clk rising                                 scan_in[12] scan_out[12] 716
-13    core_clk rising                                 scan_in[13] scan_out[13] 715
-14    core_clk rising                                 scan_in[14] scan_out[14] 716
-15    core_clk rising                                 scan_in[15] scan_out[15] 715
+11    core_clk rising                                 scan_in[11] scan_out[11] 717
+12    core_clk rising                                 scan_in[12] scan_out[12] 717
+13    core_clk rising                                 scan_in[13] scan_out[13] 716
+14    core_clk rising                                 scan_in[14] scan_out[14] 717
+15    core_clk rising                                 scan_in[15] scan_out[15] 716
 ===== ======== ====================================== =========== ============ ==============
 
 Spare cells
 -----------
 
-The layout holds 96 clusters of spare cells for a fix made in metal alone after the base layers are made. Each cluster has the 13 cells below in two adjacent rows, and every logic cell lies within about 150 um of a cluster's centre. The 34 clusters that have no register of their flops' clock within 160 um hold the 11 gates and the tie cell alone. The specification's Floorplan section gives the plan, its derivation and the clock of each cluster's flops.
+The layout holds 96 clusters of spare cells for a fix made in metal alone after the base layers are made. Each cluster has the 13 cells below in two adjacent rows, and every logic cell lies within about 150 um of a cluster's centre. In the layout of run release-1.4 the 37 clusters that have no register of their flops' clock within 160 um hold their 10 gates and the tie cell alone. The specification's Floorplan section gives the plan, its derivation and the clock of each cluster's flops.
 
 ====================== =========================================== ==========================
 Cell                   Kind                                        Inputs
@@ -299,7 +299,7 @@ conb_1                 tie cell of the cluster                     none
 
 A spare cell is named ``spare_NN_TYPE``, where NN is the cluster's number and TYPE the cell type without the library prefix (``spare_17_nand2_2``). The tie cell of cluster NN drives the nets ``spare_NN_tie_low`` and ``spare_NN_tie_high``, and the spare outputs are open. The spare cells are in rae.v and rae.pg.v like every other cell, and the layout picture shows them. Each spare flop is a sink of the clock tree of the registers around its cluster: an engine's gated clock in the middle band, the lane's rx_clk in the south band, buf_clk by the register port and core_clk elsewhere. Its clock is built and balanced with the rest and counts in the clock checks. The flops are on no scan chain, and the scan shift check and scan_chains.txt leave them out.
 
-A metal-only change takes a spare input off its tie net, connects it and the spare's output to the nets of the fix, and routes the changed nets again, while every cell keeps its place. ``make spare-trial`` does this on a scratch copy of the final database with two changes, an inverter pair on the data input of the register port's copy of kp or ki nearest to a spare cluster, and a spare flop that copies a register on its own clock leaf and takes part of its loads. The sign-off's frozen check then finds the base layers, the placement and every other cell's connections unchanged, the spare flop's clock wire is compared with the final layout's, the trial's netlist is proved equivalent, and the sign-off's timing checks time it at both grades (runs spares-3 and release-1.3.1). Such a change names the spare cells it uses, and the cells whose connections it changes, in the frozen check's ``except`` list.
+A metal-only change takes a spare input off its tie net, connects it and the spare's output to the nets of the fix, and routes the changed nets again, while every cell keeps its place. ``make spare-trial`` does this on a scratch copy of the final database with two changes, an inverter pair on the data input of the register port's copy of kp or ki nearest to a spare cluster, and a spare flop that copies a register on its own clock leaf and takes part of its loads. The sign-off's frozen check then finds the base layers, the placement and every other cell's connections unchanged, the spare flop's clock wire is compared with the final layout's, the trial's netlist is proved equivalent, and the sign-off's timing checks time it at both grades. Such a change names the spare cells it uses, and the cells whose connections it changes, in the frozen check's ``except`` list. The trial ran on release 1.3.1's layout at commit e64d12e (runs spares-3 and release-1.3.1). It has not been run on release 1.4's layout, because its ``except`` list names the cells of release 1.3.1's layout.
 
 A change that needs a register uses a spare flop of the right clock near the fix. It takes the flop's D pin off ``spare_NN_tie_low`` and connects it to the new logic, and connects Q to the register's loads. The clock pin stays on its leaf, so the clock needs no new wire and keeps its balance. SCD and SCE stay on the tie net, since the flop is on no chain, so the new register is not scanned. On sdfrtp_1, RESET_B stays on ``spare_NN_tie_high`` for a register without reset, or moves to the reset net of the registers it joins. Every other spare input that the change does not use stays tied.
 
@@ -322,9 +322,9 @@ shift tt_025C_1v80 4 (scan_out[14], early clock to output)      1,458 (resets)
 shift ff_n40C_1v95 3 (rx_rst_n3 to rx_clk3 rising, removal)     1,010 (resets)
 ===== ============ ============================================ ======================
 
-No input on a clock gets more setup or hold slack from a model than from the sign-off, in either mode or at any corner. The models give bm_in up to 26 ps less setup slack than the sign-off, which errs on the safe side. The input wires of bm_in and of the core_clk scan inputs run up to 1,016 um from the pin to the input buffer, and a Liberty pin holds such a wire as a lumped capacitance. The constraints' driver (sky130_fd_sc_hd__buf_4) is therefore slower into the model's pin than into the wire, and the model's data arrives late. ``make views`` times the routed block and each model on the views' own extraction with the hand-off constraints, and raises each input's setup and hold arcs by the slack that the model gives beyond the block. The chip needs no hold margin of its own on these inputs, provided that it drives them at least as strongly as the constraints do. A weaker driver leaves part of the difference, as the table below gives for sky130_fd_sc_hd__buf_1, whose slew at the longest wires also exceeds the pins' max_transition at ss_100C_1v60.
+No input on a clock gets more setup or hold slack from a model than from the sign-off, in either mode or at any corner. In run release-1.4 the models give bm_in up to 118 ps less setup slack than the sign-off, which errs on the safe side. The input wires of bm_in and of the core_clk scan inputs run up to 1,080 um from the pin to the input buffer (bm_in_be[11] in run release-1.4), and a Liberty pin holds such a wire as a lumped capacitance. The constraints' driver (sky130_fd_sc_hd__buf_4) is therefore slower into the model's pin than into the wire, and the model's data arrives late. ``make views`` times the routed block and each model on the views' own extraction with the hand-off constraints, and raises each input's setup and hold arcs by the slack that the model gives beyond the block. The chip needs no hold margin of its own on these inputs, provided that it drives them at least as strongly as the constraints do. A weaker driver leaves part of the difference. The table below gives it for sky130_fd_sc_hd__buf_1 in place of the constraints' driver on every input, timed on the views' extraction of release 1.4's layout, and that cell's slew at the longest wires also exceeds the pins' max_transition at ss_100C_1v60.
 
-The resets, and in mode ``shift`` scan_en and test_mode, are bounded by the constraints at 10 ns from the port with the clock latency left out. No timing model can hold such a bound, because its arcs count from the clock pin, so the models give these ports up to the clock tree's latency more slack than the sign-off (2.879 ns for test_mode and the resets at ss_100C_1v60, and up to 0.740 ns for scan_en). A chip that times these bounds must take them from the hand-off SDC on the netlist and SPEF. The recovery and removal arcs of mode ``shift`` are counted from the clock pins and need no such care. scan_en and test_mode are held at 0 by case analysis in mode ``func``, so neither the models nor the func constraints time them there.
+The resets, and in mode ``shift`` scan_en and test_mode, are bounded by the constraints at 10 ns from the port with the clock latency left out. No timing model can hold such a bound, because its arcs count from the clock pin, so the models give these ports up to the clock tree's latency more slack than the sign-off. At ss_100C_1v60 in run release-1.4 that is up to 2.884 ns for the resets (core_rst_n in mode ``shift``), 1.645 ns for test_mode and 0.756 ns for scan_en. A chip that times these bounds must take them from the hand-off SDC on the netlist and SPEF. The recovery and removal arcs of mode ``shift`` are counted from the clock pins and need no such care. scan_en and test_mode are held at 0 by case analysis in mode ``func``, so neither the models nor the func constraints time them there.
 
 The SRAM macros have a typical timing view only. Every path into or out of a macro is therefore an estimate at every corner, and the constraints derate the macros by 10% where the cells get 5%. The macros' share of power and IR drop is an estimate too, and the power leaves out glitches, because its activity comes from a simulation without cell delays.
 
@@ -332,16 +332,16 @@ The SRAM macros have a typical timing view only. Every path into or out of a mac
 Limit                                                                     Figure           Run
 ========================================================================= ================ =============
 timing models against the sign-off, any single port, mode and corner      4 ps at most     models-1
-timing models against the sign-off, the released layout's 6,240 figures   within 5 ps      release-1.3.1
-setup slack of bm_in in the models, below the sign-off's by               6 to 26 ps       models-1
-hold margin added to an input's arcs, at ss_100C_1v60 and ff_n40C_1v95    58 ps and 23 ps  models-1
-hold slack of the models above the block's with sky130_fd_sc_hd__buf_1    42 ps and 15 ps  models-1
+timing models against the sign-off, the released layout's 6,240 figures   within 5 ps      release-1.4
+setup slack of bm_in in the models, below the sign-off's by               32 to 118 ps     release-1.4
+hold margin added to an input's arcs, at ss_100C_1v60 and ff_n40C_1v95    100 ps and 41 ps release-1.4
+hold slack of the models above the block's with sky130_fd_sc_hd__buf_1    84 ps and 3 ps   release-1.4
 driving the inputs, at ss_100C_1v60 and ff_n40C_1v95
-RTL registers whose next state rests on random cycles (multipliers)       262 of 9,854     release-1.2.1
-random cycles behind those points                                         20,000           release-1.2.1
+RTL registers whose next state rests on random cycles (multipliers)       265 of 9,866     release-1.4
+random cycles behind those points                                         20,000           release-1.4
 ========================================================================= ================ =============
 
-The following were not checked in run release-1.3.1.
+The following were not checked in run release-1.4.
 
 - the netlist with supply pins in LVS itself. It is compared cell by cell and pin by pin with the sign-off's netlist of the same layout, which LVS matched.
 - the recovery and removal arcs at other reset slews. They are taken with the reset driven as the constraints drive it, and a slower edge at the pin lengthens the path to the flops' reset pins.

@@ -3,7 +3,7 @@ Hyannis-RAE integration notes
 
 ``rae`` is a flat hard block with a rectangular outline of width 1.6 times its height. Its signals use met1 to met4, and its power grid ends in horizontal met5 straps that the chip's grid meets at the block's west and east edges. The block has one instance per controller. It is delivered as the views below, which are built from the layout that the sign-off judged.
 
-Every figure in these notes names the run that gave it. Run release-1.4 is the release run of the block at commit {COMMIT}: its sign-off at the release bars at both grades from a clean checkout, the views built from that layout, and their comparison with the sign-off. Release 1.4 has a new outline of 2,992.96 x 1,870.6 um, in which the 10 ns netlist starts at 46.3% utilization and the die area stays within 1% of the one fixed at RTL freeze. The pins and the met5 straps moved with the outline. Release 1.4 also changes the read side of the lane FIFO. A lane disabled at a slot 0 is drained in that cycle, and the Gray read pointer crosses into rx_clk one step per core_clk cycle, which changes no timing at the ports. Everything else is as in release 1.3.1, the clock structure and the spare cell plan included. Runs views-1, views-2 and models-1 compared the views of earlier layouts, with the outline and pins of releases 1.1 to 1.3.1.
+Every figure in these notes names the run that gave it. Run release-1.4 is the release run of the block at commit fa7e6ad: its sign-off at the release bars at both grades from a clean checkout, the views built from that layout, and their comparison with the sign-off. Release 1.4 has a new outline of 2,992.96 x 1,870.6 um, in which the 10 ns netlist starts at 46.3% utilization and the die area stays within 1% of the one fixed at RTL freeze. The pins and the met5 straps moved with the outline. Release 1.4 also changes the read side of the lane FIFO. A lane disabled at a slot 0 is drained in that cycle, and the Gray read pointer crosses into rx_clk one step per core_clk cycle, which changes no timing at the ports. Everything else is as in release 1.3.1, the clock structure and the spare cell plan included. Runs views-1, views-2 and models-1 compared the views of earlier layouts, with the outline and pins of releases 1.1 to 1.3.1.
 
 Views
 -----

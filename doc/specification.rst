@@ -678,3 +678,5 @@ Release 1.0 (commit 07dac22) kept that RTL. Its register port made an acknowledg
 Release 1.1 carries ECO 1 in the RTL, with the slow requester's trials in the core_reset run. Its other RTL changes have these reasons: the canceller's visit cycles 3 to 5 and the loop step were restructured because the placed design missed core_clk by 2.69 ns before timing repair (run place-3, reviewed as design review C1 to C5), and each port of each tap bank has a clock gate because the SRAM model draws its clock energy on every edge while the tap banks are idle nearly always (run area-1). The function, the throughput and the bench runs are those of release 1.0.1.
 
 Release 1.2 changes the RTL for the 100 MHz grade, because the placed design of release 1.1's RTL missed a core_clk period of 10 ns by 0.933 ns before timing repair (run grade-1). The read address, the canceller, the loop step with the copies of kp and ki, and the loading of the lane words were restructured after a review of each change (design review G1 to G17, run grade-2), and the interpolated sample is reset with its valid flags. Every output is that of release 1.1 in every cycle, and the bench runs of the 80 MHz grade are those of release 1.1.
+
+Releases 1.2.1 to 1.3.1 keep release 1.2's RTL. Release 1.4 changes the read side of the lane FIFO for two faults that the bench run clock_offset and the assertion read_pointer_steps now show on that RTL (run lane-fifo-1). A lane whose enable bit is clear at a slot 0 is drained in that slot 0, and the Gray read pointer that crosses into rx_clk follows the read position one step per cycle. The other bench runs and every other output are those of release 1.3.1.

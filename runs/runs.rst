@@ -346,3 +346,23 @@ Every run that decided something, oldest first. WNS is the worst setup slack at 
      - 0
      - 586,509
      - release-1.3.1.rst: SIGNOFF PASS at both grades at the release bars, core_clk latest sink 3.190 ns, every own check passing
+   * - lane-fifo-1
+     - eef1157
+     - bench runs on release 1.3.1's lane receiver and aligner and on the mended ones, at both grades
+     -
+     -
+     -
+     -
+     -
+     -
+     - lane-fifo-1.rst: the run clock_offset fails on the stop-slot drain (BENCH FAIL 555) and the assertion read_pointer_steps on the jumping read pointer, and both pass on the mended RTL
+   * - release-1.4
+     - fa7e6ad
+     - release sign-off at both grades, hand-off and views comparison
+     - +0.253 (100 MHz)
+     - 0
+     - +0.171
+     - 1
+     - 0
+     - 585,637
+     - release-1.4.rst: SIGNOFF PASS at both grades at the release bars on an outline at 46.33% starting utilization, every own check passing

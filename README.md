@@ -4,53 +4,55 @@ Hyannis-RAE is the read alignment engine of a linear tape drive controller. It t
 
 ![Placed and routed layout](doc/layout.png)
 
-The picture shows the routed block of release 1.3.1 (commit e64d12e), drawn by make pictures, with the spare cells in dark yellow: the delay banks in two rows with each engine's logic between its banks (one colour per engine, its interpolator, canceller and channel state in the south half of the middle band), the lane receivers along the south edge, the pass-through across the middle, and the two tap banks at the east end. [doc/clock_tree.png](doc/clock_tree.png) shows the core_clk trunk, the engines' trees and the bank branches, with each spare flop framed on the tree that clocks it.
+The picture shows the routed block of release 1.4 (commit fa7e6ad), drawn by make pictures, with the spare cells in dark yellow: the delay banks in two rows with each engine's logic between its banks (one colour per engine, its interpolator, canceller and channel state in the south half of the middle band), the lane receivers along the south edge, the pass-through across the middle, and the two tap banks at the east end. [doc/clock_tree.png](doc/clock_tree.png) shows the core_clk trunk, the engines' trees and the bank branches, with each spare flop framed on the tree that clocks it.
 
 ## Status
 
-Release 1.3.1 of the block is commit e64d12e. It is release 1.3's RTL, die, pins, met5 straps and spare cluster plan in a new layout whose core_clk leaf trees no longer move the whole trunk with the placement, with timing models that give no port more slack than the sign-off, and with a metal-only trial that uses a spare flop. From a clean checkout placed beside the locked files and an empty build folder, `make signoff SIGNOFF_ARGS=--release`, then `make handoff` and `make views-compare` ran as recorded in run release-1.3.1 ([runs/release-1.3.1.rst](runs/release-1.3.1.rst)) in 65 minutes. It is signed off at both grades: the sign-off command gave SIGNOFF PASS at the release bars with each configuration, [signoff/rae.toml](signoff/rae.toml) at 80 MHz and [signoff/rae_100.toml](signoff/rae_100.toml) at 100 MHz, 31 checks each, and every one of the project's own checks passed in the same run. The final DEF is byte-identical to the one from which the committed views were written. The abstract and the timing models of both modes at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 are committed in [views/](views), and both sign-offs found them equal to the rebuilt ones. The GDS, netlists, SPEF, the SDC of each mode at each grade, the capture-skew report and the scan description are built into build/handoff by `make handoff`, and [doc/integration.rst](doc/integration.rst) describes each and says which constraints go with each grade.
+Release 1.4 of the block is commit fa7e6ad. It mends two faults of the lane FIFO's read side in the RTL and lays the block out again on an outline that holds the 10 ns netlist at 46.3% starting utilization. From a clean checkout placed beside the locked files and an empty build folder, `make signoff SIGNOFF_ARGS=--release`, then `make handoff` and `make views-compare` ran as recorded in run release-1.4 ([runs/release-1.4.rst](runs/release-1.4.rst)) in 61 minutes, and its final DEF is byte-identical to the candidate's from which the committed views were written. It is signed off at both grades: the sign-off command gave SIGNOFF PASS at the release bars with each configuration, [signoff/rae.toml](signoff/rae.toml) at 80 MHz and [signoff/rae_100.toml](signoff/rae_100.toml) at 100 MHz, 31 checks each, and every one of the project's own checks passed in the same run. The abstract and the timing models of both modes at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 are committed in [views/](views), and both sign-offs found them equal to the rebuilt ones. The GDS, netlists, SPEF, the SDC of each mode at each grade, the capture-skew report and the scan description are built into build/handoff by `make handoff`, and [doc/integration.rst](doc/integration.rst) describes each and says which constraints go with each grade.
 
-Changed since release 1.3:
+Changed since release 1.3.1:
 
-- core_clk's leaf trees are built with clusters of at most 16 sinks and up to 500 um between the tree's cells, and a spare flop on core_clk joins the group of its nearest register (run clock-3). The tree builder had given two engines' trees five and six levels with larger leaves, and the slowest engine had set the whole trunk 0.33 ns later than in release 1.2.1. The latest sink is now 3.190 ns on the sign-off's extraction, against 3.457 ns.
-- Each lane pin's delay cell stands beside its capture flops, which the new trees had left 60 um away from one of them.
-- The model writer raises each input's setup and hold arcs by the slack the model gives beyond the routed block on the same parasitics, and `make views-compare` fails where any port in either mode at any corner gets more than 5 ps more slack from a model than from the sign-off (run models-1). The integration notes no longer ask the chip to keep margin on scan_in.
-- `make spare-trial` also copies a register onto a spare flop of its own clock leaf, proves the result equivalent, checks the leaf's wire and times the trial at both grades (run spares-3), and its inverter pair now goes where its wires stay short.
+- A lane whose enable bit is clear at a slot 0 is also drained in that slot 0, where it would have taken a word. Before, a lane running fast and disabled there could drop its next word as if the FIFO were full, and start a period late if it was enabled again within nine cycles (run lane-fifo-1).
+- The Gray read pointer that crosses into rx_clk follows the read position one step per core_clk cycle, where a start or a drain had moved it by up to four steps at once. The assertion read_pointer_steps holds it in every bench run, and the sign-off's crossing entry and the constraints' comments state the rule (run lane-fifo-1).
+- The bench run clock_offset ends with four stops of its fast lane that fail on release 1.3.1's RTL, and `make lane-fifo-fails` shows it failing on both faults in CI.
+- The floorplan check holds the starting utilization to 46.0% +- 0.5% again, where it had been widened to 48.0%. The delivered netlist gave 46.76% on the outline frozen at RTL freeze, so the die grows to 2,992.96 x 1,870.6 um, within the 1% of that die's area that the limits allow, and the netlist now fills 46.33% of the core. Pins, macros, straps and spare clusters follow the outline by the rules that placed them before, so every pin has moved by up to 10 um.
+- The interface specification gives the first reg_ack after a reset at each grade from the handshake's rules, and the documents close eleven gaps at the ports.
 
-Before the release run, the whole command ran at both grades on the candidate layout, without --only and with --record, and gave SIGNOFF PASS, and every own check passed (runs/reports/release-1.3.1-whole-100.txt and -80.txt).
+Before the release run, the whole command ran at both grades on the candidate layout, without --only and with --record, and gave SIGNOFF PASS, and every own check passed (runs/reports/release-1.4-whole-100.txt and -80.txt).
 
-Closed at both grades: the command's checks at the release bars, timing in both modes at every corner, throughput, the timing loop, the capture skew within the target of 0.15 ns, rx_clk and core_clk insertion with the latest core_clk sink within this release's target of 3.2 ns and its mean within 0.1 ns of release 1.2.1's, the core_clk skew within 0.35 ns on both extractions, the spare flops' clocks, the timing models within 5 ps of the sign-off on every port, IR drop, DRC and LVS, the die and pins of release 1.1, and the placed design before timing repair within 5% of 10 ns. Open at both grades: a global-route overflow of 1 track before detailed routing against a target of none. It stands in [signoff/pending](signoff/pending). Seven trials of three kinds reached 1 track at best in release 1.2.1 (run overflow-2), and no edge over is short of tracks, so detailed routing finishes clean. The table gives release 1.3.1's figures from run release-1.3.1 at commit e64d12e, at each grade where they differ, beside release 1.3's from run release-1.3 at commit 9f98ae1.
+Closed at both grades: the command's checks at the release bars, timing in both modes at every corner, throughput, the timing loop, the capture skew within the target of 0.15 ns, rx_clk and core_clk insertion with the latest core_clk sink within release 1.3.1's target of 3.2 ns and its mean within 0.1 ns of release 1.2.1's, the core_clk skew within 0.35 ns on both extractions, the spare flops' clocks, the timing models within 5 ps of the sign-off on every port, IR drop, DRC and LVS, the starting utilization within 46.0% +- 0.5%, and the placed design before timing repair within 5% of 10 ns. Open at both grades: a global-route overflow of 1 track before detailed routing against a target of none. It stands in [signoff/pending](signoff/pending). Seven trials of three kinds reached 1 track at best in release 1.2.1 (run overflow-2), and no edge over is short of tracks, so detailed routing finishes clean. The table gives release 1.4's figures from run release-1.4 at commit fa7e6ad, at each grade where they differ, beside release 1.3.1's from run release-1.3.1 at commit e64d12e.
 
-| Target | Limit or goal | Release 1.3.1 at 100 MHz | Release 1.3.1 at 80 MHz | Release 1.3 (100 / 80 MHz) |
+| Target | Limit or goal | Release 1.4 at 100 MHz | Release 1.4 at 80 MHz | Release 1.3.1 (100 / 80 MHz) |
 |---|---|---|---|---|
 | Throughput, samples per core_clk cycle, no stalls | 4 | 4.0 over the workload's sustained window | 4.0 | 4.0 |
-| Setup at ss 1.60 V 100 C, 5% OCV, func and shift | slack >= 0 | +0.301 ns, +1.205 ns | +1.105 ns, +1.205 ns | +0.317 / +1.112 ns, +0.768 ns |
-| Hold at ff, both modes | slack >= 0 | +0.171 ns, +0.171 ns | the same | +0.172 ns |
-| Per-lane capture skew, every corner | <= 0.6 ns, target 0.15 ns | 0.072 ns (lane 3, slow) on the flow's extraction; 0.066 ns (lane 3, slow) on the sign-off's | the same | 0.096 ns; 0.092 ns |
-| rx_clk insertion | <= 3.0 ns | 1.118 ns (rx_clk1, latest sink) on the sign-off's extraction, 1.111 ns on the flow's | the same | 0.987 ns |
-| core_clk insertion | <= 3.5 ns, this release's target 3.2 ns | latest sink 3.190 ns on the sign-off's extraction, 3.076 ns on the flow's; mean 3.051 ns | the same | latest 3.457 / 3.328 ns; mean 3.359 ns |
-| core_clk mean against release 1.2.1's 3.029 ns | within 0.1 ns | +0.022 ns | the same | +0.330 ns |
-| core_clk skew over registers, spare flops and SRAM clock pins | <= 0.7 ns, target 0.35 ns | 0.251 ns on the sign-off's extraction, 0.279 ns on the flow's | the same | 0.278 / 0.302 ns |
-| core_clk latest sink over two layouts of the same settings | spread traced | 3.190 and 3.359 ns at placement densities 0.50 and 0.52 (run clock-3) | the same | 2.918 and 3.328 ns (flow's), not traced |
-| Timing models against the sign-off, any port, mode and corner | at most 5 ps more slack | every one of 6,240 figures within 5 ps of the sign-off or below it; make views-compare fails past 5 ps | the same | 26 ps more (scan_in hold), 58 ps port by port |
-| Spare flops on a clock tree | every spare flop | 124 of 124; 34 of the 96 clusters hold gates only | the same | the same |
-| Metal-only trial with a spare flop | frozen check passes, trial timed | frozen, structure, equivalence passed; slack and electrical passed at both grades (run spares-3) | the same | none |
+| Setup at ss 1.60 V 100 C, 5% OCV, func and shift | slack >= 0 | +0.253 ns, +0.326 ns | +1.116 ns, +0.326 ns | +0.301 / +1.105 ns, +1.205 ns |
+| Hold at ff, both modes | slack >= 0 | +0.171 ns, +0.171 ns | the same | +0.171 ns |
+| Per-lane capture skew, every corner | <= 0.6 ns, target 0.15 ns | 0.075 ns (lane 0, slow) on the flow's extraction; 0.071 ns (lane 0, slow) on the sign-off's | the same | 0.072 ns; 0.066 ns |
+| rx_clk insertion | <= 3.0 ns | 1.032 ns (rx_clk1, latest sink) on the sign-off's extraction, 1.020 ns on the flow's | the same | 1.118 ns |
+| core_clk insertion | <= 3.5 ns, release 1.3.1's target 3.2 ns | latest sink 3.192 ns on the sign-off's extraction, 3.120 ns on the flow's; mean 3.063 ns | the same | latest 3.190 / 3.076 ns; mean 3.051 ns |
+| core_clk mean against release 1.2.1's 3.029 ns | within 0.1 ns | +0.034 ns | the same | +0.022 ns |
+| core_clk skew over registers, spare flops and SRAM clock pins | <= 0.7 ns, target 0.35 ns | 0.210 ns on the sign-off's extraction, 0.328 ns on the flow's | the same | 0.251 / 0.279 ns |
+| Timing models against the sign-off, any port, mode and corner | at most 5 ps more slack | every one of 6,240 figures within 5 ps of the sign-off or below it; make views-compare fails past 5 ps | the same | the same |
+| Spare flops on a clock tree | every spare flop | 118 of 118; 37 of the 96 clusters hold gates only | the same | 124 of 124, 34 |
+| Metal-only trial with a spare flop | frozen check passes, trial timed | not run on this layout; `make spare-trial` runs at commit e64d12e on release 1.3.1's layout, whose cells its frozen list names | the same | frozen, structure, equivalence, slack and electrical passed (run spares-3) |
 | Timing loop, sample to phase update | <= 8 cycles | 8 cycles, the channel's revisit, held by assertions in every bench run | the same | 8 cycles |
-| Outline, width 1.6 x height | 1.6 | die 2,981.5 x 1,863.4 um (1.600), release 1.1's outline and pins | the same | the same |
-| Starting utilization | 46% | the outline fixed at 46% for the 10 ns netlist; 50.4% routed | the same | 46%, 50.4% |
-| Static IR drop per rail, fed at the met5 strap ends | <= 3% | 0.66% (11.9 mV) | 0.54% (9.8 mV) | 0.66% / 0.54% |
-| Cells | about 38,000 | 40,763 synthesized, 49,495 placed with 1,180 spare cells | the same | 40,763, 49,200 |
-| Placed WNS before timing repair, ss_100C_1v60 | >= -0.5 ns at 10 ns | +0.110 ns (CI) | | +0.110 ns |
-| Global-route overflow before detailed routing | 0 | open: 1 track on 1 gcell edge | the same | 3 tracks |
-| Standard-cell area, routed | | 586,509 um2 with 10,895 um2 of spare cells | the same | 587,585 um2 |
-| Power at the workload, sign-off | | 193.3 mW | 156.7 mW | 193.5 / 156.8 mW |
+| Outline, width 1.6 x height | 1.6 | die 2,992.96 x 1,870.6 um (1.600), core 2,963.78 x 1,849.6 um (1.602) | the same | die 2,981.5 x 1,863.4 um |
+| Starting utilization | 46% | 46.33% of the core for the 10 ns netlist and the macros, held to 46.0% +- 0.5% by the floorplan check; 48.9% routed | the same | 46.76% on its outline, unchecked |
+| Static IR drop per rail, fed at the met5 strap ends | <= 3% | 0.66% (11.9 mV) | 0.54% (9.7 mV) | 0.66% / 0.54% |
+| Cells | about 38,000 | 41,017 synthesized, 49,619 placed with 1,174 spare cells | the same | 40,763, 49,495 |
+| Placed WNS before timing repair, ss_100C_1v60 | >= -0.5 ns at 10 ns | +0.181 ns (CI) | | +0.110 ns |
+| Global-route overflow before detailed routing | 0 | open: 1 track on 1 gcell edge | the same | 1 track |
+| Standard-cell area, routed | | 585,637 um2 with 10,723 um2 of spare cells | the same | 586,509 um2 |
+| Power at the workload, sign-off | | 192.5 mW | 156.0 mW | 193.3 / 156.7 mW |
 | DRC with density, and LVS | clean | 0 markers, LVS matched | the same | the same |
 | Hand-off views | built by the Makefile | GDS, LEF, Liberty of both modes at three corners, netlists, SPEF, SDC of each mode at each grade, capture-skew report, scan description; LEF and Liberty equal to the committed ones | the same | the same |
-| Sign-off | SIGNOFF PASS and every own check passed | SIGNOFF PASS at the release bars, 31 checks, with the lock check in the clone; every own check passed | the same | SIGNOFF PASS at the release bars, 31 checks; every own check passed |
+| Sign-off | SIGNOFF PASS and every own check passed | SIGNOFF PASS at the release bars, 31 checks, with the lock check in the clone; every own check passed | the same | the same |
 
-The own checks read both the flow's extraction (`make layout`) and the sign-off's (`make signoff`), and the table gives both where they differ. The core_clk latest sink meets this release's target of 3.2 ns by 10 ps on the sign-off's extraction, and 3.5 ns by 0.31 ns. A second layout of the same settings at a placement density of 0.52 ended 0.17 ns later (3.359 ns), because the routed balance can only resize a delay cell that the balance on placement estimates had given one engine, so a later change that moves the placement can still move the figure by that much (run clock-3). Not checked: the SRAM macros' timing beyond their typical-only views, the registers of the sign-off's RTL check whose next state rests on random cycles, and the netlist with supply pins in LVS. The metal-only trial's netlist is proved equivalent in two steps, the final netlist against the RTL and the trial's against the final one from reset with test_mode at 0, so power-up without reset and scan are not covered for the copy. The equivalence of the canceller, channel state and lane aligner of release 1.2 with release 1.1's rests on side-by-side runs and the bench, because their registers changed. The sign-off's mutation figure still counts seven survivors, which unit benches and written reasons answer outside it (the specification's section Verification). The register port relies on the requester keeping reg_req low during buf_rst_n and on the minimum widths of both resets, which the bench applies and no check of the layout can see. The sign-off adds the specification's assumed SRAM power (52 mW at 80 MHz and 65 mW at 100 MHz) to what the SRAM Liberty gives, as the locked limits state it, so its power and IR-drop figures are pessimistic. The worst setup path at 100 MHz is still the register port's bus address to engine 0's read_hold (+0.301 ns), a broadcast that the RTL would have to register in each engine (design review S6). The timing models are held to the sign-off with the constraints' input driver (sky130_fd_sc_hd__buf_4), and a weaker driver leaves part of the long input wires' difference, which the integration notes give.
+The own checks read both the flow's extraction (`make layout`) and the sign-off's (`make signoff`), and the table gives both where they differ. The core_clk latest sink meets release 1.3.1's target of 3.2 ns by 8 ps on the sign-off's extraction, and 3.5 ns by 0.31 ns. The latest sink is the register group of tap north_3 (three registers and four spare flops), which the routed balance pads to 0.05 ns after the latest engine register (3.143 ns, engine 2). A layout of the same settings can move the figure by up to 0.17 ns, because the routed balance can only resize a delay cell that the balance on placement estimates has placed (run clock-3). The worst shift path is the release of test_mode to the core reset of u_reg_port.ki[1], one of the LOOP copies beside engine 1, which the reset's buffer tree reaches 9.97 ns after the pin against its bound of 10 ns, so its slack fell from +1.205 ns to +0.326 ns with the new placement. The worst setup path at 100 MHz is engine 2's coefficient h3 into its product register (+0.253 ns). Not checked: the SRAM macros' timing beyond their typical-only views, the registers of the sign-off's RTL check whose next state rests on random cycles, and the netlist with supply pins in LVS. The crossing read pointer's single steps rest on the assertion read_pointer_steps in RTL simulation, because no simulation of a netlist with delays applies a start or a drain of several words. The equivalence of the canceller, channel state and lane aligner of release 1.2 with release 1.1's rests on side-by-side runs and the bench, because their registers changed. The sign-off's mutation figure still counts seven survivors, which unit benches and written reasons answer outside it (the specification's section Verification). The register port relies on the requester keeping reg_req low during buf_rst_n and on the minimum widths of both resets, which the bench applies and no check of the layout can see. The sign-off adds the specification's assumed SRAM power (52 mW at 80 MHz and 65 mW at 100 MHz) to what the SRAM Liberty gives, as the locked limits state it, so its power and IR-drop figures are pessimistic. The timing models are held to the sign-off with the constraints' input driver (sky130_fd_sc_hd__buf_4), and a weaker driver leaves part of the long input wires' difference, which the integration notes give.
 
-Release 1.3 (commit 9f98ae1) is signed off at both grades (run release-1.3). It, release 1.2.1 (commit 999b88a), release 1.2 (commit 1c9212b), release 1.1 (commit cce9ae5) and release 1.0.1 (commit 853a8dc) stay buildable from their commits: in a clean checkout of any of them, `make signoff SIGNOFF_ARGS=--release` and then `make handoff` build and sign it off, as its README says. Release 1.2 is not signed off in full at either grade, because its own clock check fails on the core_clk skew (1.042 ns against 0.7 ns, run release-1.2).
+The metal-only trial (`make spare-trial`, run spares-3) and its configurations in signoff/rae_spare_trial.toml and rae_spare_trial_100.toml stay in the tree, outside the build and CI. Its frozen list names the cells of release 1.3.1's layout, so it runs at commit e64d12e.
+
+Release 1.3.1 (commit e64d12e) is signed off at both grades (run release-1.3.1). It, release 1.3 (commit 9f98ae1), release 1.2.1 (commit 999b88a), release 1.2 (commit 1c9212b), release 1.1 (commit cce9ae5) and release 1.0.1 (commit 853a8dc) stay buildable from their commits: in a clean checkout of any of them, `make signoff SIGNOFF_ARGS=--release` and then `make handoff` build and sign it off, as its README says. Release 1.2 is not signed off in full at either grade, because its own clock check fails on the core_clk skew (1.042 ns against 0.7 ns, run release-1.2).
 
 ## Documents
 

@@ -116,7 +116,7 @@ Phase                                           Seen by the requester           
 
 A transfer that the buf_clk side has acknowledged is never made again, however long the requester keeps reg_req high after reg_ack rises. The port withdraws its request to core_clk as soon as it sees the core reset while reg_ack is high.
 
-A request raised in the first buf_clk cycle after the release of either reset is accepted at the third buf_clk edge after the release, 20 to 30 ns after it, and its access is made exactly once. The first reg_ack after the release, for that request or for one that waited through a core reset, rises more than 120 ns and at most 142.5 ns after the release in the 80 MHz grade, and more than 100 ns and at most 120 ns after it in the 100 MHz grade. After a core reset the core logic leaves reset at the second core_clk edge after the release, the core_clk acknowledge rises seven core_clk cycles later, and reg_ack rises at the third buf_clk edge after that. After buf_rst_n the core_clk acknowledge rises more than six and at most seven core_clk cycles after the request is accepted, and reg_ack again at the third buf_clk edge after it, which falls within the same bounds. After buf_rst_n the port does not wait for the acknowledge of a cut-off access to be seen low, since its synchronizer starts low. The 40 ns minimum makes this safe. The cut-off access decides its acknowledge on a request sampled at most 50 ns after buf_rst_n was asserted, and that acknowledge has fallen 37.5 ns after it, while the new request rises no earlier than 60 ns after it. A shorter pulse of buf_rst_n can let the new transfer complete on the acknowledge of the cut-off access, without its own access.
+A request raised in the first buf_clk cycle after the release of either reset, or one that the port had not accepted when it saw the core reset, is accepted at the third buf_clk edge after the release, 20 to 30 ns after it, and its access is made exactly once. Its core_clk acknowledge rises more than six and at most seven core_clk cycles after that. A request that the port accepted before it saw the core reset is seen as the core logic leaves reset, at the second core_clk edge after the release, and its core_clk acknowledge rises seven core_clk cycles later. In both cases reg_ack rises at the third buf_clk edge after the core_clk acknowledge. The first reg_ack after the release, for any of these requests, rises more than 120 ns and at most 142.5 ns after the release in the 80 MHz grade, and more than 100 ns and at most 130 ns after it in the 100 MHz grade. After buf_rst_n the port does not wait for the acknowledge of a cut-off access to be seen low, since its synchronizer starts low. The 40 ns minimum makes this safe. The cut-off access decides its acknowledge on a request sampled at most 50 ns after buf_rst_n was asserted, and that acknowledge has fallen 37.5 ns after it, while the new request rises no earlier than 60 ns after it. A shorter pulse of buf_rst_n can let the new transfer complete on the acknowledge of the cut-off access, without its own access.
 
 Register map
 ------------
